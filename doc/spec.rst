@@ -1,0 +1,992 @@
+WHIPCORD-RDP specification
+==========================
+
+WHIPCORD-RDP is the read data path of two HBM4 channels, which are four pseudo-channels. For
+each pseudo-channel the PHY hands over one deserialized word of 42 lanes in every cycle of its
+forwarded word clock. We register the word at the pins, slip every lane into alignment, steer
+around one repaired lane, undo data bus inversion (DBI), check parity and cross into
+``core_clk`` through a six-entry FIFO, after which four SEC-DED codes correct the burst. The top
+writes each burst into the reorder slot that the memory controller named in a tag and returns
+the slots in request order on two 512-bit read ports.
+
+The block is built in ASAP7 for 1.0625 GHz. It consists of four copies of one hardened
+partition, ``rdp_pc`` (instances ``u_pc0`` to ``u_pc3``), under one top, ``rdp_top``, which also
+holds the 16 SRAM macros of the reorder banks. Every port, register and rule that the memory
+controller must follow is in the interface specification. This document
+explains how the block works and why its sizes are what they are.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Own cells (estimate)
+     - Clocks
+     - Signal layers
+   * - partition
+     - ``rdp_pc``
+     - ``u_pc0`` to ``u_pc3``
+     - 20,000
+     - ``rck``, ``core_clk``
+     - M1 to M6
+   * - top
+     - ``rdp_top``
+     - 1
+     - 17,000 plus 16 SRAMs
+     - ``core_clk``, ``rck0`` to ``rck3``, ``scan_clk``
+     - M1 to M7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Mode
+     - Source
+   * - ``core_clk``
+     - 0.9412 ns (1.0625 GHz)
+     - 30 / 10 ps
+     - ``func``
+     - fabric PLL
+   * - ``rck0`` to ``rck3`` (``rck`` in a partition)
+     - 1.000 ns
+     - 30 / 10 ps
+     - ``func``
+     - forwarded by the PHY with its data
+   * - ``scan_clk``
+     - 10 ns
+     - 300 / 10 ps
+     - ``shift``
+     - test equipment
+
+The four rck clocks are mesochronous to each other and asynchronous to ``core_clk``, and for
+timing we treat every pair as asynchronous. The clock ratio is 16:17, so the core side is
+slightly faster than the rate at which words arrive. In mode ``func`` both ``test_mode`` and
+``scan_en`` are 0. In mode ``shift`` both are 1 and only ``scan_clk`` runs. Timing is signed off
+at the kit's SS corner (0.63 V, 100 C) and, for hold, also at FF, with 5% OCV on cells and nets.
+
+The partition
+-------------
+
+The partition has four rck stages and three core stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Work
+   * - R0
+     - rck
+     - register ``phy_data[335:0]`` and ``phy_valid``, each bit through the same matched delay
+   * - R1
+     - rck
+     - slip each physical lane over the ``DESKEW_UI`` window
+   * - R2
+     - rck
+     - repair, parity check, DBI decode
+   * - R3
+     - rck
+     - write one FIFO entry per valid burst
+   * - C0
+     - core
+     - read the FIFO into a register, emit lost beats
+   * - C1
+     - core
+     - four (72,64) syndromes
+   * - C2
+     - core
+     - correction, poison and the output registers ``burst_*``
+
+The rck stages run on the output of a clock mux that selects ``rck`` in ``func`` and the
+partition's ``core_clk`` pin in test mode (see `Clocking`_).
+
+Lanes and bits
+~~~~~~~~~~~~~~
+
+Bit ``8*l + u`` of ``phy_data`` is UI ``u`` of physical lane ``l``, and UI 0 is received first.
+A burst is eight beats, and beat ``u`` is UI ``u`` of every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logical lanes
+     - Content
+   * - 0 to 31
+     - DQ, bit ``i`` of byte ``b`` on lane ``8b + i``
+   * - 32 to 35
+     - DBI, lane ``32 + b`` for byte ``b``
+   * - 36 to 39
+     - ECC check bits
+   * - 40
+     - parity
+   * - 41
+     - spare (physical only)
+
+With repair off, logical lane ``j`` is physical lane ``j`` and physical lane 41 is not used.
+The partition hands the top 256 decoded data bits per burst, and bit ``32*u + j`` of
+``burst_data`` is DQ lane ``j`` of beat ``u``. The same numbering holds in a reorder slot and in
+each 256-bit lane of a read port.
+
+Capture
+~~~~~~~
+
+Every bit of ``phy_data`` and ``phy_valid`` passes the same matched delay (``rdp_capture_delay``,
+one fixed string of kit buffer cells) into its R0 flop. The delay is there for hold and is
+explained under `Clocking`_. R0 forces valid to 0 unless the rck side is out of reset, the core
+side is out of reset (seen through a synchronizer) and the settings have been loaded since the
+last reset of either side. Data flops load every cycle, valid or not.
+
+Slip and the valid word
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slip of ``s`` delays a physical lane by ``s`` UI, so a lane that arrives early is held back
+to line up with the latest lane. ``s`` ranges from 0 to ``DESKEW_UI - 1`` and is set per
+physical lane, because the PHY trains physical lanes. Each lane keeps a history of its last
+``DESKEW_UI + 7`` bits, which shifts by one word in every rck cycle whether or not the word is
+valid.
+
+Number the bits of a lane as one stream, so that stream bit ``8*w + u`` is UI ``u`` of word
+``w``. With word ``w`` in R0, R1 loads bit ``u`` of the lane from stream bit ``8*w - s + u``. A
+lane with slip ``s`` therefore takes its first ``s`` bits from the end of the previous word.
+
+``phy_valid`` marks the word in which the lanes with slip 0 carry the burst. It passes R1 with
+the same one-cycle delay as the data and is not slipped. It follows that the PHY must flag the
+word of its latest lane, and every other lane must be early by 0 to ``DESKEW_UI - 1`` UI.
+
+As an example, take ``DESKEW_UI`` = 8. Lane 0 is the latest lane and has slip 0. Lane 5 runs
+3 UI early and has slip 3. The burst bits of each lane are b0 to b7, and ``phy_valid`` is high
+with word ``w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Word w-1, UI 0 to 4
+     - Word w-1, UI 5 to 7
+     - Word w, UI 0 to 4
+     - Word w, UI 5 to 7
+   * - 0 (slip 0)
+     - earlier data
+     - earlier data
+     - b0 to b4
+     - b5 to b7
+   * - 5 (slip 3)
+     - earlier data
+     - b0 to b2
+     - b3 to b7
+     - b0 to b2 of the next burst
+
+R1 bit 0 of lane 5 is stream bit ``8w - 3``, which is UI 5 of word ``w-1`` (``phy_data[45]`` of
+the previous word), and that is b0. R1 bit 7 is stream bit ``8w + 4``, which is
+``phy_data[44]`` of word ``w``, and that is b7. If word ``w+1`` is also valid, lane 5 has
+already delivered its first three bits in word ``w``, so bursts can follow each other in every
+cycle.
+
+``SLIP_WIDTH`` is ``$clog2(DESKEW_UI)``, 3 at the planned window of 8. When ``DESKEW_UI`` is not
+a power of two, slip values from ``DESKEW_UI`` up are not allowed and their result is not
+specified.
+
+Lane repair
+~~~~~~~~~~~
+
+Repair works after slip. When repair is enabled for lane ``r``, logical lane ``j`` takes
+physical lane ``j`` for ``j < r`` and physical lane ``j + 1`` for ``j >= r``. ``r`` is meaningful
+from 0 to 40. A value of 41 or more leaves every logical lane on its own physical lane. The PHY
+applies the same shift on its side, so the data of logical lane ``r`` and above arrives one
+physical lane higher.
+
+For example, with physical lane 13 broken and ``r`` = 13, DQ lanes 0 to 12 come from physical
+lanes 0 to 12, DQ 13 from physical lane 14, DQ 31 from 32, DBI byte 0 (logical 32) from 33,
+ECC 36 to 39 from 37 to 40 and parity (logical 40) from the spare, physical lane 41. The slip of
+each physical lane still applies, so the slip trained for physical lane 14 now aligns DQ 13.
+
+Parity and DBI
+~~~~~~~~~~~~~~
+
+Parity is checked per beat on the lanes as received, after repair and before DBI decode. The 32
+DQ bits, 4 DBI bits and the parity bit of each beat must have even parity. The ECC lanes are not
+covered. A beat that fails sets the burst's parity flag, which travels through the FIFO. Parity
+is checked whether or not DBI is enabled.
+
+When DBI is enabled (``dbi_en`` in ``LANE_CTRL_p``), DBI bit ``b`` set in beat ``u`` means that
+byte ``b`` of beat ``u`` was sent inverted, and R2 inverts the byte back. ECC lanes are never
+inverted. When DBI is disabled the DBI lanes only take part in parity.
+
+As an example, suppose the original byte 1 of beat 2 is 0x0F and the rest of beat 2 is zero.
+The sender inverts it and sends 0xF0 on DQ lanes 8 to 15 (lanes 12 to 15 high) with DBI lane 33
+high. Five of the covered bits are 1, so the parity lane carries 1 and the beat has six ones.
+With DBI enabled R2 restores 0x0F, and ``burst_data`` bits 72 to 75 are 1 while bits 76 to 79
+are 0.
+
+The SEC-DED code
+~~~~~~~~~~~~~~~~
+
+Each burst carries four (72,64) codes. Code ``c`` covers beats ``2c`` and ``2c+1``. Its data
+bits 0 to 31 are the decoded DQ lanes 0 to 31 of beat ``2c`` and bits 32 to 63 are those of
+beat ``2c+1``, so code ``c`` protects ``burst_data[64c +: 64]``. Check bits 0 to 3 are ECC lanes
+36 to 39 in beat ``2c`` and check bits 4 to 7 are ECC lanes 36 to 39 in beat ``2c+1``. The code
+is computed on the original data, that is after DBI decode.
+
+The code is a Hsiao code with eight check rows. Every column of its H-matrix has odd weight and
+no two columns are equal. The columns are built as follows. Data bit ``i`` for ``i`` from 0 to
+55 takes the ``i``-th three-element subset of the rows 0 to 7, in lexicographic order, so bit 0
+is rows {0,1,2}, bit 1 is {0,1,3} and bit 55 is {5,6,7}. Data bits 56 to 63 take the first
+eight five-element subsets in lexicographic order, from {0,1,2,3,4} for bit 56 to {0,1,2,5,6}
+for bit 63. Check bit ``k`` has the single row ``k``. The encoder sets check bit ``k`` to the
+XOR of every data bit whose column contains row ``k``.
+
+The tables below are generated by ``model/hmatrix.py`` from the same rule. They list the data
+bits that each check bit covers and the syndrome of every single data bit error.
+
+.. include:: hmatrix.inc.rst
+
+The decoder forms syndrome bit ``k`` as received check bit ``k`` XOR the check bit recomputed
+from the received data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Meaning
+     - Action
+   * - zero
+     - clean
+     - none
+   * - equal to the column of data bit ``i``
+     - single data error
+     - flip data bit ``i``, code counts as corrected
+   * - weight 1
+     - single check bit error
+     - data unchanged, code counts as corrected
+   * - any other value
+     - uncorrectable
+     - data unchanged, burst poisoned
+
+A double error gives an even, nonzero syndrome, which matches no column, so it is always
+detected. Three errors in one code give an odd syndrome, which either matches a column and is
+then miscorrected as a single error, or is uncorrectable. The reference model gives the outcome
+of each case.
+
+As an example, let code 0 carry data 1 (bit 0 set, all others 0). Column 0 is {0,1,2}, so check
+bits 0, 1 and 2 are 1, which puts ECC lanes 36, 37 and 38 high in beat 0 and leaves every ECC
+lane low in beat 1. If data bit 40 (DQ 8 of beat 1) flips on the way, the syndrome is {2,4,5}
+(0x34), which is column 40, and the decoder flips it back. If data bits 40 and 3 both flip,
+the syndrome is {0,1,2,4}, which has even weight, and the burst is poisoned. If check bit 5
+(ECC lane 37 of beat 1) flips, the syndrome is {5} and the data passes unchanged.
+
+Poison and status
+~~~~~~~~~~~~~~~~~
+
+A burst is poisoned when any of its four codes is uncorrectable or any of its beats failed
+parity. With every burst the partition reports three flags, ``stat_parity``,
+``stat_corrected`` (at least one code corrected) and ``stat_uncorrectable``. Corrected and
+uncorrectable can both be set for one burst. Poison is passed on with the slot and comes out on
+``rdP_poison``. The data of a poisoned burst is the decoded data with any correctable code
+corrected.
+
+The clock-crossing FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition crosses from rck to ``core_clk`` through a FIFO of six flop entries. An entry
+holds the 256 decoded data bits, the 32 check bits, the parity flag, a lost count of 6 bits and
+a flag that says whether the entry carries data. Pointers count modulo 12, and pointer ``n`` is
+coded ``gray(n + 2)``, where ``gray(x) = x ^ (x >> 1)``, which gives a cyclic code in which
+exactly one bit changes on every step, the wrap from 11 to 0 included. Entry ``n mod 6`` is the
+storage for pointer ``n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Code
+     - 0011
+     - 0010
+     - 0110
+     - 0111
+     - 0101
+     - 0100
+     - 1100
+     - 1101
+     - 1111
+     - 1110
+     - 1010
+     - 1011
+
+The FIFO is empty when the two pointers are equal and full when the write pointer is six steps
+ahead. Each pointer crosses through two synchronizer flops (``rdp_sync2``). The write side takes
+its full test combinationally from the second rck synchronizer flop. The read side reads an
+entry at the first core edge after the second core synchronizer flop shows it.
+
+Six entries are enough, with no spare, because this loop is fixed. Follow one entry. It is
+written at rck edge ``t0``. The first core edge after ``t0`` samples the new write pointer, the
+second edge moves it to the second flop and the third edge reads the entry, so the read pointer
+moves at most three core cycles after ``t0``. The first rck edge after that samples the read
+pointer, the second moves it to the second flop, and the third edge can write the entry again.
+The round trip is at most 3 x 0.9412 + 3 x 1.000 = 5.82 ns. At one burst per rck cycle the
+writer comes back to the same entry 6.00 ns after ``t0``. The 176 ps between the two must cover
+the sampling window of the first synchronizer flop on each side. A registered full flag, a later
+read or a third synchronizer flop would each add a whole cycle, and the FIFO would then fill and
+drop about one burst in every 16 rck cycles. The core side is never held up by the top, so at
+the 16:17 ratio the FIFO does not fill in normal operation.
+
+If the FIFO is full anyway, the burst is dropped and the rck side adds one to its lost count,
+which saturates at 63. The count travels in the next entry written. When no burst is present,
+the FIFO has room and the count is nonzero, the rck side writes an entry without data that
+carries the count, so a loss is reported without waiting for the next burst. The count returns
+to 0 once it has been written. On the core side, an entry with lost count ``L`` makes C0 emit
+``L`` lost beats (``burst_valid`` and ``burst_lost`` both 1), one per core cycle, before the
+entry's own data beat, and the FIFO read waits meanwhile. Each lost beat retires one slot at the
+top. A count that saturates would break the pairing of tags and bursts. That needs more than 63
+drops before one entry can be written, which the loop above rules out in ``func`` mode.
+
+The FIFO is held empty on both sides while either side is in reset, and R0 to R3 and the lost
+count are cleared with it. Each side learns of the other's reset through a synchronizer, so the
+two pointers restart together.
+
+Core stages
+~~~~~~~~~~~
+
+C0 registers the entry read from the FIFO. C1 computes the four syndromes. C2 corrects, forms
+poison and the status flags, and loads the output registers ``burst_valid``, ``burst_lost``,
+``burst_poison``, ``burst_data`` and ``stat_*``, which sit at the north edge. The partition has
+no ready input. Every beat is taken by the top in the cycle it is shown.
+
+Settings crossing
+~~~~~~~~~~~~~~~~~
+
+The slip, repair and DBI settings are registers in the top (``SLIP_p_n`` and ``LANE_CTRL_p``).
+The top drives them to the partition's ``cfg_*`` inputs and pulses ``cfg_update`` whenever one of
+that partition's settings registers is written. The partition's core side keeps a held copy of
+the settings and a dirty flag. ``cfg_update`` sets the flag. Whenever no transfer is in progress
+and the flag is set, the core side reloads the held copy from ``cfg_*``, clears the flag and
+starts a transfer.
+
+A transfer is a four-phase request and acknowledge. The core side raises the request. The rck
+side sees it through two flops, loads its shadow registers from the held copy, which is stable,
+and raises the acknowledge. The core side sees that through two flops and drops the request,
+and the rck side then drops the acknowledge. A reset of either side clears both request and
+acknowledge and sets the dirty flag, and the rck side clears its loaded flag. After either side
+leaves reset, a transfer therefore loads every setting before R0 accepts a word. A register
+write made while a transfer is pending sets the dirty flag again and goes with the next transfer,
+so the register port never waits on the rck domain.
+
+A transfer takes about five rck cycles and five core cycles, roughly 10 ns, and the shadows load
+about 4 ns after it starts. Even behind a pending transfer, a settings write is in force on the
+rck side within about 15 core cycles. ``stat_live`` is the core side's synchronized copy of
+"rck side out of reset and settings loaded". It stays high through later transfers.
+
+The shadows change between two words, and every word uses one set of settings. Settings should
+be changed only while the pseudo-channel has no read outstanding, because a burst that passes
+while a new slip takes effect is misaligned.
+
+The top
+-------
+
+Reorder banks
+~~~~~~~~~~~~~
+
+Each pseudo-channel owns one reorder bank of 128 slots of 256 bits. A bank is four
+``fakeregfile_128x64`` two-port SRAMs, and SRAM ``k`` of bank ``p`` holds bits ``64k`` to
+``64k+63`` of every slot of pseudo-channel ``p``. Every SRAM port runs on ``core_clk``. A burst
+from partition ``p`` goes straight from its output flops to the write data pins of bank ``p``,
+with no register in the top. A read drives ``ren_in`` and ``raddr_in`` in one cycle, and the
+design uses ``rdata_out`` only in the next.
+
+The kit has no usable simulation model for this SRAM, since its Verilog is single-port and ORs a
+write into the word. We use our own two-port model, written from the Liberty pins, in which a
+write replaces the masked bits and ``rdata_out`` changes only after a read. A read and a write
+of one address in one cycle return the old word. The design never does this for a live slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Size
+     - Contents
+   * - tag registers
+     - 2 ports x 2 lanes
+     - the tag inputs, registered
+   * - write-slot FIFO
+     - 4 x 32 entries
+     - ``{port, pos[5:0], slot[6:0], discard}``, in burst order for one pseudo-channel
+   * - slot busy bitmap
+     - 512 bits
+     - one bit per slot of every bank
+   * - order queue
+     - 2 x 64 entries
+     - ``{valid, full, poison, owns, pc[1:0], slot[6:0]}``, indexed by position
+   * - head window
+     - 2 x 4 entries
+     - the registered state of positions head to head+3 of each queue
+   * - read pipeline
+     - 4 banks
+     - picks, SRAM read, 4:1 crossbar, port register and two skid entries per port
+
+Tags
+~~~~
+
+The memory controller names the slot for every read in a tag, before it issues the read. A tag
+carries the pseudo-channel ``pc``, the ``slot`` in that pseudo-channel's bank and ``pos``, the
+request's position in its port's order. The controller numbers each port's requests 0, 1, 2 and
+so on modulo 64 in the order in which they must return, and it sends tags in the order in which
+it issues the reads, which is the order in which each pseudo-channel returns its bursts. The two
+orders may differ, which lets the controller reorder reads to the DRAM while the port still
+returns data in request order. Each port has two tag lanes. Tags that arrive in one cycle are
+taken in the order port 0 lane 0, port 0 lane 1, port 1 lane 0, port 1 lane 1, and this order
+counts as the burst order for tags of one pseudo-channel.
+
+The tag inputs are registered and processed in the next cycle. Each tag is checked in this
+order, against the state left by earlier tags of the same cycle.
+
+#. If its position is already valid in its port's order queue, it is a position error. The
+   order queue and slot are left alone. If the pseudo-channel is not blocked, the tag takes a
+   discard entry in the write-slot FIFO, so that its burst is consumed and dropped.
+#. Otherwise, if its pseudo-channel is blocked (see `Blocked pseudo-channels`_), the order-queue
+   entry is written full and poisoned, with no FIFO entry. If the slot was free it is marked
+   busy and the entry owns it. If not, the entry does not own it. Nothing is counted, because
+   the tag returns poisoned either way.
+#. Otherwise, if the slot is busy, it is a busy error. The tag takes a discard entry in the
+   write-slot FIFO, and its order-queue entry is written full and poisoned without owning the
+   slot, so that the position still returns, with the tag's id.
+#. Otherwise the slot is marked busy, the write-slot FIFO of its pseudo-channel gets
+   ``{port, pos, slot, discard = 0}`` and the order queue entry is written valid, not full,
+   owning the slot.
+
+Busy and position errors are counted in ``CNT_TAG_ERRORS`` and set ``tag_busy`` or
+``tag_position`` in ``IRQ_STATUS``.
+
+Slot life cycle
+~~~~~~~~~~~~~~~
+
+As the controller sees it, a slot is FREE, PENDING or FULL. An accepted tag moves it from FREE
+to PENDING. Its burst, or an event that retires it, moves it to FULL. The slot becomes FREE in
+the cycle after its SRAM read, which is before its data reaches the port. The controller reuses
+a slot only after its return has been accepted on the read port.
+
+Inside the top the three states are not stored as such. A slot is FREE when its bit in the busy
+bitmap is 0. It is PENDING when the bit is 1 and the order-queue entry that owns it is not full,
+and FULL when that entry is full. The entry flags are ``valid`` (the position holds a request),
+``full`` (data or a retirement has arrived), ``poison`` and ``owns`` (the entry clears the busy
+bit when it is read). Entries written for tag errors do not own their slot, so their return does
+not free a slot that belongs to another request.
+
+Write-slot FIFO and burst writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pseudo-channel has a write-slot FIFO of 32 entries, written in tag order, whose head names
+where its next burst goes. Every beat from partition ``p`` pops the head of FIFO ``p``.
+
+* A data beat with a normal head writes bank ``p`` at the head's slot and sets the order-queue
+  entry at the head's port and position full, with poison from ``burst_poison``.
+* A data beat with a discard head is dropped.
+* A lost beat marks the head's entry full and poisoned, with no SRAM write. A lost beat with a
+  discard head only pops it.
+* A beat of either kind with an empty FIFO is dropped, counted in ``CNT_DROPPED_p``, sets
+  ``burst_no_tag`` and blocks the pseudo-channel.
+
+The head window takes the burst's write in the same cycle, so a slot written in cycle ``t`` can
+be picked in cycle ``t + 1``.
+
+As an example, port 0 receives requests A, B and C at positions 5, 6 and 7, all for
+pseudo-channel 1, in slots 20, 21 and 22. The controller reads them from the DRAM as A, C, B and
+sends the tags in that order. FIFO 1 then holds slots 20, 22 and 21, and the three bursts land
+in the right slots. Port 0 drains positions 5, 6 and 7, so the data returns as A, B, C.
+
+Order queues, head window and picks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port drains its order queue in position order from its head pointer, which starts at 0
+after a core reset. The head window is a registered copy of the four entries from the head on.
+Every cycle it is refreshed and updated by the same cycle's writes, that is burst writes, tag
+writes and retirements.
+
+Picks are made from the registered window and the registered port occupancy.
+
+* Port ``P`` asks for window entry 0 if it is valid and full.
+* It also asks for entry 1 if it asks for entry 0, entry 1 is valid and full, and the two
+  entries are in different banks (different pseudo-channels).
+* Each bank serves one read per cycle.
+* First picks are served before second picks. When the first picks of both ports want one bank,
+  the bank's turn bit decides, and it then passes to the port that lost. The same holds when the
+  second picks of both ports want one bank.
+* A second pick is denied when its bank is taken by the other port's first pick, and when its
+  own port's first pick is denied.
+
+A pick reads every entry the same way, whether its data came from a burst or it was retired.
+Turn bits start at port 0 after a core reset. Because a port whose first pick loses holds the
+turn next time, the head is served at most one cycle late by a conflict.
+
+A pick in cycle ``t`` drives the SRAM read enable and address in ``t``. In ``t + 1`` the data
+passes the 4:1 slot select into the port register or a skid entry, the head pointer has moved,
+and the busy bit of an owning entry is cleared at the end of ``t + 1``. The read itself is one
+cycle of SRAM clock-to-output, a short wire and the select, and the bank's four SRAMs sit in the
+same slice columns as the port bits that they feed (see `Floorplan`_).
+
+Skid and occupancy
+~~~~~~~~~~~~~~~~~~
+
+Each port has a port register and two skid entries, which hold three beats of up to two slots.
+A port picks only when its registered occupancy plus the beats in flight (picked in the previous
+cycle) is at most 2. A pick then always has a place to land, even if ``rdP_ready`` stays low
+from the next cycle on. ``rdP_ready`` only enables registers and never reaches the pick logic in
+the same cycle. With ready high the port holds one beat and has one in flight, so it can pick in
+every cycle.
+
+Blocked pseudo-channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tags and bursts must stay paired, so every event that could break a pair retires slots instead
+of shifting them. The main tool is a blocked flag per pseudo-channel. It is set by a core reset
+(every pseudo-channel), by ``stat_live`` low (an rck reset of that partition, or settings not yet
+loaded) and by a beat that finds its write-slot FIFO empty. While pseudo-channel ``p`` is
+blocked:
+
+* every beat from ``p`` is dropped and counted in ``CNT_DROPPED_p``
+* FIFO ``p`` is flushed one entry per cycle, and each flushed normal entry marks its order-queue
+  entry full and poisoned
+* new tags for ``p`` are handled as in rule 2 under `Tags`_, so they return at once, poisoned
+
+The controller resumes a pseudo-channel by writing 1 to its bit of ``PC_RESUME``, once every read
+it issued to that pseudo-channel has delivered its word at the PHY pins and it has stopped
+issuing reads there. The write arms the pseudo-channel and restarts its quiet counter, which
+also restarts on every beat from it. The flag clears in the first cycle in which the
+pseudo-channel is armed, ``stat_live`` is 1, its write-slot FIFO is empty, the quiet counter has
+reached 32 core cycles and no beat arrives. A core reset clears the arming. A fall of
+``stat_live`` keeps it, and the flag then waits until ``stat_live`` is 1 again. A resume write
+for a pseudo-channel that is not blocked has no effect.
+
+The 32 cycles cover the words still inside the partition when the controller writes the resume.
+A word takes about 9 ns from its launch by the PHY to ``burst_*``, and beats leave the partition
+back to back, so no gap inside the partition is longer than about ten core cycles. Counting
+from the resume write also lets settings written before the resume reach the rck side first (about 15
+core cycles, see `Settings crossing`_).
+
+This rule closes four cases from the design review (S1 to S4 in the design review table), in which
+an earlier version of the design could mispair tags and bursts.
+
+* After an rck reset, a read still in flight could write its data into the slot of a newer tag.
+  Now the pseudo-channel stays blocked until its old reads have come back and the partition has
+  been quiet.
+* After a core reset, the controller could issue new tags while old bursts were still inside
+  the partition. Now every pseudo-channel starts blocked and needs the same resume.
+* A burst that arrived before its tag was dropped and shifted the later data by one slot. Now
+  the controller issues a read only after its tag handshake, and a beat that finds an empty FIFO
+  blocks the pseudo-channel instead.
+* A single tag order set both where a burst landed and when it returned. The position in each
+  tag separates the two.
+
+Counters and interrupts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event that breaks a pair, and each parity or ECC event, is counted per pseudo-channel and
+raised on ``irq`` through ``IRQ_STATUS`` and ``IRQ_ENABLE``. The register map and the outcome of
+events that meet in one cycle are in the interface specification.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+Four partitions of one 256-bit burst per rck cycle bring 4 x 256 bits x 1.0 GHz = 1,024 Gb/s.
+Each read port returns up to two slots per core cycle, 512 bits x 1.0625 GHz = 544 Gb/s, so
+the two ports can return 1,088 Gb/s. Each bank is written once per rck cycle through its write
+port, which never competes with reads. It must be read once per rck cycle too, which is 16 of
+every 17 core cycles, or 94%. That holds when the heads of the two ports fall in four different
+banks. The controller's sustained interleave has port 0 alternate pseudo-channels 0 and 1 and
+port 1 alternate 2 and 3. Each port's two heads are then in two banks of its own, no bank is
+ever shared, and the block returns the full arriving rate. The testbench's ``workload`` run
+measures it and must report at least 1,014 Gb/s.
+
+Random traffic loses bank cycles to conflicts and to pairs of heads in one bank. Its rate
+depends on the pattern. It has not been measured yet and will be taken from the testbench's
+random run.
+
+Tag lead
+~~~~~~~~
+
+The tag lead is the time from a tag's handshake to its burst's arrival at the top. Two
+structures limit it.
+
+* The write-slot FIFO holds an entry from the cycle after the tag handshake until the burst
+  pops it. ``tagP_ready`` keeps room for four entries, because four tags can name one
+  pseudo-channel in one cycle, so 28 entries can wait. At one burst per ns per pseudo-channel
+  they cover a lead of 28 ns.
+* The order queue holds a position from the tag handshake until the port returns it, which is
+  about 3 ns after the burst arrives (pick, read and handshake). At two bursts per ns per port,
+  64 positions cover 32 ns, which leaves about 29 ns of lead.
+
+The FIFO is the tighter, so the lead must stay below 28 ns. Beyond it ``tagP_ready`` falls
+often, and the rate drops to about 28 ns divided by the lead, times 1,024 Gb/s. A lead of
+40 ns would cap the block near 720 Gb/s. The rule that the controller must follow is stated in
+the interface specification, and the testbench runs ``workload`` within it and ``lead`` beyond
+it.
+
+Bank depth
+~~~~~~~~~~
+
+Each port has at most 64 requests outstanding, so the block has at most 128. A bank has 128
+slots, so even if every outstanding read targets one pseudo-channel, its bank has a slot for
+each, and no mix of pseudo-channels can run a bank out of slots.
+
+FIFO and queue depths
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Depth
+     - Set by
+   * - clock-crossing FIFO
+     - 6
+     - round trip of 5.82 ns against 6 ns at one burst per rck cycle
+   * - write-slot FIFO
+     - 32
+     - a lead of 28 ns at one burst per ns, plus room for 4 tags in a cycle
+   * - order queue
+     - 64 per port
+     - 64 outstanding requests per port, positions counted modulo 64
+   * - bank
+     - 128 slots
+     - 128 outstanding reads in the block
+   * - port register and skid
+     - 3 beats per port
+     - a pick must land even if ready falls in the next cycle
+   * - synchronizers
+     - 2 flops
+     - fixed by the FIFO loop, no spare cycle
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Limit
+   * - capture at R0 to FIFO write at R3
+     - 4 rck edges
+     - 4 rck cycles
+   * - FIFO write to C0 register
+     - 3 core edges (plus sampling)
+     -
+   * - C0 to ``burst_*``
+     - 2 core edges
+     -
+   * - ``burst_*`` to a pick of its slot
+     - 1 core cycle
+     -
+   * - head of the order queue to the read port
+     - 2 core cycles, 3 after a lost bank turn
+     - 4 core cycles
+
+From the capture edge to ``burst_*`` a word takes about 3 ns plus five core cycles, 7.7 ns at
+most, or about 9 ns from its launch by the PHY, and the top writes it one cycle later. A slot
+that is at the head of its queue, with the port ready, appears at the port about 11 ns after its
+word was captured.
+
+Deskew window
+~~~~~~~~~~~~~
+
+``DESKEW_UI`` is the partition's one sizing parameter. It is planned at 8 UI and allowed from 4
+to 16. It sets the slip history and the slip muxes, and so most of the partition's rck logic,
+but throughput does not depend on it. It is set after the first synthesis to bring the block
+nearest 97,000 placed cells. The chosen value and the cell counts are in the run record of the
+first synthesis.
+
+Resets
+------
+
+Every domain has its own reset. ``core_rst_n`` resets the core side of every partition and all
+of the top. ``rckK_rst_n`` resets the rck side of partition ``K``. Each is asserted
+asynchronously and released through a two-flop reset synchronizer (``rdp_reset_sync``) in its
+own domain, so internally a reset ends two clock edges after its pin rises, or three if the
+release falls in the sampling window. Functional flops use synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset. No port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Item
+     - Core reset
+     - rck reset of partition K
+   * - PHY words of a partition
+     - dropped at R0 for every partition until settings are reloaded
+     - dropped at R0 for partition K until settings are reloaded
+   * - R0 to R3, slip history, lost count
+     - cleared in every partition (through the synchronized core reset)
+     - cleared in partition K
+   * - clock-crossing FIFO
+     - held empty in every partition
+     - held empty in partition K, entries not yet read are lost
+   * - C0 to C2, ``burst_*``
+     - cleared
+     - beats already past the FIFO still come out, and the top drops them once K is blocked
+   * - settings transfer
+     - request and acknowledge cleared, dirty set, reload after release
+     - the same, for partition K
+   * - ``stat_live``
+     - 0 until reloaded
+     - 0 for K until reloaded
+   * - settings registers ``SLIP_p_n``, ``LANE_CTRL_p``
+     - reset to 0, so the rck side loads zeros after release
+     - kept, and loaded again after release
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``, every counter
+     - reset to 0
+     - kept, K's events are counted
+   * - blocked flags
+     - set for every pseudo-channel, arming cleared
+     - K set, others unchanged
+   * - slot busy bitmap
+     - every slot FREE
+     - unchanged, K's slots return to FREE as their poisoned entries are read
+   * - write-slot FIFOs
+     - empty
+     - FIFO K flushed, each normal entry retired as poisoned
+   * - order queues, head pointers, head windows
+     - every entry invalid, heads at position 0
+     - unchanged, both ports keep running
+   * - turn bits
+     - port 0 first
+     - unchanged
+   * - port registers and skid entries
+     - empty, ``rdP_valid`` 0
+     - unchanged
+   * - ``tagP_ready``
+     - 0, rises within two cycles after release
+     - unchanged, tags for K return poisoned
+   * - register port
+     - ``cfg_ack`` and ``irq`` 0, a request still held at release is served after it
+     - unchanged
+   * - SRAM contents
+     - kept, but no slot holds valid data
+     - kept
+
+After a core reset the controller numbers positions from 0 again on both ports and must resume
+each pseudo-channel before it sends tags whose reads it will issue.
+
+Clocking
+--------
+
+The core tree
+~~~~~~~~~~~~~
+
+``core_clk`` enters on the north edge of the block. The top's tree is planned at about 300 ps
+from the block pin to each partition's ``core_clk`` pin, and the partition's own tree at about
+220 ps from that pin, which keeps insertion under the 590 ps limit with 70 ps to spare. The
+top's own registers are balanced to the same total, so flip-flop skew stays under 80 ps inside
+a partition and under 100 ps across the block. Skew is counted on flip-flop clock pins. SRAM
+clock pins are reported against their planned offsets.
+
+The SRAM read clocks are balanced with the port registers, because the read, its wire and the
+slot select share one cycle before the port flops. The SRAM write clocks are taken about 100 ps
+early. That turns the SRAM's 50 ps write hold into margin against the short paths from the
+partitions' output flops, which sit just south of the SRAMs, and still leaves over 400 ps of
+write setup.
+
+The rck trees and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has its own rck tree, planned at about 150 ps of insertion at SS and 90 ps at FF
+against the 350 ps limit. The capture flops sit on one low-skew branch. Skew across the whole
+partition must stay under 80 ps, and we aim at 50 ps.
+
+The PHY launches a word on the rck rise with a clock-to-output time of 60 to 380 ps at our pins,
+so the word is valid from 380 ps to 1,060 ps after its launching edge, and we capture it on the
+next rise. Every data bit passes the same matched delay, made longer than the rck insertion at
+every corner, about 180 ps at SS and 105 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Data at the R0 flop
+     - Capture clock at the R0 flop
+     - Setup side
+     - Hold side
+   * - SS
+     - 560 to 1,240 ps
+     - 1,150 ps
+     - 590 ps, about 500 ps after OCV, setup time and uncertainty
+     - 90 ps, about 50 ps after OCV, hold time and uncertainty
+   * - FF
+     - 485 to 1,165 ps
+     - 1,090 ps
+     - large
+     - 75 ps, about 50 ps after OCV, hold time and uncertainty
+
+Without the delay, the next word would reach the flop before the delayed clock at both corners
+and hold would fail. The article "Media-independent interface", in its section on RGMII,
+describes the same practice for a forwarded clock, a deliberate delay between clock and data so
+that the receiving flop meets setup and hold. We put the delay on the data, inside the block,
+and make it identical for every bit. Note that the edge is not centered in the eye. It sits
+about 250 ps late of center at SS, because a longer string would add lane-to-lane spread. The
+data-to-clock arrival spread across the 42 lanes must stay under 40 ps at SS and FF, since the
+PHY trains each lane at its own boundary and assumes the block adds no lane-to-lane offset. With
+one string per bit and one branch for all capture flops, the spread is the string mismatch plus
+the skew of that branch.
+
+Port timing budgets
+~~~~~~~~~~~~~~~~~~~
+
+Core-clock budgets count from the mean clock arrival at our registers. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside
+     - Left inside the 941 ps cycle
+   * - tag inputs to their registers
+     - 470 ps input delay
+     - 441 ps, less 30 ps of uncertainty and the flop setup
+   * - read port outputs
+     - 425 ps output delay
+     - 486 ps for clock-to-output and wire, less uncertainty
+   * - ``rdP_ready`` to the port and skid register enables
+     - 380 ps input delay
+     - 531 ps for the fanout to about 1,100 enables
+   * - SRAM read to port register
+     - none
+     - about 600 ps for the wire and select after 240 ps of derated clock-to-output
+   * - ``burst_*`` to SRAM write pins
+     - valid 250 ps after the mean clock at the partition
+     - about 560 ps, with the write clock 100 ps early
+
+The SRAM figures rest on the kit's typical-only Liberty model of ``fakeregfile_128x64``
+(218 ps clock-to-output) and are estimates.
+
+Scan clocking
+~~~~~~~~~~~~~
+
+The kit's scan flops check D with no condition on SE, so mode ``shift`` also times every
+functional path at ``scan_clk``, the rck to core crossings and the partition boundary included.
+We therefore hang every register on one tree in test mode. The top's clock mux selects
+``scan_clk`` at the root of the core tree, and the partitions' ``core_clk`` pins are fed from
+that tree. Inside a partition the rck mux selects the ``core_clk`` pin in test mode, through a
+branch buffered to match the core tree. Capture is ``test_mode`` 1 and ``scan_en`` 0 on the same
+clock.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind the ``rdp_clock_gate`` wrapper, with the test enable
+on ``scan_en``. They gate the FIFO entries, the ECC stage registers, the order-queue entries, the
+port and skid registers and the configuration registers.
+
+Floorplan
+---------
+
+The outline is a wide rectangle. The four partitions sit along the south edge, which abuts the
+PHY, in order ``u_pc0`` to ``u_pc3`` from west to east, with channels of 6 um between them. The
+north band holds the 16 SRAMs and the top logic, with the tag, read, register, clock and scan
+pins on the north edge. Partitions route up to M6 and the top up to M7. The base die's NoC
+crosses the block on M7, so one third of the M7 tracks are blocked over the whole outline by a
+regular pattern of routing obstructions. M8 and M9 carry power.
+
+The band is arranged by bit slice, not by bank. Slice column ``k`` holds SRAM ``k`` of every
+bank, the crossbar for those 64 bits and the port registers for bits ``64k`` to ``64k+63`` of
+each slot, with those pins on the north edge above it. The critical read path then stays inside
+one column. The long wires are on the write side, where a burst from partition ``p`` spreads
+across the band with a whole cycle to spare. In each column the SRAMs stand in mirrored pairs
+whose pin edges face a shared logic channel. Queues, slot state and registers sit in the middle
+of the band, and each partition's settings registers sit above that partition.
+
+The band's height is set by horizontal tracks, not by the SRAM height. Each partition sits
+under roughly one slice column, so partitions 0 and 1 each send 128 bits east across the middle
+of the band and partitions 2 and 3 each send 128 bits west. With the write addresses and enables
+that makes about 580 nets. The SRAM
+(8.36 x 33.6 um) blocks M1 to M4, so over the SRAM row only M6 runs horizontally, 525 tracks at
+the 64 nm pitch. A routing strip of about 15 um between the partitions and the SRAM row adds
+about 230 tracks on M6, 310 on M4 and 410 on M2, and it also holds the write-side logic. M6
+carries no power over the band.
+
+.. list-table:: First estimate of the outline
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - partition
+     - about 55 um wide and 105 um tall at 56% utilization
+   * - band
+     - about 55 um tall (33.6 um SRAM row, 15 um strip, pin rows)
+   * - block
+     - about 240 x 160 um (four partitions and three 6 um channels wide)
+
+The outline is not fixed by these figures. The floorplan scripts compute it from the partitions'
+cell area after synthesis, the partition utilization of 56% and the top's 52%.
+
+In a partition, the capture flops and their delay strings fill the first rows along the south
+edge, each lane beside its own eight pins, with the ``rck`` pin in the middle of the PHY pins.
+The slip and repair logic spreads north of them, the FIFO sits in the middle, and the core side
+ends at the north edge, where the ``burst_*`` pins face the band. The PHY pin order is written
+with the PHY's black-box view and is the same order as the partition's south pins.
+
+The top's grid has M8 and M9 straps over the whole block and reaches the partitions' M6 supply
+pins through M7. It is fed at points spread along the M9 straps under each power bump of the die
+above, at the bump pitch stated in the integration notes. The static drop limit of 2% is shared
+as 0.4% inside a partition and 1.6% at the top, with each SRAM counted at 2.5 mW.
+
+Test
+----
+
+Every functional flop is scanned, and the reset synchronizer flops are the only ones outside the
+chains. Chains stay within one level and one clock tree. Each partition has eight chains and the
+top twelve, 44 in all, and no chain has more than 800 flops. Scan input and output bits
+``8K+7`` to ``8K`` belong to partition ``K`` and bits 43 to 32 to the top.
+
+Verification
+------------
+
+The Python reference model in ``model/`` is written from the rules above. The self-checking
+testbench of ``rdp_top`` is written from this specification and the interface specification,
+and it checks every returned slot against the model. Its runs are listed below. None of them
+has been run against this revision of the specification yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - the sustained interleave at one burst per rck cycle per pseudo-channel, within the tag lead
+       rule, printing ``FIGURE return_gbps``
+   * - ``backpressure``
+     - random traffic with ``rdP_ready`` low for 1, 2, 3 and 10 cycles
+   * - ``deskew``
+     - slip and repair settings
+   * - ``ecc``
+     - single, double and triple bit errors, parity errors and DBI
+   * - ``rck_reset``, ``core_reset``
+     - each reset alone in mid-traffic, and an access in the first cycle after it ends
+   * - ``cfg``
+     - the register port and every register
+   * - ``protocol``
+     - tags to busy slots, bursts with no tag and position collisions
+   * - ``conflict``
+     - bank conflicts between the ports
+   * - ``reuse``
+     - slot reuse with complementary data
+   * - ``lead``
+     - a tag lead beyond the rule, printing ``FIGURE return_gbps``
+   * - ``reorder``
+     - requests A, B, C read from the DRAM as A, C, B

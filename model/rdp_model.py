@@ -377,7 +377,6 @@ class TopModel:
         if not self.blocked[pc]:
             self.blocked[pc] = True
             self.irq_status |= IRQ_PC_BLOCKED
-        self.resume_pending[pc] = False
         while self.slot_fifo[pc]:
             self._retire(pc, self.slot_fifo[pc].popleft())
 

@@ -407,6 +407,16 @@ def test_rck_reset_poisons_waiting_slots():
     assert not top.blocked[1]
 
 
+
+def test_resume_stays_armed_through_a_second_rck_reset():
+    top = live_top()
+    top.rck_reset(3)
+    top.write(rm.ADDR_PC_RESUME, 1 << 3)
+    assert top.blocked[3]
+    top.rck_reset(3)
+    top.set_live(3, True)
+    assert not top.blocked[3]
+
 def test_lost_beat_retires_slot():
     top = live_top()
     top.tag_cycle([rm.Tag(0, 0, 0, 1, 0), rm.Tag(0, 1, 0, 2, 1)])

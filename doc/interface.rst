@@ -314,10 +314,12 @@ The partition's south edge faces the PHY and its north edge the SRAM band.
      - eight chains
 
 Every ``burst_*`` and ``stat_*`` output comes from a register and is valid about 250 ps after
-the mean clock arrival at the partition. When ``burst_valid`` is 0 the other ``burst_*`` and
-``stat_*`` outputs are 0. The partition has no ready input, and the top takes every beat in the
-cycle in which it is shown. On a lost beat ``burst_poison``, ``burst_data`` and ``stat_*`` are
-not used. The ``cfg_*`` inputs are held stable by the top while a transfer is in progress.
+the mean clock arrival at the partition. When ``burst_valid`` is 0, ``burst_lost``,
+``burst_poison`` and ``stat_*`` are 0 and ``burst_data`` holds the last data beat, because its
+register is clocked for data beats only. The partition has no ready input, and the top takes
+every beat in the cycle in which it is shown. A lost beat has ``burst_poison`` at 1, ``stat_*`` at
+0 and ``burst_data`` unchanged. The ``cfg_*`` inputs may change at any time, since the partition
+keeps its own held copy for the transfer.
 
 PHY read word
 -------------

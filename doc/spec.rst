@@ -734,9 +734,12 @@ it is in reset.
    * - PHY words of a partition
      - dropped at R0 for every partition until settings are reloaded
      - dropped at R0 for partition K until settings are reloaded
-   * - R0 to R3, slip history, lost count
+   * - R0 to R3 valid flags, lost count
      - cleared in every partition (through the synchronized core reset)
      - cleared in partition K
+   * - slip history
+     - not reset, refilled by the PHY words that R0 captures while the settings load
+     - the same
    * - clock-crossing FIFO
      - held empty in every partition
      - held empty in partition K, entries not yet read are lost

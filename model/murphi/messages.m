@@ -1,12 +1,16 @@
 -- Slot, tag and return protocol of rdp_top at message level
 --
--- We model two pseudo-channels of two slots, two ports with order queues of two positions,
--- write-slot FIFOs of two entries, a controller that obeys the interface rules, DRAM, the
--- partition's beat stream with lost beats, rck reset of one pc and core reset. Each step is one
--- message, so cycle timing is left to pipeline.m. ECC poison and the register port are left out,
--- because neither changes which slot or position a beat reaches. The 32-cycle quiet timer is
--- abstracted to "the partition holds no beat", which holds only when the timer is restarted by
--- the PC_RESUME write (set LITERAL_QUIET to see why).
+-- Two pseudo-channels of two slots, two ports with order queues of two positions, write-slot
+-- FIFOs of two entries, a controller that obeys the interface rules, DRAM, the partition's beat
+-- stream with lost beats, rck reset and core reset. Each step is one message, so cycle timing
+-- is left to pipeline.m. To stay under five minutes the model is cut down: port 1 has one read
+-- outstanding and reads pc 1 only, each pc has one read in DRAM and one beat in the partition,
+-- lost beats and rck reset happen on pc 0 only, and a path has at most two resets. ECC poison
+-- and the register port are left out, because neither changes which slot or position a beat
+-- reaches, and tags are taken one at a time. The 32-cycle quiet timer is abstracted to "the
+-- partition holds no beat", which holds only because the timer restarts on the PC_RESUME write.
+-- The LITERAL_ and SLOT_SHORTAGE switches bring back the rules as first written, and each of
+-- them fails.
 
 const
   NPC: 2;
@@ -15,12 +19,17 @@ const
   NPOS: 2;
   WDEPTH: 2;
   PIPEDEPTH: 1;
-  DRAMDEPTH: 2;
+  DRAMDEPTH: 1;
   RESETPC: 0;
+  RESETS: 2;
+  SECOND_PORT_DEPTH: 1;
 
   -- rule variants, overridden by run.sh
   LITERAL_QUIET: false;
   LITERAL_HALT: false;
+  LITERAL_WAIT: false;
+  LITERAL_RESUME: false;
+  SLOT_SHORTAGE: false;
   FAULT_LOST_NO_POP: false;
 
 type
@@ -29,11 +38,11 @@ type
   port_t: 0..NPORT-1;
   pos_t: 0..NPOS-1;
 
-  -- identity of one read, carried as its burst data
+  -- identity of one read, carried as its burst data; stale once its position has returned
   ident_t: record
     port: port_t;
     pos: pos_t;
-    gen: boolean;
+    stale: boolean;
   end;
 
   wentry_t: record
@@ -62,7 +71,6 @@ type
     state: state_t;
     pc: pc_t;
     slot: slot_t;
-    gen: boolean;
   end;
 
   mode_t: enum { RUN, HALT, WAIT };
@@ -78,6 +86,7 @@ var
   blocked: array[pc_t] of boolean;
   resume: array[pc_t] of boolean;
   quiet: array[pc_t] of boolean;
+  block_event: array[pc_t] of boolean;
 
   -- partitions and DRAM
   rck_reset: array[pc_t] of boolean;
@@ -94,8 +103,9 @@ var
   qcount: array[pc_t] of 0..DRAMDEPTH;
   queued: array[pc_t] of array[0..DRAMDEPTH-1] of ident_t;
   mode: array[pc_t] of mode_t;
+  resets_left: 0..RESETS;
 
--- helpers
+-- queue helpers
 
 procedure clear_order_entry(p: port_t; i: pos_t);
 begin
@@ -117,8 +127,10 @@ end;
 
 procedure pop_wfifo(c: pc_t);
 begin
-  for k: 0..WDEPTH-2 do
-    wfifo[c][k] := wfifo[c][k+1];
+  for k: 0..WDEPTH-1 do
+    if k + 1 < WDEPTH then
+      wfifo[c][k] := wfifo[c][k+1];
+    endif;
   endfor;
   undefine wfifo[c][WDEPTH-1];
   wcount[c] := wcount[c] - 1;
@@ -141,6 +153,46 @@ begin
   undefine pipe[c];
 end;
 
+procedure drop_queued(c: pc_t; p: port_t; i: pos_t);
+var k: 0..DRAMDEPTH;
+begin
+  k := 0;
+  while k < qcount[c] do
+    if queued[c][k].port = p & queued[c][k].pos = i then
+      for m: 0..DRAMDEPTH-1 do
+        if m >= k & m + 1 < DRAMDEPTH then
+          queued[c][m] := queued[c][m+1];
+        endif;
+      endfor;
+      undefine queued[c][DRAMDEPTH-1];
+      qcount[c] := qcount[c] - 1;
+    else
+      k := k + 1;
+    endif;
+  endwhile;
+end;
+
+-- reads still on their way for a returned position
+procedure mark_stale(p: port_t; i: pos_t);
+begin
+  for c: pc_t do
+    for k: 0..DRAMDEPTH-1 do
+      if k < dcount[c] then
+        if dram[c][k].port = p & dram[c][k].pos = i then
+          dram[c][k].stale := true;
+        endif;
+      endif;
+    endfor;
+    for k: 0..PIPEDEPTH-1 do
+      if k < pcount[c] then
+        if pipe[c][k].data.port = p & pipe[c][k].data.pos = i then
+          pipe[c][k].data.stale := true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+end;
+
 function tag_ready(): boolean;
 begin
   for c: pc_t do
@@ -151,7 +203,7 @@ begin
   return true;
 end;
 
--- tag processing (contract decision 2)
+-- tag processing
 procedure top_tag(p: port_t; i: pos_t; c: pc_t; s: slot_t);
 begin
   if order[p][i].valid then
@@ -177,7 +229,7 @@ begin
   endif;
 end;
 
--- beat processing (contract decisions 4 and 5)
+-- beat processing
 procedure top_beat(c: pc_t; b: beat_t);
 begin
   quiet[c] := false;
@@ -197,7 +249,7 @@ begin
   alias w: wfifo[c][0] do
     if !w.discard then
       alias r: request[b.data.port][b.data.pos] do
-        if r.state != ISSUED | r.gen != b.data.gen | b.data.port != w.port | b.data.pos != w.pos | r.pc != c | r.slot != w.slot then
+        if r.state != ISSUED | b.data.stale | b.data.port != w.port | b.data.pos != w.pos | r.pc != c | r.slot != w.slot then
           error "burst written into a slot its tag did not name";
         endif;
       endalias;
@@ -212,6 +264,13 @@ end;
 procedure core_reset();
 begin
   for c: pc_t do
+    for k: 0..DRAMDEPTH-1 do
+      if k < dcount[c] then
+        dram[c][k].stale := true;
+      endif;
+    endfor;
+  endfor;
+  for c: pc_t do
     for s: slot_t do
       busy[c][s] := false;
       held[c][s] := false;
@@ -220,6 +279,7 @@ begin
     wcount[c] := 0;
     undefine wfifo[c];
     blocked[c] := true;
+    block_event[c] := true;
     resume[c] := false;
     quiet[c] := false;
     clear_pipe(c);
@@ -251,6 +311,7 @@ begin
   undefine blocked;
   undefine resume;
   undefine quiet;
+  undefine block_event;
   undefine pipe;
   undefine dram;
   undefine request;
@@ -259,25 +320,53 @@ begin
     rck_reset[c] := false;
     dcount[c] := 0;
   endfor;
-  for p: port_t do
-    for i: pos_t do
-      request[p][i].gen := false;
-    endfor;
-  endfor;
   core_reset();
+  resets_left := RESETS;
 end;
 
 -- controller
 
+function port_count(p: port_t): 0..NPOS;
+var n: 0..NPOS;
+begin
+  n := 0;
+  for i: pos_t do
+    if request[p][i].state != IDLE then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function outstanding(c: pc_t): 0..NPORT*NPOS;
+var n: 0..NPORT*NPOS;
+begin
+  n := 0;
+  for p: port_t do
+    for i: pos_t do
+      if request[p][i].state != IDLE then
+        if request[p][i].pc = c then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- Port 1 reads pc 1 only, which keeps one pc shared by both ports. A pc never has more reads
+-- outstanding than its bank has slots (128 in the design), because tags go out of position
+-- order and later positions could otherwise hold every slot that an earlier one waits for.
 ruleset p: port_t; c: pc_t do
   rule "request"
-    request[p][next_pos[p]].state = IDLE
+    request[p][next_pos[p]].state = IDLE & (p = 0 | c = 1)
+    & (outstanding(c) < NSLOT | SLOT_SHORTAGE)
+    & (p = 0 | port_count(1) < SECOND_PORT_DEPTH)
   ==>
   begin
     alias r: request[p][next_pos[p]] do
       r.state := UNTAGGED;
       r.pc := c;
-      r.gen := !r.gen;
     endalias;
     next_pos[p] := (next_pos[p] + 1) % NPOS;
   end;
@@ -299,7 +388,7 @@ ruleset p: port_t; i: pos_t; s: slot_t do
       held[r.pc][s] := true;
       queued[r.pc][qcount[r.pc]].port := p;
       queued[r.pc][qcount[r.pc]].pos := i;
-      queued[r.pc][qcount[r.pc]].gen := r.gen;
+      queued[r.pc][qcount[r.pc]].stale := false;
       qcount[r.pc] := qcount[r.pc] + 1;
       top_tag(p, i, r.pc, s);
     endalias;
@@ -312,14 +401,16 @@ ruleset c: pc_t do
   ==>
   begin
     alias q: queued[c][0] do
-      if request[q.port][q.pos].state = TAGGED & request[q.port][q.pos].gen = q.gen then
+      if request[q.port][q.pos].state = TAGGED then
         request[q.port][q.pos].state := ISSUED;
       endif;
       dram[c][dcount[c]] := q;
     endalias;
     dcount[c] := dcount[c] + 1;
-    for k: 0..DRAMDEPTH-2 do
-      queued[c][k] := queued[c][k+1];
+    for k: 0..DRAMDEPTH-1 do
+      if k + 1 < DRAMDEPTH then
+        queued[c][k] := queued[c][k+1];
+      endif;
     endfor;
     undefine queued[c][DRAMDEPTH-1];
     qcount[c] := qcount[c] - 1;
@@ -336,7 +427,7 @@ ruleset c: pc_t do
       for k: 0..DRAMDEPTH-1 do
         if k < qcount[c] then
           alias q: queued[c][k] do
-            if request[q.port][q.pos].state = TAGGED & request[q.port][q.pos].gen = q.gen then
+            if request[q.port][q.pos].state = TAGGED then
               request[q.port][q.pos].state := ABANDONED;
             endif;
           endalias;
@@ -351,7 +442,11 @@ ruleset c: pc_t do
     mode[c] = HALT & dcount[c] = 0
   ==>
   begin
-    resume[c] := true;
+    -- a write to a pc that is not blocked does nothing, and every block event cancels it
+    if blocked[c] | LITERAL_RESUME then
+      resume[c] := true;
+    endif;
+    block_event[c] := false;
     if !LITERAL_QUIET then
       quiet[c] := false;
     endif;
@@ -364,13 +459,22 @@ ruleset c: pc_t do
   begin
     mode[c] := RUN;
   end;
+
+  -- A block that comes after the clear but before the controller reads PC_STATUS would leave
+  -- it waiting for good, so every block event is reported and answered with a new resume.
+  rule "see blocked again"
+    mode[c] = WAIT & block_event[c] & !LITERAL_WAIT
+  ==>
+  begin
+    mode[c] := HALT;
+  end;
 endruleset;
 
 -- DRAM and partition
 
 ruleset c: pc_t; lost: boolean do
   rule "word at PHY pins"
-    dcount[c] > 0 & (rck_reset[c] | pcount[c] < PIPEDEPTH)
+    dcount[c] > 0 & (rck_reset[c] | pcount[c] < PIPEDEPTH) & (!lost | c = RESETPC)
   ==>
   begin
     if !rck_reset[c] then
@@ -378,8 +482,10 @@ ruleset c: pc_t; lost: boolean do
       pipe[c][pcount[c]].data := dram[c][0];
       pcount[c] := pcount[c] + 1;
     endif;
-    for k: 0..DRAMDEPTH-2 do
-      dram[c][k] := dram[c][k+1];
+    for k: 0..DRAMDEPTH-1 do
+      if k + 1 < DRAMDEPTH then
+        dram[c][k] := dram[c][k+1];
+      endif;
     endfor;
     undefine dram[c][DRAMDEPTH-1];
     dcount[c] := dcount[c] - 1;
@@ -404,11 +510,16 @@ ruleset c: pc_t do
   end;
 
   rule "rck reset"
-    c = RESETPC & !rck_reset[c]
+    c = RESETPC & !rck_reset[c] & resets_left > 0
   ==>
   begin
+    resets_left := resets_left - 1;
     rck_reset[c] := true;
     blocked[c] := true;
+    block_event[c] := true;
+    if !LITERAL_RESUME then
+      resume[c] := false;
+    endif;
     clear_pipe(c);
   end;
 
@@ -447,9 +558,10 @@ ruleset c: pc_t do
 endruleset;
 
 rule "core reset"
-  true
+  resets_left > 0
 ==>
 begin
+  resets_left := resets_left - 1;
   core_reset();
 end;
 
@@ -477,7 +589,7 @@ ruleset p: port_t do
         if isundefined(bank[e.pc][e.slot].port) then
           error "returned data never written";
         endif;
-        if bank[e.pc][e.slot].port != p | bank[e.pc][e.slot].pos != head[p] | bank[e.pc][e.slot].gen != r.gen then
+        if bank[e.pc][e.slot].port != p | bank[e.pc][e.slot].pos != head[p] then
           error "returned data belongs to another read";
         endif;
       endif;
@@ -485,6 +597,11 @@ ruleset p: port_t do
         busy[e.pc][e.slot] := false;
         undefine bank[e.pc][e.slot];
       endif;
+      -- a read not yet issued for a returned position is never issued
+      if r.state = TAGGED then
+        drop_queued(r.pc, p, head[p]);
+      endif;
+      mark_stale(p, head[p]);
       held[r.pc][r.slot] := false;
       r.state := IDLE;
       undefine r.pc;

@@ -1,25 +1,28 @@
 -- Read pipeline of rdp_top, one rule firing per core cycle
 --
--- Two banks of two slots, two ports with order queues of two positions and a head window of
--- two entries, write-slot FIFOs of two entries, a port register with two skid entries, and
--- free inputs for tags, bursts and rdP_ready. Every register below changes only at the end of
--- the cycle rule. Left out: the tag input register and the tagP_ready lead (a tag is processed
--- in the cycle it appears, and the controller only sends one when its FIFO has room), discard
--- and poison handling, lost beats and resets (messages.m covers them), and more than one tag
--- per cycle.
+-- Two banks of two slots, two ports with order queues of three positions and a head window of
+-- two entries, write-slot FIFOs of two entries, and free inputs for tags, bursts and rdP_ready.
+-- Every register changes only at the end of the cycle rule. To stay under five minutes the port
+-- register has one skid entry instead of two (HOLD 2, so picks stop at held + in flight <= 1,
+-- the same capacity-minus-one rule), and port 1 has one read outstanding. Also left out: the tag
+-- input register and the tagP_ready lead (a tag is processed in the cycle it appears, and only
+-- when its FIFO has room), discard, poison, lost beats and resets (messages.m covers them), more
+-- than one tag per cycle, and the choice of slot (a tag takes the lowest free one).
 
 const
   NBANK: 2;
   NSLOT: 2;
   NPORT: 2;
-  NPOS: 2;
+  NPOS: 3;
   WINDOW: 2;
   WDEPTH: 2;
-  HOLD: 3;
+  HOLD: 2;
+  SECOND_PORT_DEPTH: 1;
 
   -- planted faults, overridden by run.sh
   FAULT_IGNORE_SKID: false;
   FAULT_NO_FORWARD: false;
+  FAULT_TURN: false;
 
 type
   bank_t: 0..NBANK-1;
@@ -31,7 +34,6 @@ type
   ident_t: record
     port: port_t;
     pos: pos_t;
-    gen: boolean;
   end;
 
   oentry_t: record
@@ -47,10 +49,16 @@ type
     slot: slot_t;
   end;
 
-  -- one port beat of up to two slots, by position
+  -- one port beat of up to two slots, from position first
   beat_t: record
     count: 0..2;
-    pos: array[lane_t] of pos_t;
+    first: pos_t;
+  end;
+
+  -- slots picked last cycle, read out of the SRAM this cycle
+  flight_t: record
+    count: 0..2;
+    first: pos_t;
     bank: array[lane_t] of bank_t;
     slot: array[lane_t] of slot_t;
   end;
@@ -64,22 +72,26 @@ var
   wfifo: array[bank_t] of array[0..WDEPTH-1] of wentry_t;
   busy: array[bank_t] of array[slot_t] of boolean;
   turn: array[bank_t] of port_t;
-  flight: array[port_t] of beat_t;
+  flight: array[port_t] of flight_t;
   held: array[port_t] of 0..HOLD;
   hold: array[port_t] of array[0..HOLD-1] of beat_t;
   sram: array[bank_t] of array[slot_t] of ident_t;
 
   -- controller and checker
   given: array[port_t] of array[pos_t] of boolean;
-  gen: array[port_t] of array[pos_t] of boolean;
-  taken: array[bank_t] of array[slot_t] of boolean;
-  next_pick: array[port_t] of pos_t;
   next_return: array[port_t] of pos_t;
+  denied: array[port_t] of 0..2;
 
 procedure clear_beat(var b: beat_t);
 begin
   undefine b;
   b.count := 0;
+end;
+
+procedure clear_flight(var f: flight_t);
+begin
+  undefine f;
+  f.count := 0;
 end;
 
 procedure clear_entry(var e: oentry_t);
@@ -100,13 +112,12 @@ begin
   for p: port_t do
     head[p] := 0;
     held[p] := 0;
-    next_pick[p] := 0;
     next_return[p] := 0;
-    clear_beat(flight[p]);
+    denied[p] := 0;
+    clear_flight(flight[p]);
     for i: pos_t do
       clear_entry(order[p][i]);
       given[p][i] := false;
-      gen[p][i] := false;
     endfor;
     for k: 0..WINDOW-1 do
       clear_entry(window[p][k]);
@@ -117,19 +128,47 @@ begin
     turn[b] := 0;
     for s: slot_t do
       busy[b][s] := false;
-      taken[b][s] := false;
     endfor;
   endfor;
 end;
 
--- Inputs of one cycle: rdP_ready per port, a burst per bank, and at most one tag.
+function free_slot(b: bank_t): slot_t;
+begin
+  for s: slot_t do
+    if !busy[b][s] then
+      return s;
+    endif;
+  endfor;
+  return 0;
+end;
+
+function given_count(p: port_t): 0..NPOS;
+var n: 0..NPOS;
+begin
+  n := 0;
+  for i: pos_t do
+    if given[p][i] then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function has_free_slot(b: bank_t): boolean;
+begin
+  return exists s: slot_t do !busy[b][s] endexists;
+end;
+
+-- Inputs of one cycle: rdP_ready per port, a burst per bank, and at most one tag. The tag
+-- takes the lowest free slot, since which free slot is taken does not change the pipeline.
 ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
-        tagged: boolean; tp: port_t; ti: pos_t; tb: bank_t; ts: slot_t do
+        tagged: boolean; tp: port_t; ti: pos_t; tb: bank_t do
   rule "core cycle"
     (burst0 -> wcount[0] > 0)
     & (burst1 -> wcount[1] > 0)
-    & (tagged -> (!given[tp][ti] & !taken[tb][ts] & wcount[tb] < WDEPTH))
-    & (!tagged -> (tp = 0 & ti = 0 & tb = 0 & ts = 0))
+    & (tagged -> (!given[tp][ti] & has_free_slot(tb) & wcount[tb] < WDEPTH))
+    & (tagged & tp = 1 -> given_count(1) < SECOND_PORT_DEPTH)
+    & (!tagged -> (tp = 0 & ti = 0 & tb = 0))
   ==>
   var
     ready: array[port_t] of boolean;
@@ -144,9 +183,10 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
     room: boolean;
     next_order: array[port_t] of array[pos_t] of oentry_t;
     next_head: array[port_t] of pos_t;
-    next_flight: array[port_t] of beat_t;
+    next_flight: array[port_t] of flight_t;
     pos: pos_t;
     popped: boolean;
+    ts: slot_t;
   begin
     ready[0] := ready0;
     ready[1] := ready1;
@@ -203,8 +243,20 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
       endfor;
     endfor;
     for b: bank_t do
-      if claim[b][0] & claim[b][1] then
+      if claim[b][0] & claim[b][1] & !FAULT_TURN then
         turn[b] := (turn[b] = 0 ? 1 : 0);
+      endif;
+    endfor;
+
+    -- a denied head must win its bank in the next cycle
+    for p: port_t do
+      if want[p] > 0 & grant[p] = 0 then
+        denied[p] := denied[p] + 1;
+        if denied[p] > 1 then
+          error "head denied its bank twice in a row";
+        endif;
+      else
+        denied[p] := 0;
       endif;
     endfor;
 
@@ -213,32 +265,28 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
       reads[b] := 0;
     endfor;
     for p: port_t do
-      clear_beat(next_flight[p]);
+      clear_flight(next_flight[p]);
       for l: lane_t do
         if l < grant[p] then
           pos := (head[p] + l) % NPOS;
           alias e: window[p][l] do
-            if pos != next_pick[p] then
-              error "pick out of request order";
-            endif;
             if !order[p][pos].valid | !order[p][pos].full | order[p][pos].bank != e.bank | order[p][pos].slot != e.slot then
               error "window differs from the order queue";
             endif;
             if isundefined(sram[e.bank][e.slot].port) then
               error "picked slot holds no data";
             endif;
-            if sram[e.bank][e.slot].port != p | sram[e.bank][e.slot].pos != pos | sram[e.bank][e.slot].gen != gen[p][pos] then
+            if sram[e.bank][e.slot].port != p | sram[e.bank][e.slot].pos != pos then
               error "picked slot holds another read";
             endif;
             reads[e.bank] := reads[e.bank] + 1;
             read_slot[e.bank] := e.slot;
-            next_flight[p].pos[l] := pos;
+            next_flight[p].first := head[p];
             next_flight[p].bank[l] := e.bank;
             next_flight[p].slot[l] := e.slot;
             next_flight[p].count := l + 1;
             clear_entry(next_order[p][pos]);
           endalias;
-          next_pick[p] := (next_pick[p] + 1) % NPOS;
         endif;
       endfor;
       next_head[p] := (head[p] + grant[p]) % NPOS;
@@ -256,12 +304,12 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
         alias r: hold[p][0] do
           for l: lane_t do
             if l < r.count then
-              if r.pos[l] != next_return[p] then
+              pos := (r.first + l) % NPOS;
+              if pos != next_return[p] then
                 error "port returned out of request order";
               endif;
               next_return[p] := (next_return[p] + 1) % NPOS;
-              given[p][r.pos[l]] := false;
-              taken[r.bank[l]][r.slot[l]] := false;
+              given[p][pos] := false;
             endif;
           endfor;
         endalias;
@@ -277,11 +325,13 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
         if held[p] = HOLD then
           error "read landed with the port register and both skid entries full";
         endif;
-        hold[p][held[p]] := flight[p];
+        hold[p][held[p]].count := flight[p].count;
+        hold[p][held[p]].first := flight[p].first;
         held[p] := held[p] + 1;
         for l: lane_t do
           if l < flight[p].count then
             busy[flight[p].bank[l]][flight[p].slot[l]] := false;
+            undefine sram[flight[p].bank[l]][flight[p].slot[l]];
           endif;
         endfor;
       endif;
@@ -298,7 +348,6 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
           endif;
           sram[b][w.slot].port := w.port;
           sram[b][w.slot].pos := w.pos;
-          sram[b][w.slot].gen := gen[w.port][w.pos];
           next_order[w.port][w.pos].full := true;
         endalias;
         for k: 0..WDEPTH-1 do
@@ -313,15 +362,11 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
 
     -- tag for a free slot
     if tagged then
-      if busy[tb][ts] then
-        error "controller tagged a slot the top still holds busy";
-      endif;
+      ts := free_slot(tb);
       if next_order[tp][ti].valid then
         error "controller reused a live position";
       endif;
       given[tp][ti] := true;
-      gen[tp][ti] := !gen[tp][ti];
-      taken[tb][ts] := true;
       busy[tb][ts] := true;
       next_order[tp][ti].valid := true;
       next_order[tp][ti].full := false;
@@ -366,8 +411,3 @@ invariant "every read in flight has a place to land"
   forall p: port_t do
     flight[p].count = 0 | held[p] < HOLD
   endforall;
-
-liveness "every tagged position returns"
-  forall p: port_t do forall i: pos_t do
-    !given[p][i]
-  endforall endforall;

@@ -42,6 +42,7 @@ check() {
   fi
   if grep -q "error(s) found\|Error" "$out/$tag.log"; then
     message=$(grep -A2 "error trace for the error" "$out/$tag.log" | tail -1 | sed 's/^[[:space:]]*//')
+    [ -n "$message" ] || message=$(grep -m1 "property .* violated" "$out/$tag.log" | sed 's/^[[:space:]]*//')
     echo "$tag: error \"$message\", $states, ${seconds}s"
     return 1
   fi

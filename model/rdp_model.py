@@ -43,6 +43,7 @@ ADDR_IRQ_STATUS = 0x001
 ADDR_IRQ_ENABLE = 0x002
 ADDR_PC_STATUS = 0x003
 ADDR_PC_RESUME = 0x004
+ADDR_PC_EVENT = 0x005
 ADDR_COUNTERS = 0x010
 ADDR_TAG_ERRORS = 0x020
 ADDR_SETTINGS = 0x100
@@ -356,6 +357,7 @@ class TopModel:
         self.head = [0] * PORTS
         self.blocked = [True] * PCS
         self.resume_pending = [False] * PCS
+        self.pc_event = 0
         self.live = [False] * PCS
         self.irq_status = 0
         self.irq_enable = 0
@@ -376,9 +378,14 @@ class TopModel:
     def _block(self, pc):
         if not self.blocked[pc]:
             self.blocked[pc] = True
-            self.irq_status |= IRQ_PC_BLOCKED
+            self._block_event(pc)
         while self.slot_fifo[pc]:
             self._retire(pc, self.slot_fifo[pc].popleft())
+
+    def _block_event(self, pc):
+        self.pc_event |= 1 << pc
+        self.irq_status |= IRQ_PC_BLOCKED
+        self.resume_pending[pc] = False
 
     def _retire(self, pc, entry):
         if not entry.discard:
@@ -393,7 +400,10 @@ class TopModel:
 
     def set_live(self, pc, live):
         """stat_live of partition pc: low during its rck reset or a settings reload."""
+        falling = self.live[pc] and not live
         self.live[pc] = live
+        if falling and self.blocked[pc]:
+            self._block_event(pc)
         if not live:
             self._block(pc)
         else:
@@ -505,6 +515,8 @@ class TopModel:
             return self.irq_status
         if address == ADDR_IRQ_ENABLE:
             return self.irq_enable
+        if address == ADDR_PC_EVENT:
+            return self.pc_event
         if address == ADDR_PC_STATUS:
             blocked = sum(int(b) << p for p, b in enumerate(self.blocked))
             live = sum(int(v) << p for p, v in enumerate(self.live))
@@ -532,6 +544,8 @@ class TopModel:
             self.irq_status &= ~value
         elif address == ADDR_IRQ_ENABLE:
             self.irq_enable = value & 0xFF
+        elif address == ADDR_PC_EVENT:
+            self.pc_event &= ~value
         elif address == ADDR_PC_RESUME:
             for pc in range(PCS):
                 if value >> pc & 1:

@@ -408,14 +408,28 @@ def test_rck_reset_poisons_waiting_slots():
 
 
 
-def test_resume_stays_armed_through_a_second_rck_reset():
+def test_second_rck_reset_cancels_an_armed_resume():
     top = live_top()
     top.rck_reset(3)
+    assert top.read(rm.ADDR_PC_EVENT) == 1 << 3
+    top.write(rm.ADDR_PC_EVENT, 1 << 3)
     top.write(rm.ADDR_PC_RESUME, 1 << 3)
     assert top.blocked[3]
     top.rck_reset(3)
+    assert top.read(rm.ADDR_PC_EVENT) == 1 << 3
     top.set_live(3, True)
+    assert top.blocked[3]
+    top.write(rm.ADDR_PC_RESUME, 1 << 3)
     assert not top.blocked[3]
+
+
+def test_resume_of_an_unblocked_pc_is_ignored():
+    top = live_top()
+    top.write(rm.ADDR_PC_RESUME, 1 << 1)
+    top.beat(1, rm.Burst(data=1))
+    assert top.blocked[1]
+    assert top.read(rm.ADDR_PC_EVENT) == 1 << 1
+
 
 def test_lost_beat_retires_slot():
     top = live_top()

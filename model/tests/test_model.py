@@ -408,18 +408,16 @@ def test_rck_reset_poisons_waiting_slots():
 
 
 
-def test_second_rck_reset_cancels_an_armed_resume():
+def test_rck_reset_of_a_blocked_pc_raises_a_new_event():
     top = live_top()
-    top.rck_reset(3)
+    top.beat(3, rm.Burst(data=1))
     assert top.read(rm.ADDR_PC_EVENT) == 1 << 3
     top.write(rm.ADDR_PC_EVENT, 1 << 3)
-    top.write(rm.ADDR_PC_RESUME, 1 << 3)
-    assert top.blocked[3]
     top.rck_reset(3)
     assert top.read(rm.ADDR_PC_EVENT) == 1 << 3
-    top.set_live(3, True)
-    assert top.blocked[3]
     top.write(rm.ADDR_PC_RESUME, 1 << 3)
+    assert top.blocked[3]
+    top.set_live(3, True)
     assert not top.blocked[3]
 
 

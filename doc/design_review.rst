@@ -3,10 +3,15 @@ Design review
 
 The plan of WHIPCORD-RDP was reviewed before design work started by working concrete cases
 through it, from the requirements and the plan alone. Cases R1 to R13 come from the first
-review. Cases S1 to S4 come from a second review of the corrected plan. Every case below failed
-on the plan as it then stood, and each is fixed in the specification. The last column names the
-testbench run (``+test=NAME``), model check or flow run that covers the case. None of these has
-been run yet.
+review. Cases S1 to S4 come from a second review of the corrected plan. Cases M1 to M5 are the
+counterexamples that the protocol model check found in the rules as they were then written.
+Every case below failed on the design as it then stood, and each is fixed in the specification.
+
+The last column names the testbench run (``+test=NAME``), model or flow run that covers the
+case. Every testbench run named here passes on the RTL, the top's sign-off stages ``lock``,
+``design`` and ``bench`` pass, and ``make model`` passes, with the message model and the pipeline
+model each passing and every failing form of a rule giving its error. Flow runs that have not
+been made yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +29,8 @@ been run yet.
      - high
      - Two skid entries per port. Picks stop on the registered occupancy plus the beats in
        flight, and ``rdP_ready`` only enables registers.
-     - ``test=backpressure``, ``make model`` with ready as a free input
+     - ``test=backpressure``, and the pipeline model with ``rdP_ready`` as a free input, which
+       also catches picks that ignore the occupancy
    * - R2
      - An rck reset of one partition in mid-traffic loses the bursts in flight while their slots
        stay pending. The port stalls on them for good, or later bursts pop the wrong slots. A
@@ -34,7 +40,8 @@ been run yet.
      - Every event that breaks a tag and burst pair retires slots as full and poisoned instead
        of shifting them. Lost counts travel through the FIFO, a tag to a busy slot takes a
        discard entry, and a blocked pseudo-channel has its write-slot FIFO flushed.
-     - ``test=rck_reset``, ``test=core_reset``, ``test=protocol``
+     - ``test=rck_reset``, ``test=core_reset``, ``test=protocol``, and the message model with
+       lost beats, rck reset and core reset
    * - R3
      - About 580 write-side nets cross the middle of the bit-sliced band. Over the SRAMs only M6
        runs horizontally, so a 42 um band has too few tracks and global route overflows.
@@ -43,14 +50,15 @@ been run yet.
        the write side on M2, M4 and M6, M6 has no power over the band, and each partition's
        settings registers sit above it. The estimate becomes a 55 um band and a block of about
        240 x 160 um.
-     - first top global route, overflow per layer over the middle columns
+     - planned: global route of the first top floorplan, overflow per layer over the middle
+       columns
    * - R4
      - With one feed point per bump on M9, the static drop over the SRAM band comes to about
        4.9%, far above the top's share.
      - high
      - Feed points are spread along the M9 straps under each bump. The 2% limit is split as
        0.4% in a partition and 1.6% at the top, and the top grid is sized to meet it.
-     - ``signoff`` IR check on the first placed top and the first placed partition
+     - planned: ``signoff`` IR check on the first placed top and the first placed partition
    * - R5
      - The capture hold budget left out OCV and the flop's hold time. With the delay string
        shorter than the rck insertion, hold at SS keeps about 4 ps and fails once the tree
@@ -59,8 +67,8 @@ been run yet.
      - The matched delay is longer than the rck insertion at every corner (about 180 ps at SS
        and 105 ps at FF against 150 and 90 ps), which leaves about 50 ps of hold and 500 ps of
        setup.
-     - partition timing after clock tree synthesis at SS and FF from ``phy_data`` to R0, and
-       the arrival-spread table
+     - planned: partition timing after clock tree synthesis at SS and FF from ``phy_data`` to
+       R0, and the arrival-spread table
    * - R6
      - A partition's output flop writes an SRAM just above it. The early path is about as short
        as the SRAM's 50 ps write hold plus uncertainty and OCV, so hundreds of bits would need
@@ -68,8 +76,8 @@ been run yet.
      - medium
      - The SRAM write clocks are taken about 100 ps early and the read clocks stay balanced with
        the port registers. SRAM clock pins are reported against their planned offsets.
-     - flat timing script at SS and FF from ``burst_*`` and the write-slot FIFO to the SRAM
-       write pins
+     - planned: flat timing script at SS and FF from ``burst_*`` and the write-slot FIFO to the
+       SRAM write pins
    * - R7
      - With a toggle handshake for the settings, the shadows after a reset of one domain depend
        on whether an odd or even number of writes came before it. A write during an rck reset
@@ -78,7 +86,7 @@ been run yet.
      - A four-phase request and acknowledge that either reset clears, a reload of every setting
        after either side leaves reset, and register writes that never wait on the rck domain.
      - ``test=core_reset`` after three and after four settings writes, ``test=rck_reset`` with
-       two settings writes during the reset
+       two settings writes during the reset, both passing
    * - R8
      - The kit's scan flops check D whatever SE is, so mode ``shift`` times every functional
        path at ``scan_clk``. With separate test clock feeds the rck and core trees differ by
@@ -88,8 +96,8 @@ been run yet.
      - In test mode every register hangs on the core tree. ``scan_clk`` is muxed at its root,
        and a partition's rck mux selects the ``core_clk`` pin through a matched branch. Capture
        is ``test_mode`` 1 and ``scan_en`` 0 on the same clock.
-     - ``signoff`` timing in mode ``shift`` at SS and FF, and the flat timing script across the
-       levels
+     - planned: ``signoff`` timing in mode ``shift`` at SS and FF, and the flat timing script
+       across the levels
    * - R9
      - A state lookup one cycle ahead reads a head as pending when its burst is written in the
        same cycle. The pick then comes a cycle late, or the head is never refreshed and the port
@@ -97,21 +105,24 @@ been run yet.
      - medium
      - A registered head window of four entries per port, updated by the same cycle's writes,
        so a slot written in cycle ``t`` can be picked in ``t + 1``.
-     - ``make model`` with the burst arriving after its tag reaches the head, and the latency
-       check of ``test=workload``
+     - the pipeline model, whose window invariant fails when the window does not take the same
+       cycle's burst writes. Planned: a latency check in the testbench, since the one-cycle
+       figure comes from a simulation of the RTL outside the testbench
    * - R10
      - At two bursts per ns per port, 64 positions hold a tag lead of about 28 ns. A controller
        with a 40 ns lead would hold the block to about 720 Gb/s.
      - medium
      - The lead is derived in the specification and stated as a controller rule (below 28 ns),
        and the bank depth of 128 is shown to equal the block's 128 outstanding reads.
-     - ``test=workload`` and ``test=lead``, both printing ``return_gbps``
+     - ``test=workload`` (1,024.1 Gb/s) and ``test=lead`` (571.3 Gb/s at a lead beyond the
+       rule), both on the RTL
    * - R11
      - The top has about 6,300 flops (7,400 with R1), more than eight chains of 700 can hold.
      - medium
      - Twelve chains at the top and eight in each partition, 44 in all, with no chain over 800
        flops.
-     - flop count per chain after scan insertion at each level, and the scan shift simulation
+     - planned: flop count per chain after scan insertion at each level, and the scan shift
+       simulation
    * - R12
      - The six-entry FIFO has no spare entry. A registered full flag, a later read or a third
        synchronizer flop makes it drop one burst in every 16 rck cycles at the 16:17 ratio.
@@ -119,7 +130,8 @@ been run yet.
      - The loop is fixed, with two synchronizer flops each way, the full test taken from the
        second rck flop, and the read at the first core edge after the second core flop shows
        the entry.
-     - ``test=workload`` with the rck phase swept against ``core_clk``, ``CNT_DROPPED_p`` at 0
+     - ``test=workload``, which checks ``CNT_DROPPED_p`` at 0 with one fixed rck phase per
+       partition. Planned: the rck phase swept against ``core_clk``
    * - R13
      - The kit's Verilog model of ``fakeregfile_128x64`` is single-port and ORs a write into the
        word, so a reused slot would read old data ORed with new.
@@ -133,25 +145,73 @@ been run yet.
      - high
      - The pseudo-channel stays blocked until the controller resumes it, after its old reads
        have come back, and the partition has then been quiet for 32 core cycles.
-     - ``test=rck_reset``
+     - ``test=rck_reset``, and the message model with an rck reset in mid-traffic
    * - S2
      - After a core reset, the controller rule allowed new tags while old bursts were still
        inside the partition.
      - high
      - A core reset blocks every pseudo-channel, and the same resume rule with its 32-cycle
        quiet timer applies.
-     - ``test=core_reset``
+     - ``test=core_reset``, and the message model with a core reset in mid-traffic
    * - S3
      - One tag order set both where bursts landed and the order of return, so the controller
        could not reorder the reads of a pseudo-channel.
      - high
      - Each tag carries its request-order position. The write-slot FIFO keeps burst order and
        the order queue is written at the position.
-     - ``test=reorder``
+     - ``test=reorder``, and the message model, in which tags of one pseudo-channel go out in
+       any order
    * - S4
      - A burst that arrived before its stalled tag was dropped, and later data shifted by one
        slot.
      - high
      - An interface rule that a read is issued only after its tag handshake, and a beat that
        finds an empty write-slot FIFO blocks the pseudo-channel.
-     - ``test=protocol``, bursts with no tag
+     - ``test=protocol``, bursts with no tag, and the message model, which checks that a
+       controller that keeps the rules never causes a beat with an empty write-slot FIFO
+   * - M1
+     - After a core reset a read is still in the DRAM. Its word reaches the PHY pins and the
+       controller resumes, but the quiet timer restarted only on beats and expired long ago, so
+       the flag clears while the burst is inside the partition. The beat finds an empty
+       write-slot FIFO, or the slot of a newer tag.
+     - high
+     - The quiet timer also restarts on the resume write, and its 32 cycles outlast the time
+       from the PHY pins to ``burst_valid``.
+     - message model, whose failing form must give its error. Planned: a testbench case that
+       resumes with a burst still inside the partition
+   * - M2
+     - After a core reset the controller resumes, tags the pseudo-channel while it is still
+       blocked, and issues that read after the clear. The beat finds an empty write-slot FIFO.
+     - high
+     - From seeing a pseudo-channel blocked until seeing it clear the controller sends no tag
+       for it, and from seeing it blocked it issues no read that it had not issued before.
+     - message model. ``test=protocol`` tags a blocked pseudo-channel and checks the poisoned
+       return. Planned: a testbench case that issues such a read after the clear
+   * - M3
+     - The controller polls ``PC_STATUS`` for the clear. The flag clears and an rck reset blocks
+       the pseudo-channel again between two reads, so the controller waits for ever and its
+       position never tags.
+     - high
+     - ``PC_EVENT`` keeps every block event per pseudo-channel, and the controller answers every
+       event, with a drain and a new resume whenever the pseudo-channel is blocked.
+     - message model. Planned: a testbench case with a clear and a new block between two
+       ``PC_STATUS`` reads, once the RTL has ``PC_EVENT``
+   * - M4
+     - A resume written to a pseudo-channel that is already clear stays armed. A later rck reset
+       blocks it, a tag and read follow before the controller sees the block, and the stale
+       arming clears the flag before that read's beat, which finds an empty write-slot FIFO.
+     - high
+     - A resume for a pseudo-channel that is not blocked is ignored, and every block event
+       cancels the arming.
+     - message model. Planned: a testbench case with a resume to a clear pseudo-channel followed
+       by an rck reset
+   * - M5
+     - Both ports send positions 0 and 1 to one pseudo-channel, and the controller tags both
+       positions 1 first. They take every slot of a bank of two, positions 0 get none, and both
+       ports stop.
+     - medium
+     - A controller rule that a pseudo-channel never has more reads outstanding than its bank has
+       slots (128 = 2 x 64). The sizes meet it, and any change of queue or bank depth must keep
+       it.
+     - message model with two reads on port 1. Planned: a testbench case with out-of-order tags
+       that fill a bank while an earlier position waits

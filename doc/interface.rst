@@ -359,6 +359,11 @@ entries after all tags that were accepted at earlier edges, counting those that 
 been processed. Four is the most that one cycle can bring to one pseudo-channel, so a tag
 accepted while ``tagP_ready`` is high always finds room. Both ports see the same condition.
 
+The block looks a tag up in the cycle after its handshake, against the busy bitmap, the order
+queue and the blocked flags as they stand at the start of that cycle, and writes its write-slot
+FIFO entry, busy bit and order-queue entry at the second core edge after the handshake. Tags one
+cycle apart see each other's effects, because the lookup forwards the writes of the stage ahead.
+
 Read port
 ---------
 
@@ -440,7 +445,12 @@ ignored. Bits that a table does not name read 0. ``p`` is the pseudo-channel, 0 
      - ``PC_RESUME``
      - WO
      - 0
-     - ``[3:0]`` write 1 to resume a pseudo-channel, reads 0
+     - ``[3:0]`` write 1 to resume a blocked pseudo-channel, reads 0
+   * - 0x005
+     - ``PC_EVENT``
+     - W1C
+     - 0
+     - ``[3:0]`` block event of a pseudo-channel, one bit per pseudo-channel
    * - 0x010 + 4p
      - ``CNT_PARITY_p``
      - clear on write
@@ -510,7 +520,7 @@ unchanged.
        only counted)
    * - 4
      - ``pc_blocked``
-     - a blocked flag going from 0 to 1 (the core reset itself does not set it)
+     - a block event of any pseudo-channel, on the same cycles as ``PC_EVENT``
    * - 5
      - ``parity``
      - a data beat with ``stat_parity``
@@ -523,6 +533,11 @@ unchanged.
 
 ``irq`` is a register. It is 1 in the cycle after any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``.
+
+A block event of pseudo-channel ``p`` sets bit ``p`` of ``PC_EVENT``. It is either a blocked flag
+going from 0 to 1 (after a beat with no tag or a fall of ``stat_live``) or a fall of ``stat_live``
+of ``p`` while ``p`` is already blocked. A core reset blocks every pseudo-channel but is not an
+event. Each event also cancels a pending resume of ``p``.
 
 Rules for the memory controller
 -------------------------------
@@ -543,38 +558,61 @@ The block keeps tags and bursts paired only if the controller keeps these rules.
    the PHY pins.
 #. It changes the settings of a pseudo-channel only while that pseudo-channel has no read
    outstanding.
-#. It issues no DRAM read for a tag that it sent while the pseudo-channel was blocked. Such a
-   tag returns at once, poisoned.
+#. It never has more reads outstanding to one pseudo-channel than the pseudo-channel's bank has
+   slots, which is 128. This is met by rule 3, since the two ports together hold at most
+   2 x 64 = 128 requests. Without it, tags sent out of position order can fill a bank while an
+   earlier position waits for a slot, and both ports stop for good.
+#. It answers every block event (bit ``p`` of ``PC_EVENT``) as below, with a drain and a new
+   resume whenever ``PC_STATUS`` shows ``p`` blocked.
+#. From seeing a block event of pseudo-channel ``p`` until it sees ``p`` clear in
+   ``PC_STATUS``, it sends no tag for ``p``.
+#. From seeing ``p`` blocked in ``PC_STATUS``, it never issues a read to ``p`` that it had not
+   issued before. The positions of those reads return poisoned, because their write-slot FIFO
+   entries are flushed or were never written.
 
 Resuming a pseudo-channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A pseudo-channel is blocked after a core reset, while its partition is not live, and after a
-beat that found no tag. ``pc_blocked`` in ``IRQ_STATUS`` reports the last two, and
-``PC_STATUS`` shows the flags. To resume pseudo-channel ``p`` the controller:
+beat that found no tag. ``PC_STATUS`` shows the flags, and ``PC_EVENT`` keeps every block event.
+When bit ``p`` of ``PC_EVENT`` is set, the controller:
 
-#. stops issuing reads to ``p``
+#. writes 1 to bit ``p`` of ``PC_EVENT`` to clear it, and stops tags for ``p``
+#. reads ``PC_STATUS``, and if ``p`` is clear there, sends tags for ``p`` again and stops here
+#. drops every read to ``p`` that it has not yet issued
 #. waits until every read it issued to ``p`` has delivered its word at the PHY pins
 #. writes any settings of ``p`` that it needs (after a core reset they are 0)
 #. writes 1 to bit ``p`` of ``PC_RESUME``
-#. reads ``PC_STATUS`` until bit ``p`` of blocked is 0, and only then issues reads to ``p``
-   again.
+#. reads ``PC_STATUS`` and ``PC_EVENT`` until either bit ``p`` of blocked is 0, and then sends
+   tags for ``p`` again, or bit ``p`` of ``PC_EVENT`` is set, and then starts again at step 1
 
-The flag clears at the earliest 32 core cycles after the resume write takes effect, once
-``stat_live`` of ``p`` is 1, its write-slot FIFO is empty and no beat from ``p`` has arrived for
-32 cycles. Settings written before the resume are in force by then. Every position that was
-outstanding on ``p`` returns, poisoned where its burst was lost, so position numbering carries
-on as before.
+A pseudo-channel that is clear in step 2 has been resumed since the event, because an event
+leaves the pseudo-channel blocked and cancels any earlier resume. The event was then answered by
+that resume, and dropping reads at that point would be wrong, because their tags hold live
+write-slot FIFO entries.
 
-After a core reset every pseudo-channel is blocked, every slot is free and both ports start at
-position 0. The controller resumes each pseudo-channel as above before it issues reads. Tags it
-sends before that return poisoned.
+The flag clears at the earliest 32 core cycles after the resume write, once ``stat_live`` of
+``p`` is 1, its write-slot FIFO is empty and no beat from ``p`` has arrived for 32 cycles.
+Settings written before the resume are in force by then. A new event before the clear cancels
+the resume, so the flag stays set until the next resume. A resume write for a pseudo-channel
+that is not blocked is ignored. Every position that was outstanding on ``p`` returns, poisoned
+where its burst was lost or its read was dropped, so position numbering carries on as before.
+
+The event bit must be cleared before the drain, not after the resume. A clear written after the
+resume could remove an event that arrived in between, and the controller would then wait for a
+clear that never comes.
+
+After a core reset every pseudo-channel is blocked, every slot is free, ``PC_EVENT`` is 0 and
+both ports start at position 0. The controller takes each pseudo-channel through steps 3 to 7
+before it sends tags for it, so the reads it issued before the reset also drain. Tags it sends
+before that return poisoned.
 
 Events that meet in one cycle
 -----------------------------
 
-"Cycle" is a ``core_clk`` cycle at the top. Tags are processed in the cycle after their
-handshake, and a flag or state is read as it stands at the start of the cycle.
+"Cycle" is a ``core_clk`` cycle at the top. A flag or state is read as it stands at the start
+of the cycle. A tag is looked up in the cycle after its handshake, its lookup cycle, and its
+entries are written at the end of the cycle after that.
 
 .. list-table::
    :header-rows: 1
@@ -591,12 +629,13 @@ handshake, and a flag or state is read as it stands at the start of the cycle.
        tag's id
    * - lanes of the two ports name the same position number
      - no interaction, the ports have separate queues
-   * - a tag names a slot in the cycle in which the slot is freed
+   * - a tag's lookup cycle is the cycle in which its slot is freed
      - the tag sees the slot busy and is a busy error. A slot picked in cycle ``t`` is free for
-       tags processed from ``t + 2`` on. Rule 4 keeps the controller well clear of this
-   * - a tag enters write-slot FIFO ``p`` while a beat from ``p`` finds it empty
-     - the beat is dropped and blocks ``p``, because the tag's entry is written at the end of
-       the cycle. Rule 1 prevents this
+       tags whose lookup cycle is ``t + 2`` or later, that is whose handshake is at the end of
+       cycle ``t + 1`` or later. Rule 4 keeps the controller well clear of this
+   * - a beat from ``p`` finds write-slot FIFO ``p`` empty in the cycle at whose end a tag's
+       entry is written
+     - the beat is dropped and blocks ``p``. Rule 1 prevents this
    * - a tag enters write-slot FIFO ``p`` while a beat pops a non-empty FIFO ``p``
      - both take place
    * - a burst write, lost beat or flush marks an order-queue entry full while a pick is made
@@ -604,26 +643,30 @@ handshake, and a flag or state is read as it stands at the start of the cycle.
    * - beats from several partitions in one cycle
      - each goes to its own bank and order-queue entry, the order is free
    * - the first picks of both ports want one bank
-     - the port named by the bank's turn bit reads, and the turn passes to the other port
+     - the port named by the bank's turn bit reads, and the bit flips to the other port
    * - the first pick of one port and the second pick of the other want one bank
      - the first pick reads and the second is denied, turn bit unchanged
-   * - the second picks of both ports want one bank (their first picks granted)
-     - the turn bit decides and passes to the port that lost
+   * - the second picks of both ports want one bank left free by the first picks
+     - port 0's second pick reads and port 1's is denied, turn bit unchanged
    * - a read of a slot while a burst writes it
      - only possible for an entry of a tag error, which does not own the slot. The read returns
        the old word, and the entry is poisoned anyway
    * - ``rdP_ready`` falls in the cycle after a pick
      - the pick lands in a skid entry, nothing is lost
-   * - a pseudo-channel becomes blocked while a beat or a tag for it arrives
+   * - a pseudo-channel becomes blocked in the cycle in which a beat arrives or a tag for it is
+       in its lookup cycle
      - the beat or tag is handled as not blocked. A tag so entered is flushed later and returns
        poisoned
-   * - a resume write and a new block cause (``stat_live`` falling)
-     - the flag stays set. The write still arms the pseudo-channel and restarts the quiet
-       counter, and the flag clears only when every condition holds
+   * - a resume write and a block event of the same pseudo-channel
+     - the event wins. The pseudo-channel is not armed, the flag stays set and the event is
+       reported, so the controller answers it with a new resume
    * - the clear of a blocked flag would happen and a beat arrives
      - no clear. The beat is dropped and counted and restarts the quiet counter
-   * - a resume write for a pseudo-channel that is not blocked
-     - no effect
+   * - a resume write for a pseudo-channel that is not blocked, including one that becomes
+       blocked in that cycle
+     - ignored. A block in that cycle is an event, which the controller answers
+   * - a bit of ``PC_EVENT`` is set in the cycle in which a 1 is written to it
+     - set wins, the bit stays 1
    * - a lost beat with a discard entry at the head of its FIFO
      - the discard entry is popped and nothing else happens
    * - a tag for a blocked pseudo-channel names a position that is already valid
@@ -663,9 +706,9 @@ Ports during a reset
    * - ``cfg_ack``, ``cfg_rdata``
      - ``cfg_ack`` low during the reset, every register back to its reset value
      - unchanged
-   * - ``irq``
+   * - ``irq``, ``PC_EVENT``
      - 0
-     - raised if ``pc_blocked`` is enabled
+     - bit K of ``PC_EVENT`` set, ``irq`` raised if ``pc_blocked`` is enabled
 
 A reset ends internally two ``core_clk`` (or ``rckK``) edges after its pin rises, or three if the
 release falls in the synchronizer's sampling window. The first access after that is served by

@@ -453,8 +453,13 @@ returns data in request order. Each port has two tag lanes. Tags that arrive in 
 taken in the order port 0 lane 0, port 0 lane 1, port 1 lane 0, port 1 lane 1, and this order
 counts as the burst order for tags of one pseudo-channel.
 
-The tag inputs are registered and processed in the next cycle. Each tag is checked in this
-order, against the state left by earlier tags of the same cycle.
+The tag pipeline has three stages. The tag inputs are registered at the handshake edge. In the
+next cycle every state that a tag depends on (the busy bitmap, the valid bits of its port's order
+queue and the blocked flag of its pseudo-channel) is looked up as it stands at the start of that
+cycle, with the writes of the stage ahead forwarded and the earlier lanes of the same cycle taken
+into account. The decision is registered at the next edge and written in the cycle after, so the
+write-slot FIFO entry, the busy bit and the order-queue entry of a tag are in place at the second
+core edge after its handshake. Each tag is checked in this order.
 
 #. If its position is already valid in its port's order queue, it is a position error. The
    order queue and slot are left alone. If the pseudo-channel is not blocked, the tag takes a
@@ -524,15 +529,23 @@ Picks are made from the registered window and the registered port occupancy.
 * It also asks for entry 1 if it asks for entry 0, entry 1 is valid and full, and the two
   entries are in different banks (different pseudo-channels).
 * Each bank serves one read per cycle.
-* First picks are served before second picks. When the first picks of both ports want one bank,
-  the bank's turn bit decides, and it then passes to the port that lost. The same holds when the
-  second picks of both ports want one bank.
-* A second pick is denied when its bank is taken by the other port's first pick, and when its
-  own port's first pick is denied.
+* The first picks of both ports are arbitrated first. When they want one bank, the bank's turn
+  bit decides, and the bit flips on every such contest, so it then names the port that lost.
+* Second picks then take only the banks that the first picks left free, port 0's second pick
+  before port 1's. They never change a turn bit.
+* A second pick is denied when its own port's first pick is denied.
 
 A pick reads every entry the same way, whether its data came from a burst or it was retired.
-Turn bits start at port 0 after a core reset. Because a port whose first pick loses holds the
-turn next time, the head is served at most one cycle late by a conflict.
+Turn bits start at port 0 after a core reset. Only another first pick can take a first pick's
+bank, and the loser holds the turn next time, so a head is served at most one cycle late by a
+conflict. Second picks are a bonus on top of that and may wait longer.
+
+As an example, let port 0 have its two heads in banks 1 and 2 and port 1 its two heads in banks
+2 and 1. The first picks want banks 1 and 2, do not meet and are both granted. Both second picks
+then find their bank taken and are denied, so each port returns one slot in this cycle and
+both banks are busy. If port 1's heads were in banks 1 and 3 instead, with the turn of bank 1
+at port 0, port 0 would read banks 1 and 2. Port 1 would read nothing, because its denied first
+pick drops its second, and the turn bit of bank 1 would flip to port 1 for the next cycle.
 
 A pick in cycle ``t`` drives the SRAM read enable and address in ``t``. In ``t + 1`` the data
 passes the 4:1 slot select into the port register or a skid entry, the head pointer has moved,
@@ -565,22 +578,45 @@ blocked:
 * new tags for ``p`` are handled as in rule 2 under `Tags`_, so they return at once, poisoned
 
 The controller resumes a pseudo-channel by writing 1 to its bit of ``PC_RESUME``, once every read
-it issued to that pseudo-channel has delivered its word at the PHY pins and it has stopped
-issuing reads there. The write arms the pseudo-channel and restarts its quiet counter, which
-also restarts on every beat from it. The flag clears in the first cycle in which the
-pseudo-channel is armed, ``stat_live`` is 1, its write-slot FIFO is empty, the quiet counter has
-reached 32 core cycles and no beat arrives. A core reset clears the arming. A fall of
-``stat_live`` keeps it, and the flag then waits until ``stat_live`` is 1 again. A resume write
-for a pseudo-channel that is not blocked has no effect.
+it issued to that pseudo-channel has delivered its word at the PHY pins. The write arms the
+pseudo-channel and restarts its quiet counter, which also restarts on every beat from it. The
+flag clears in the first cycle in which the pseudo-channel is armed, ``stat_live`` is 1, its
+write-slot FIFO is empty, the quiet counter has reached 32 core cycles and no beat arrives. A
+resume write for a pseudo-channel that is not blocked is ignored.
+
+Every block event is reported per pseudo-channel, in ``PC_EVENT`` and in the ``pc_blocked`` bit of
+``IRQ_STATUS``. An event is a pseudo-channel going from unblocked to blocked, or a fall of
+``stat_live`` while it is already blocked. Each event cancels the arming and leaves the
+pseudo-channel blocked, so only a resume written after the event can clear it. A core reset
+blocks every pseudo-channel and clears the arming, but it is not an event, since ``PC_EVENT`` and
+``IRQ_STATUS`` are reset with it. The controller resumes every pseudo-channel after it.
+
+The controller answers every event. From seeing it until it sees the pseudo-channel clear in
+``PC_STATUS`` it sends no tag there. It then reads ``PC_STATUS``. If the pseudo-channel is
+clear, a resume written after the event has already answered it. If it is blocked, the
+controller drops every read to it that it has not yet issued, drains the reads it has issued and
+writes a new resume. With no read issued after that point, the drain covers every word that can
+still reach the partition, and the dropped reads return poisoned from the flush.
+
+As an example, ``rck2_rst_n`` pulses in mid-traffic. Pseudo-channel 2 becomes blocked, bit 2 of
+``PC_EVENT`` and ``pc_blocked`` are set, and ``irq`` rises if enabled. The controller clears bit 2
+of ``PC_EVENT``, stops tags for 2 and finds 2 blocked in ``PC_STATUS``. It drops the reads to 2
+that it had tagged but not yet issued, waits until the words of the reads it had issued to 2 have
+left the PHY and writes bit 2 of ``PC_RESUME``. Meanwhile FIFO 2 is flushed, and every position
+waiting on 2 returns poisoned. The flag clears at the earliest 32 cycles after the resume write,
+once the partition has reloaded its settings and ``stat_live`` is 1. If the reset pulses again
+before that, bit 2 of ``PC_EVENT`` is set again, the arming is gone, and the controller repeats
+the drain and the resume.
 
 The 32 cycles cover the words still inside the partition when the controller writes the resume.
 A word takes about 9 ns from its launch by the PHY to ``burst_*``, and beats leave the partition
 back to back, so no gap inside the partition is longer than about ten core cycles. Counting
-from the resume write also lets settings written before the resume reach the rck side first (about 15
-core cycles, see `Settings crossing`_).
+from the resume write also lets settings written before the resume reach the rck side first
+(about 15 core cycles, see `Settings crossing`_).
 
-This rule closes four cases from the design review (S1 to S4 in the design review table), in which
-an earlier version of the design could mispair tags and bursts.
+These rules close four cases from the design review (S1 to S4 in the design review table), in
+which an earlier version of the design could mispair tags and bursts, and the five cases that the
+model check found (see `Protocol model check`_).
 
 * After an rck reset, a read still in flight could write its data into the slot of a newer tag.
   Now the pseudo-channel stays blocked until its old reads have come back and the partition has
@@ -597,8 +633,10 @@ Counters and interrupts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each event that breaks a pair, and each parity or ECC event, is counted per pseudo-channel and
-raised on ``irq`` through ``IRQ_STATUS`` and ``IRQ_ENABLE``. The register map and the outcome of
-events that meet in one cycle are in the interface specification.
+raised on ``irq`` through ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS`` has one
+``pc_blocked`` bit for all four pseudo-channels, so block events are also kept per
+pseudo-channel in ``PC_EVENT``. The register map and the outcome of events that meet in one
+cycle are in the interface specification.
 
 Sizes and margins
 -----------------
@@ -614,11 +652,13 @@ every 17 core cycles, or 94%. That holds when the heads of the two ports fall in
 banks. The controller's sustained interleave has port 0 alternate pseudo-channels 0 and 1 and
 port 1 alternate 2 and 3. Each port's two heads are then in two banks of its own, no bank is
 ever shared, and the block returns the full arriving rate. The testbench's ``workload`` run
-measures it and must report at least 1,014 Gb/s.
+measures it and must report at least 1,014 Gb/s. On the RTL it reports 1,024.1 Gb/s over its
+2,400 ns window.
 
-Random traffic loses bank cycles to conflicts and to pairs of heads in one bank. Its rate
-depends on the pattern. It has not been measured yet and will be taken from the testbench's
-random run.
+Random traffic loses bank cycles to conflicts and to pairs of heads in one bank, so its rate
+depends on the pattern. The ``backpressure`` run, with random pseudo-channels and ``rdP_ready``
+low for 1, 2, 3 and 10 cycles at random, returns 580.6 Gb/s on the RTL. That figure includes the
+ready stalls. The rate of random traffic with ready held high has not been measured.
 
 Tag lead
 ~~~~~~~~
@@ -626,8 +666,8 @@ Tag lead
 The tag lead is the time from a tag's handshake to its burst's arrival at the top. Two
 structures limit it.
 
-* The write-slot FIFO holds an entry from the cycle after the tag handshake until the burst
-  pops it. ``tagP_ready`` keeps room for four entries, because four tags can name one
+* The write-slot FIFO holds an entry from the second core edge after the tag handshake until
+  the burst pops it. ``tagP_ready`` keeps room for four entries, because four tags can name one
   pseudo-channel in one cycle, so 28 entries can wait. At one burst per ns per pseudo-channel
   they cover a lead of 28 ns.
 * The order queue holds a position from the tag handshake until the port returns it, which is
@@ -638,14 +678,24 @@ The FIFO is the tighter, so the lead must stay below 28 ns. Beyond it ``tagP_rea
 often, and the rate drops to about 28 ns divided by the lead, times 1,024 Gb/s. A lead of
 40 ns would cap the block near 720 Gb/s. The rule that the controller must follow is stated in
 the interface specification, and the testbench runs ``workload`` within it and ``lead`` beyond
-it.
+it. The ``lead`` run uses 40 ns from the tag handshake to the launch of the word at the PHY,
+about 49 ns to the top, where the estimate gives about 585 Gb/s. On the RTL it returns
+571.3 Gb/s.
 
 Bank depth
 ~~~~~~~~~~
 
-Each port has at most 64 requests outstanding, so the block has at most 128. A bank has 128
-slots, so even if every outstanding read targets one pseudo-channel, its bank has a slot for
-each, and no mix of pseudo-channels can run a bank out of slots.
+A pseudo-channel must never have more reads outstanding than its bank has slots. This is a
+rule for correctness, not only for throughput. The controller may tag the reads of one
+pseudo-channel out of position order, and if the bank then runs out of slots, the later
+positions can hold every slot while an earlier position waits for one. That earlier position
+never fills, the port never moves past it, and the slots are never freed (case M5 in the design
+review table).
+
+Each port has at most 64 requests outstanding, so the block has at most 128 = 2 x 64. A bank has
+128 slots, so even if every outstanding read targets one pseudo-channel, its bank has a slot for
+each, and the rule holds by construction. Any change to the order-queue depth or the bank depth
+must keep the bank at least as deep as the two queues together.
 
 FIFO and queue depths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -696,14 +746,22 @@ Latency
    * - ``burst_*`` to a pick of its slot
      - 1 core cycle
      -
+   * - pick to ``rdP_valid``
+     - 2 core cycles
+     -
    * - head of the order queue to the read port
      - 2 core cycles, 3 after a lost bank turn
      - 4 core cycles
+   * - tag handshake to its FIFO entry, busy bit and order-queue entry
+     - 2 core edges
+     -
 
-From the capture edge to ``burst_*`` a word takes about 3 ns plus five core cycles, 7.7 ns at
-most, or about 9 ns from its launch by the PHY, and the top writes it one cycle later. A slot
-that is at the head of its queue, with the port ready, appears at the port about 11 ns after its
-word was captured.
+The three core-cycle figures of the top (burst to pickable, pick to ``rdP_valid`` and head to
+port) were measured in a simulation of the RTL with the port ready. The others follow from the
+pipeline. From the capture edge to ``burst_*`` a word takes about 3 ns plus five core cycles,
+7.7 ns at most, or about 9 ns from its launch by the PHY, and the top writes it one cycle later.
+A slot that is at the head of its queue, with the port ready, appears at the port about 11 ns
+after its word was captured.
 
 Deskew window
 ~~~~~~~~~~~~~
@@ -755,9 +813,9 @@ it is in reset.
    * - settings registers ``SLIP_p_n``, ``LANE_CTRL_p``
      - reset to 0, so the rck side loads zeros after release
      - kept, and loaded again after release
-   * - ``IRQ_STATUS``, ``IRQ_ENABLE``, every counter
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``, ``PC_EVENT``, every counter
      - reset to 0
-     - kept, K's events are counted
+     - kept, K's events are counted and set bit K of ``PC_EVENT``
    * - blocked flags
      - set for every pseudo-channel, arming cleared
      - K set, others unchanged
@@ -786,8 +844,8 @@ it is in reset.
      - kept, but no slot holds valid data
      - kept
 
-After a core reset the controller numbers positions from 0 again on both ports and must resume
-each pseudo-channel before it sends tags whose reads it will issue.
+After a core reset the controller numbers positions from 0 again on both ports and must drain
+and resume each pseudo-channel before it sends tags whose reads it will issue.
 
 Clocking
 --------
@@ -962,8 +1020,11 @@ Verification
 
 The Python reference model in ``model/`` is written from the rules above. The self-checking
 testbench of ``rdp_top`` is written from this specification and the interface specification,
-and it checks every returned slot against the model. Its runs are listed below. None of them
-has been run against this revision of the specification yet.
+and it checks every returned slot against the model. Its runs are listed below. Every run
+passes on the RTL, and so do the top's sign-off stages ``lock``, ``design`` and ``bench``
+(``signoff run --only lock,design,bench``). That RTL predates three rules of this revision:
+``PC_EVENT``, the cancelling of an arming by a block event, and second picks that take only
+banks left free with port 0 first. No run covers those three yet.
 
 .. list-table::
    :header-rows: 1
@@ -993,3 +1054,220 @@ has been run against this revision of the specification yet.
      - a tag lead beyond the rule, printing ``FIGURE return_gbps``
    * - ``reorder``
      - requests A, B, C read from the DRAM as A, C, B
+
+Protocol model check
+--------------------
+
+The slot, tag and in-order return protocol was model-checked in Murphi before the top's RTL was
+written. There are two models. The message model takes one message or event per step and covers
+the controller, the DRAM, the partitions and the top's rules for tags, beats, blocking and
+resume. The pipeline model takes one core cycle per step and covers the top's tables as the read
+side uses them. ``make model`` builds both with rumur and runs them outside CI, with four threads
+and a limit of 300 s per model. It also runs each model with planted faults and with the earlier
+forms of the rules that the models broke, and it passes only when both models pass and every one
+of those runs ends in its error.
+
+The message model
+~~~~~~~~~~~~~~~~~
+
+The model is run with two pseudo-channels of two slots each, two ports with two positions each,
+a write-slot FIFO of two entries, one beat held inside a partition and one read in the DRAM per
+pseudo-channel. Port 0 reads both pseudo-channels, while port 1 reads only pseudo-channel 1 and
+has one read outstanding. Lost beats and rck resets happen on pseudo-channel 0 only, and a path
+has at most two resets (an rck reset of pseudo-channel 0 or a core reset).
+
+The controller numbers the requests of each port in order, chooses the pseudo-channel and sends
+the tags of one pseudo-channel in any order, which is how a DRAM reorder (A, B, C read as A, C,
+B) appears here. It issues a read only after its tag handshake, and each pseudo-channel returns
+its reads in tag order. ``tagP_ready`` is modelled as room in every write-slot FIFO. The top
+follows the rules of `Tags`_, `Write-slot FIFO and burst writes`_ and `Blocked pseudo-channels`_,
+and the read ports return in position order. The model checks:
+
+* ownership: a slot has at most one owning order-queue entry and is busy exactly while it is
+  owned, every normal FIFO entry points at its own waiting owner, and a controller that keeps the
+  rules never causes a busy or position error
+* data: a burst is written only into the slot named by the tag of its own read, and every return
+  without poison carries its own read's data from an owning entry
+* order: each port returns its positions in request order, with the id of the tag
+* that a controller that keeps the rules never causes a beat with an empty write-slot FIFO
+* that no state deadlocks, and that from every state a state can be reached in which every
+  position has returned and nothing is outstanding
+
+The pipeline model
+~~~~~~~~~~~~~~~~~~
+
+The model is run with two banks of two slots, two ports with three positions each (port 1 with
+one read outstanding), a head window of two entries, a write-slot FIFO of two entries and a port
+register with one skid entry. A port then picks only when its held beats plus the beat in flight
+are at most 1, which is the design's rule of capacity less one at a smaller capacity. The model
+holds the order queue by position, the registered head window, the write-slot FIFO, the busy
+bitmap and the turn bits. Each cycle it makes the picks of `Order queues, head window and
+picks`_, reads the SRAM in the pick cycle and lands the data in the next, clears the busy bit at
+landing and applies the occupancy rule. ``rdP_ready`` and the bursts of each bank are free
+inputs, one tag is accepted per cycle, and burst writes are forwarded into the window. The model
+checks:
+
+* that every read in flight has a free place to land
+* that picks and returns follow position order, with one read per bank per cycle
+* that a picked slot holds its own data, and that no slot is read and written in one cycle
+* that the window equals the order queue at the head in every cycle, so a slot written in cycle
+  ``t`` is seen full in ``t + 1``
+* that a head denied its bank is granted in the next cycle
+
+The pipeline model arbitrates the banks in one round, in which every pick claims its bank at
+once, the turn holder wins a bank claimed by both ports and a port whose first pick loses drops
+its second. The two-round rule of `Order queues, head window and picks`_ came after the model
+run and has not been checked in the model yet.
+
+Runs
+~~~~
+
+The figures below come from one ``make model`` run unless the table says otherwise. The machine
+was shared with other jobs, so the times are pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Sizes
+     - Result
+     - States
+     - Time
+   * - message
+     - as above
+     - pass
+     - 1,557,577
+     - 73 s
+   * - pipeline
+     - as above
+     - pass
+     - 637,171
+     - 73 s
+   * - pipeline, outside ``make model`` on three threads
+     - four positions, port register and two skid entries, write-slot FIFO of one
+     - pass
+     - 3,278,274
+     - 520 s
+   * - pipeline, outside ``make model``
+     - three slots per bank
+     - pass
+     - 2,465,321
+     - 282 s
+   * - message, outside ``make model``
+     - DRAM depth 2, two reads outstanding on port 1
+     - stopped, no error, not complete
+     - 9.7 to 15 million explored
+     - over 300 s
+
+The run with the design's own port capacity and the run with three slots per bank are kept out
+of ``make model`` because they take close to or over five minutes. The larger message model was
+stopped, so it counts as not run.
+
+Each model is also run with a planted fault, and each planted fault is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+   * - a lost beat does not pop the write-slot FIFO (message model)
+     - a burst written into a slot that its tag did not name
+   * - picks ignore the port occupancy (pipeline model)
+     - a read in flight with no place to land
+   * - the head window does not take the same cycle's burst writes (pipeline model)
+     - the window differing from the order queue at the head
+   * - turn bits never flip (pipeline model, three slots per bank)
+     - a head denied its bank twice in a row
+
+With two slots per bank a port cannot claim one bank in two cycles running, so the fairness
+check can only fail in the runs with three slots per bank.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model leaves out:
+
+* cycle timing and the length of the quiet timer, which it abstracts as expiring only once the
+  partition is empty
+* ECC poison, which only rides with the data
+* several tag lanes in one cycle, so the rule for a slot named by an earlier lane of the same
+  cycle is not exercised
+* the register port
+* lost counts above 1, rck resets of pseudo-channel 1, more than two resets on a path and port 1
+  reading pseudo-channel 0
+* a beat that reaches the top in the cycle in which ``stat_live`` falls (a fall blocks at once
+  and clears the partition's beats)
+
+The pipeline model leaves out:
+
+* the tag input register and the lead of ``tagP_ready`` (a tag is processed in its own cycle and
+  is sent only when its FIFO has room)
+* discard entries, poison, lost beats and resets, which the message model covers
+* more than one tag per cycle, the choice of slot (the lowest free slot is used) and a window of
+  more than two entries
+* bursts for which no FIFO entry exists
+
+Counterexamples and the rules they produced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first models followed the rules as they were then written, and five of those rules failed.
+Each failing form is kept as a setting of the model, and ``make model`` requires its error. They
+are cases M1 to M5 in the design review table.
+
+M1, quiet timer restarted by beats only. After a core reset a read to pseudo-channel 0 is still
+in the DRAM. Its word reaches the PHY pins, the controller writes ``PC_RESUME``, and because the
+timer expired long ago the flag clears at once while the burst is still inside the partition. The
+beat then finds an empty FIFO. Had a tag been accepted in between, the stale burst would have
+taken its slot. Rule: the quiet timer also restarts on the resume write, and 32 cycles exceed
+the time from the PHY pins to ``burst_valid`` (four rck cycles, two synchronizer cycles and C0
+to C2).
+
+M2, tags between seeing the block and seeing the clear. After a core reset the controller writes
+the resume and then tags pseudo-channel 0 while it is still blocked. The entry returns poisoned
+with no FIFO entry, the flag clears, and the controller issues that read, since it now comes
+after the clear. Its beat finds an empty FIFO. Rule: from seeing a pseudo-channel blocked until
+seeing it clear, the controller sends no tag for it, and from seeing it blocked it never issues
+a read that it had not issued before.
+
+M3, a controller that polls ``PC_STATUS`` for the clear. The resume is written and the flag
+clears, but an rck reset blocks the pseudo-channel again before the controller reads
+``PC_STATUS``. The controller waits for a clear that never comes, and its position never tags, a
+deadlock. Rule: every block event is kept per pseudo-channel in ``PC_EVENT``, and the controller
+answers every event, with a drain and a new resume whenever ``PC_STATUS`` shows the
+pseudo-channel blocked.
+
+M4, an armed resume that stays armed. The resume is written, an rck reset follows, the flag
+clears, and the controller writes the resume again although the pseudo-channel is clear. A later
+rck reset blocks it, a tag and read are issued before the controller sees that, and the stale
+arming with an expired timer clears the flag before that read's beat arrives, which then finds
+an empty FIFO. Rule: a resume for a pseudo-channel that is not blocked is ignored, and every
+block event cancels the arming.
+
+M5, more reads outstanding to one pseudo-channel than its bank has slots. Ports 0 and 1 each
+send positions 0 and 1 to pseudo-channel 1, and the controller tags both positions 1 first.
+They take both slots, positions 0 get none, and the heads never fill, a deadlock. Rule: a
+pseudo-channel never has more reads outstanding than its bank has slots (see `Bank depth`_).
+
+One more trace was a fault of the message model itself. A one-bit generation tag on queued reads
+aliased and made a stale read look current. The model now marks the in-flight reads of returned
+positions as stale instead.
+
+Decisions the modelling forced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing the models needed these decisions, which this specification now states.
+
+* The crossed case of the example in `Order queues, head window and picks`_ left both banks idle
+  under one-round arbitration. That loses throughput only, but it is why first picks are now
+  arbitrated before second picks.
+* The beat in flight in the occupancy rule is the one beat picked in the previous cycle, and the
+  rule, held beats plus that beat at most capacity less one, is checked from registers.
+* A busy bit clears at the end of the landing cycle, while the controller frees a slot only when
+  the read port returns it, which is always later. With a controller that keeps the rules, a tag
+  therefore never meets its slot in the cycle of the clear.
+* A tag is tested for a position error before the blocked and busy tests, and a position error
+  for a blocked pseudo-channel gets no FIFO entry.
+* A read that was not yet issued for a position that has already returned poisoned is never
+  issued (rule M2 makes this part of the controller's rules).
+* Every poisoned return carries the ``{pc, slot}`` of its tag, also when the entry does not own
+  the slot.

@@ -6,11 +6,13 @@
 -- is left to pipeline.m. To stay under five minutes the model is cut down: port 1 has one read
 -- outstanding and reads pc 1 only, each pc has one read in DRAM and one beat in the partition,
 -- lost beats and rck reset happen on pc 0 only, and a path has at most two resets. ECC poison
--- and the register port are left out, because neither changes which slot or position a beat
--- reaches, and tags are taken one at a time. The 32-cycle quiet timer is abstracted to "the
--- partition holds no beat", which holds only because the timer restarts on the PC_RESUME write.
--- The LITERAL_ and SLOT_SHORTAGE switches bring back the rules as first written, and each of
--- them fails.
+-- is left out, because it does not change which slot or position a beat reaches, and tags are
+-- taken one at a time. Of the register port only PC_EVENT, PC_STATUS and PC_RESUME are kept.
+-- The controller reads and clears PC_EVENT in one step and writes PC_RESUME in another, so an
+-- event can fall between them. The 32-cycle quiet timer is abstracted to "the partition holds
+-- no beat", which holds only because the timer restarts on the PC_RESUME write.
+-- The LITERAL_, KEEP_ARMED, RESUME_UNBLOCKED, STALE_EVENT and SLOT_SHORTAGE switches each
+-- break one rule of the resume protocol (faults/list says which of them fail).
 
 const
   NPC: 2;
@@ -29,6 +31,9 @@ const
   LITERAL_HALT: false;
   LITERAL_WAIT: false;
   LITERAL_RESUME: false;
+  RESUME_UNBLOCKED: false;
+  KEEP_ARMED: false;
+  STALE_EVENT: false;
   SLOT_SHORTAGE: false;
   FAULT_LOST_NO_POP: false;
 
@@ -278,8 +283,10 @@ begin
     undefine bank[c];
     wcount[c] := 0;
     undefine wfifo[c];
+    -- core reset sets no PC_EVENT bit, because the controller restarts with it and resumes
+    -- every pc anyway
     blocked[c] := true;
-    block_event[c] := true;
+    block_event[c] := false;
     resume[c] := false;
     quiet[c] := false;
     clear_pipe(c);
@@ -325,6 +332,26 @@ begin
 end;
 
 -- controller
+
+-- Reads not yet issued are dropped when the block is seen. Their positions still return
+-- poisoned, from the FIFO flush or from the blocked-tag rule.
+procedure halt(c: pc_t);
+begin
+  mode[c] := HALT;
+  if !LITERAL_HALT then
+    for k: 0..DRAMDEPTH-1 do
+      if k < qcount[c] then
+        alias q: queued[c][k] do
+          if request[q.port][q.pos].state = TAGGED then
+            request[q.port][q.pos].state := ABANDONED;
+          endif;
+        endalias;
+      endif;
+    endfor;
+    qcount[c] := 0;
+    undefine queued[c];
+  endif;
+end;
 
 function port_count(p: port_t): 0..NPOS;
 var n: 0..NPOS;
@@ -377,7 +404,7 @@ ruleset p: port_t; i: pos_t; s: slot_t do
   rule "tag"
     request[p][i].state = UNTAGGED
     & !held[request[p][i].pc][s]
-    & (mode[request[p][i].pc] = RUN | LITERAL_HALT)
+    & mode[request[p][i].pc] = RUN
     & qcount[request[p][i].pc] < DRAMDEPTH
     & tag_ready()
   ==>
@@ -416,25 +443,24 @@ ruleset c: pc_t do
     qcount[c] := qcount[c] - 1;
   end;
 
-  -- Reads not yet issued are dropped when the block is seen. Their positions still return
-  -- poisoned, from the FIFO flush or from the blocked-tag rule.
-  rule "see blocked"
+  rule "read PC_STATUS blocked"
     mode[c] = RUN & blocked[c]
   ==>
   begin
-    mode[c] := HALT;
-    if !LITERAL_HALT then
-      for k: 0..DRAMDEPTH-1 do
-        if k < qcount[c] then
-          alias q: queued[c][k] do
-            if request[q.port][q.pos].state = TAGGED then
-              request[q.port][q.pos].state := ABANDONED;
-            endif;
-          endalias;
-        endif;
-      endfor;
-      qcount[c] := 0;
-      undefine queued[c];
+    halt(c);
+  end;
+
+  -- An event seen while running may predate the last resume write, so the controller reads
+  -- PC_STATUS with it and ignores the event when the pc is clear. A block after that write
+  -- would still show, since only a later resume write can clear it. Both reads are taken as
+  -- one step for the same reason.
+  rule "read and clear PC_EVENT"
+    block_event[c] & !LITERAL_WAIT
+  ==>
+  begin
+    block_event[c] := false;
+    if mode[c] != RUN | blocked[c] | STALE_EVENT then
+      halt(c);
     endif;
   end;
 
@@ -442,31 +468,20 @@ ruleset c: pc_t do
     mode[c] = HALT & dcount[c] = 0
   ==>
   begin
-    -- a write to a pc that is not blocked does nothing, and every block event cancels it
-    if blocked[c] | LITERAL_RESUME then
+    if blocked[c] | LITERAL_RESUME | RESUME_UNBLOCKED then
       resume[c] := true;
     endif;
-    block_event[c] := false;
     if !LITERAL_QUIET then
       quiet[c] := false;
     endif;
     mode[c] := WAIT;
   end;
 
-  rule "see resumed"
+  rule "read PC_STATUS resumed"
     mode[c] = WAIT & !blocked[c]
   ==>
   begin
     mode[c] := RUN;
-  end;
-
-  -- A block that comes after the clear but before the controller reads PC_STATUS would leave
-  -- it waiting for good, so every block event is reported and answered with a new resume.
-  rule "see blocked again"
-    mode[c] = WAIT & block_event[c] & !LITERAL_WAIT
-  ==>
-  begin
-    mode[c] := HALT;
   end;
 endruleset;
 
@@ -515,9 +530,11 @@ ruleset c: pc_t do
   begin
     resets_left := resets_left - 1;
     rck_reset[c] := true;
+
+    -- stat_live falls, which is an event whether or not the pc was already blocked
     blocked[c] := true;
     block_event[c] := true;
-    if !LITERAL_RESUME then
+    if !(LITERAL_RESUME | KEEP_ARMED) then
       resume[c] := false;
     endif;
     clear_pipe(c);

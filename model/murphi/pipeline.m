@@ -8,6 +8,9 @@
 -- input register and the tagP_ready lead (a tag is processed in the cycle it appears, and only
 -- when its FIFO has room), discard, poison, lost beats and resets (messages.m covers them), more
 -- than one tag per cycle, and the choice of slot (a tag takes the lowest free one).
+-- The fairness check cannot fail at this size, since even turn bits that never flip pass here
+-- and with three slots and three positions. They fail with three slots and four positions, so
+-- the fairness faults run at that size.
 
 const
   NBANK: 2;
@@ -23,6 +26,7 @@ const
   FAULT_IGNORE_SKID: false;
   FAULT_NO_FORWARD: false;
   FAULT_TURN: false;
+  FAULT_SECOND_AHEAD: false;
 
 type
   bank_t: 0..NBANK-1;
@@ -176,8 +180,8 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
     want: array[port_t] of 0..2;
     grant: array[port_t] of 0..2;
     lane_bank: array[port_t] of array[lane_t] of bank_t;
-    claim: array[bank_t] of array[port_t] of boolean;
-    winner: array[bank_t] of port_t;
+    first: array[port_t] of boolean;
+    taken: array[bank_t] of boolean;
     reads: array[bank_t] of 0..NPORT*2;
     read_slot: array[bank_t] of slot_t;
     room: boolean;
@@ -212,41 +216,41 @@ ruleset ready0: boolean; ready1: boolean; burst0: boolean; burst1: boolean;
       endif;
     endfor;
 
-    -- bank arbitration: the turn holder wins, a lost first pick drops the second
-    for b: bank_t do
-      for p: port_t do
-        claim[b][p] := false;
-        for l: lane_t do
-          if l < want[p] then
-            if lane_bank[p][l] = b then
-              claim[b][p] := true;
-            endif;
-          endif;
-        endfor;
-      endfor;
-      if claim[b][0] & claim[b][1] then
-        winner[b] := turn[b];
-      elsif claim[b][1] then
-        winner[b] := 1;
-      else
-        winner[b] := 0;
-      endif;
-    endfor;
+    -- first picks: the turn holder wins a bank wanted by both, and the turn flips
     for p: port_t do
       grant[p] := 0;
-      for l: lane_t do
-        if l < want[p] & grant[p] = l then
-          if winner[lane_bank[p][l]] = p then
-            grant[p] := l + 1;
-          endif;
-        endif;
-      endfor;
     endfor;
     for b: bank_t do
-      if claim[b][0] & claim[b][1] & !FAULT_TURN then
-        turn[b] := (turn[b] = 0 ? 1 : 0);
+      taken[b] := false;
+      first[0] := want[0] > 0 & lane_bank[0][0] = b;
+      first[1] := want[1] > 0 & lane_bank[1][0] = b;
+      if first[0] & first[1] then
+        grant[turn[b]] := 1;
+        taken[b] := true;
+        if !FAULT_TURN then
+          turn[b] := (turn[b] = 0 ? 1 : 0);
+        endif;
+      elsif first[0] | first[1] then
+        grant[first[0] ? 0 : 1] := 1;
+        taken[b] := true;
       endif;
     endfor;
+
+    -- second picks: banks left free, port 0 ahead of port 1
+    for p: port_t do
+      if want[p] = 2 & grant[p] = 1 then
+        if !taken[lane_bank[p][1]] then
+          grant[p] := 2;
+          taken[lane_bank[p][1]] := true;
+        endif;
+      endif;
+    endfor;
+    if FAULT_SECOND_AHEAD then
+      if want[0] = 2 & grant[0] = 1 & grant[1] > 0 & lane_bank[1][0] = lane_bank[0][1] then
+        grant[0] := 2;
+        grant[1] := 0;
+      endif;
+    endif;
 
     -- a denied head must win its bank in the next cycle
     for p: port_t do

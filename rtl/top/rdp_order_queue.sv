@@ -65,44 +65,94 @@ module rdp_order_queue #(
     return result;
   endfunction
 
-  // Entries
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic        hit;
-    logic        drained;
-    logic [12:0] next;
-    logic        gated_clock;
-    logic [12:0] stored;
+  // Position decoders, shared by all entries
+  logic [1:0][DEPTH-1:0] write_select;
+  logic [3:0][DEPTH-1:0] mark_select;
+  logic [DEPTH-1:0]      head_select;
+  logic [DEPTH-1:0]      drain_select;
 
-    always_comb begin
-      hit = 1'b0;
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        hit = hit | (write_valid[lane] && write_position[lane] == 6'(index));
+        write_select[lane][index] = write_valid[lane] && write_position[lane] == 6'(index);
       end
       for (int pc = 0; pc < 4; pc++) begin
-        hit = hit | (mark_here[pc] && mark_position[pc] == 6'(index));
+        mark_select[pc][index] = mark_here[pc] && mark_position[pc] == 6'(index);
       end
-      drained = (drain_count != 2'd0 && head == 6'(index))
-              || (drain_count == 2'd2 && head + 6'd1 == 6'(index));
-      next = updated(stored, 6'(index));
+      head_select[index] = head == 6'(index);
+    end
+    drain_select = '0;
+    if (drain_count != 2'd0) begin
+      drain_select = drain_select | head_select;
+    end
+    if (drain_count == 2'd2) begin
+      drain_select = drain_select | {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+    end
+  end
+
+  // Entries
+  // The status bits {valid, full, poison} and the payload {owns, pc, slot} have their own clock
+  // gates, so the payload takes a tag's write without a hold path and has no reset.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        written;
+    logic        marked;
+    logic        mark_poisoned;
+    logic        drained;
+    logic [12:0] write_value;
+    logic [2:0]  status_next;
+    logic        status_clock;
+    logic        payload_clock;
+    logic [2:0]  status;
+    logic [9:0]  payload;
+
+    always_comb begin
+      written = write_select[0][index] | write_select[1][index];
+      marked = 1'b0;
+      mark_poisoned = 1'b0;
+      for (int pc = 0; pc < 4; pc++) begin
+        marked = marked | mark_select[pc][index];
+        mark_poisoned = mark_poisoned | (mark_select[pc][index] & mark_poison[pc]);
+      end
+      drained = drain_select[index];
+      // The two lanes of a port never write one position in the same cycle
+      write_value = ({13{write_select[0][index]}} & write_entry[0])
+                  | ({13{write_select[1][index]}} & write_entry[1]);
+
+      status_next = written ? write_value[VALID:POISON] : status;
+      if (marked) begin
+        status_next[1] = 1'b1;
+        status_next[0] = status_next[0] | mark_poisoned;
+      end
       if (drained || !reset_n) begin
-        next[VALID] = 1'b0;
-        next[FULL] = 1'b0;
+        status_next[2] = 1'b0;
+        status_next[1] = 1'b0;
       end
     end
 
-    rdp_clock_gate u_gate (
+    rdp_clock_gate u_status_gate (
       .clock(clock),
-      .enable(hit || drained || !reset_n),
+      .enable(written || marked || drained || !reset_n),
       .test_enable(scan_enable),
-      .gated_clock(gated_clock)
+      .gated_clock(status_clock)
     );
 
-    always_ff @(posedge gated_clock) begin
-      stored <= next;
+    always_ff @(posedge status_clock) begin
+      status <= status_next;
     end
 
-    assign entry[index] = stored;
-    assign position_valid[index] = stored[VALID];
+    rdp_clock_gate u_payload_gate (
+      .clock(clock),
+      .enable(written),
+      .test_enable(scan_enable),
+      .gated_clock(payload_clock)
+    );
+
+    always_ff @(posedge payload_clock) begin
+      payload <= write_value[9:0];
+    end
+
+    assign entry[index] = {status, payload};
+    assign position_valid[index] = status[2];
   end
 
   // Window, by bank

@@ -5,7 +5,8 @@
 // in the same cycle. A blocked pseudo-channel drops its beats and
 // flushes its FIFO one entry per cycle, marking each flushed entry full and poisoned. Blocking
 // ends on a resume request once the partition is live, the FIFO is empty and no beat has arrived
-// for 32 cycles.
+// for 32 cycles. Becoming blocked, and a fall of live while blocked, raise a block event that
+// cancels any resume request still waiting.
 
 module rdp_pc_control (
   input  logic        clock,
@@ -90,16 +91,29 @@ module rdp_pc_control (
     end
   end
 
+  // Block events
+  logic block;
+  logic live_before;
+
+  assign block = ~stat_live | no_tag_event;
+  assign blocked_event = (block & ~blocked) | (blocked & live_before & ~stat_live);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      live_before <= 1'b0;
+    end else begin
+      live_before <= stat_live;
+    end
+  end
+
   // Blocked flag
   // A resume arms the flag's release, which waits for live, an empty FIFO and a quiet partition.
-  // The arming survives a fall of live, so that a resume written during an rck reset still acts.
-  logic block;
+  // A block event in the cycle of the resume write wins, because the controller answers every
+  // event with a new resume.
   logic resume_pending;
   logic release_block;
 
-  assign block = ~stat_live | no_tag_event;
   assign release_block = resume_pending & stat_live & fifo_empty & quiet & ~burst_valid;
-  assign blocked_event = block & ~blocked;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -111,7 +125,7 @@ module rdp_pc_control (
       end else if (blocked && release_block) begin
         blocked <= 1'b0;
       end
-      if (!blocked || release_block) begin
+      if (!blocked || release_block || blocked_event) begin
         resume_pending <= 1'b0;
       end else if (resume) begin
         resume_pending <= 1'b1;

@@ -26,7 +26,7 @@ module rdp_pick (
   output logic [1:0][1:0]        picked_poison,
 
   output logic [3:0]             clear_valid,
-  output logic [3:0][8:0]        clear_index
+  output logic [3:0][6:0]        clear_slot
 );
 
   // entry {valid, full, poison, owns, pc, slot}
@@ -123,11 +123,19 @@ module rdp_pick (
     picked_owns <= entry_owns;
   end
 
-  // Slot release
-  assign clear_valid = picked_valid & picked_owns;
-  assign clear_index[0] = {picked_pc[0][0], picked_slot[0][0]};
-  assign clear_index[1] = {picked_pc[0][1], picked_slot[0][1]};
-  assign clear_index[2] = {picked_pc[1][0], picked_slot[1][0]};
-  assign clear_index[3] = {picked_pc[1][1], picked_slot[1][1]};
+  // Slot release, one per bank
+  // A bank is read at most once per cycle, so its release takes the slot of the one pick that
+  // read it and the bitmap needs only one clear decoder per bank.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_release
+    logic [3:0] releases;
+
+    assign releases[0] = picked_valid[0][0] & picked_owns[0][0] & picked_bank[0][0][bank];
+    assign releases[1] = picked_valid[0][1] & picked_owns[0][1] & picked_bank[0][1][bank];
+    assign releases[2] = picked_valid[1][0] & picked_owns[1][0] & picked_bank[1][0][bank];
+    assign releases[3] = picked_valid[1][1] & picked_owns[1][1] & picked_bank[1][1][bank];
+    assign clear_valid[bank] = |releases;
+    assign clear_slot[bank] = ({7{releases[0]}} & picked_slot[0][0]) | ({7{releases[1]}} & picked_slot[0][1])
+                            | ({7{releases[2]}} & picked_slot[1][0]) | ({7{releases[3]}} & picked_slot[1][1]);
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Busy bit of each of the 512 reorder slots
+// Busy bit of each of the 512 reorder slots, set by the tag lanes and cleared once per bank
 
 module rdp_slot_busy (
   input  logic             clock,
@@ -6,7 +6,7 @@ module rdp_slot_busy (
   input  logic [3:0]       set_valid,
   input  logic [3:0][8:0]  set_index,
   input  logic [3:0]       clear_valid,
-  input  logic [3:0][8:0]  clear_index,
+  input  logic [3:0][6:0]  clear_slot,
   output logic [511:0]     busy
 );
 
@@ -16,12 +16,14 @@ module rdp_slot_busy (
   always_comb begin
     set_hit = '0;
     clear_hit = '0;
-    for (int port = 0; port < 4; port++) begin
-      if (set_valid[port]) begin
-        set_hit[set_index[port]] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (set_valid[lane]) begin
+        set_hit[set_index[lane]] = 1'b1;
       end
-      if (clear_valid[port]) begin
-        clear_hit[clear_index[port]] = 1'b1;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (clear_valid[bank]) begin
+        clear_hit[{2'(bank), clear_slot[bank]}] = 1'b1;
       end
     end
   end

@@ -1,9 +1,9 @@
-// Interrupt, status, resume and event counter registers
+// Interrupt, status, block event, resume and event counter registers
 
 // Events from the partitions, the burst intake and the tag pipeline are counted and collected
-// in IRQ_STATUS in the cycle in which they happen. A write to a counter clears it but keeps that
-// cycle's increment, and a status bit set in the cycle of its W1C write stays set, so that no
-// event is lost.
+// in IRQ_STATUS in the cycle in which they happen, and block events also per pseudo-channel in
+// PC_EVENT. A write to a counter clears it but keeps that cycle's increment, and a status bit
+// set in the cycle of its W1C write stays set, so that no event is lost.
 
 module rdp_status_registers #(
   parameter int DESKEW_UI = 8
@@ -40,6 +40,7 @@ module rdp_status_registers #(
   localparam logic [9:0] ADDRESS_IRQ_ENABLE = 10'h002;
   localparam logic [9:0] ADDRESS_PC_STATUS = 10'h003;
   localparam logic [9:0] ADDRESS_PC_RESUME = 10'h004;
+  localparam logic [9:0] ADDRESS_PC_EVENT = 10'h005;
   localparam logic [9:0] ADDRESS_TAG_ERRORS = 10'h020;
   localparam logic [7:0] VERSION = 8'h01;
 
@@ -142,6 +143,20 @@ module rdp_status_registers #(
     end
   end
 
+  // Block events
+  logic [3:0] pc_event;
+  logic [3:0] pc_event_clear;
+
+  assign pc_event_clear = (write_access && access_address == ADDRESS_PC_EVENT) ? access_data[3:0] : 4'd0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pc_event <= '0;
+    end else begin
+      pc_event <= (pc_event & ~pc_event_clear) | blocked_event;
+    end
+  end
+
   // Resume
   assign resume = (write_access && access_address == ADDRESS_PC_RESUME) ? access_data[3:0] : 4'd0;
 
@@ -156,6 +171,7 @@ module rdp_status_registers #(
       ADDRESS_IRQ_STATUS: read_data[7:0] = irq_status;
       ADDRESS_IRQ_ENABLE: read_data[7:0] = irq_enable;
       ADDRESS_PC_STATUS: read_data[7:0] = {live, blocked};
+      ADDRESS_PC_EVENT: read_data[3:0] = pc_event;
       ADDRESS_TAG_ERRORS: read_data[15:0] = tag_error_total;
       default: begin
         for (int pc = 0; pc < 4; pc++) begin

@@ -310,7 +310,7 @@ module rdp_top (
 
   // Slot busy bitmap
   logic [3:0]      busy_clear_valid;
-  logic [3:0][8:0] busy_clear_index;
+  logic [3:0][6:0] busy_clear_slot;
 
   rdp_slot_busy u_slot_busy (
     .clock(core_clock),
@@ -318,7 +318,7 @@ module rdp_top (
     .set_valid(busy_set_valid),
     .set_index(busy_set_index),
     .clear_valid(busy_clear_valid),
-    .clear_index(busy_clear_index),
+    .clear_slot(busy_clear_slot),
     .busy(slot_busy)
   );
 
@@ -441,7 +441,7 @@ module rdp_top (
     .picked_slot(picked_slot),
     .picked_poison(picked_poison),
     .clear_valid(busy_clear_valid),
-    .clear_index(busy_clear_index)
+    .clear_slot(busy_clear_slot)
   );
 
   // Read ports

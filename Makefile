@@ -1,0 +1,35 @@
+# WHIPCORD-RDP build and check targets
+
+NUM_CORES ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+export NUM_CORES
+
+-include flow/rdp_pc.mk
+-include flow/rdp_top.mk
+
+.PHONY: test check-function check-mutants check-early check-floorplan check-model model signoff
+
+# CI entry point
+test: check-model check-function check-mutants pc-place check-early check-floorplan
+
+check-model:
+	$(PYTHON) -m pytest -q model/tests
+
+check-function:
+	$(SIGNOFF) run signoff/rdp_pc.toml --only lock,design,bench --out build/signoff/rdp_pc.function
+	$(SIGNOFF) run signoff/rdp_top.toml --only lock,design,bench,goals --out build/signoff/rdp_top.function
+
+check-mutants:
+	$(SIGNOFF) run signoff/rdp_top.toml --only mutants --out build/signoff/rdp_top.mutants
+	$(SIGNOFF) run signoff/rdp_pc.toml --only mutants --out build/signoff/rdp_pc.mutants
+
+check-early: pc-place top-synth
+	$(SIGNOFF) run signoff/rdp_pc.toml --early $(PC_PLACED_ODB) --out build/signoff/rdp_pc.early
+	$(SIGNOFF) run signoff/rdp_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/rdp_top.early
+
+check-floorplan: pc-place
+	$(PYTHON) scripts/check_floorplan.py rdp_pc $(PC_PLACED_ODB)
+
+model:
+	bash model/murphi/run.sh

@@ -1,0 +1,25 @@
+#!/bin/bash
+# Usage: stamp.sh STAMP [FILE...] < settings
+# Rewrites STAMP only when the sha256 of the settings on stdin and of the files' contents
+# changes, so that make reruns a stage on a change of content and never on a date alone.
+set -euo pipefail
+
+stamp=$1
+shift
+
+digest=$( {
+  cat
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "stamp.sh: missing input $file" >&2
+      exit 1
+    fi
+    printf '%s ' "$file"
+    sha256sum < "$file"
+  done
+} | sha256sum | cut -d' ' -f1 )
+
+if [ "$digest" != "$(cat "$stamp" 2>/dev/null || true)" ]; then
+  mkdir -p "$(dirname "$stamp")"
+  echo "$digest" > "$stamp"
+fi

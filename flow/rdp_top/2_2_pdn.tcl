@@ -1,0 +1,184 @@
+# rdp_top power grid: M8 and M9 over the block, M7 down to the partitions,
+# M5 to the standard cells and the SRAMs
+
+source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# NoC bundles
+# The base die's NoC takes 8 of every 24 M7 tracks from x = 0 (below). Straps
+# on M5 and M7, and the via stacks from M5 to M8, stay in the free stretch
+# between two bundles, from 0.512 to 1.504 um in each 1.536 um period. Strap
+# offsets give the centre of the first strap.
+set noc_period 1.536
+set free_centre 1.008
+
+# Standard cell grid
+# M6 carries no power over the band, so the M5 straps rise to M8 directly.
+define_pdn_grid -name block -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.2 -pitch [expr {2 * $noc_period}] \
+  -offset [expr {$free_centre - 0.16}] -starts_with POWER
+add_pdn_stripe -grid block -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M5}
+add_pdn_connect -grid block -layers {M5 M8}
+# Default via arrays between M8 and M9 break the deck's cut spacing.
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Each partition gets M7 straps, VDD and VSS in alternate free stretches,
+# down to its M6 supply pins.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rdp_pc"} continue
+  set left [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+  set start [expr {ceil($left / $noc_period) * $noc_period + $free_centre - $left}]
+  set name [$inst getName]
+  define_pdn_grid -macro -instances $name -name partition_$name -grid_over_boundary -voltage_domains CORE
+  add_pdn_stripe -grid partition_$name -layer M7 -width 0.544 -spacing [expr {$noc_period - 0.544}] \
+    -pitch [expr {4 * $noc_period}] -offset $start -starts_with POWER
+  # Default via arrays between M6 and M7 break the deck's V6 spacing.
+  add_pdn_connect -grid partition_$name -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition_$name -layers {M7 M8}
+}
+
+# SRAMs
+# Their supply pins are M4 bars across the body, crossed here by M5 straps.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set start [expr {ceil($left / $noc_period) * $noc_period + $free_centre - 0.16 - $left}]
+  set name [$inst getName]
+  # pdngen matches instances by regular expression, after list parsing has
+  # taken the escapes out of the name, so every other character matches as any
+  set pattern "^[regsub -all {[^A-Za-z0-9_]} $name .]\$"
+  define_pdn_grid -macro -instances $pattern -name sram_$name -grid_over_boundary -voltage_domains CORE
+  add_pdn_stripe -grid sram_$name -layer M5 -width 0.12 -spacing 0.2 -pitch $noc_period -offset $start \
+    -starts_with POWER
+  add_pdn_connect -grid sram_$name -layers {M4 M5}
+  add_pdn_connect -grid sram_$name -layers {M5 M8}
+}
+
+pdngen
+
+# Strap ends snap to the crossing layer's tracks, a few nm past the die edge
+# on M8 and M9. Those ends are cut back to the die.
+set die [$block getDieArea]
+set trimmed 0
+foreach rail {VDD VSS} {
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set x1 [expr {max([$box xMin], [$die xMin])}]
+      set y1 [expr {max([$box yMin], [$die yMin])}]
+      set x2 [expr {min([$box xMax], [$die xMax])}]
+      set y2 [expr {min([$box yMax], [$die yMax])}]
+      if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} continue
+      odb::dbSBox_create $swire [$box getTechLayer] $x1 $y1 $x2 $y2 [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+}
+puts "pdn: $trimmed strap ends cut back to the die"
+
+# NoC tracks on M7
+# The base die's NoC takes one third of the M7 tracks across the whole block,
+# blocked here as bundles of 8 tracks in every 24. pdngen would clear its
+# straps from the whole stretch between two bundles, so they come after it.
+set tech [[ord::get_db] getTech]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set m7 [$tech findLayer M7]
+set m7_pitch [expr {[$m7 getPitch] / double($dbu)}]
+set m7_offset 0.016
+set m7_half_width [expr {[$m7 getWidth] / 2.0 / $dbu}]
+set noc_period [expr {24 * $m7_pitch}]
+set noc_width [expr {7 * $m7_pitch + 2 * $m7_half_width}]
+set noc_count 0
+for {set x [expr {$m7_offset - $m7_half_width}]} {$x + $noc_width <= $die_width} {set x [expr {$x + $noc_period}]} {
+  odb::dbObstruction_create $block $m7 \
+    [expr {round($x * $dbu)}] 0 [expr {round(($x + $noc_width) * $dbu)}] [expr {round($die_height * $dbu)}]
+  incr noc_count
+}
+puts [format "pdn: %d NoC bundles on M7, %.3f um wide every %.3f um" $noc_count $noc_width $noc_period]
+
+# No supply wire or via may stand on a NoC track
+set start [expr {$m7_offset - $m7_half_width}]
+set overlaps 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [[$box getTechLayer] getName]
+      }
+      if {"M7" ni $layers} continue
+      set left [expr {[$box xMin] / double($dbu) - $start}]
+      set right [expr {[$box xMax] / double($dbu) - $start}]
+      set period [expr {floor($left / $noc_period)}]
+      if {$left - $period * $noc_period < $noc_width || $right > ($period + 1) * $noc_period} {
+        incr overlaps
+      }
+    }
+  }
+}
+if {$overlaps > 0} {
+  error "pdn: $overlaps supply shapes on M7 stand on NoC tracks"
+}
+
+# Feed points under the bumps
+# The die above has a bump every 40 um in both directions, VDD and VSS in
+# alternate rows, each bump a 16 um pad. Each rail is fed at points on its
+# M9 straps under its pads, 6 um apart along the strap, written out for the
+# sign-off configuration.
+set bump_pitch 40.0
+set pad_half 8.0
+set strap_x {VDD {} VSS {}}
+foreach rail {VDD VSS} {
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict lappend strap_x $rail [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set sources [open $::env(TOP_BUILD)/reports/power_sources.toml w]
+puts $sources "# Generated by flow/rdp_top/2_2_pdn.tcl from the placed straps"
+puts $sources "\[power\]"
+foreach rail {VDD VSS} row_start {0 1} {
+  set points {}
+  for {set row $row_start} {($row + 0.5) * $bump_pitch < $die_height} {incr row 2} {
+    set bump_y [expr {($row + 0.5) * $bump_pitch}]
+    for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
+      set bump_x [expr {($column + 0.5) * $bump_pitch}]
+      foreach x [lsort -unique -real [dict get $strap_x $rail]] {
+        if {abs($x - $bump_x) > $pad_half} continue
+        foreach dy {-6.0 0.0 6.0} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$rail = \[[join $points {, }]\]"
+  puts "pdn: [llength $points] feed points on $rail"
+}
+close $sources
+
+write_db $::env(TOP_OUTPUT)

@@ -1,0 +1,126 @@
+# rdp_top placement: global placement, twelve scan chains by location, repair, legal placement
+
+source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port buffers
+# The PHY words, word clocks and their resets go straight from the south pins
+# into the partitions, whose capture delay strings stand at those pins, so
+# those nets get no buffer here.
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(phy\d_|rck\d)} [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+buffer_ports -inputs -outputs
+
+# Global placement
+# The band is planned at 52%, so the placer may fill it to 60% locally.
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Scan chains
+# Twelve chains of equal length, each a run of flops sorted by x and then
+# serpentine in y, so that a chain covers one strip of the band. The first
+# stage of a synchronizer feeds only its second stage, so the second stage
+# always follows the first in a chain.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  lappend flops [list $x $y $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set chain_count 12
+set flop_count [llength $flops]
+set follower {}
+set followed {}
+foreach entry $flops {
+  set inst [lindex $entry 2]
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 2} continue
+  foreach load $loads {
+    set other [$load getInst]
+    if {$other eq $inst} continue
+    if {[[$load getMTerm] getName] eq "D" && [$other findITerm SI] ne "NULL"} {
+      dict set follower $inst $other
+      dict set followed $other 1
+    }
+  }
+}
+
+set chains {}
+for {set c 0} {$c < $chain_count} {incr c} {
+  set first [expr {$c * $flop_count / $chain_count}]
+  set last [expr {($c + 1) * $flop_count / $chain_count - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set order {}
+  foreach entry [concat $west $east] {
+    set inst [lindex $entry 2]
+    if {[dict exists $followed $inst]} continue
+    lappend order $inst
+    while {[dict exists $follower $inst]} {
+      set inst [dict get $follower $inst]
+      lappend order $inst
+    }
+  }
+  lappend chains $order
+}
+
+# Stitch: QN of each flop to SI of the next, scan_in[32 + c] to the first
+# SI and the last QN to scan_out[32 + c], which the RTL ties low
+set c 0
+foreach order $chains {
+  set port [expr {32 + $c}]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$port"]
+    $scan_in connect $in_net
+  }
+  set previous $in_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  $scan_out connect $previous
+  puts "scan chain [expr {32 + $c}]: [llength $order] flops"
+  incr c
+}
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $::env(TOP_OUTPUT)
+
+# Placed figures at SS
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout}

@@ -1,0 +1,3 @@
+# Outline sized above the partition's utilization limit
+
+set utilization 0.62

@@ -15,6 +15,7 @@ module rdp_top_tb;
   localparam logic [9:0] IRQ_ENABLE = 10'h002;
   localparam logic [9:0] PC_STATUS = 10'h003;
   localparam logic [9:0] PC_RESUME = 10'h004;
+  localparam logic [9:0] PC_EVENT = 10'h005;
   localparam logic [9:0] CNT_TAG_ERRORS = 10'h020;
 
   localparam int CNT_PARITY = 0;
@@ -39,6 +40,11 @@ module rdp_top_tb;
 
   localparam int PATTERN_ALTERNATE = 0;
   localparam int PATTERN_RANDOM = 1;
+
+  // what disturbs a resume in the reset runs
+  localparam int RESUME_QUIET = 0;
+  localparam int RESUME_REBLOCK_AFTER_CLEAR = 1;
+  localparam int RESUME_REBLOCK_WHILE_ARMED = 2;
 
   typedef struct packed {
     int unsigned  pc;
@@ -185,6 +191,9 @@ module rdp_top_tb;
   int unsigned credit_cap;
   bit hold_pc [4];
   bit blocked_model [4];
+  // the controller's own view: it has seen the block and sends no tag for the pc
+  bit seen_blocked [4];
+  bit tag_hold [4];
   bit stop_traffic;
   bit tags_enabled;
 
@@ -517,8 +526,12 @@ module rdp_top_tb;
         read_reg(PC_STATUS, status);
         if ((status[3:0] & mask) == 4'h0 && (status[7:4] & mask) == mask) begin
           for (int pc = 0; pc < pseudo_channels; pc++)
-            if (mask[pc])
+            if (mask[pc]) begin
               blocked_model[pc] = 0;
+              seen_blocked[pc] = 0;
+              tag_hold[pc] = 0;
+            end
+          drive_tags();
           return;
         end
       end
@@ -540,6 +553,12 @@ module rdp_top_tb;
       end
       slot_pointer[pc] = (slot_pointer[pc] + 1) % 128;
     end
+  endtask
+
+  // a directed request waits for room, so that no port has more than 64 outstanding
+  task automatic wait_position(input int unsigned port, input int unsigned count);
+    while (positions_used[port] + count > 64)
+      @(posedge core_clk);
   endtask
 
   function automatic int unsigned take_position(int unsigned port);
@@ -611,6 +630,8 @@ module rdp_top_tb;
     id = {2'(request.pc), 7'(request.slot)};
     burst_number = burst_sequence[request.pc];
     accepted_count[request.pc]++;
+    if (tag_hold[request.pc])
+      fail($sformatf("bench: tag sent for pseudo-channel %0d while the controller holds it", request.pc));
 
     if (board_busy(port, request.pos)) begin
       expect_tag_errors++;
@@ -633,8 +654,9 @@ module rdp_top_tb;
       board_add(port, request.pos, id, request.data, request.mode, 1, burst_number);
     end
 
-    // the controller issues the read only after the handshake, and never for a blocked pc
-    if (request.deliver && !blocked_model[request.pc]) begin
+    // The controller issues the read only after the handshake, and never for a pc that it
+    // has seen blocked. A tag accepted before it looked still gets its read.
+    if (request.deliver && !seen_blocked[request.pc]) begin
       phy_push(request.pc, request.lanes, $realtime + real'(request.lead_ps) / 1000.0);
       if (count_flags[request.pc]) begin
         if (request.flags[FLAG_PARITY]) begin
@@ -687,11 +709,17 @@ module rdp_top_tb;
 
     #0.1;
     collect_returns();
+    drive_tags();
+  end
+
+  // lanes stop at the first request for a pc that the controller holds back
+  task automatic drive_tags();
     for (int port = 0; port < 2; port++) begin
       logic [1:0] valid;
       valid = 2'b00;
       for (int lane = 0; lane < 2; lane++) begin
-        if (tags_enabled && pending_count(port) > lane) begin
+        if (tags_enabled && pending_count(port) > lane && (lane == 0 || valid[0])
+            && !tag_hold[pending[port][(pending_head[port] + lane) % 256].pc]) begin
           request_t request;
           request = pending[port][(pending_head[port] + lane) % 256];
           valid[lane] = 1;
@@ -706,7 +734,7 @@ module rdp_top_tb;
       end
       tag_valid[port] = valid;
     end
-  end
+  endtask
 
   // nothing is offered while the core side is in reset
   always @(posedge core_clk) begin
@@ -892,6 +920,8 @@ module rdp_top_tb;
         slot_owned[pc][slot] = 0;
       end
       blocked_model[pc] = 1;
+      seen_blocked[pc] = 1;
+      tag_hold[pc] = 0;
       for (int which = 0; which < 4; which++)
         expect_count[pc][which] = 0;
     end
@@ -1215,17 +1245,33 @@ module rdp_top_tb;
     check_registers(8'h00, 4'h0, 4'h0);
   endtask
 
-  // outstanding requests of a pseudo-channel whose bursts may still be inside the partition
-  task automatic relax_outstanding(input int unsigned pc, input realtime cut);
+  // Outstanding requests of a pseudo-channel at an rck reset. A word launched before the cut
+  // may still be inside the partition and come out. A word launched after the reset took
+  // hold is dropped at capture, so its position must return poisoned.
+  function automatic int outcome_at_reset(int unsigned pc, int unsigned burst_number, realtime cut,
+                                          realtime asserted);
+    if (burst_number >= phy_bursts_placed(pc) || phy_launch_time(pc, burst_number) > asserted + 1.0)
+      return POISON;
+    if (phy_launch_time(pc, burst_number) >= cut)
+      return EITHER;
+    return -1;
+  endfunction
+
+  task automatic relax_outstanding(input int unsigned pc, input realtime cut, input realtime asserted);
+    int outcome;
     for (int pos = 0; pos < positions; pos++) begin
       if (u_board0.expect_valid[pos] && u_board0.expect_id[pos][8:7] == 2'(pc)
-          && !(u_board0.expect_burst_number[pos] < phy_bursts_placed(pc)
-               && phy_launch_time(pc, u_board0.expect_burst_number[pos]) < cut))
-        u_board0.relax(pos, EITHER);
+          && u_board0.expect_mode[pos] != POISON) begin
+        outcome = outcome_at_reset(pc, u_board0.expect_burst_number[pos], cut, asserted);
+        if (outcome >= 0)
+          u_board0.relax(pos, outcome);
+      end
       if (u_board1.expect_valid[pos] && u_board1.expect_id[pos][8:7] == 2'(pc)
-          && !(u_board1.expect_burst_number[pos] < phy_bursts_placed(pc)
-               && phy_launch_time(pc, u_board1.expect_burst_number[pos]) < cut))
-        u_board1.relax(pos, EITHER);
+          && u_board1.expect_mode[pos] != POISON) begin
+        outcome = outcome_at_reset(pc, u_board1.expect_burst_number[pos], cut, asserted);
+        if (outcome >= 0)
+          u_board1.relax(pos, outcome);
+      end
     end
   endtask
 
@@ -1238,88 +1284,249 @@ module rdp_top_tb;
     endcase
   endtask
 
+  task automatic rck_pulse(input int unsigned pc, input int unsigned cycles);
+    #0.37;
+    set_rck_reset(pc, 0);
+    blocked_model[pc] = 1;
+    repeat (cycles) wait_rck(pc);
+    #0.29;
+    set_rck_reset(pc, 1);
+  endtask
+
+  // every read issued to these pcs has delivered its word at the PHY pins
+  task automatic wait_words_launched(input logic [3:0] pcs);
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int pc = 0; pc < pseudo_channels; pc++)
+        if (pcs[pc] && !phy_idle(pc))
+          busy = 1;
+    end while (busy);
+  endtask
+
+  // controller: poll PC_EVENT until the pc shows up, then hold its tags and clear the bit
+  task automatic wait_event(input int unsigned pc);
+    logic [31:0] events;
+    events = '0;
+    for (int poll = 0; poll < 100 && events[pc] !== 1'b1; poll++)
+      read_reg(PC_EVENT, events);
+    if (events[pc] !== 1'b1 || events[31:4] !== 28'h0)
+      fail($sformatf("PC_EVENT %08h, expected bit %0d set after pseudo-channel %0d was blocked", events, pc, pc));
+    seen_blocked[pc] = 1;
+    tag_hold[pc] = 1;
+    hold_pc[pc] = 1;
+    drive_tags();
+    write_reg(PC_EVENT, 32'(1 << pc));
+  endtask
+
+  // Controller answer to a block event whose PC_EVENT bit it has cleared: a pc found clear
+  // was resumed after the event, otherwise drain, resume, then poll PC_STATUS for the clear
+  // and PC_EVENT for a new event, which needs a new drain and resume. A re-block can be put
+  // after the clear (the controller has not looked yet) or inside the quiet time.
+  task automatic recover(input int unsigned pc, input int disturbance);
+    logic [31:0] status;
+    logic [31:0] events;
+    int unsigned rounds;
+    bit clear;
+    bit answered;
+
+    clear = 0;
+    answered = 1;
+    rounds = 0;
+    events = '0;
+    read_reg(PC_STATUS, status);
+    if (status[pc] === 1'b0)
+      fail($sformatf("PC_STATUS %08h, pseudo-channel %0d clear after its block event without a resume", status, pc));
+    while (!clear && answered && rounds < 4) begin
+      rounds++;
+      wait_words_launched(4'(1 << pc));
+      write_reg(PC_RESUME, 32'(1 << pc));
+
+      if (rounds == 1 && disturbance == RESUME_REBLOCK_AFTER_CLEAR) begin
+        // the bench looks, the controller does not
+        wait_ns(100.0);
+        read_reg(PC_STATUS, status);
+        if (status[pc] !== 1'b0)
+          fail($sformatf("PC_STATUS %08h 100 ns after the resume, expected pc %0d clear", status, pc));
+        $display("rck%0d reset at %0.3f ns, after the clear and before the controller polls", pc, $realtime);
+        rck_pulse(pc, 3);
+      end
+      if (rounds == 1 && disturbance == RESUME_REBLOCK_WHILE_ARMED) begin
+        repeat (6) @(posedge core_clk);
+        $display("rck%0d reset at %0.3f ns, inside the quiet time of a resume", pc, $realtime);
+        rck_pulse(pc, 3);
+        wait_ns(150.0);
+        read_reg(PC_STATUS, status);
+        if (status[pc] !== 1'b1 || status[4 + pc] !== 1'b1)
+          fail($sformatf("PC_STATUS %08h after an rck reset in the quiet time, expected pc %0d still blocked",
+                         status, pc));
+      end
+
+      answered = 0;
+      for (int poll = 0; poll < 60; poll++) begin
+        read_reg(PC_STATUS, status);
+        if (status[pc] === 1'b0 && status[4 + pc] === 1'b1) begin
+          clear = 1;
+          break;
+        end
+        read_reg(PC_EVENT, events);
+        if (events[pc] === 1'b1) begin
+          write_reg(PC_EVENT, 32'(1 << pc));
+          answered = 1;
+          break;
+        end
+      end
+    end
+
+    if (!clear)
+      fail($sformatf("pseudo-channel %0d not clear after %0d resume rounds, PC_STATUS %08h, PC_EVENT %08h",
+                     pc, rounds, status, events));
+    else if (disturbance != RESUME_QUIET && rounds < 2)
+      fail($sformatf("pseudo-channel %0d blocked again after its resume without a new PC_EVENT", pc));
+    blocked_model[pc] = 0;
+    seen_blocked[pc] = 0;
+    tag_hold[pc] = 0;
+    hold_pc[pc] = 0;
+    drive_tags();
+    expect_irq |= IRQ_PC_BLOCKED;
+  endtask
+
+  // words that reached the top while their pc was blocked, for the CNT_DROPPED checks
+  int unsigned dropped_at_least [4];
+
   // One rck reset in mid-traffic. Two settings writes land while it is held, the PHY launches
-  // a word in the first rck cycle after release, and the controller then resumes.
-  task automatic rck_reset_episode(input int unsigned pc, input int unsigned cycles);
+  // a word in the first rck cycle after release, and the controller answers the event.
+  // Reads tagged before the reset and before the controller looked still deliver their
+  // words, some of them after the partition is live again, and all must be dropped.
+  task automatic rck_reset_episode(input int unsigned pc, input int unsigned cycles, input int disturbance);
     logic [31:0] status;
     int unsigned launched_before;
+    int unsigned placed_at_reset;
+    int unsigned tagged_at_reset;
+    int unsigned issued_when_seen;
+    int unsigned after_release;
+    int unsigned reached_top;
     realtime asserted;
+    realtime released;
 
     #0.37;
     asserted = $realtime;
     set_rck_reset(pc, 0);
     blocked_model[pc] = 1;
-    relax_outstanding(pc, asserted - 30.0);
+    relax_outstanding(pc, asserted - 30.0, asserted);
     launched_before = phy_launched(pc);
+    placed_at_reset = phy_bursts_placed(pc);
+    tagged_at_reset = burst_sequence[pc];
     $display("rck%0d reset asserted at %0.3f ns for %0d cycles", pc, asserted, cycles);
 
-    if (cycles >= 20) begin
-      repeat (10) wait_rck(pc);
-      read_reg(PC_STATUS, status);
-      if (status[pc] !== 1'b1 || status[4 + pc] !== 1'b0)
-        fail($sformatf("PC_STATUS %08h during the reset of rck%0d", status, pc));
-      for (int l = 0; l < 42; l++)
-        lane_slip[pc][l] = $urandom % deskew_ui;
-      write_reg(slip_address(pc, 0), $urandom);
-      write_lanes(pc);
-    end
-    while ($realtime < asserted + real'(cycles))
-      wait_rck(pc);
-    #0.29;
-    phy_push_raw(pc, {1'b1, random_word()});
-    set_rck_reset(pc, 1);
+    fork
+      begin
+        wait_event(pc);
+        issued_when_seen = burst_sequence[pc];
+      end
+      begin
+        if (cycles >= 20) begin
+          repeat (10) wait_rck(pc);
+          read_reg(PC_STATUS, status);
+          if (status[pc] !== 1'b1 || status[4 + pc] !== 1'b0)
+            fail($sformatf("PC_STATUS %08h during the reset of rck%0d", status, pc));
+          for (int l = 0; l < 42; l++)
+            lane_slip[pc][l] = $urandom % deskew_ui;
+          write_reg(slip_address(pc, 0), $urandom);
+          write_lanes(pc);
+        end
+        while ($realtime < asserted + real'(cycles))
+          wait_rck(pc);
+        #0.29;
+        phy_push_raw(pc, {1'b1, random_word()});
+        set_rck_reset(pc, 1);
+        released = $realtime;
+      end
+    join
 
-    // new reads stop after a while, and the resume waits for the last one
-    wait_ns(10.0);
-    hold_pc[pc] = 1;
-    wait_phy_idle(4'(1 << pc));
+    recover(pc, disturbance);
     if (cycles >= 20)
       expect_reg(slip_address(pc, 0), slip_mask(), {lane_slip[pc][7][3:0], lane_slip[pc][6][3:0],
                  lane_slip[pc][5][3:0], lane_slip[pc][4][3:0], lane_slip[pc][3][3:0],
                  lane_slip[pc][2][3:0], lane_slip[pc][1][3:0], lane_slip[pc][0][3:0]},
                  "slip register after rck reset");
-    resume(4'(1 << pc));
-    hold_pc[pc] = 0;
-    expect_irq |= IRQ_PC_BLOCKED;
     if (phy_launched(pc) - launched_before < 1)
       fail("bench: no word launched after the reset");
+
+    // The partition is live again well within 16 ns of the release, so these words reached
+    // the top while the pc was blocked
+    after_release = 0;
+    reached_top = 0;
+    for (int unsigned n = placed_at_reset; n < issued_when_seen; n++) begin
+      if (n < tagged_at_reset && phy_launch_time(pc, n) > released)
+        after_release++;
+      if (phy_launch_time(pc, n) > released + 16.0)
+        reached_top++;
+    end
+    dropped_at_least[pc] += reached_top;
+    $display("rck%0d reset: %0d reads in the DRAM, %0d more tagged before the event was seen", pc,
+             tagged_at_reset - placed_at_reset, issued_when_seen - tagged_at_reset);
+    $display("rck%0d reset: %0d words of older reads after release, %0d words reached the top while blocked", pc,
+             after_release, reached_top);
+    if (disturbance == RESUME_QUIET && cycles < 20 && (after_release == 0 || reached_top == 0))
+      fail("bench: no old word came after the release, or none reached the top while blocked");
   endtask
 
   task automatic run_rck_reset();
     realtime start;
     logic [31:0] dropped;
+    logic [31:0] events;
     int unsigned launched_start [4];
     startup();
     resume(4'hf);
     clear_registers();
-    for (int pc = 0; pc < pseudo_channels; pc++)
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
       launched_start[pc] = phy_launched(pc);
+      dropped_at_least[pc] = 0;
+    end
     start = $realtime;
     fork
-      send_traffic(0, PATTERN_ALTERNATE, 4'b0011, start + 2200.0, LEAD_RULE_NS, 1, 1);
-      send_traffic(1, PATTERN_RANDOM, 4'b1100, start + 2200.0, LEAD_RULE_NS, 1, 1);
+      send_traffic(0, PATTERN_ALTERNATE, 4'b0011, start + 3000.0, LEAD_RULE_NS, 1, 1);
+      send_traffic(1, PATTERN_RANDOM, 4'b1100, start + 3000.0, LEAD_RULE_NS, 1, 1);
       begin
         wait_ns(400.0);
-        rck_reset_episode(1, 30);
+        rck_reset_episode(1, 30, RESUME_QUIET);
         wait_ns(300.0);
-        rck_reset_episode(2, 3);
+        rck_reset_episode(2, 2, RESUME_QUIET);
+        wait_ns(200.0);
+        rck_reset_episode(1, 3, RESUME_REBLOCK_AFTER_CLEAR);
+        wait_ns(200.0);
+        rck_reset_episode(2, 3, RESUME_REBLOCK_WHILE_ARMED);
       end
     join
     drain(1000.0);
     check_registers(8'h00, 4'b0110, 4'h0);
+    expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after every event was answered");
     for (int pc = 1; pc < 3; pc++) begin
       read_reg(counter_address(pc, CNT_DROPPED), dropped);
       if (dropped > phy_launched(pc) - launched_start[pc])
         fail($sformatf("CNT_DROPPED_%0d is %0d, more than the %0d words launched", pc, dropped,
                        phy_launched(pc) - launched_start[pc]));
+      if (dropped < dropped_at_least[pc])
+        fail($sformatf("CNT_DROPPED_%0d is %0d, but %0d words reached the top while it was blocked", pc, dropped,
+                       dropped_at_least[pc]));
     end
   endtask
 
-  // One core reset in mid-traffic after some settings writes
-  task automatic core_reset_episode(input int unsigned writes);
+  // One core reset in mid-traffic after some settings writes. The controller resumes as soon
+  // as the last word of its old reads has left the PHY. After a short reset that word is
+  // still inside the partition then, and the quiet time must cover it.
+  task automatic core_reset_episode(input int unsigned writes, input int unsigned reset_cycles);
     logic [31:0] status;
+    logic [31:0] dropped;
     realtime asserted;
+    realtime released;
+    realtime resumed;
     realtime start;
+    int unsigned placed_at_reset [4];
+    int unsigned issued_at_reset [4];
+    int unsigned dropped_after_resume [4];
 
     // settings writes before the reset, which the reset must undo
     for (int i = 0; i < writes; i++) begin
@@ -1346,16 +1553,22 @@ module rdp_top_tb;
     core_rst_n = 0;
     stop_traffic = 1;
     tags_enabled = 0;
-    $display("core reset asserted at %0.3f ns after %0d settings writes", asserted, writes);
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
+      placed_at_reset[pc] = phy_bursts_placed(pc);
+      issued_at_reset[pc] = burst_sequence[pc];
+    end
+    $display("core reset asserted at %0.3f ns for %0d cycles after %0d settings writes", asserted,
+             reset_cycles, writes);
     reset_bench_state();
     for (int pc = 0; pc < pseudo_channels; pc++)
       default_lanes(pc);
-    repeat (20) @(posedge core_clk);
+    repeat (reset_cycles) @(posedge core_clk);
     stop_traffic = 0;
 
     // release, and in the first cycle after it a tag, a register read and rd_ready high
     #0.61;
     core_rst_n = 1;
+    released = $realtime;
     for (int pc = 0; pc < pseudo_channels; pc++)
       phy_apply_lanes(pc);
     begin
@@ -1372,16 +1585,49 @@ module rdp_top_tb;
     read_reg(PC_STATUS, status);
     if (status[3:0] !== 4'hf)
       fail($sformatf("PC_STATUS %08h after core reset, expected every pseudo-channel blocked", status));
+
+    // old reads still come out of the PHY, then the resume
+    wait_words_launched(4'hf);
+    resumed = $realtime;
+    resume(4'hf);
+    expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after core reset and resume");
     expect_reg(lane_ctrl_address(0), 32'hffffffff, 32'h0, "LANE_CTRL_0 after core reset");
     expect_reg(slip_address(0, 0), 32'hffffffff, 32'h0, "SLIP_0_0 after core reset");
     expect_reg(IRQ_ENABLE, 32'hffffffff, 32'h0, "IRQ_ENABLE after core reset");
     write_reg(IRQ_ENABLE, 32'h000000ff);
-
-    // old reads still come out of the PHY, then the resume
-    wait_phy_idle(4'hf);
-    resume(4'hf);
     for (int pc = 0; pc < pseudo_channels; pc++) begin
       expect_reg(counter_address(pc, CNT_PARITY), 32'hffffffff, 32'h0, "parity counter after core reset");
+    end
+
+    // Old words launched 14 ns after the release find the partition live and reach the top,
+    // where the blocked pc drops them. Words launched before the release never get past R0.
+    begin
+      int unsigned reached_top;
+      int unsigned inside_at_resume;
+      int unsigned late_words;
+      inside_at_resume = 0;
+      for (int pc = 0; pc < pseudo_channels; pc++) begin
+        reached_top = 0;
+        late_words = 0;
+        for (int unsigned n = placed_at_reset[pc]; n < issued_at_reset[pc]; n++) begin
+          if (phy_launch_time(pc, n) > released)
+            late_words++;
+          if (phy_launch_time(pc, n) > released + 14.0) begin
+            reached_top++;
+            if (phy_launch_time(pc, n) > resumed - 3.0)
+              inside_at_resume++;
+          end
+        end
+        read_reg(counter_address(pc, CNT_DROPPED), dropped);
+        dropped_after_resume[pc] = dropped;
+        if (dropped < reached_top || dropped > late_words)
+          fail($sformatf("CNT_DROPPED_%0d is %0d after core reset, expected %0d to %0d old words", pc, dropped,
+                         reached_top, late_words));
+      end
+      $display("core reset: resume written from %0.3f ns with %0d old words inside the partition",
+               resumed, inside_at_resume);
+      if (reset_cycles < 5 && inside_at_resume == 0)
+        fail("bench: no old word was inside the partition when the controller resumed");
     end
 
     start = $realtime;
@@ -1390,21 +1636,24 @@ module rdp_top_tb;
       send_traffic(1, PATTERN_RANDOM, 4'b1111, start + 300.0, LEAD_RULE_NS, 1, 1);
     join
     drain(1000.0);
+    for (int pc = 0; pc < pseudo_channels; pc++)
+      expect_reg(counter_address(pc, CNT_DROPPED), 32'hffffffff, dropped_after_resume[pc],
+                 "CNT_DROPPED after the resume, with no old word left");
     check_registers(8'he0, 4'b0111, 4'b0111);
     clear_registers();
   endtask
 
   task automatic run_core_reset();
     startup();
-    core_reset_episode(3);
-    core_reset_episode(4);
+    core_reset_episode(3, 20);
+    core_reset_episode(4, 2);
   endtask
 
   task automatic run_cfg();
     logic [31:0] value;
     logic [31:0] status;
     realtime start;
-    int unknown [8] = '{'h005, 'h00f, 'h021, 'h0ff, 'h107, 'h10f, 'h140, 'h3ff};
+    int unknown [8] = '{'h006, 'h00f, 'h021, 'h0ff, 'h107, 'h10f, 'h140, 'h3ff};
 
     startup();
     expect_reg(IRQ_STATUS, 32'hffffffff, 32'h0, "IRQ_STATUS after reset");
@@ -1415,6 +1664,9 @@ module rdp_top_tb;
     expect_reg(IRQ_ENABLE, 32'hffffffff, 32'ha5, "IRQ_ENABLE");
     expect_reg(PC_STATUS, 32'hffffffff, 32'h000000ff, "PC_STATUS before resume");
     expect_reg(PC_RESUME, 32'hffffffff, 32'h0, "PC_RESUME reads 0");
+    expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after reset, which sets no event");
+    write_reg(PC_EVENT, 32'hffffffff);
+    expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after writing ones with no event");
 
     // settings registers of every pseudo-channel
     for (int pc = 0; pc < pseudo_channels; pc++) begin
@@ -1447,6 +1699,7 @@ module rdp_top_tb;
 
     resume(4'hf);
     expect_reg(PC_STATUS, 32'hffffffff, 32'h000000f0, "PC_STATUS after resume");
+    expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after resume");
     write_reg(IRQ_ENABLE, 32'h0);
     clear_registers();
 
@@ -1497,6 +1750,103 @@ module rdp_top_tb;
     join
     drain(1000.0);
     check_registers(8'h00, 4'h0, 4'h0);
+    event_collisions(0);
+    write_reg(IRQ_ENABLE, 32'h000000ff);
+    check_registers(8'h00, 4'h0, 4'h0);
+  endtask
+
+  // edges at which cfg_ack and irq were last seen rising, counted in core cycles
+  longint unsigned ack_rise_cycle;
+  longint unsigned irq_rise_cycle;
+  logic ack_before;
+  logic irq_before;
+
+  always @(posedge core_clk) begin
+    #0.02;
+    if (cfg_ack === 1'b1 && ack_before !== 1'b1)
+      ack_rise_cycle = core_cycles;
+    if (irq === 1'b1 && irq_before !== 1'b1)
+      irq_rise_cycle = core_cycles;
+    ack_before = cfg_ack;
+    irq_before = irq;
+  end
+
+  // A block event of pc and a write of 1 to its PC_EVENT bit, placed around one cycle. The
+  // write's edge is taken from cfg_ack and the event's edge from irq, with only pc_blocked
+  // enabled. A write to IRQ_ENABLE first gives the edge at which a write takes effect
+  // relative to cfg_ack. The bit must read 1 when the event is at or after the write.
+  task automatic event_collisions(input int unsigned pc);
+    logic [31:0] events;
+    longint unsigned write_edge;
+    longint unsigned set_edge;
+    int write_offset;
+    int difference;
+    real delay;
+    int hits [3];
+
+    // pc_blocked pending and not enabled, then enabled by a write
+    write_reg(IRQ_ENABLE, 32'h0);
+    write_reg(IRQ_STATUS, 32'hffffffff);
+    phy_push(pc, encode_burst(random_data(), 0, '0, '0), $realtime);
+    expect_count[pc][CNT_DROPPED]++;
+    wait_ns(40.0);
+    irq_rise_cycle = 0;
+    write_reg(IRQ_ENABLE, 32'h00000010);
+    write_edge = ack_rise_cycle;
+    repeat (4) @(posedge core_clk);
+    write_offset = int'(irq_rise_cycle) - 1 - int'(write_edge);
+    if (irq_rise_cycle == 0 || write_offset > 0 || write_offset < -1) begin
+      fail($sformatf("irq rose at cycle %0d after IRQ_ENABLE was written with cfg_ack rising at cycle %0d",
+                     irq_rise_cycle, write_edge));
+      write_offset = 0;
+    end
+    write_reg(PC_EVENT, 32'(1 << pc));
+    seen_blocked[pc] = 1;
+    resume(4'(1 << pc));
+
+    delay = 10.0;
+    hits = '{0, 0, 0};
+    for (int trial = 0; trial < 10; trial++) begin
+      write_reg(IRQ_STATUS, 32'hffffffff);
+      repeat (4) @(posedge core_clk);
+      irq_rise_cycle = 0;
+      phy_push(pc, encode_burst(random_data(), 0, '0, '0), $realtime);
+      expect_count[pc][CNT_DROPPED]++;
+      wait_ns(delay);
+      write_reg(PC_EVENT, 32'(1 << pc));
+      write_edge = longint'(int'(ack_rise_cycle) + write_offset);
+      wait_ns(40.0);
+      read_reg(PC_EVENT, events);
+      if (irq_rise_cycle == 0) begin
+        fail($sformatf("no irq for the block event of trial %0d", trial));
+        difference = 0;
+      end else begin
+        set_edge = irq_rise_cycle - 1;
+        difference = int'(set_edge) - int'(write_edge);
+        if (events[pc] !== (difference >= 0))
+          fail($sformatf("PC_EVENT %08h with the event %0d cycles after the write of 1, expected bit %0d to be %0d",
+                         events, difference, pc, difference >= 0));
+        if (difference >= -1 && difference <= 1)
+          hits[difference + 1]++;
+      end
+      write_reg(PC_EVENT, 32'(1 << pc));
+      seen_blocked[pc] = 1;
+      resume(4'(1 << pc));
+
+      // aim at the same cycle, then one either side of it
+      delay = delay + real'(difference) * core_period;
+      if (hits[1] != 0)
+        delay = delay + real'(int'(trial % 3) - 1) * core_period;
+      if (delay < 0.0)
+        delay = 0.0;
+    end
+    $display("writes take effect %0d cycles from the cfg_ack edge", write_offset);
+    $display("PC_EVENT set and cleared in one cycle %0d times, one cycle apart %0d and %0d times",
+             hits[1], hits[0], hits[2]);
+    if (hits[1] == 0)
+      fail("bench: no block event fell in the cycle of the PC_EVENT write");
+    write_reg(IRQ_STATUS, 32'hffffffff);
+    expect_irq = 8'h00;
   endtask
 
   task automatic run_protocol();
@@ -1545,28 +1895,88 @@ module rdp_top_tb;
         push_request(1, first);
         push_request(1, second);
 
-        // a burst with no tag blocks pseudo-channel 3, its tags then return poisoned
+        // Pseudo-channel 3 runs clean reads first. A resume written while it is not blocked
+        // must be ignored, so that it cannot clear the block that follows.
         wait_ns(100.0);
+        begin
+          int unsigned accepted_before;
+          accepted_before = accepted_count[3];
+          for (int i = 0; i < 6; i++) begin
+            bit made;
+            wait_position(1, 1);
+            new_request(1, 3, LEAD_RULE_NS, 0, made);
+            wait_ns(2.0);
+          end
+          while (accepted_count[3] - accepted_before < 6)
+            @(posedge core_clk);
+        end
+        wait_phy_idle(4'h8);
+        wait_ns(20.0);
+        expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT before the burst with no tag");
+        write_reg(PC_RESUME, 32'h8);
+
+        // a burst with no tag blocks pseudo-channel 3
         phy_push(3, encode_burst(random_data(), 0, '0, '0), $realtime);
         expect_count[3][CNT_DROPPED]++;
         expect_irq |= IRQ_BURST_NO_TAG | IRQ_PC_BLOCKED;
-        status = 0;
-        for (int poll = 0; poll < 20 && status[2] !== 1'b1; poll++)
-          read_reg(IRQ_STATUS, status);
-        if (status[2] !== 1'b1)
-          fail("burst_no_tag not set after a burst with no tag");
-        expect_reg(PC_STATUS, 32'h0000000f, 32'h8, "PC_STATUS after a burst with no tag");
+        wait_ns(40.0);
         blocked_model[3] = 1;
-        for (int i = 0; i < 3; i++) begin
-          take_slot(3, slot);
-          first = make_request(3, slot, take_position(1), random_data(), LEAD_RULE_NS, '0, '0, '0);
-          push_request(1, first);
+
+        // three tags before the controller looks: their reads go out and their bursts are dropped
+        begin
+          int unsigned accepted_before;
+          accepted_before = accepted_count[3];
+          wait_position(1, 3);
+          for (int i = 0; i < 3; i++) begin
+            take_slot(3, slot);
+            first = make_request(3, slot, take_position(1), random_data(), 5.0, '0, '0, '0);
+            push_request(1, first);
+          end
+          while (accepted_count[3] - accepted_before < 3)
+            @(posedge core_clk);
+          expect_count[3][CNT_DROPPED] += 3;
         end
-        wait_ns(20.0);
-        wait_phy_idle(4'h8);
-        resume(4'h8);
+
+        // the controller looks
+        read_reg(IRQ_STATUS, status);
+        if (status[2] !== 1'b1 || status[4] !== 1'b1)
+          fail($sformatf("IRQ_STATUS %08h after a burst with no tag, expected burst_no_tag and pc_blocked", status));
+        expect_reg(PC_EVENT, 32'hffffffff, 32'h8, "PC_EVENT after a burst with no tag");
+        expect_reg(PC_STATUS, 32'h000000ff, 32'hf8, "PC_STATUS after a burst with no tag");
+        seen_blocked[3] = 1;
+        tag_hold[3] = 1;
+        hold_pc[3] = 1;
+        drive_tags();
+        write_reg(PC_EVENT, 32'h7);
+        expect_reg(PC_EVENT, 32'hffffffff, 32'h8, "PC_EVENT after writing 1 to the other bits");
+        write_reg(PC_EVENT, 32'h8);
+        expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after write 1 to clear");
+        write_reg(IRQ_STATUS, 32'h4);
+        expect_irq &= ~IRQ_BURST_NO_TAG;
+
+        // more bursts with no tag while blocked are only counted
+        for (int i = 0; i < 2; i++) begin
+          phy_push(3, encode_burst(random_data(), 0, '0, '0), $realtime);
+          expect_count[3][CNT_DROPPED]++;
+        end
+        wait_words_launched(4'h8);
+        wait_ns(40.0);
+        expect_reg(counter_address(3, CNT_DROPPED), 32'hffffffff, expect_count[3][CNT_DROPPED],
+                   "CNT_DROPPED_3 with the pc blocked");
+        read_reg(IRQ_STATUS, status);
+        if (status[2] !== 1'b0)
+          fail($sformatf("IRQ_STATUS %08h, burst_no_tag set again by bursts dropped while blocked", status));
+        expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after bursts dropped while blocked");
+
+        // the early resume has not cleared the block, the controller's own does
+        wait_ns(120.0);
+        expect_reg(PC_STATUS, 32'h000000ff, 32'hf8, "PC_STATUS long after a resume written before the block");
+        recover(3, RESUME_QUIET);
+
+        // nothing shifted: every later read of pseudo-channel 3 returns its own data
         for (int i = 0; i < 10; i++) begin
           bit made;
+          wait_position(1, 1);
           new_request(1, 3, LEAD_RULE_NS, 0, made);
           wait_ns(3.0);
         end
@@ -1712,6 +2122,63 @@ module rdp_top_tb;
           || order[1] !== {2'(b.pc), 7'(b.slot)} || order[2] !== {2'(c.pc), 7'(c.slot)})
         fail($sformatf("returns %03h %03h %03h, expected A %03h, B %03h, C %03h", order[0], order[1], order[2],
                        {2'(a.pc), 7'(a.slot)}, {2'(b.pc), 7'(b.slot)}, {2'(c.pc), 7'(c.slot)}));
+    end
+
+    // two pcs interleaved on port 0, each read from its DRAM in its own order
+    for (int round = 0; round < 2; round++) begin
+      request_t batch [8];
+      int issue [8] = '{2, 5, 0, 7, 4, 1, 6, 3};
+      int unsigned first_log;
+      first_log = u_board0.log_count;
+      for (int i = 0; i < 8; i++) begin
+        take_slot((i % 2 == 0) ? 1 : 2, slot);
+        batch[i] = make_request((i % 2 == 0) ? 1 : 2, slot, take_position(0), random_data(),
+                                2.0 + real'($urandom % 15), '0, '0, '0);
+      end
+      for (int i = 0; i < 8; i++)
+        push_request(0, batch[issue[i]]);
+      drain(500.0);
+      for (int i = 0; i < 8; i++)
+        if (u_board0.log_id[(first_log + i) % 1024] !== {2'(batch[i].pc), 7'(batch[i].slot)})
+          fail($sformatf("interleaved pcs: return %0d is %03h, expected %03h", i,
+                         u_board0.log_id[(first_log + i) % 1024], {2'(batch[i].pc), 7'(batch[i].slot)}));
+    end
+
+    // Head to port latency. Every burst but the first position's lands long before the first
+    // returns, and each later position must then follow within 4 cycles of the one before.
+    for (int round = 0; round < 2; round++) begin
+      request_t chain [8];
+      int unsigned first_log;
+      int unsigned first_burst;
+      realtime gap;
+      realtime longest;
+      first_log = u_board0.log_count;
+      longest = 0.0;
+      for (int i = 0; i < 8; i++) begin
+        int unsigned pc;
+        pc = (round == 0 || i % 2 == 0) ? 1 : 2;
+        take_slot(pc, slot);
+        chain[i] = make_request(pc, slot, take_position(0), random_data(), (i == 0) ? LEAD_RULE_NS : 1.0,
+                                '0, '0, '0);
+      end
+      first_burst = burst_sequence[1];
+      for (int i = 7; i >= 0; i--)
+        push_request(0, chain[i]);
+      drain(500.0);
+      for (int i = 1; i < 8; i++) begin
+        gap = u_board0.log_time[(first_log + i) % 1024] - u_board0.log_time[(first_log + i - 1) % 1024];
+        if (gap > longest)
+          longest = gap;
+        if (gap > 4.0 * core_period + 0.01)
+          fail($sformatf("position %0d returned %0.3f ns after position %0d, its burst long written",
+                         chain[i].pos, gap, chain[i - 1].pos));
+      end
+      $display("latency chain %0d: longest gap between returns %0.0f core cycles", round, longest / core_period);
+      // bench: the early bursts reached the PHY pins at least 20 ns before the first returned
+      for (int unsigned n = first_burst; n < burst_sequence[1]; n++)
+        if (phy_launch_time(1, n) > u_board0.log_time[first_log % 1024] - 20.0
+            && n != burst_sequence[1] - 1)
+          fail("bench: an early burst of the latency chain was not launched long before the head returned");
     end
 
     // shuffled issue order on both ports

@@ -106,8 +106,8 @@ been made yet are marked as planned.
      - A registered head window of four entries per port, updated by the same cycle's writes,
        so a slot written in cycle ``t`` can be picked in ``t + 1``.
      - the pipeline model, whose window invariant fails when the window does not take the same
-       cycle's burst writes. Planned: a latency check in the testbench, since the one-cycle
-       figure comes from a simulation of the RTL outside the testbench
+       cycle's burst writes. ``test=reorder`` checks that each return follows the previous one
+       within four core cycles while ``rd_ready`` is high
    * - R10
      - At two bursts per ns per port, 64 positions hold a tag lead of about 28 ns. A controller
        with a 40 ns lead would hold the block to about 720 Gb/s.
@@ -177,8 +177,8 @@ been made yet are marked as planned.
      - high
      - The quiet timer also restarts on the resume write, and its 32 cycles outlast the time
        from the PHY pins to ``burst_valid``.
-     - message model, whose failing form must give its error. Planned: a testbench case that
-       resumes with a burst still inside the partition
+     - message model, whose failing form must give its error. ``test=core_reset`` resumes while
+       five old words are still inside the partition and checks that they are dropped
    * - M2
      - After a core reset the controller resumes, tags the pseudo-channel while it is still
        blocked, and issues that read after the clear. The beat finds an empty write-slot FIFO.
@@ -194,8 +194,8 @@ been made yet are marked as planned.
      - high
      - ``PC_EVENT`` keeps every block event per pseudo-channel, and the controller answers every
        event, with a drain and a new resume whenever the pseudo-channel is blocked.
-     - message model. Planned: a testbench case with a clear and a new block between two
-       ``PC_STATUS`` reads, once the RTL has ``PC_EVENT``
+     - message model. ``test=rck_reset`` blocks the pseudo-channel again after the clear and
+       before the controller's poll, and checks that a second event is seen and answered
    * - M4
      - A resume written to a pseudo-channel that is already clear stays armed. A later rck reset
        blocks it, a tag and read follow before the controller sees the block, and the stale
@@ -203,8 +203,8 @@ been made yet are marked as planned.
      - high
      - A resume for a pseudo-channel that is not blocked is ignored, and every block event
        cancels the arming.
-     - message model. Planned: a testbench case with a resume to a clear pseudo-channel followed
-       by an rck reset
+     - message model. ``test=protocol`` writes a resume to a clear pseudo-channel, then blocks
+       it with a burst that has no tag, and checks that it stays blocked
    * - M5
      - Both ports send positions 0 and 1 to one pseudo-channel, and the controller tags both
        positions 1 first. They take every slot of a bank of two, positions 0 get none, and both

@@ -17,16 +17,16 @@ check-model:
 	$(PYTHON) -m pytest -q model/tests
 
 check-function:
-	$(SIGNOFF) run signoff/rdp_pc.toml --only lock,design,bench --out build/signoff/rdp_pc.function
-	$(SIGNOFF) run signoff/rdp_top.toml --only lock,design,bench,goals --out build/signoff/rdp_top.function
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/rdp_pc.function
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only lock,design,bench,goals --out build/signoff/rdp_top.function
 
 check-mutants:
-	$(SIGNOFF) run signoff/rdp_top.toml --only mutants --out build/signoff/rdp_top.mutants
-	$(SIGNOFF) run signoff/rdp_pc.toml --only mutants --out build/signoff/rdp_pc.mutants
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only mutants --out build/signoff/rdp_top.mutants
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --only mutants --out build/signoff/rdp_pc.mutants
 
 check-early: pc-place top-synth
-	$(SIGNOFF) run signoff/rdp_pc.toml --early $(PC_PLACED_ODB) --out build/signoff/rdp_pc.early
-	$(SIGNOFF) run signoff/rdp_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/rdp_top.early
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --early $(PC_PLACED_ODB) --out build/signoff/rdp_pc.early
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --early $(TOP_SYNTH_NETLIST) --out build/signoff/rdp_top.early
 
 check-floorplan: pc-place
 	$(PYTHON) scripts/check_floorplan.py rdp_pc $(PC_PLACED_ODB)

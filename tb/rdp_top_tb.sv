@@ -60,7 +60,9 @@ module rdp_top_tb;
 
   // clocks and resets
   real core_period;
+  real core_hold_ns;
   logic core_clk;
+  logic test_mode;
   logic rck0;
   logic rck1;
   logic rck2;
@@ -139,17 +141,24 @@ module rdp_top_tb;
     .cfg_ack     (cfg_ack),
     .cfg_rdata   (cfg_rdata),
     .irq         (irq),
-    .scan_clk    (1'b0),
-    .test_mode   (1'b0),
+    .scan_clk    (core_clk),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (44'h0),
     .scan_out    (scan_out)
   );
 
-  rdp_phy_model u_phy0 (.rck(rck0), .phy_data(phy_data[0]), .phy_valid(phy_valid[0]));
-  rdp_phy_model u_phy1 (.rck(rck1), .phy_data(phy_data[1]), .phy_valid(phy_valid[1]));
-  rdp_phy_model u_phy2 (.rck(rck2), .phy_data(phy_data[2]), .phy_valid(phy_valid[2]));
-  rdp_phy_model u_phy3 (.rck(rck3), .phy_data(phy_data[3]), .phy_valid(phy_valid[3]));
+  // In capture mode the rck side runs on core_clk, so the PHY launches from it too
+  logic phy_clock [4];
+  assign phy_clock[0] = test_mode ? core_clk : rck0;
+  assign phy_clock[1] = test_mode ? core_clk : rck1;
+  assign phy_clock[2] = test_mode ? core_clk : rck2;
+  assign phy_clock[3] = test_mode ? core_clk : rck3;
+
+  rdp_phy_model u_phy0 (.rck(phy_clock[0]), .phy_data(phy_data[0]), .phy_valid(phy_valid[0]));
+  rdp_phy_model u_phy1 (.rck(phy_clock[1]), .phy_data(phy_data[1]), .phy_valid(phy_valid[1]));
+  rdp_phy_model u_phy2 (.rck(phy_clock[2]), .phy_data(phy_data[2]), .phy_valid(phy_valid[2]));
+  rdp_phy_model u_phy3 (.rck(phy_clock[3]), .phy_data(phy_data[3]), .phy_valid(phy_valid[3]));
 
   rdp_port_scoreboard #(.PORT(0)) u_board0 (
     .core_clk(core_clk), .core_rst_n(core_rst_n), .rd_valid(rd_valid[0]), .rd_data(rd_data[0]),
@@ -213,12 +222,21 @@ module rdp_top_tb;
   int unsigned counters = 4;
   int unsigned slip_registers = 6;
 
-  // clocks: core_clk from +period_ns, rck at 1 ns with its own phase each
+  // clocks: core_clk from +period_ns, rck at 1 ns with its own phase each. A run can stretch
+  // one low phase of core_clk by core_hold_ns, which stops the core side for that time.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.9412;
+    core_hold_ns = 0.0;
     core_clk = 0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk == 1'b0 && core_hold_ns > 0.0) begin
+        #(core_hold_ns);
+        core_hold_ns = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -638,11 +656,8 @@ module rdp_top_tb;
       expect_irq |= IRQ_TAG_POSITION;
       slot_allocated[request.pc][request.slot] = slot_owned[request.pc][request.slot];
     end else if (blocked_model[request.pc]) begin
+      // a busy slot of a blocked pc is not a tag error
       board_add(port, request.pos, id, request.data, POISON, !slot_owned[request.pc][request.slot], burst_number);
-      if (slot_owned[request.pc][request.slot]) begin
-        expect_tag_errors++;
-        expect_irq |= IRQ_TAG_BUSY;
-      end
       slot_owned[request.pc][request.slot] = 1;
     end else if (slot_owned[request.pc][request.slot]) begin
       board_add(port, request.pos, id, request.data, POISON, 0, burst_number);
@@ -752,6 +767,18 @@ module rdp_top_tb;
       end
     end else
       reset_low_edges = 0;
+  end
+
+  // tag_ready is high again within two cycles after a core reset ends inside the top
+  int unsigned release_edges;
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      release_edges = 0;
+    else if (release_edges < 10) begin
+      release_edges++;
+      if (release_edges == 6 && (tag_ready[0] !== 1'b1 || tag_ready[1] !== 1'b1))
+        fail($sformatf("tag_ready %b%b six cycles after the core reset pin rose", tag_ready[1], tag_ready[0]));
+    end
   end
 
   // traffic sources
@@ -1160,19 +1187,47 @@ module rdp_top_tb;
     run_vectors("deskew", 1);
     run_vectors("plain", 3);
 
-    // random slip, repair and DBI on every pseudo-channel, twice
-    for (int round = 0; round < 2; round++) begin
+    // random slip, repair and DBI on every pseudo-channel. The first four rounds give every
+    // pc repair lanes 0, 4, 20 and 37, which shift every lane and set bits 2, 4 and 5.
+    for (int round = 0; round < 5; round++) begin
+      int repair_sweep [4] = '{0, 20, 37, 4};
       wait_phy_idle(4'hf);
       for (int pc = 0; pc < pseudo_channels; pc++) begin
         random_lanes(pc);
+        if (round < 4) begin
+          lane_repair[pc] = 1;
+          lane_repair_lane[pc] = repair_sweep[(round + pc) % 4];
+        end
         write_lanes(pc);
       end
       repeat (40) @(posedge core_clk);
       start = $realtime;
       fork
-        send_traffic(0, PATTERN_RANDOM, 4'b1111, start + 500.0, LEAD_RULE_NS, 1, 1);
-        send_traffic(1, PATTERN_RANDOM, 4'b1111, start + 500.0, LEAD_RULE_NS, 1, 1);
+        send_traffic(0, PATTERN_RANDOM, 4'b1111, start + ((round < 4) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
+        send_traffic(1, PATTERN_RANDOM, 4'b1111, start + ((round < 4) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
       join
+      drain(1000.0);
+    end
+
+    // a second LANE_CTRL write while the transfer of the first may still be pending, at a
+    // growing distance: the last value must be the one in force
+    for (int trial = 0; trial < 16; trial++) begin
+      int unsigned pc;
+      logic [31:0] first;
+      pc = trial % 4;
+      wait_phy_idle(4'hf);
+      lane_dbi[pc] = $urandom;
+      lane_repair[pc] = trial % 2;
+      lane_repair_lane[pc] = $urandom % 41;
+      first = {10'h0, 6'(($urandom % 20) + 21), 7'h0, ~lane_repair[pc], 7'h0, ~lane_dbi[pc]};
+      write_reg(lane_ctrl_address(pc), first);
+      repeat (trial) @(posedge core_clk);
+      write_reg(lane_ctrl_address(pc), {10'h0, 6'(lane_repair_lane[pc]), 7'h0, lane_repair[pc], 7'h0, lane_dbi[pc]});
+      phy_apply_lanes(pc);
+      for (int i = 0; i < 3; i++) begin
+        bit made;
+        new_request(i % 2, pc, LEAD_RULE_NS, 0, made);
+      end
       drain(1000.0);
     end
     check_registers(8'h00, 4'h0, 4'h0);
@@ -1235,6 +1290,37 @@ module rdp_top_tb;
         request = make_request(pc, slot, take_position(port), random_data(), LEAD_RULE_NS,
                                data_errors, check_errors, flips);
         push_request(port, request);
+      end
+      @(posedge core_clk);
+      #0.05;
+    end
+
+    // Every data bit and check bit of every code in error once on every pc. Burst k of a pc
+    // carries one error in each code, at data bit k, or check bit k - 64 from k = 64 on.
+    for (int n = 0; n < 288; ) begin
+      for (int port = 0; port < 2 && n < 288; port++) begin
+        int unsigned pc;
+        int slot;
+        logic [255:0] data_errors;
+        logic [31:0] check_errors;
+        request_t request;
+        if (pending_count(port) >= 3 || positions_used[port] >= 64)
+          continue;
+        pc = n % 4;
+        take_slot(pc, slot);
+        if (slot < 0)
+          continue;
+        data_errors = '0;
+        check_errors = '0;
+        for (int c = 0; c < 4; c++)
+          if (n / 4 < 64)
+            data_errors[64 * c + n / 4] = 1;
+          else
+            check_errors[8 * c + n / 4 - 64] = 1;
+        request = make_request(pc, slot, take_position(port), random_data(), LEAD_RULE_NS,
+                               data_errors, check_errors, '0);
+        push_request(port, request);
+        n++;
       end
       @(posedge core_clk);
       #0.05;
@@ -1527,6 +1613,7 @@ module rdp_top_tb;
     int unsigned placed_at_reset [4];
     int unsigned issued_at_reset [4];
     int unsigned dropped_after_resume [4];
+    realtime resumed_at [4];
 
     // settings writes before the reset, which the reset must undo
     for (int i = 0; i < writes; i++) begin
@@ -1547,6 +1634,12 @@ module rdp_top_tb;
       send_traffic(1, PATTERN_RANDOM, 4'b0100, start + 400.0, LEAD_RULE_NS, 1, 1);
     join_none
     wait_ns(300.0);
+
+    // After a short reset every pc gets one old read that the DRAM delivers late, spaced so
+    // that each pc's word is still inside its partition when the controller resumes it
+    if (reset_cycles < 5)
+      for (int pc = 0; pc < pseudo_channels; pc++)
+        phy_push(pc, encode_burst(random_data(), 0, '0, '0), $realtime + 40.0 + 90.0 * real'(pc));
 
     #0.43;
     asserted = $realtime;
@@ -1586,11 +1679,16 @@ module rdp_top_tb;
     if (status[3:0] !== 4'hf)
       fail($sformatf("PC_STATUS %08h after core reset, expected every pseudo-channel blocked", status));
 
-    // old reads still come out of the PHY, then the resume
-    wait_words_launched(4'hf);
-    resumed = $realtime;
-    resume(4'hf);
+    // old reads still come out of the PHY, then the resume of each pc
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
+      wait_words_launched(4'(1 << pc));
+      resumed_at[pc] = $realtime;
+      resume(4'(1 << pc));
+    end
+    resumed = resumed_at[0];
+    wait_ns(60.0);
     expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after core reset and resume");
+    expect_reg(PC_STATUS, 32'h000000ff, 32'h000000f0, "PC_STATUS after core reset and resume");
     expect_reg(lane_ctrl_address(0), 32'hffffffff, 32'h0, "LANE_CTRL_0 after core reset");
     expect_reg(slip_address(0, 0), 32'hffffffff, 32'h0, "SLIP_0_0 after core reset");
     expect_reg(IRQ_ENABLE, 32'hffffffff, 32'h0, "IRQ_ENABLE after core reset");
@@ -1607,19 +1705,25 @@ module rdp_top_tb;
       int unsigned late_words;
       inside_at_resume = 0;
       for (int pc = 0; pc < pseudo_channels; pc++) begin
+        int unsigned words_inside;
         reached_top = 0;
         late_words = 0;
+        words_inside = 0;
         for (int unsigned n = placed_at_reset[pc]; n < issued_at_reset[pc]; n++) begin
           if (phy_launch_time(pc, n) > released)
             late_words++;
           if (phy_launch_time(pc, n) > released + 14.0) begin
             reached_top++;
-            if (phy_launch_time(pc, n) > resumed - 3.0)
-              inside_at_resume++;
+            if (phy_launch_time(pc, n) > resumed_at[pc] - 3.0)
+              words_inside++;
           end
         end
+        inside_at_resume += words_inside;
+        if (reset_cycles < 5 && words_inside == 0)
+          fail($sformatf("bench: no old word of pseudo-channel %0d was inside the partition at its resume", pc));
         read_reg(counter_address(pc, CNT_DROPPED), dropped);
         dropped_after_resume[pc] = dropped;
+        expect_count[pc][CNT_DROPPED] = dropped;
         if (dropped < reached_top || dropped > late_words)
           fail($sformatf("CNT_DROPPED_%0d is %0d after core reset, expected %0d to %0d old words", pc, dropped,
                          reached_top, late_words));
@@ -1849,6 +1953,80 @@ module rdp_top_tb;
     expect_irq = 8'h00;
   endtask
 
+  // The core side stops for one long core_clk cycle while bursts of pc arrive, so the clock
+  // crossing FIFO keeps the first six and drops the rest. The lost count then retires the
+  // tags of the dropped bursts in order. Bursts beyond the tags find an empty write-slot FIFO
+  // and block the pc, and a run of more than 63 saturates the count.
+  task automatic overflow_episode(input int unsigned pc, input int unsigned port,
+                                  input int unsigned lost_tagged, input int unsigned untagged,
+                                  input int unsigned after);
+    request_t batch [32];
+    int unsigned kept;
+    int unsigned tag_count;
+    int unsigned lost;
+    int unsigned accepted_before;
+    int unsigned first_burst;
+    logic [31:0] status;
+    realtime held;
+    real hold;
+    int slot;
+
+    kept = 6;
+    tag_count = kept + lost_tagged;
+    lost = lost_tagged + untagged;
+    wait_position(port, tag_count + after);
+    accepted_before = accepted_count[pc];
+    for (int i = 0; i < tag_count; i++) begin
+      take_slot(pc, slot);
+      batch[i] = make_request(pc, slot, take_position(port), random_data(), 0.0, '0, '0, '0);
+      batch[i].deliver = 0;
+      if (i >= kept)
+        batch[i].mode = POISON;
+      push_request(port, batch[i]);
+    end
+    while (accepted_count[pc] - accepted_before < tag_count)
+      @(posedge core_clk);
+    repeat (4) @(posedge core_clk);
+
+    // every burst reaches the FIFO inside one long core cycle
+    hold = 20.0 + real'(kept + lost);
+    core_hold_ns = hold;
+    @(negedge core_clk);
+    held = $realtime;
+    first_burst = burst_sequence[pc];
+    for (int i = 0; i < tag_count; i++)
+      phy_push(pc, batch[i].lanes, $realtime);
+    for (int i = 0; i < untagged; i++)
+      phy_push(pc, encode_burst(random_data(), lane_dbi[pc], '0, '0), $realtime);
+    @(posedge core_clk);
+    $display("core_clk held low for %0.1f ns, %0d bursts of pseudo-channel %0d sent into it, %0d of them tagged",
+             $realtime - held, kept + lost, pc, tag_count);
+    if (!phy_idle(pc) || phy_launch_time(pc, burst_sequence[pc] - 1) > $realtime - 6.0
+        || phy_launch_time(pc, first_burst) < held)
+      fail("bench: the overflow bursts were not all launched inside the long core cycle");
+
+    expect_count[pc][CNT_DROPPED] += (lost > 63) ? 63 : lost;
+    expect_irq |= IRQ_BURST_LOST;
+    if (untagged != 0) begin
+      expect_irq |= IRQ_BURST_NO_TAG | IRQ_PC_BLOCKED;
+      blocked_model[pc] = 1;
+      wait_event(pc);
+      recover(pc, RESUME_QUIET);
+    end
+
+    // later reads of the pc return their own data
+    for (int i = 0; i < after; i++) begin
+      bit made;
+      new_request(port, pc, LEAD_RULE_NS, 0, made);
+    end
+    drain(1000.0);
+    expect_reg(counter_address(pc, CNT_DROPPED), 32'hffffffff, expect_count[pc][CNT_DROPPED],
+               $sformatf("CNT_DROPPED_%0d after %0d bursts lost in a row", pc, lost));
+    read_reg(IRQ_STATUS, status);
+    if (status[3] !== 1'b1)
+      fail($sformatf("IRQ_STATUS %08h after lost bursts, expected burst_lost", status));
+  endtask
+
   task automatic run_protocol();
     realtime start;
     logic [31:0] status;
@@ -1983,6 +2161,17 @@ module rdp_top_tb;
       end
     join
     drain(1000.0);
+
+    // Clock crossing FIFO overflow twice on every pc, the last on pc 2 past the saturation.
+    // The first episode writes 18 entries, so the FIFO pointers of the second fill from the
+    // other half of their modulo 12 count.
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
+      overflow_episode(pc, pc % 2, 20 + pc % 3, 0, 11);
+      if (pc == 2)
+        overflow_episode(pc, pc % 2, 22, 48, 4);
+      else
+        overflow_episode(pc, pc % 2, 22 - pc % 3, 0, 4);
+    end
     check_registers(8'h00, 4'h0, 4'h0);
   endtask
 
@@ -2044,6 +2233,26 @@ module rdp_top_tb;
     check_registers(8'h00, 4'h0, 4'h0);
   endtask
 
+  // Eight slots of each of two pcs, each named by a second tag a few cycles after the first,
+  // while the first still owns it. Batches over every base take each slot of every bank.
+  task automatic busy_batch(input int unsigned port, input int unsigned base);
+    for (int k = 0; k < 2; k++) begin
+      int unsigned pc;
+      pc = 2 * port + k;
+      wait_position(port, 16);
+      for (int s = base; s < base + 8; s++) begin
+        while (slot_allocated[pc][s])
+          @(posedge core_clk);
+        slot_allocated[pc][s] = 1;
+      end
+      for (int copy = 0; copy < 2; copy++)
+        for (int s = base; s < base + 8; s++)
+          push_request(port, make_request(pc, s, take_position(port), random_data(), LEAD_RULE_NS, '0, '0, '0));
+      while (pending_count(port) != 0)
+        @(posedge core_clk);
+    end
+  endtask
+
   task automatic run_reuse();
     realtime start;
     startup();
@@ -2084,7 +2293,78 @@ module rdp_top_tb;
       end
     join
     drain(1000.0);
+
+    // every slot of every bank named again while it is busy
+    for (int base = 0; base < 128; base += 8)
+      fork
+        busy_batch(0, base);
+        busy_batch(1, base);
+      join
+    drain(1000.0);
+
+    // Capture mode: test_mode 1 with scan_en 0 puts the rck side of every partition on
+    // core_clk, and the PHY launches from that clock. The switch is made with core_clk low and
+    // no word in flight, so the extra edge it can give the rck side carries nothing.
+    wait_phy_idle(4'hf);
+    @(negedge core_clk);
+    #0.05;
+    test_mode = 1;
+    repeat (8) @(posedge core_clk);
+    start = $realtime;
+    fork
+      send_traffic(0, PATTERN_RANDOM, 4'b1111, start + 200.0, LEAD_RULE_NS, 1, 1);
+      send_traffic(1, PATTERN_RANDOM, 4'b1111, start + 200.0, LEAD_RULE_NS, 1, 1);
+    join
+    drain(1000.0);
+    wait_phy_idle(4'hf);
+    @(negedge core_clk);
+    #0.05;
+    test_mode = 0;
+    repeat (8) @(posedge core_clk);
+    start = $realtime;
+    fork
+      send_traffic(0, PATTERN_RANDOM, 4'b1111, start + 100.0, LEAD_RULE_NS, 1, 1);
+      send_traffic(1, PATTERN_RANDOM, 4'b1111, start + 100.0, LEAD_RULE_NS, 1, 1);
+    join
+    drain(1000.0);
     check_registers(8'h00, 4'h0, 4'h0);
+  endtask
+
+  // One request at a time, each tagged once the one before has returned, so the head sits
+  // on its position with the entry valid and not full until the burst lands
+  task automatic position_sweep(input int unsigned port, input logic [3:0] pcs);
+    bit covered [64];
+    int unsigned missing;
+    for (int pos = 0; pos < 64; pos++)
+      covered[pos] = 0;
+    for (int i = 0; i < 64; i++) begin
+      bit made;
+      int unsigned pc;
+      realtime tag_time;
+      int unsigned count;
+      while (pending_count(port) != 0 || board_outstanding(port) != 0)
+        @(posedge core_clk);
+      pc = (i % 2 == 0) ? (pcs[0] ? 0 : 2) : (pcs[1] ? 1 : 3);
+      covered[next_pos[port]] = 1;
+      count = board_returned(port);
+      new_request(port, pc, 6.0 + real'(i % 5), 0, made);
+      if (!made)
+        fail($sformatf("bench: no free slot for the position sweep on pseudo-channel %0d", pc));
+      while (pending_count(port) != 0)
+        @(posedge core_clk);
+      tag_time = $realtime;
+      while (board_returned(port) == count && $realtime - tag_time < 200.0)
+        @(posedge core_clk);
+      if ($realtime - tag_time < 10.0)
+        fail($sformatf("position sweep: port %0d returned %0.1f ns after the tag, before its burst could land",
+                       port, $realtime - tag_time));
+    end
+    missing = 0;
+    for (int pos = 0; pos < 64; pos++)
+      if (!covered[pos])
+        missing++;
+    if (missing != 0)
+      fail($sformatf("bench: position sweep of port %0d missed %0d positions", port, missing));
   endtask
 
   task automatic run_reorder();
@@ -2181,6 +2461,12 @@ module rdp_top_tb;
           fail("bench: an early burst of the latency chain was not launched long before the head returned");
     end
 
+    // every position of both ports waits at the head with its burst late
+    fork
+      position_sweep(0, 4'b0011);
+      position_sweep(1, 4'b1100);
+    join
+
     // shuffled issue order on both ports
     start = $realtime;
     fork
@@ -2201,9 +2487,11 @@ module rdp_top_tb;
     credit_cap = 2;
     stop_traffic = 0;
     tags_enabled = 0;
+    test_mode = 0;
     cfg_busy = 0;
     cfg_job_pending = 0;
     reset_low_edges = 0;
+    release_edges = 0;
     core_rst_n = 0;
     rck0_rst_n = 0;
     rck1_rst_n = 0;

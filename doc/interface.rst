@@ -196,7 +196,7 @@ Ports of rdp_pc
 ---------------
 
 The partition's south edge faces the PHY and its north edge the SRAM band.
-``SLIP_WIDTH`` is ``$clog2(DESKEW_UI)``, 3 at the default window of 8.
+``SLIP_WIDTH`` is ``$clog2(DESKEW_UI)``, 2 at the default window of 4.
 
 .. list-table::
    :header-rows: 1

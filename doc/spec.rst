@@ -159,7 +159,7 @@ lane with slip ``s`` therefore takes its first ``s`` bits from the end of the pr
 the same one-cycle delay as the data and is not slipped. It follows that the PHY must flag the
 word of its latest lane, and every other lane must be early by 0 to ``DESKEW_UI - 1`` UI.
 
-As an example, take ``DESKEW_UI`` = 8. Lane 0 is the latest lane and has slip 0. Lane 5 runs
+As an example, take ``DESKEW_UI`` = 4. Lane 0 is the latest lane and has slip 0. Lane 5 runs
 3 UI early and has slip 3. The burst bits of each lane are b0 to b7, and ``phy_valid`` is high
 with word ``w``.
 
@@ -188,7 +188,7 @@ the previous word), and that is b0. R1 bit 7 is stream bit ``8w + 4``, which is
 already delivered its first three bits in word ``w``, so bursts can follow each other in every
 cycle.
 
-``SLIP_WIDTH`` is ``$clog2(DESKEW_UI)``, 3 at the planned window of 8. When ``DESKEW_UI`` is not
+``SLIP_WIDTH`` is ``$clog2(DESKEW_UI)``, 2 at the chosen window of 4. When ``DESKEW_UI`` is not
 a power of two, slip values from ``DESKEW_UI`` up are not allowed and their result is not
 specified.
 
@@ -766,11 +766,37 @@ after its word was captured.
 Deskew window
 ~~~~~~~~~~~~~
 
-``DESKEW_UI`` is the partition's one sizing parameter. It is planned at 8 UI and allowed from 4
-to 16. It sets the slip history and the slip muxes, and so most of the partition's rck logic,
-but throughput does not depend on it. It is set after the first synthesis to bring the block
-nearest 97,000 placed cells. The chosen value and the cell counts are in the run record of the
-first synthesis.
+``DESKEW_UI`` is the partition's one sizing parameter. It was planned at 8 UI and is allowed
+from 4 to 16. It sets the slip muxes and, above 8, the depth of the slip history, but
+throughput does not depend on it. It was set after the first synthesis to bring the block
+nearest 97,000 placed cells, and that is 4. The counts that decided it are below (the run
+record of the window choice has the commands).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DESKEW_UI``
+     - 4
+     - 8
+     - 16
+   * - partition cells at synthesis
+     - 13,014
+     - 14,769
+     - 18,689
+   * - partition flops
+     - 4,004
+     - 4,256
+     - 4,676
+   * - block estimate, placed (four partitions at +7.4%, top about 50,000)
+     - about 106,000
+     - about 113,000
+     - about 130,000
+
+The top has about 48,000 cells at synthesis, nearly three times the plan's 17,000, because its
+8,700 flops (port registers and skid entries, order queues, write-slot FIFOs, the busy bitmap)
+each carry their enables and muxes. Even the smallest window leaves the block about 9% above the
+97,000 target. With a window of 4 UI a lane can be held back by 0 to 3 UI, so the PHY's
+training must leave every lane within 3 UI of the latest one.
 
 Resets
 ------

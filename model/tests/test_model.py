@@ -276,7 +276,7 @@ def test_settings_registers_drive_partition():
     top.write(rm.ADDR_SETTINGS + 16 * 2 + 0, 0x76543210)
     top.write(rm.ADDR_SETTINGS + 16 * 2 + 6, 0xFFFFFFFF)
     settings = top.settings(2)
-    assert settings.slip[:8] == list(range(8))
+    assert settings.slip[:8] == [n % rm.DESKEW_UI for n in range(8)]
     assert settings.lane_ctrl() == 0x003F0101
     assert top.read(rm.ADDR_SETTINGS + 16 * 2 + 6) == 0x003F0101
 
@@ -295,7 +295,7 @@ def live_top():
 def test_core_reset_state():
     top = rm.TopModel()
     assert top.read(rm.ADDR_PC_STATUS) == 0x0F
-    assert top.read(rm.ADDR_INFO) == 0x0108
+    assert top.read(rm.ADDR_INFO) == 0x0100 | rm.DESKEW_UI
     assert top.read(rm.ADDR_IRQ_STATUS) == 0
     top.write(rm.ADDR_PC_RESUME, 0x1)
     assert top.blocked[0]

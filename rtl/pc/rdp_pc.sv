@@ -4,7 +4,7 @@
 // Settings come from the top's registers through a request and acknowledge crossing.
 
 module rdp_pc #(
-  parameter int DESKEW_UI = 8,
+  parameter int DESKEW_UI = 4,
   localparam int SLIP_WIDTH = $clog2(DESKEW_UI)
 ) (
   // South edge

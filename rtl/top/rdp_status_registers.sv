@@ -6,7 +6,7 @@
 // set in the cycle of its W1C write stays set, so that no event is lost.
 
 module rdp_status_registers #(
-  parameter int DESKEW_UI = 8
+  parameter int DESKEW_UI = 4
 ) (
   input  logic        clock,
   input  logic        reset_n,

@@ -63,7 +63,8 @@ module rdp_top (
   output logic [43:0]   scan_out
 );
 
-  localparam int DESKEW_UI = 8;
+  // Same value as the partition's own default, which the top never overrides
+  localparam int DESKEW_UI = 4;
   localparam int SLIP_WIDTH = $clog2(DESKEW_UI);
 
   // Core clock and reset

@@ -114,17 +114,17 @@ set crossing_control [dict size $control_nets]
 set demand [expr {$crossing_write + $crossing_control}]
 
 # Horizontal tracks
-# Over the SRAM row only M6 runs horizontally. The strip below it has M2, M4
-# and M6, half of which we leave to the strip's own logic. M6 carries no
-# power over the band.
+# Over the SRAM row only M6 runs horizontally, and those tracks are taken by
+# the read data that crosses from one logic channel of a column to the other.
+# So the strip below the row carries every crossing net on M2, M4 and M6,
+# half of whose tracks we leave to the strip's own logic. M6 carries no power
+# over the band.
 set pitch_m2 [expr {[[$tech findLayer M2] getPitch] / double($dbu)}]
 set pitch_m4 [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set pitch_m6 [expr {[[$tech findLayer M6] getPitch] / double($dbu)}]
-set usable_over_sram 0.75
 set usable_in_strip 0.5
-set capacity_sram_row [expr {$sram_height / $pitch_m6 * $usable_over_sram}]
 set capacity_strip [expr {(1.0 / $pitch_m2 + 1.0 / $pitch_m4 + 1.0 / $pitch_m6) * $usable_in_strip}]
-set strip_height [expr {max(0.0, ($demand - $capacity_sram_row) / $capacity_strip)}]
+set strip_height [expr {$demand / $capacity_strip}]
 
 # Band area at the planned utilization
 # Each plain flop counts at the size of its scan twin, and 6% is added for
@@ -141,8 +141,21 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set growth 1.06
 set sram_area [expr {16 * $sram_width * $sram_height}]
-set band_area [expr {$cell_area * $growth / $utilization + $sram_area}]
 set macro_halo 1.08
+
+# Logic channels
+# In each column the SRAMs stand in two mirrored pairs, each pair's pin edges
+# facing a channel of its own. The channels are kept for the SRAMs' wires and
+# get no logic, so their area is added to the band as the SRAMs' is.
+set logic_channel {}
+set channel_area 0.0
+for {set k 0} {$k < 4} {incr k} {
+  set width [expr {[lindex $column_right $k] - [lindex $column_left $k]}]
+  set channel [expr {($width - 4 * $sram_width - 4 * $macro_halo) / 2.0}]
+  lappend logic_channel $channel
+  set channel_area [expr {$channel_area + 2 * $channel * ($sram_height + 2 * $macro_halo)}]
+}
+set band_area [expr {$cell_area * $growth / $utilization + $sram_area + $channel_area}]
 
 # Band height
 # The strip, the SRAM row with its halos, and the logic above must all fit.
@@ -159,8 +172,8 @@ puts [format "floorplan: top cell area %.0f um2, band area at %.0f%% %.0f um2" \
   $cell_area [expr {$utilization * 100}] $band_area]
 puts [format "floorplan: crossing nets %d (write %d, address and enable %d)" \
   $demand $crossing_write $crossing_control]
-puts [format "floorplan: tracks over SRAM row %.0f, strip %.1f per um, strip height %.2f um" \
-  $capacity_sram_row $capacity_strip $strip_height]
+puts [format "floorplan: strip %.1f tracks per um, strip height %.2f um, channel area %.0f um2" \
+  $capacity_strip $strip_height $channel_area]
 puts [format "floorplan: band by tracks %.2f um, by area %.2f um" $height_by_tracks $height_by_area]
 puts [format "floorplan: outline %.3f x %.3f um, band %.3f um, SRAM row at %.3f um" \
   $die_width $die_height [expr {$die_height - $partition_height}] $sram_y]
@@ -184,23 +197,34 @@ for {set k 0} {$k < 4} {incr k} {
 # of a pair is mirrored so that both pin edges face the logic channel.
 for {set k 0} {$k < 4} {incr k} {
   set left [lindex $column_left $k]
-  set width [expr {[lindex $column_right $k] - $left}]
-  set logic_channel [expr {($width - 4 * $sram_width - 4 * $macro_halo) / 2.0}]
+  set channel [lindex $logic_channel $k]
   set positions [list \
     [expr {$left + $macro_halo}] \
-    [expr {$left + $macro_halo + $sram_width + $logic_channel}] \
-    [expr {$left + 3 * $macro_halo + 2 * $sram_width + $logic_channel}] \
-    [expr {$left + 3 * $macro_halo + 3 * $sram_width + 2 * $logic_channel}]]
+    [expr {$left + $macro_halo + $sram_width + $channel}] \
+    [expr {$left + 3 * $macro_halo + 2 * $sram_width + $channel}] \
+    [expr {$left + 3 * $macro_halo + 3 * $sram_width + 2 * $channel}]]
+  set x_of {}
   for {set bank 0} {$bank < 4} {incr bank} {
     set sram [dict get $sram_of $bank,$k]
     set x [expr {round([lindex $positions $bank] / $grid_x) * $grid_x}]
+    lappend x_of $x
     set orientation [expr {$bank % 2 == 0 ? "MY" : "R0"}]
     place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation $orientation
     $sram setPlacementStatus FIRM
   }
-  if {$k == 0} {
-    puts [format "floorplan: logic channel between paired SRAMs %.2f um" $logic_channel]
+
+  # Left open, global placement fills each channel with crossbar logic, whose
+  # wires to the other pair then overflow M6 over the SRAM backs. A soft
+  # blockage keeps it out and still lets ties and repair buffers sit at the pins.
+  foreach pair {0 2} {
+    set x1 [expr {[lindex $x_of $pair] + $sram_width}]
+    set x2 [lindex $x_of [expr {$pair + 1}]]
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x1 * $dbu)}] [expr {round(($sram_y - $macro_halo) * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round(($sram_y + $sram_height + $macro_halo) * $dbu)}]]
+    $blockage setSoft
   }
+  puts [format "floorplan: column %d logic channels %.2f um" $k [expr {[lindex $x_of 1] - [lindex $x_of 0] - $sram_width}]]
 }
 
 # Rows and taps

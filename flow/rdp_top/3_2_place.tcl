@@ -107,6 +107,13 @@ foreach order $chains {
   incr c
 }
 
+# Ties
+# Synthesis leaves one tie cell for every constant, so the SRAMs' write masks
+# hang on one net of over 1,000 pins across the band. Each pin gets its own
+# tie beside it instead.
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
 # Repair and legal placement
 estimate_parasitics -placement
 repair_design

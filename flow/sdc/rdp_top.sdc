@@ -35,8 +35,8 @@ if {$mode eq "func"} {
 }
 
 # Word clocks of the four pseudo-channels
-# They meet core_clk only inside the partitions, whose own constraints bound
-# those crossings, so no path at this level joins two of these clocks.
+# They meet core_clk inside the partitions, whose own constraints bound those
+# crossings, and at this level only on the partitions' scan ports (below).
 if {$mode eq "func"} {
   foreach k {0 1 2 3} {
     create_clock -name rck$k -period 1000 [get_ports rck$k]
@@ -137,6 +137,26 @@ set_input_delay {*}$core -max $scan_input_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max $scan_output_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+
+# A partition's chains start and end on its rck registers as well as on its
+# core ones, so in func its scan ports meet rck. scan_en is 0 there and no
+# data passes, but the paths keep a bound of one core period, as the other
+# asynchronous ports do, instead of a relation between unrelated periods.
+if {$mode eq "func"} {
+  set partition_scan_inputs {}
+  set partition_scan_outputs {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend partition_scan_inputs [get_ports "scan_in\[$bit\]"]
+    lappend partition_scan_outputs [get_ports "scan_out\[$bit\]"]
+  }
+  set word_clocks [get_clocks {rck0 rck1 rck2 rck3}]
+  set_max_delay 941.2 -ignore_clock_latency -from $partition_scan_inputs -to $word_clocks
+  # No data passes in func, so no hold check.
+  set_false_path -hold -from $partition_scan_inputs -to $word_clocks
+  set_max_delay 941.2 -ignore_clock_latency -from $word_clocks -to $partition_scan_outputs
+  # No data passes in func, so no hold check.
+  set_false_path -hold -from $word_clocks -to $partition_scan_outputs
+}
 
 # scan_en changes only between shift and capture, both on scan_clk, so at
 # core_clk the flow times its tree from the clock edge alone.

@@ -1,0 +1,37 @@
+Runs
+====
+
+One row per run that decided something, newest last. Timing is at SS with 5% derates and the
+locked uncertainty; "place" figures use placement parasitics and ideal clocks. Each record below
+the table gives the commands, the tool's own lines and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `01 <01_rdp_pc_first_place.rst>`_
+     - rdp_pc
+     - detailed placement
+     - +26.2 (rck), +32.2 (core_clk)
+     - 0
+     - +37.2
+     - not routed
+     - not routed
+     - 14,967 cells, 2,689 um2, 53.8%
+   * - `02 <02_deskew_window.rst>`_
+     - rdp_pc, rdp_top
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 13,014 / 14,769 / 18,689 cells at windows 4 / 8 / 16

@@ -18,16 +18,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Core at 56% of that area plus 6% for taps, repair buffers and the clock trees, as a wide
-# rectangle of the planned 105 x 55 um shape.
+# Core at 56% of that area plus 11% for taps, repair buffers, the clock trees and hold buffers,
+# which added 4.8% to the cell area after the trees. The outline is a tall rectangle of the
+# planned 55 um wide by 105 um shape. Four partitions and three channels make the block's
+# width, and the PHY word runs along the short south edge.
 set utilization 0.56
-set growth 1.06
-set aspect [expr {55.0 / 105.0}]
+set growth 1.11
+set width_per_height [expr {55.0 / 105.0}]
 set core_area [expr {$cell_area * $growth / $utilization}]
 
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect) / $site_width)}]
+set core_width [expr {$site_width * ceil(sqrt($core_area * $width_per_height) / $site_width)}]
 set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
 
 # A margin of four rows keeps the M5 straps clear of the edge pins

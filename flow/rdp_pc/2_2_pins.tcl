@@ -21,8 +21,9 @@ proc on_track {x} {
   return [expr {$track_offset + $track_pitch * round(($x - $track_offset) / $track_pitch)}]
 }
 
-# PHY lanes spread evenly along the south edge, each lane's pins four tracks apart
-set pin_step [expr {4 * $track_pitch}]
+# PHY lanes spread evenly along the south edge, each lane's pins two tracks apart. The 339
+# pins leave about three tracks a pin on the short edge.
+set pin_step [expr {2 * $track_pitch}]
 set group_pitch [expr {$core_width / [llength $phy_pin_groups]}]
 set group_index 0
 foreach group $phy_pin_groups {

@@ -52,25 +52,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pack one lane group into its column, row by row
+# Columns along the south edge, two lanes each. A lane has about 1.2 um of pins, less than one
+# capture flop, so each pair of neighbouring lanes shares a column and fills it in pin order.
+# phy_valid, in the clock group, joins the column of the lane before it.
+set site [[[lindex [lindex $rows 0] 1] getSite] getWidth]
+set lanes_per_column 2
+set column_count [expr {int(ceil(double($phy_lane_count) / $lanes_per_column))}]
+set column_width [expr {$site * ([$core dx] / $column_count / $site)}]
+set cursors {}
+for {set column 0} {$column < $column_count} {incr column} {
+  dict set cursors $column [list 0 [expr {[$core xMin] + $column * $column_width}]]
+}
+
+# Pack each lane group into the column under its pins, row by row
 set placed 0
 set deepest 0
+set lane 0
 foreach group $phy_pin_groups {
-  set xs {}
-  foreach pin $group {
-    set box [lindex [[lindex [[$block findBTerm $pin] getBPins] 0] getBoxes] 0]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {"rck" in $group} {
+    set column [expr {($lane - 1) / $lanes_per_column}]
+  } else {
+    set column [expr {$lane / $lanes_per_column}]
+    incr lane
   }
-  set pitch [expr {[$core dx] / [llength $phy_pin_groups]}]
-  set center [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set left [expr {max([$core xMin], $center - $pitch / 2)}]
-  set right [expr {min([$core xMax], $center + $pitch / 2)}]
+  set left [expr {[$core xMin] + $column * $column_width}]
+  set right [expr {$column == $column_count - 1 ? [$core xMax] : $left + $column_width}]
 
-  set row_index 0
-  lassign [lindex $rows 0] y row
-  set site [[$row getSite] getWidth]
-  set origin [lindex [$row getOrigin] 0]
-  set x [expr {$origin + $site * int(ceil(double($left - $origin) / $site))}]
+  lassign [dict get $cursors $column] row_index x
+  lassign [lindex $rows $row_index] y row
   foreach pin $group {
     if {![dict exists $strings $pin]} {
       continue
@@ -94,8 +103,11 @@ foreach group $phy_pin_groups {
         }
         if {$blocked == 1} {
           incr row_index
+          if {$row_index >= [llength $rows]} {
+            error "capture: column $column is full"
+          }
           lassign [lindex $rows $row_index] y row
-          set x [expr {$origin + $site * int(ceil(double($left - $origin) / $site))}]
+          set x $left
         }
       }
       $inst setOrient [$row getOrient]
@@ -105,6 +117,7 @@ foreach group $phy_pin_groups {
       incr placed
     }
   }
+  dict set cursors $column [list $row_index $x]
   set deepest [expr {max($deepest, $row_index + 1)}]
 }
 puts "capture: $placed cells in the first $deepest rows"

@@ -17,13 +17,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # Threshold voltages
 # LVT comes first, so flops and clock buffers are LVT. RVT is loaded for the clock gate cell
-# that the RTL instantiates.
+# that the RTL instantiates, and flow/rdp_pc.mk bars every other RVT cell.
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # Mapping
-# The stock full and half adder map and Yosys's own ABC pass are known to give slow carry chains
-# in this kit, so both are left out and the flow's ABC speed script maps everything.
+# The stock full and half adder map is known to give slow carry chains in this kit, so it is
+# left out. The partition has no wide arithmetic, and the area script gave the fewest cells
+# with over 230 ps of register-to-register slack after placement.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 0
 

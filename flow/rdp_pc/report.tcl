@@ -1,11 +1,19 @@
-# Placed timing at SS with the sign-off derates and uncertainty, and utilization
+# Timing at one corner with the sign-off derates and uncertainty, utilization and Vt split
 
+# Parasitics from placement before and after the trees, or extracted from the routed wires.
+# Clocks are propagated once the trees are built.
+set parasitics $::env(PC_PARASITICS)
+set ::clock_tree_built [expr {$parasitics ne "placement"}]
 source $::env(REPO_ROOT)/flow/common/open_stage.tcl
-estimate_parasitics -placement
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 sta::redirect_file_begin $::env(PC_REPORT)
 
-sta::report_line "rdp_pc placed, corner $kit_corner, parasitics from placement"
+sta::report_line "rdp_pc [file rootname [file tail $::env(PC_INPUT)]], corner $kit_corner, parasitics: $parasitics"
 
 # Slack per clock
 foreach clock [get_clocks *] {
@@ -61,13 +69,47 @@ report_checks -path_delay min -group_path_count 1
 
 # Area, utilization and threshold voltages
 report_design_area
+# Cells counted without taps, fill and decap
 set counts {L 0 SL 0 R 0}
+set placed_cells 0
 foreach inst [get_cells *] {
-  if {[regexp {_ASAP7_75t_(L|SL|R)$} [get_property $inst ref_name] -> vt]} {
+  set master [get_property $inst ref_name]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr placed_cells
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} $master -> vt]} {
     dict incr counts $vt
   }
 }
-sta::report_line "cells by Vt: LVT [dict get $counts L], SLVT [dict get $counts SL], RVT [dict get $counts R]"
+sta::report_line [format "cells %d: LVT %d, SLVT %d (%.1f%%), RVT %d" $placed_cells [dict get $counts L] \
+  [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $placed_cells}] [dict get $counts R]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Trees: latency and skew per clock, and the capture flops' share of the rck tree
+if {$::clock_tree_built} {
+  sta::report_line ""
+  report_clock_latency -include_internal_latency
+  report_clock_skew -setup
+  report_clock_skew -hold
+
+  # Clock arrival at each capture flop, and its data arrival less clock arrival at the
+  # earliest and latest PHY launch
+  foreach side {max min} {
+    set clock_arrivals {}
+    set offsets {}
+    foreach end [find_timing_paths -from [get_ports {phy_data[*] phy_valid}] -path_delay $side \
+                   -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set clock_arrival [sta::format_time [$end target_clk_delay] 3]
+      lappend clock_arrivals $clock_arrival
+      lappend offsets [expr {[sta::format_time [$end data_arrival_time] 3] - $clock_arrival}]
+    }
+    set clock_arrivals [lsort -real $clock_arrivals]
+    set offsets [lsort -real $offsets]
+    sta::report_line [format "capture %s: %d flops, clock arrival %.1f to %.1f ps, data less clock %.1f to %.1f ps (spread %.1f ps)" \
+      $side [llength $clock_arrivals] [lindex $clock_arrivals 0] [lindex $clock_arrivals end] \
+      [lindex $offsets 0] [lindex $offsets end] [expr {[lindex $offsets end] - [lindex $offsets 0]}]]
+  }
+}
 
 sta::redirect_file_end

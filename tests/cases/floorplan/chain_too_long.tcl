@@ -34,13 +34,15 @@ proc scan_inputs_after {net} {
 }
 
 # Cut chain 0 from its scan_out
+# Repair can leave more than one buffer on that net, and all of them move to the spare net.
 set chain_end [behind_buffers [[$block findBTerm {scan_out[0]}] getNet]]
+set spare [odb::dbNet_create $block spare_scan_out_0]
 foreach iterm [$chain_end getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       $iterm disconnect
-      $iterm connect [odb::dbNet_create $block spare_scan_out_0]
+      $iterm connect $spare
     }
   }
 }

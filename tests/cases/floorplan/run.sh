@@ -31,6 +31,7 @@ expect_failure() {
 }
 
 for recipe in pins_wrong_side chain_too_long keep_out; do
+  rm -f "$work/$recipe.odb"
   PLACED=$placed BAD=$work/$recipe.odb openroad -exit -no_init -no_splash "$cases/$recipe.tcl" > "$work/$recipe.make.log" 2>&1 \
     || { echo "FAIL $recipe: the bad database was not built"; status=1; }
 done

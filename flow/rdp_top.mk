@@ -22,7 +22,8 @@ TOP_PLACED_ODB ?= $(TOP_BUILD)/3_2_place.odb
 # Synthesis
 # As for the partition: DFFHQx4 has no scan twin, and the platform's own
 # DONT_USE_CELLS is replaced on make's command line.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+# RVT is barred but for the clock gate, as in the partition (PC_RVT_CELLS comes from its flow)
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* $(PC_RVT_CELLS)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/rdp_top/config.mk \
   REPO_ROOT=$(TOP_ROOT) \

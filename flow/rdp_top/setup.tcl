@@ -20,6 +20,8 @@ if {[file extension $::env(TOP_INPUT)] eq ".v"} {
 
 # Cells the flow never adds, as in synthesis
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */DFFHQx4_ASAP7*}]
+set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+unset_dont_use [get_lib_cells */ICGx1_ASAP7_75t_R]
 
 set ::scan_enable_free 1
 read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_top.sdc

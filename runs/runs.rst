@@ -35,3 +35,12 @@ the table gives the commands, the tool's own lines and what followed.
      - not routed
      - not routed
      - 13,014 / 14,769 / 18,689 cells at windows 4 / 8 / 16
+   * - `03 <03_rdp_pc_tall_cts.rst>`_
+     - rdp_pc (window 8)
+     - global route
+     - +9.2 (rck), +61.5 (core_clk) after the trees
+     - 0
+     - +12.8 (SS); -4.9 at FF
+     - 0 on every layer
+     - not finished
+     - 16,232 cells, 54.7%

@@ -44,3 +44,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer
      - not finished
      - 16,232 cells, 54.7%
+   * - `04 <04_block_place_window4.rst>`_
+     - rdp_pc, rdp_top (window 4)
+     - placement; top global route
+     - rdp_pc +7.8 (rck), +39.3 (core_clk); rdp_top +3.4, -34.8 at global route
+     - 0; -406 at global route
+     - +37.0, +8.8
+     - 0 on every layer (top)
+     - not routed
+     - 13,268 + 46,203 cells; 51.9%, 47.4%

@@ -8,47 +8,69 @@ with four (72,64) SEC-DED codes. The top `rdp_top` writes each burst into the re
 the memory controller named in a tag and returns slots in request order on two 512-bit read ports,
 through 16 two-port SRAMs. The block is four hardened copies of `rdp_pc` under `rdp_top`.
 
-![rdp_pc placed](runs/images/01_rdp_pc_place_wide.png)
+![rdp_top placed](runs/images/04_rdp_top_place.png)
 
-*`rdp_pc` after detailed placement (run 01): capture (red) at the PHY edge in the south, slip
-(orange), lane decode (olive), FIFO (blue), ECC (purple, pink) and the output registers in the
-north.*
+*The block after placement (run 04): four partitions along the PHY edge in the south, the strip
+with the write-slot FIFOs (purple) and settings registers (brown), the SRAM row in mirrored pairs,
+and the order queues (green) and read-port registers (red) under the north edge.*
 
 ## Targets and measured results
 
-Figures are from the commit and run named in each row. "Place" means placement parasitics and
-ideal clocks at SS with 5% derates and the specification's uncertainty.
+"Place" figures use placement parasitics and ideal clocks at SS with 5% derates and the
+specification's uncertainty. Runs are described in runs/; figures are from commit `e208e7f` or
+earlier, as the run record says.
 
-| Target (specification) | Measured | Run, commit |
+| Target (specification) | Measured | Run |
 |---|---|---|
-| return rate of the sustained workload, at least 1,014 Gb/s | 1,024.1 Gb/s | `test=workload`, signoff bench |
-| rdp_pc setup at 1.0625 GHz core_clk / 1.0 GHz rck, within 5% of the period at placement | core_clk +32.2 ps, rck +26.2 ps | run 01 |
-| rdp_pc hold | +37.2 ps | run 01 |
-| rdp_pc utilization at most 56% | 53.8% | run 01 |
-| block of about 97,000 placed cells | not yet placed as a whole | |
-| every other target (clock trees, arrival spread, IR drop, SLVT share, top utilization, latency, sign-off) | open | |
+| sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | `test=workload` through `signoff run --only bench` |
+| about 97,000 placed cells | 99,275 (4 x 13,268 + 46,203), before clock trees | 04 |
+| rdp_pc setup within 5% of the period at placement (no worse than -47 ps core_clk, -50 ps rck) | rck +7.8 ps, core_clk +39.3 ps | 04 |
+| rdp_top setup within 5% of the period at placement | core_clk +3.4 ps | 04 |
+| hold at placement | rdp_pc +37.0 ps, rdp_top +8.8 ps | 04 |
+| partition utilization at most 56% | 51.9% | 04 |
+| top utilization at most 52% | 47.4% of the band's rows (54.9% of rows outside the SRAM channel blockages) | 04 |
+| channels between partitions at most 12 um | 5.9 to 6.4 um | 04 |
+| SLVT at most 35% of cells | 7.1% (rdp_pc), 9.6% (rdp_top) | 04 |
+| lane arrival spread at most 40 ps | 12.8 ps (max delays), 14.4 ps (min delays) at SS after the trees, window of 8 | 03 |
+| rck skew at most 80 ps within a partition, insertion at most 350 ps | 68 ps, 193 to 261 ps, window of 8 | 03 |
+| core_clk skew 80 ps in a partition, 100 ps across the block, insertion 590 ps | 51 ps in a partition; block not measured | 03 |
+| order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 17/20 | `signoff run --only mutants` |
+| static IR drop, sign-off at every level, GDS | not run | |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-(doc/design_review.rst), the reference model with 67 tests, the Murphi models of the return
-protocol (`make model`), the full RTL of both levels, the testbench with twelve runs that pass at
-both levels through `signoff run --only lock,design,bench`, and the partition flow to a placed
-database.
+Closed: the specification (doc/spec.rst) with the interface (doc/interface.rst), the review table
+(doc/design_review.rst) and the integration notes (doc/integration.rst); the reference model with
+63 tests; the Murphi models of the slot, tag and return protocol (`make model`); the full RTL of
+both levels; the testbench with twelve runs that pass at both levels; the mutant checks at both
+levels; both levels placed on designed floorplans with timing inside the bar; `signoff run
+--early` at both levels (PARTIAL, every judged check passing); the floorplan checks.
 
-Open: mutant scores (listed in signoff/pending), the top's placement with the partitions' views,
-clock trees, routing, GDS, the hand-off views and the whole sign-off at every level.
+Open:
+- The block is 2.3% above the 97,000-cell target even at the smallest deskew window of 4 UI,
+  because the top is about 46,000 cells against the plan's 17,000 (run 02).
+- The partition's trees and global route were run at the window of 8 only (run 03); hold at FF
+  after the trees fails by 4.9 ps, and detailed route, GDS and sign-off have not finished at
+  either level.
+- The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, the hand-off
+  views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing, scan shift,
+  four-state and arrival-spread scripts, and `make signoff`.
+- The `tag0_ready` path met by only 3.4 ps at the top's placement (run 04).
+- Coverage is not yet in CI; it joins at RTL freeze.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model tests, lock, design and bench at both levels, mutants, the partition flow through placement, `signoff run --early` at both levels and the floorplan check |
+| `make test` | the CI checks: model tests, lock, design, bench and goals at both levels, mutants at both levels, the partition flow through placement, `signoff run --early` at both levels and the partition's floorplan check |
 | `make model` | the Murphi models of the slot, tag and return protocol (Debian package `rumur`) |
-| `make pc-place`, `make top-place` | one level from RTL to a placed database; a stage reruns when its inputs' content changes |
+| `make pc-place`, `make pc-cts`, `make pc-route`, `make pc-final` | the partition from RTL through placement, clock trees, routing and GDS |
+| `make top-pc-views`, `make top-place`, `make top-congestion` | partition views for the top, the top to a placed database, and its global route read for overflow |
 
-Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with ASAP7, Yosys
-with read_slang, OpenROAD, Verilator, Python 3 with pytest, and rumur for `make model`.
+A stage reruns when the content of its inputs changes. The project needs the `signoff` command
+(the project's sign-off), OpenROAD-flow-scripts with ASAP7, Yosys with read_slang, OpenROAD,
+Verilator, Python 3 with pytest, and rumur for `make model`.
 
 ## Layout of the repository
 
@@ -56,10 +78,10 @@ with read_slang, OpenROAD, Verilator, Python 3 with pytest, and rumur for `make 
 |---|---|
 | rtl/lib, rtl/pc, rtl/top | wrappers, partition RTL, top RTL |
 | tb | testbench and the SRAM model |
-| model | reference model, H-matrix generator, vector generator, Murphi models |
+| model | reference model, H-matrix and vector generators, Murphi models |
 | doc | specification, interface, design review, integration notes |
-| flow | SDC, ORFS settings and our own OpenROAD stages for each level |
-| signoff | sign-off configurations, locked limits and pending items |
-| scripts | own checks (floorplan) and the layout picture |
+| flow | SDC and ORFS settings, and our own OpenROAD stages for each level |
+| signoff | sign-off configurations and the specification's locked limits |
+| scripts | floorplan checks and the layout picture |
 | runs | run table and records |
-| tests/cases | vectors and bad inputs for the own checks |
+| tests/cases | vectors and bad inputs for the project's own checks |

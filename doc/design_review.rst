@@ -50,8 +50,9 @@ been made yet are marked as planned.
        the write side on M2, M4 and M6, M6 has no power over the band, and each partition's
        settings registers sit above it. The estimate becomes a 55 um band and a block of about
        240 x 160 um.
-     - planned: global route of the first top floorplan, overflow per layer over the middle
-       columns
+     - global route of the placed top (run record 04): no overflow on M2 to M7. An earlier
+       placement had 6,087 overflow, mostly horizontal over the SRAM backs, until the SRAM
+       channels got soft blockages and the strip was sized for all 576 crossing nets
    * - R4
      - With one feed point per bump on M9, the static drop over the SRAM band comes to about
        4.9%, far above the top's share.
@@ -121,7 +122,8 @@ been made yet are marked as planned.
      - medium
      - Twelve chains at the top and eight in each partition, 44 in all, with no chain over 800
        flops.
-     - planned: flop count per chain after scan insertion at each level, and the scan shift
+     - the floorplan checks count flops per chain after stitching (run record 04): 486 to 505
+       in each partition chain, 709 to 710 in each top chain. Planned: the scan shift
        simulation
    * - R12
      - The six-entry FIFO has no spare entry. A registered full flag, a later read or a third

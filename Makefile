@@ -8,10 +8,10 @@ export NUM_CORES
 -include flow/rdp_pc.mk
 -include flow/rdp_top.mk
 
-.PHONY: test check-function check-mutants check-early check-floorplan check-model model signoff
+.PHONY: test check-function check-mutants check-early check-floorplan check-four-state check-model model
 
 # CI entry point
-test: check-model check-function check-mutants pc-place check-early check-floorplan
+test: check-model check-function check-four-state check-mutants pc-place check-early check-floorplan
 
 check-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -27,6 +27,9 @@ check-mutants:
 check-early: pc-place top-synth
 	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --early $(PC_PLACED_ODB) --out build/signoff/rdp_pc.early
 	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --early $(TOP_SYNTH_NETLIST) --out build/signoff/rdp_top.early
+
+check-four-state:
+	$(PYTHON) scripts/check_four_state.py
 
 check-floorplan: pc-place
 	$(PYTHON) scripts/check_floorplan.py rdp_pc $(PC_PLACED_ODB)

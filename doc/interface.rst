@@ -383,8 +383,9 @@ In this example the beat ``a,b`` is accepted at the end of cycle 1. Beat ``c`` w
 while ready is low and is accepted at the end of cycle 4. The block returns every position of a
 port exactly once and in position order, each with the ``{pc, slot}`` of its tag.
 ``rdP_poison`` is 1 when the burst was poisoned, when it was lost or dropped, or when the tag was
-an error. The data of a poisoned lane is the decoded burst if one was written, and otherwise
-whatever the slot last held.
+an error, and 0 on a lane whose ``rdP_valid`` bit is 0. The data of a poisoned lane is the
+decoded burst if one was written, and otherwise whatever the slot last held. ``rdP_data`` and
+``rdP_id`` are defined only on valid lanes.
 
 Register port
 -------------

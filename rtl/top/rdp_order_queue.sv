@@ -66,8 +66,8 @@ module rdp_order_queue #(
   endfunction
 
   // Position decoders, shared by all entries
-  logic [1:0][DEPTH-1:0] write_select;
-  logic [3:0][DEPTH-1:0] mark_select;
+  logic [DEPTH-1:0]      write_select [2];
+  logic [DEPTH-1:0]      mark_select [4];
   logic [DEPTH-1:0]      head_select;
   logic [DEPTH-1:0]      drain_select;
 

@@ -119,16 +119,18 @@ module rdp_read_port (
   );
 
   always_ff @(posedge port_clock) begin
-    rd_poison <= port_next[531:530];
     rd_id <= port_next[529:512];
     rd_data <= port_next[511:0];
   end
 
+  // Poison is a control output, so it is reset and held at 0 on lanes that are not valid
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       rd_valid <= '0;
+      rd_poison <= '0;
     end else if (port_free) begin
       rd_valid <= port_next[533:532];
+      rd_poison <= port_next[531:530] & port_next[533:532];
     end
   end
 

@@ -17,7 +17,7 @@ and the order queues (green) and read-port registers (red) under the north edge.
 ## Targets and measured results
 
 "Place" figures use placement parasitics and ideal clocks at SS with 5% derates and the
-specification's uncertainty. Runs are described in runs/; figures are from commit `e208e7f` or
+specification's uncertainty. Runs are described in runs/; figures are from commit `a400463` or
 earlier, as the run record says.
 
 | Target (specification) | Measured | Run |
@@ -35,7 +35,8 @@ earlier, as the run record says.
 | rck skew at most 80 ps within a partition, insertion at most 350 ps | 68 ps, 193 to 261 ps, window of 8 | 03 |
 | core_clk skew 80 ps in a partition, 100 ps across the block, insertion 590 ps | 51 ps in a partition; block not measured | 03 |
 | order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
-| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 17/20 | `signoff run --only mutants` |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants` |
+| no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
 | static IR drop, sign-off at every level, GDS | not run | |
 
 ## What is closed and what is open
@@ -44,7 +45,8 @@ Closed: the specification (doc/spec.rst) with the interface (doc/interface.rst),
 (doc/design_review.rst) and the integration notes (doc/integration.rst); the reference model with
 63 tests; the Murphi models of the slot, tag and return protocol (`make model`); the full RTL of
 both levels; the testbench with twelve runs that pass at both levels; the mutant checks at both
-levels; both levels placed on designed floorplans with timing inside the bar; `signoff run
+levels; the four-state Icarus run of the block after reset (`make check-four-state`, no control
+output unknown); both levels placed on designed floorplans with timing inside the bar; `signoff run
 --early` at both levels (PARTIAL, every judged check passing); the floorplan checks.
 
 Open:
@@ -54,8 +56,8 @@ Open:
   after the trees fails by 4.9 ps, and detailed route, GDS and sign-off have not finished at
   either level.
 - The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, the hand-off
-  views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing, scan shift,
-  four-state and arrival-spread scripts, and `make signoff`.
+  views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing, scan shift
+  and arrival-spread scripts, and `make signoff`.
 - The `tag0_ready` path met by only 3.4 ps at the top's placement (run 04).
 - Coverage is not yet in CI; it joins at RTL freeze.
 
@@ -63,7 +65,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model tests, lock, design, bench and goals at both levels, mutants at both levels, the partition flow through placement, `signoff run --early` at both levels and the partition's floorplan check |
+| `make test` | the CI checks: model tests, lock, design, bench and goals at both levels, the four-state run, mutants at both levels, the partition flow through placement, `signoff run --early` at both levels and the partition's floorplan check |
 | `make model` | the Murphi models of the slot, tag and return protocol (Debian package `rumur`) |
 | `make pc-place`, `make pc-cts`, `make pc-route`, `make pc-final` | the partition from RTL through placement, clock trees, routing and GDS |
 | `make top-pc-views`, `make top-place`, `make top-congestion` | partition views for the top, the top to a placed database, and its global route read for overflow |

@@ -96,11 +96,32 @@ foreach order $chains {
   set scan_out [$block findBTerm "scan_out\[$port\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  if {$old ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-    set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
+  # The old net keeps the port's name and a tie buffer driving it, which the netlist writer
+  # would short onto the port, so its dead driver chain goes back to the tie
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      break
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
       odb::dbInst_destroy $driver
     }
+    odb::dbNet_destroy $old
+    set old $next
   }
   $scan_out connect $previous
   puts "scan chain [expr {32 + $c}]: [llength $order] flops"

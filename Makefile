@@ -8,7 +8,7 @@ export NUM_CORES
 -include flow/rdp_pc.mk
 -include flow/rdp_top.mk
 
-.PHONY: test check-function check-mutants check-early check-floorplan check-four-state check-model model
+.PHONY: test check-function check-mutants check-early check-floorplan check-four-state check-scan-shift check-model model
 
 # CI entry point
 test: check-model check-function check-four-state check-mutants pc-place check-early check-floorplan
@@ -30,6 +30,10 @@ check-early: pc-place top-synth
 
 check-four-state:
 	$(PYTHON) scripts/check_four_state.py
+
+# Shift simulation of every partition chain on the placed netlist (about 3 minutes, outside CI)
+check-scan-shift: pc-place
+	$(PYTHON) scripts/check_scan_shift.py rdp_pc $(PC_PLACED_ODB)
 
 check-floorplan: pc-place
 	$(PYTHON) scripts/check_floorplan.py rdp_pc $(PC_PLACED_ODB)

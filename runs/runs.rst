@@ -53,3 +53,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer (top)
      - not routed
      - 13,268 + 46,203 cells; 51.9%, 47.4%
+   * - `05 <05_reset_and_scan_checks.rst>`_
+     - rdp_top RTL, rdp_pc placed (window 4)
+     - four-state run, scan shift
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 21 outputs defined after reset; 8 chains of 486 to 505 flops shift

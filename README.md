@@ -17,7 +17,7 @@ and the order queues (green) and read-port registers (red) under the north edge.
 ## Targets and measured results
 
 "Place" figures use placement parasitics and ideal clocks at SS with 5% derates and the
-specification's uncertainty. Runs are described in runs/; figures are from commit `a400463` or
+specification's uncertainty. Runs are described in runs/; figures are from commit `f5c1279` or
 earlier, as the run record says.
 
 | Target (specification) | Measured | Run |
@@ -37,6 +37,7 @@ earlier, as the run record says.
 | order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants` |
 | no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
+| scan shift through every chain | rdp_pc: 8 chains, 0 wrong bits; rdp_top: 44 chains passed on a copy with the stitch fault removed | 05 |
 | static IR drop, sign-off at every level, GDS | not run | |
 
 ## What is closed and what is open
@@ -46,7 +47,8 @@ Closed: the specification (doc/spec.rst) with the interface (doc/interface.rst),
 63 tests; the Murphi models of the slot, tag and return protocol (`make model`); the full RTL of
 both levels; the testbench with twelve runs that pass at both levels; the mutant checks at both
 levels; the four-state Icarus run of the block after reset (`make check-four-state`, no control
-output unknown); both levels placed on designed floorplans with timing inside the bar; `signoff run
+output unknown); the scan shift simulation of every partition chain (`make check-scan-shift`,
+run 05); both levels placed on designed floorplans with timing inside the bar; `signoff run
 --early` at both levels (PARTIAL, every judged check passing); the floorplan checks.
 
 Open:
@@ -56,8 +58,8 @@ Open:
   after the trees fails by 4.9 ps, and detailed route, GDS and sign-off have not finished at
   either level.
 - The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, the hand-off
-  views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing, scan shift
-  and arrival-spread scripts, and `make signoff`.
+  views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing and
+  arrival-spread scripts, the top's scan shift after the stitch fix, and `make signoff`.
 - The `tag0_ready` path met by only 3.4 ps at the top's placement (run 04).
 - Coverage is not yet in CI; it joins at RTL freeze.
 

@@ -62,3 +62,12 @@ the table gives the commands, the tool's own lines and what followed.
      - not routed
      - not routed
      - 21 outputs defined after reset; 8 chains of 486 to 505 flops shift
+   * - `06 <06_rdp_pc_detail_route.rst>`_
+     - rdp_pc (window 4, before the stitch fix)
+     - detailed route; fill failed
+     - +14.2 at global route
+     - 0
+     - +10.3 at global route
+     - 0 on every layer
+     - 0 router violations, 0 antenna
+     - 82,405 um of wire

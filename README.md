@@ -54,9 +54,10 @@ run 05); both levels placed on designed floorplans with timing inside the bar; `
 Open:
 - The block is 2.3% above the 97,000-cell target even at the smallest deskew window of 4 UI,
   because the top is about 46,000 cells against the plan's 17,000 (run 02).
-- The partition's trees and global route were run at the window of 8 only (run 03); hold at FF
-  after the trees fails by 4.9 ps, and detailed route, GDS and sign-off have not finished at
-  either level.
+- The partition's detailed route converged with no violations at the window of 4 (run 06, a
+  trial from before the stitch fix), but its fill stage stops on DPL-0050 (no SLVT filler
+  offered), so no final database, GDS, extraction or sign-off exists at either level. Hold at FF
+  after the partition's trees fails by 4.9 ps, because repair covers SS only (run 03).
 - The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, the hand-off
   views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing and
   arrival-spread scripts, the top's scan shift after the stitch fix, and `make signoff`.

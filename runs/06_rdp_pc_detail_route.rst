@@ -25,8 +25,9 @@ The fill stage then stopped::
 
    [ERROR DPL-0050] No fillers found for SLVTN.
 
-The stage offers only LVT fillers, and the one-site filler of each flavour falls under the
-``*xp*`` dont-use pattern, so a gap beside an SLVT cell has no filler. Offering the fillers and
-decaps of every flavour and lifting their dont-use is the next change; it was tried once and had
-not been verified when the run was stopped. So no final database, GDS, extraction or routed views
-came out of this run, and nothing of it has been through sign-off.
+The stage offered only LVT fillers, and the one-site filler of each flavour falls under the
+``*xp*`` dont-use pattern, so a gap beside an SLVT cell had no filler. The stage now offers the
+fillers and decaps of every flavour and lifts their dont-use; run alone on this routed database it
+placed 17,816 filler instances with no error (``[INFO DPL-0001] Placed 17816 filler instances.``).
+No final database, GDS, extraction or routed views came out of this run, and nothing of it has
+been through sign-off.

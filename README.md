@@ -55,8 +55,8 @@ Open:
 - The block is 2.3% above the 97,000-cell target even at the smallest deskew window of 4 UI,
   because the top is about 46,000 cells against the plan's 17,000 (run 02).
 - The partition's detailed route converged with no violations at the window of 4 (run 06, a
-  trial from before the stitch fix), but its fill stage stops on DPL-0050 (no SLVT filler
-  offered), so no final database, GDS, extraction or sign-off exists at either level. Hold at FF
+  trial from before the stitch fix), and the corrected fill stage fills it, but no final
+  database, GDS, extraction or sign-off exists yet at either level. Hold at FF
   after the partition's trees fails by 4.9 ps, because repair covers SS only (run 03).
 - The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, the hand-off
   views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing and

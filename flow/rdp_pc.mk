@@ -44,9 +44,9 @@ PC_STAGE_INPUTS_2_6_capture = flow/common/phy_pins.tcl
 pc-synth: $(PC_BUILD)/1_synth.odb
 pc-floorplan: $(PC_BUILD)/2_6_capture.odb
 pc-place: $(PC_PLACED_ODB) $(PC_BUILD)/reports/3_place.rpt
-pc-cts: $(PC_BUILD)/4_2_repair.odb $(PC_BUILD)/reports/4_cts.rpt
+pc-cts: $(PC_BUILD)/4_2_repair.odb $(PC_BUILD)/reports/4_cts.rpt $(PC_BUILD)/reports/4_cts_ff.rpt
 pc-route: $(PC_BUILD)/5_2_detail_route.odb
-pc-final: $(PC_BUILD)/6_final.gds $(PC_BUILD)/reports/6_final.rpt
+pc-final: $(PC_BUILD)/6_final.gds $(PC_BUILD)/reports/6_final.rpt $(PC_BUILD)/reports/6_final_ff.rpt
 
 $(PC_STAMP)/1_synth: FORCE
 	@echo "$(PC_DONT_USE) $(SYNTH_ARGS) $(ABC_AREA)" | flow/common/stamp.sh $@ flow/rdp_pc/config.mk $(PC_RTL)
@@ -81,19 +81,22 @@ PC_PREVIOUS = 1_synth $(wordlist 1,$(words $(PC_STAGES)),$(PC_STAGES))
 $(foreach index,$(shell seq 1 $(words $(PC_STAGES))),\
   $(eval $(call pc_stage,$(word $(index),$(PC_STAGES)),$(word $(index),$(PC_PREVIOUS)))))
 
-# Timing and utilization at SS: placed, after the trees, and routed. Name, stage, parasitics.
+# Timing and utilization at one corner, one corner a session: placed, after the trees, and
+# routed. Name, stage, parasitics, corner.
 define pc_report
 $(PC_STAMP)/$(1)_report: FORCE $(PC_STAMP)/$(2)
-	@echo "$(1) $(3) $(PC_DONT_USE)" | flow/common/stamp.sh $$@ $(PC_STAMP)/$(2) flow/rdp_pc/report.tcl $(PC_COMMON)
+	@echo "$(1) $(3) $(4) $(PC_DONT_USE)" | flow/common/stamp.sh $$@ $(PC_STAMP)/$(2) flow/rdp_pc/report.tcl $(PC_COMMON)
 
 $(PC_BUILD)/reports/$(1).rpt: $(PC_STAMP)/$(1)_report | $(PC_BUILD)/$(2).odb
 	REPO_ROOT=$(PC_ROOT) PC_DONT_USE="$(PC_DONT_USE)" PC_INPUT=$(PC_OUT)/$(2).odb PC_REPORT=$(PC_OUT)/reports/$(1).rpt \
-	  PC_PARASITICS=$(3) \
+	  PC_PARASITICS=$(3) PC_CORNER=$(4) \
 	  $(OPENROAD) -exit -no_init -threads $(PC_THREADS) -log $(PC_LOG)/$(1).log flow/rdp_pc/report.tcl > /dev/null
 endef
-$(eval $(call pc_report,3_place,3_4_detail_place,placement))
-$(eval $(call pc_report,4_cts,4_2_repair,tree))
-$(eval $(call pc_report,6_final,6_final,extracted))
+$(eval $(call pc_report,3_place,3_4_detail_place,placement,SS))
+$(eval $(call pc_report,4_cts,4_2_repair,tree,SS))
+$(eval $(call pc_report,4_cts_ff,4_2_repair,tree,FF))
+$(eval $(call pc_report,6_final,6_final,extracted,SS))
+$(eval $(call pc_report,6_final_ff,6_final,extracted,FF))
 
 # Stream-out with the platform's layer map, from the final DEF
 # KLayout finds the LEFs relative to the DEF's folder, so both paths are taken past the symlinks.

@@ -3,6 +3,8 @@
 # budgets count from the trees' mean arrival.
 
 set ::clock_tree_built 1
+# Setup is repaired at SS and hold at both SS and FF in one session
+set ::env(PC_CORNERS) {SS FF}
 source $::env(REPO_ROOT)/flow/common/open_stage.tcl
 
 set keep_cells [get_cells * -filter "ref_name == HB4xp67_ASAP7_75t_L"]
@@ -13,10 +15,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup first, then hold with 15 ps of margin. The flow times only SS, and the margin covers
-# part of the shorter paths at FF.
+# Setup first, then hold at both corners with 8 ps of margin, since hold inside a partition reads
+# a few picoseconds worse in flat timing across the block than alone. About 1,950 scan-in pins
+# miss hold at FF by up to 16 ps before repair (neighbours in a chain hang on different leaves), so
+# hold repair may use the smallest delay cell, HB1xp67 (0.216 um against BUFx2's 0.27 um): with it
+# the partition stays under 56% (55.7% against 56.3% with BUFx2).
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 15
 
 detailed_placement
 optimize_mirroring

@@ -31,7 +31,7 @@ output_ns = [0.0, 0.6912]
 [[timing.port]]
 name = ["burst_*", "stat_*", "scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 9.75]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["phy_*"]

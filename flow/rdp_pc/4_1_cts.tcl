@@ -53,6 +53,103 @@ clock_tree_synthesis \
 
 set_dont_touch $gates
 
+# Test branch
+# In shift the top drives scan_clk into core_clk, and the rck mux passes core_clk to the rck
+# tree. The tree builder takes the mux's core_clk input for a sink of the core tree and pads it
+# to the core registers' depth (twelve delay buffers, about 200 ps), so that the rck registers
+# came 380 ps after the core registers in shift and every crossing path between the two trees
+# missed hold by up to 317 ps (sign-off of the first routed partition). The branch is taken off
+# the core tree here: its delay buffers are removed, and one buffer beside the port drives it.
+# The core tree then gets a delay chain at its root, so that its registers see the clock when
+# the rck registers do in shift: core tree = test branch + mux + rck tree below the mux.
+set and_net [[[$block findInst [get_full_name $rck_mux]] findITerm B] getNet]
+set test_and [[$and_net getFirstOutput] getInst]
+set branch_pin [$test_and findITerm A]
+set branch_net [$branch_pin getNet]
+if {![string match *core_clk* [$branch_net getName]]} {
+  error "4_1_cts: the test AND's A pin is on [$branch_net getName], not on the core_clk tree"
+}
+set removed 0
+while {[$branch_net getFirstOutput] ne "NULL"} {
+  set driver [[$branch_net getFirstOutput] getInst]
+  if {![string match delaybuf_* [$driver getName]]} {
+    break
+  }
+  set upstream [[$driver findITerm A] getNet]
+  foreach iterm [$branch_net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $branch_net
+  set branch_net $upstream
+  incr removed
+}
+set port_net [[$block findBTerm core_clk] getNet]
+set core_loads [lmap iterm [$port_net getITerms] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+$branch_pin disconnect
+$branch_pin connect $port_net
+estimate_parasitics -placement
+set port_box [[$block findBTerm core_clk] getBBox]
+set port_xy [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMin] / double($dbu)}]]
+set and_box [$test_and getBBox]
+set and_xy [list [expr {[$and_box xMin] / double($dbu)}] [expr {[$and_box yMin] / double($dbu)}]]
+insert_buffer -buffer_cell $tree_buffer -net [get_nets [$port_net getName]] \
+  -load_pins [get_pins [$test_and getName]/A] -buffer_name test_branch -net_name test_branch \
+  -location [list [expr {([lindex $port_xy 0] + [lindex $and_xy 0]) / 2.0}] \
+                  [expr {([lindex $port_xy 1] + [lindex $and_xy 1]) / 2.0}]]
+puts "4_1_cts: test branch: $removed delay buffers removed, one buffer from the core_clk port"
+
+# Mean clock arrival at a clock's registers, at SS on placement parasitics
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+proc tree_means {rck_mux} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set mux_out [get_pins [get_full_name $rck_mux]/Y]
+  # all_registers -clock core_clk also lists the rck registers behind the test mux
+  set rck_pins [all_registers -clock rck -clock_pins]
+  set rck_names [lmap pin $rck_pins {get_full_name $pin}]
+  set core_pins [lmap pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_full_name $pin] in $rck_names} continue
+    set pin
+  }]
+  set rck_tree [expr {[mean_arrival $rck_pins] - [get_property $mux_out arrival_max_rise]}]
+  set core [mean_arrival $core_pins]
+  set_case_analysis 1 [get_ports test_mode]
+  set test_mux [get_property $mux_out arrival_max_rise]
+  set_case_analysis 0 [get_ports test_mode]
+  return [list $rck_tree $core $test_mux]
+}
+lassign [tree_means $rck_mux] rck_tree core_mean test_mux
+set shift_gap [expr {$test_mux + $rck_tree - $core_mean}]
+puts [format "4_1_cts: rck tree below the mux %.1f ps, core registers %.1f ps, mux output in shift %.1f ps: gap %.1f ps" \
+  $rck_tree $core_mean $test_mux $shift_gap]
+
+# Delay chain at the core tree's root, in tree buffers (about 16 ps each at SS)
+set chain [expr {max(0, int(round($shift_gap / 16.0)))}]
+set chain_loads $core_loads
+for {set index 0} {$index < $chain} {incr index} {
+  insert_buffer -buffer_cell $tree_buffer -net [get_nets [$port_net getName]] -load_pins $chain_loads \
+    -buffer_name core_delay -net_name core_delay -location $port_xy
+  # The new buffer drives the chain's last loads; it takes a numbered name of its own
+  set added [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $chain_loads 0]] \
+    -filter "direction == output"]]
+  set chain_loads [get_pins [get_full_name $added]/A]
+}
+lassign [tree_means $rck_mux] rck_tree core_mean test_mux
+puts [format "4_1_cts: %d delay buffers at the core root: core registers %.1f ps, rck registers in shift %.1f ps" \
+  $chain $core_mean [expr {$test_mux + $rck_tree}]]
+
 estimate_parasitics -placement
 detailed_placement
 check_placement -verbose

@@ -89,9 +89,11 @@ set_input_delay {*}$core_outside -min 20 $core_inputs
 # Core-side outputs to the top
 # burst_* and stat_* must be valid 250 ps after the mean core_clk arrival, which leaves the rest
 # of the period to the top's wire and its SRAM write pins. The top's capture needs no hold time
-# from us beyond our own clock-to-output.
+# from us beyond our own clock-to-output. In shift the 10 ns period is split evenly between the
+# partition and the top: 250 ps would be less than shift's 300 ps setup uncertainty.
 set core_outputs [get_ports {burst_* stat_*}]
-set_output_delay {*}$core_outside -max [expr {$core_clock_period - 250}] $core_outputs
+set output_budget [expr {$mode eq "func" ? 250.0 : $core_clock_period / 2.0}]
+set_output_delay {*}$core_outside -max [expr {$core_clock_period - $output_budget}] $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # Scan ports, with the budgets of the core-side ports
@@ -109,7 +111,7 @@ foreach {tree chains} {rck {0 1 2 3 4 5} core_clk {6 7}} {
   }
   set_input_delay {*}$scan_outside -max 350 $scan_inputs
   set_input_delay {*}$scan_outside -min 20 $scan_inputs
-  set_output_delay {*}$scan_outside -max [expr {$scan_period - 250}] $scan_outputs
+  set_output_delay {*}$scan_outside -max [expr {$scan_period - $output_budget}] $scan_outputs
   set_output_delay {*}$scan_outside -min 0 $scan_outputs
 }
 

@@ -34,7 +34,7 @@ PC_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs
 # Stages after synthesis, in order: name, script
 PC_STAGES = 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan_swap 2_6_capture \
   3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place \
-  4_1_cts 4_2_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route 5_3_eco 6_1_fill 6_final
+  4_1_cts 4_2_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route 6_1_fill 6_final
 PC_COMMON = flow/common/open_stage.tcl flow/common/kit.tcl flow/sdc/rdp_pc.sdc /opt/signoff/sdc.tcl
 PC_STAGE_INPUTS_2_2_pins = flow/common/phy_pins.tcl
 PC_STAGE_INPUTS_2_6_capture = flow/common/phy_pins.tcl
@@ -45,7 +45,7 @@ pc-synth: $(PC_BUILD)/1_synth.odb
 pc-floorplan: $(PC_BUILD)/2_6_capture.odb
 pc-place: $(PC_PLACED_ODB) $(PC_BUILD)/reports/3_place.rpt
 pc-cts: $(PC_BUILD)/4_3_shift_hold.odb $(PC_BUILD)/reports/4_cts.rpt $(PC_BUILD)/reports/4_cts_ff.rpt
-pc-route: $(PC_BUILD)/5_3_eco.odb
+pc-route: $(PC_BUILD)/5_2_detail_route.odb
 pc-final: $(PC_BUILD)/6_final.gds $(PC_BUILD)/reports/6_final.rpt $(PC_BUILD)/reports/6_final_ff.rpt
 
 $(PC_STAMP)/1_synth: FORCE

@@ -6,7 +6,11 @@ set parasitics $::env(PC_PARASITICS)
 set ::clock_tree_built [expr {$parasitics ne "placement"}]
 source $::env(REPO_ROOT)/flow/common/open_stage.tcl
 if {$parasitics eq "extracted"} {
+  # extract_parasitics alone leaves the timer's nets unannotated: the SPEF is written and read
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  set spef [file rootname $::env(PC_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -10,8 +10,13 @@ set ::clock_tree_built [string match {[456]_*} $source]
 set ::timing_view 1
 source $::env(REPO_ROOT)/flow/common/open_stage.tcl
 
-if {[string match {5_2*} $source] || [string match {6_*} $source]} {
+if {[string match {5_*} $source] || [string match {6_*} $source]} {
+  # extract_parasitics alone leaves the timer's nets unannotated: the SPEF is written and read
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  set spef $::env(PC_VIEWS)/rdp_pc_$view_corner.spef
+  file mkdir $::env(PC_VIEWS)
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

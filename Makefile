@@ -40,3 +40,70 @@ check-floorplan: pc-place
 
 model:
 	bash model/murphi/run.sh
+
+# Own checks on the final databases: capture arrival spread, clock skew and insertion,
+# utilization, SLVT share and channels, and flat timing. Every check prints its table and ends
+# with a PASS or FAIL line. Two threads at most: sta sessions are single-threaded, and
+# flat_timing.sh runs two at a time.
+
+CHECKS_BUILD ?= build/checks/final
+CHECKS_PC_ODB ?= $(PC_BUILD)/6_final.odb
+CHECKS_TOP_ODB ?= $(TOP_BUILD)/6_final.odb
+CHECKS_CORNERS ?= SS FF
+STA ?= sta
+
+.PHONY: check-own check-own-partition check-own-block check-spread-partition check-spread-block \
+  check-clocks-partition check-clocks-block check-physical check-flat check-own-cases
+
+check-own: check-own-partition check-own-block
+check-own-partition: check-spread-partition check-clocks-partition
+check-own-block: check-spread-block check-clocks-block check-physical check-flat
+
+# Netlist and SPEF of each level, written from its final database with the kit's rcx rules
+$(CHECKS_BUILD)/rdp_pc.spef: $(CHECKS_PC_ODB) scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	FLAT_STEP=write FLAT_DB=$< FLAT_OUTPUT=$(CHECKS_BUILD)/rdp_pc \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/flat_timing.tcl > $(CHECKS_BUILD)/write_rdp_pc.log 2>&1 \
+	  || { tail -n 3 $(CHECKS_BUILD)/write_rdp_pc.log; exit 1; }
+
+$(CHECKS_BUILD)/rdp_top.spef: $(CHECKS_TOP_ODB) scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	FLAT_STEP=write FLAT_DB=$< FLAT_OUTPUT=$(CHECKS_BUILD)/rdp_top \
+	  $(OPENROAD) -exit -no_splash -threads 2 scripts/flat_timing.tcl > $(CHECKS_BUILD)/write_rdp_top.log 2>&1 \
+	  || { tail -n 3 $(CHECKS_BUILD)/write_rdp_top.log; exit 1; }
+
+# One sta session per level, report and corner; the log keeps the table
+define checks_clock_report
+	@status=0; for corner in $(CHECKS_CORNERS); do \
+	  log=$(CHECKS_BUILD)/$(2)_$(1)_$$corner.log; \
+	  CLOCK_LEVEL=$(1) CLOCK_REPORT=$(2) CLOCK_CORNER=$$corner \
+	    FLAT_PC=$(CHECKS_BUILD)/rdp_pc FLAT_TOP=$(CHECKS_BUILD)/rdp_top \
+	    $(STA) -exit -no_splash scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^\(clock sinks\|capture arrival\)/,$$p' $$log | grep -v '^Warning'; \
+	done; exit $$status
+endef
+
+check-spread-partition: $(CHECKS_BUILD)/rdp_pc.spef
+	$(call checks_clock_report,partition,spread)
+
+check-clocks-partition: $(CHECKS_BUILD)/rdp_pc.spef
+	$(call checks_clock_report,partition,skew)
+
+check-spread-block: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
+	$(call checks_clock_report,block,spread)
+
+check-clocks-block: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
+	$(call checks_clock_report,block,skew)
+
+check-physical:
+	$(PYTHON) scripts/check_physical.py --partition $(CHECKS_PC_ODB) --top $(CHECKS_TOP_ODB)
+
+check-flat: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
+	FLAT_CORNERS="$(CHECKS_CORNERS)" scripts/flat_timing.sh $(CHECKS_BUILD)
+
+# Each check seen to fail on its bad inputs, made from the same final databases
+check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
+	tests/cases/owncheck/spread/run.sh $(CHECKS_BUILD)
+	tests/cases/owncheck/skew/run.sh $(CHECKS_BUILD)
+	tests/cases/owncheck/physical/run.sh $(CHECKS_PC_ODB) $(CHECKS_TOP_ODB)
+	tests/cases/owncheck/flat/run.sh $(CHECKS_BUILD)

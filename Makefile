@@ -17,8 +17,8 @@ check-model:
 	$(PYTHON) -m pytest -q model/tests
 
 check-function:
-	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/rdp_pc.function
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only lock,design,bench,goals --out build/signoff/rdp_top.function
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out build/signoff/rdp_pc.function
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,goals --out build/signoff/rdp_top.function
 
 check-mutants:
 	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only mutants --out build/signoff/rdp_top.mutants

@@ -71,3 +71,21 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer
      - 0 router violations, 0 antenna
      - 82,405 um of wire
+   * - `07 <07_rdp_pc_first_signoff.rst>`_
+     - rdp_pc (window 4)
+     - GDS, whole sign-off: FAIL (slack in shift)
+     - +17.6 func SS; -267 shift (output budget)
+     - see record
+     - +1.8 func FF; -317 shift SS (test branch)
+     - 0 on every layer
+     - 0 DRC, 0 router violations
+     - 15,542 cells, 55.7%
+   * - `08 <07_rdp_pc_first_signoff.rst>`_
+     - rdp_pc (window 4, test branch balanced)
+     - GDS, whole sign-off: FAIL (shift hold only)
+     - +26.4 func SS, +469 shift SS
+     - 0
+     - +2.3 func FF; -15.8 shift FF (244 endpoints)
+     - 0 on every layer
+     - 0 DRC, 0 router violations
+     - 15,674 cells, 55.85%

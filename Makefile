@@ -107,3 +107,23 @@ check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 	tests/cases/owncheck/skew/run.sh $(CHECKS_BUILD)
 	tests/cases/owncheck/physical/run.sh $(CHECKS_PC_ODB) $(CHECKS_TOP_ODB)
 	tests/cases/owncheck/flat/run.sh $(CHECKS_BUILD)
+
+# Every level from a clean checkout to GDS, then the sign-off command and the own checks.
+# Threads are pinned (SIGNOFF_THREADS), since the flow repeats exactly only at a fixed count.
+# The partition is hardened first and its views feed the top. About three to four hours.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff signoff-rdp_pc signoff-rdp_top
+signoff: signoff-rdp_pc signoff-rdp_top
+	$(MAKE) check-own check-own-cases
+	$(PYTHON) scripts/check_scan_shift.py rdp_pc $(PC_BUILD)/6_final.odb
+	$(PYTHON) scripts/check_scan_shift.py rdp_top $(TOP_BUILD)/6_final.odb --partition $(PC_BUILD)/6_final.odb
+	$(PYTHON) scripts/check_four_state.py
+
+signoff-rdp_pc:
+	$(MAKE) pc-final pc-views PC_THREADS=$(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_pc
+
+signoff-rdp_top: signoff-rdp_pc
+	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_THREADS)
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_top

@@ -17,61 +17,73 @@ and the order queues (green) and read-port registers (red) under the north edge.
 ## Targets and measured results
 
 "Place" figures use placement parasitics and ideal clocks at SS with 5% derates and the
-specification's uncertainty. Runs are described in runs/; figures are from commit `f5c1279` or
-earlier, as the run record says.
+specification's uncertainty. "Sign-off" figures are from `signoff run` on the routed partition
+(extracted parasitics, every mode and corner). Runs are described in runs/; each figure names its
+run. The RTL is frozen at commit `a400463`; the flow figures come from commits up to `1fa4762`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | `test=workload` through `signoff run --only bench` |
-| about 97,000 placed cells | 99,275 (4 x 13,268 + 46,203), before clock trees | 04 |
-| rdp_pc setup within 5% of the period at placement (no worse than -47 ps core_clk, -50 ps rck) | rck +7.8 ps, core_clk +39.3 ps | 04 |
+| sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | `test=workload`, `signoff run` 08 |
+| about 97,000 placed cells | 99,275 (4 x 13,268 + 46,203) before clock trees (04); the routed partition has 15,674 with tree and hold cells (08) | 04, 08 |
+| rdp_pc timing at sign-off, every mode and corner | func: setup +26.4 ps SS, hold +2.3 ps FF; shift: setup +469 ps, hold -15.8 ps at FF (244 endpoints) | 08 |
 | rdp_top setup within 5% of the period at placement | core_clk +3.4 ps | 04 |
-| hold at placement | rdp_pc +37.0 ps, rdp_top +8.8 ps | 04 |
-| partition utilization at most 56% | 51.9% | 04 |
-| top utilization at most 52% | 47.4% of the band's rows (54.9% of rows outside the SRAM channel blockages) | 04 |
+| partition utilization at most 56% | 55.85% routed | 08 |
+| top utilization at most 52% | 47.4% of the rows (placed) | 04 |
 | channels between partitions at most 12 um | 5.9 to 6.4 um | 04 |
-| SLVT at most 35% of cells | 7.1% (rdp_pc), 9.6% (rdp_top) | 04 |
-| lane arrival spread at most 40 ps | 12.8 ps (max delays), 14.4 ps (min delays) at SS after the trees, window of 8 | 03 |
-| rck skew at most 80 ps within a partition, insertion at most 350 ps | 68 ps, 193 to 261 ps, window of 8 | 03 |
-| core_clk skew 80 ps in a partition, 100 ps across the block, insertion 590 ps | 51 ps in a partition; block not measured | 03 |
+| SLVT at most 35% of cells | 6.2% (rdp_pc, routed), 9.6% (rdp_top, placed) | 08, 04 |
+| lane arrival spread at most 40 ps | 12.8 ps at SS, 10.0 ps at FF (routed, extracted; `clock_report.tcl`) | 08 |
+| rck skew at most 80 ps within a partition, insertion at most 350 ps | 29.6 ps SS / 27.6 ps FF; insertion 241 ps SS / 143 ps FF | 08 |
+| core_clk skew 80 ps in a partition, 100 ps across the block, insertion 590 ps | 15.7 ps SS in a partition, insertion 331 ps SS; block not measured on a routed top | 08 |
+| static IR drop, partition 0.4% | 0.222% | 08 |
+| DRC, LVS, routing, antenna (partition) | 0 DRC, LVS pass, 0 router violations; ASAP7 has no antenna rules | 08 |
+| coverage, 90% of lines and branches | rdp_pc 100% / 100%, rdp_top 99.6% / 99.4% | 08, `make check-function` |
 | order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants` |
 | no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
-| scan shift through every chain | rdp_pc: 8 chains, 0 wrong bits; rdp_top: 44 chains passed on a copy with the stitch fault removed | 05 |
-| static IR drop, sign-off at every level, GDS | not run | |
+| scan shift through every chain | rdp_pc: 8 chains, 0 wrong bits (placed, 05); rdp_top: 44 chains passed on a copy with the stitch fault removed | 05 |
+| top: clock tree, routing, GDS, IR drop, sign-off | not yet | |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst) with the interface (doc/interface.rst), the review table
 (doc/design_review.rst) and the integration notes (doc/integration.rst); the reference model with
 63 tests; the Murphi models of the slot, tag and return protocol (`make model`); the full RTL of
-both levels; the testbench with twelve runs that pass at both levels; the mutant checks at both
-levels; the four-state Icarus run of the block after reset (`make check-four-state`, no control
-output unknown); the scan shift simulation of every partition chain (`make check-scan-shift`,
-run 05); both levels placed on designed floorplans with timing inside the bar; `signoff run
---early` at both levels (PARTIAL, every judged check passing); the floorplan checks.
+both levels, frozen at `a400463` (later RTL changes need a reason from a report, a review or a
+failing test); the testbench with twelve runs that pass at both levels; coverage (in CI) and the
+mutant checks at both levels; the four-state Icarus run; the scan shift simulation of every
+partition chain; both levels placed on designed floorplans; `signoff run --early` at both levels;
+the floorplan checks; the partition to GDS with a whole sign-off run (08) in which 25 checks pass,
+among them drc, lvs, routing, ir, power, gatesim, equiv, rtl and crossings.
 
 Open:
+- rdp_pc sign-off fails in one place: hold in the shift mode at FF, -15.8 ps on 244 paths from rck
+  to core registers (run 08), listed in signoff/pending. A rebuild with the core tree's delay
+  chain 10 ps shorter is under way.
 - The block is 2.3% above the 97,000-cell target even at the smallest deskew window of 4 UI,
   because the top is about 46,000 cells against the plan's 17,000 (run 02).
-- The partition's detailed route converged with no violations at the window of 4 (run 06, a
-  trial from before the stitch fix), and the corrected fill stage fills it, but no final
-  database, GDS, extraction or sign-off exists yet at either level. Hold at FF
-  after the partition's trees fails by 4.9 ps, because repair covers SS only (run 03).
-- The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, the hand-off
-  views (LEF, Liberty, netlist, SPEF, SDC per mode), static IR drop, the flat timing and
-  arrival-spread scripts, the top's scan shift after the stitch fix, and `make signoff`.
+- The top's clock tree (with SRAM write clocks about 100 ps early), routing, GDS, static IR drop,
+  whole sign-off, flat timing across the levels, the block's core_clk skew, and the top's scan
+  shift after the stitch fix.
+- The partition's core_clk tree is about 100 ps later than planned (331 ps at SS against 220),
+  since it is balanced against the test branch, which runs through the rck tree of 187 ps.
 - The `tag0_ready` path met by only 3.4 ps at the top's placement (run 04).
-- Coverage is not yet in CI; it joins at RTL freeze.
+- A hold ECO on the routed partition crashed the detailed router (exit 139), and a repair at
+  global route in both modes crashed global route; neither is in the flow (record 07).
+- Coverage holes that line and branch coverage do not show (toggle coverage of a Verilator build):
+  pseudo-channels 0 and 3 never see an rck reset alone, no write-slot FIFO fills to 32 entries,
+  the event counters never saturate.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: model tests, lock, design, bench and goals at both levels, the four-state run, mutants at both levels, the partition flow through placement, `signoff run --early` at both levels and the partition's floorplan check |
+| `make test` | the CI checks: model tests, lock, design, bench, coverage and goals at both levels, the four-state run, mutants at both levels, the partition flow through placement, `signoff run --early` at both levels and the partition's floorplan check |
 | `make model` | the Murphi models of the slot, tag and return protocol (Debian package `rumur`) |
 | `make pc-place`, `make pc-cts`, `make pc-route`, `make pc-final` | the partition from RTL through placement, clock trees, routing and GDS |
 | `make top-pc-views`, `make top-place`, `make top-congestion` | partition views for the top, the top to a placed database, and its global route read for overflow |
+| `make pc-views` | the partition's LEF and Liberty (one corner a session, from the routed and extracted database, without the SDC's driving cell) |
+| `make check-own` | own checks on the final databases: capture spread, clock skew and insertion, utilization, SLVT share, channels, flat timing across the levels |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the own checks and the scan shift and four-state runs, at `SIGNOFF_THREADS` (8) |
 
 A stage reruns when the content of its inputs changes. The project needs the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with ASAP7, Yosys with read_slang, OpenROAD,

@@ -82,7 +82,8 @@ def clock_sources(iterm):
 
 
 def through_buffers(net):
-    """Nets reached from a net through buffers and inverters, their SI loads and their ports."""
+    """Nets reached from a net through buffers, hold delay cells and inverters, their SI loads and
+    their ports."""
     nets = [net]
     loads = []
     outputs = set()
@@ -99,7 +100,7 @@ def through_buffers(net):
                 continue
             inst = iterm.getInst()
             signals = [i for i in inst.getITerms() if i.isInputSignal() or i.isOutputSignal()]
-            if len(signals) == 2 and inst.getMaster().getName().startswith(("BUF", "INV")):
+            if len(signals) == 2 and inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
                 driven = next(i for i in signals if i.isOutputSignal()).getNet()
                 if driven is not None and driven not in nets:
                     nets.append(driven)
@@ -129,7 +130,9 @@ def main():
     print(f"{design}: {path}, die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, {len(insts)} instances")
 
     # Utilization: cells, taps and macros over the core
-    cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in insts)
+    # Fill and decap cells of a routed database are not counted, as in signoff's placement figures
+    cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in insts
+                    if not i.getMaster().getName().startswith(("FILLER", "DECAP")))
     utilization = cell_area / (core.dx() * core.dy())
     check(utilization <= target["utilization"], "utilization",
           f"{100 * utilization:.1f}% (limit {100 * target['utilization']:.0f}%)")

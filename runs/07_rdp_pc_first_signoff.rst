@@ -120,3 +120,9 @@ margin instead of 8 to leave room under 56% for the shift repair.
 A repair at global route in both modes (``read_sdc`` of the shift constraints over the functional
 ones in one session, two corners) crashed in global route with a segmentation fault, and was not
 kept.
+
+Scan shift on the routed netlist of run 08: ``python3 scripts/check_scan_shift.py rdp_pc
+build/pcflow/6_final.odb`` first failed every chain on its cross-check with check_floorplan.py,
+whose chain trace stopped at the first HB1xp67 hold cell (``length 505 (check_floorplan 114,
+netlist 505) ... 0 wrong``). With the trace passing through hold cells: ``SCAN-SHIFT PASS``, 8
+chains of 486 to 505 flops, 864 bits each, 0 wrong, 209 s.

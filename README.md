@@ -40,7 +40,7 @@ run. The RTL is frozen at commit `a400463`; the flow figures come from commits u
 | order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants` |
 | no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
-| scan shift through every chain | rdp_pc: 8 chains, 0 wrong bits (placed, 05); rdp_top: 44 chains passed on a copy with the stitch fault removed | 05 |
+| scan shift through every chain | rdp_pc: 8 chains of 486 to 505 flops, 864 bits each, 0 wrong, on the routed netlist of run 08 (`check_scan_shift.py`, 209 s); rdp_top: 44 chains passed on a placed copy with the stitch fault removed (05) | 08, 05 |
 | top: clock tree, routing, GDS, IR drop, sign-off | not yet | |
 
 ## What is closed and what is open

@@ -34,10 +34,15 @@ PC_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs
 # Stages after synthesis, in order: name, script
 PC_STAGES = 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan_swap 2_6_capture \
   3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place \
-  4_1_cts 4_2_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route 6_1_fill 6_final
+  4_1_cts 4_2_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route \
+  5_3_eco_func_ss 5_4_eco_func_ff 5_5_eco_shift_ff 5_6_eco_shift_ss 6_1_fill 6_final
 PC_COMMON = flow/common/open_stage.tcl flow/common/kit.tcl flow/sdc/rdp_pc.sdc /opt/signoff/sdc.tcl
 PC_STAGE_INPUTS_2_2_pins = flow/common/phy_pins.tcl
 PC_STAGE_INPUTS_2_6_capture = flow/common/phy_pins.tcl
+PC_STAGE_INPUTS_5_3_eco_func_ss = flow/rdp_pc/vt_eco.tcl
+PC_STAGE_INPUTS_5_4_eco_func_ff = flow/rdp_pc/vt_eco.tcl
+PC_STAGE_INPUTS_5_5_eco_shift_ff = flow/rdp_pc/vt_eco.tcl
+PC_STAGE_INPUTS_5_6_eco_shift_ss = flow/rdp_pc/vt_eco.tcl
 
 .PHONY: pc-synth pc-floorplan pc-place pc-cts pc-route pc-final pc-views pc-clean FORCE
 
@@ -45,7 +50,7 @@ pc-synth: $(PC_BUILD)/1_synth.odb
 pc-floorplan: $(PC_BUILD)/2_6_capture.odb
 pc-place: $(PC_PLACED_ODB) $(PC_BUILD)/reports/3_place.rpt
 pc-cts: $(PC_BUILD)/4_3_shift_hold.odb $(PC_BUILD)/reports/4_cts.rpt $(PC_BUILD)/reports/4_cts_ff.rpt
-pc-route: $(PC_BUILD)/5_2_detail_route.odb
+pc-route: $(PC_BUILD)/5_6_eco_shift_ss.odb
 pc-final: $(PC_BUILD)/6_final.gds $(PC_BUILD)/reports/6_final.rpt $(PC_BUILD)/reports/6_final_ff.rpt
 
 $(PC_STAMP)/1_synth: FORCE

@@ -14,7 +14,11 @@ digest=$( {
       echo "stamp.sh: missing input $file" >&2
       exit 1
     fi
-    printf '%s ' "$file"
+    # A stamp of the stage before counts by its name, so that a build folder can be moved
+    case $file in
+      */stamps/*) printf '%s ' "$(basename "$file")" ;;
+      *) printf '%s ' "$file" ;;
+    esac
     sha256sum < "$file"
   done
 } | sha256sum | cut -d' ' -f1 )

@@ -136,7 +136,10 @@ puts [format "4_1_cts: rck tree below the mux %.1f ps, core registers %.1f ps, m
   $rck_tree $core_mean $test_mux $shift_gap]
 
 # Delay chain at the core tree's root, in tree buffers (about 16 ps each at SS)
-set chain [expr {max(0, int(round($shift_gap / 16.0)))}]
+# The chain aims 10 ps short: with eight buffers for a gap of 129.5 ps the routed core registers
+# came 16.5 ps after the rck registers in shift at both SS and FF (mean arrivals, extracted),
+# and 244 paths from rck to core registers missed hold at FF by up to 16 ps.
+set chain [expr {max(0, int(round(($shift_gap - 10.0) / 16.0)))}]
 set chain_loads $core_loads
 for {set index 0} {$index < $chain} {incr index} {
   insert_buffer -buffer_cell $tree_buffer -net [get_nets [$port_net getName]] -load_pins $chain_loads \

@@ -15,14 +15,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup first, then hold at both corners with 8 ps of margin, since hold inside a partition reads
-# a few picoseconds worse in flat timing across the block than alone. About 1,950 scan-in pins
-# miss hold at FF by up to 16 ps before repair (neighbours in a chain hang on different leaves), so
-# hold repair may use the smallest delay cell, HB1xp67 (0.216 um against BUFx2's 0.27 um): with it
-# the partition stays under 56% (55.7% against 56.3% with BUFx2).
+# Setup first, then hold at both corners with 5 ps of margin; the global route stage repairs
+# again on the routes' parasitics. About 1,950 scan-in pins miss hold at FF by up to 16 ps before
+# repair (neighbours in a chain hang on different leaves), so hold repair may use the smallest
+# delay cell, HB1xp67 (0.216 um against BUFx2's 0.27 um): with it the partition stays under 56%
+# (55.7% against 56.3% with BUFx2, at 8 ps of margin; 55.4% at 5 ps).
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 15
+repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 
 detailed_placement
 optimize_mirroring

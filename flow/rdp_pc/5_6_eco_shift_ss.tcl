@@ -1,0 +1,4 @@
+# Hold ECO by threshold-voltage swaps on the routed partition: mode shift at SS (flow/rdp_pc/vt_eco.tcl)
+set ::env(PC_ECO_MODE) shift
+set ::env(PC_CORNER) SS
+source $::env(REPO_ROOT)/flow/rdp_pc/vt_eco.tcl

@@ -89,3 +89,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer
      - 0 DRC, 0 router violations
      - 15,674 cells, 55.85%
+   * - `09 <09_rdp_pc_vt_eco.rst>`_
+     - rdp_pc (core delay chain of 7)
+     - GDS, whole sign-off: FAIL (hold, under 10 ps)
+     - +26.7 func SS, +456.6 shift SS
+     - 0
+     - -0.8 func SS/FF (1 endpoint each); -9.9 shift FF (96)
+     - 0 on every layer
+     - 0 DRC, 0 router violations
+     - 15,417 cells, 55.53%

@@ -89,3 +89,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's twelve chains are stitched after synthesis onto the scan ports that the RTL declares"
+
+# Feed points on the M9 straps under the die's power bumps, as written by flow/rdp_top/2_2_pdn.tcl
+[power]
+sources.VDD = [["M9", 17.200, 14.000], ["M9", 17.200, 20.000], ["M9", 17.200, 26.000], ["M9", 28.000, 14.000], ["M9", 28.000, 20.000], ["M9", 28.000, 26.000], ["M9", 60.400, 14.000], ["M9", 60.400, 20.000], ["M9", 60.400, 26.000], ["M9", 92.800, 14.000], ["M9", 92.800, 20.000], ["M9", 92.800, 26.000], ["M9", 103.600, 14.000], ["M9", 103.600, 20.000], ["M9", 103.600, 26.000], ["M9", 136.000, 14.000], ["M9", 136.000, 20.000], ["M9", 136.000, 26.000], ["M9", 146.800, 14.000], ["M9", 146.800, 20.000], ["M9", 146.800, 26.000], ["M9", 179.200, 14.000], ["M9", 179.200, 20.000], ["M9", 179.200, 26.000], ["M9", 222.400, 14.000], ["M9", 222.400, 20.000], ["M9", 222.400, 26.000], ["M9", 17.200, 94.000], ["M9", 17.200, 100.000], ["M9", 17.200, 106.000], ["M9", 28.000, 94.000], ["M9", 28.000, 100.000], ["M9", 28.000, 106.000], ["M9", 60.400, 94.000], ["M9", 60.400, 100.000], ["M9", 60.400, 106.000], ["M9", 92.800, 94.000], ["M9", 92.800, 100.000], ["M9", 92.800, 106.000], ["M9", 103.600, 94.000], ["M9", 103.600, 100.000], ["M9", 103.600, 106.000], ["M9", 136.000, 94.000], ["M9", 136.000, 100.000], ["M9", 136.000, 106.000], ["M9", 146.800, 94.000], ["M9", 146.800, 100.000], ["M9", 146.800, 106.000], ["M9", 179.200, 94.000], ["M9", 179.200, 100.000], ["M9", 179.200, 106.000], ["M9", 222.400, 94.000], ["M9", 222.400, 100.000], ["M9", 222.400, 106.000], ["M9", 17.200, 174.000], ["M9", 17.200, 180.000], ["M9", 17.200, 186.000], ["M9", 28.000, 174.000], ["M9", 28.000, 180.000], ["M9", 28.000, 186.000], ["M9", 60.400, 174.000], ["M9", 60.400, 180.000], ["M9", 60.400, 186.000], ["M9", 92.800, 174.000], ["M9", 92.800, 180.000], ["M9", 92.800, 186.000], ["M9", 103.600, 174.000], ["M9", 103.600, 180.000], ["M9", 103.600, 186.000], ["M9", 136.000, 174.000], ["M9", 136.000, 180.000], ["M9", 136.000, 186.000], ["M9", 146.800, 174.000], ["M9", 146.800, 180.000], ["M9", 146.800, 186.000], ["M9", 179.200, 174.000], ["M9", 179.200, 180.000], ["M9", 179.200, 186.000], ["M9", 222.400, 174.000], ["M9", 222.400, 180.000], ["M9", 222.400, 186.000]]
+sources.VSS = [["M9", 22.600, 54.000], ["M9", 22.600, 60.000], ["M9", 22.600, 66.000], ["M9", 55.000, 54.000], ["M9", 55.000, 60.000], ["M9", 55.000, 66.000], ["M9", 65.800, 54.000], ["M9", 65.800, 60.000], ["M9", 65.800, 66.000], ["M9", 98.200, 54.000], ["M9", 98.200, 60.000], ["M9", 98.200, 66.000], ["M9", 141.400, 54.000], ["M9", 141.400, 60.000], ["M9", 141.400, 66.000], ["M9", 173.800, 54.000], ["M9", 173.800, 60.000], ["M9", 173.800, 66.000], ["M9", 184.600, 54.000], ["M9", 184.600, 60.000], ["M9", 184.600, 66.000], ["M9", 217.000, 54.000], ["M9", 217.000, 60.000], ["M9", 217.000, 66.000], ["M9", 22.600, 134.000], ["M9", 22.600, 140.000], ["M9", 22.600, 146.000], ["M9", 55.000, 134.000], ["M9", 55.000, 140.000], ["M9", 55.000, 146.000], ["M9", 65.800, 134.000], ["M9", 65.800, 140.000], ["M9", 65.800, 146.000], ["M9", 98.200, 134.000], ["M9", 98.200, 140.000], ["M9", 98.200, 146.000], ["M9", 141.400, 134.000], ["M9", 141.400, 140.000], ["M9", 141.400, 146.000], ["M9", 173.800, 134.000], ["M9", 173.800, 140.000], ["M9", 173.800, 146.000], ["M9", 184.600, 134.000], ["M9", 184.600, 140.000], ["M9", 184.600, 146.000], ["M9", 217.000, 134.000], ["M9", 217.000, 140.000], ["M9", 217.000, 146.000]]

@@ -1,0 +1,34 @@
+# Timing repair on the built tree, setup at SS and hold at SS and FF in one session
+# The SDC is read again with the tree in place, so that clocks are propagated
+# and the port budgets count from the tree's mean arrival.
+
+set ::clock_tree_built 1
+set ::env(PC_CORNERS) {SS FF}
+source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
+set_wire_rc -clock -layer M5
+
+# The clock buffers that 4_1 added after the tree keep their cells
+set_dont_touch [get_cells clock_*]
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup first, then hold at both corners. The partitions' views leave their
+# own paths out, and flat timing reads hold inside a partition a few ps worse,
+# so the top keeps a margin of a few ps on both.
+repair_design
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(TOP_OUTPUT)

@@ -1,0 +1,69 @@
+# Global route on M2 to M7 beside the NoC bundles, and repair at its parasitics
+
+set ::clock_tree_built 1
+set ::env(PC_CORNERS) {SS FF}
+source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
+set_wire_rc -clock -layer M5
+set_dont_touch [get_cells clock_*]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Layer adjustments, as in the congestion probe of the placed top. Pin access
+# crowds M2 and M3, M6 is the only horizontal layer over the SRAMs, and a
+# third of M7 is already blocked by the NoC.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# The tree builder gives its upper nets double spacing. With the top's
+# 2,200 clock nets a trial route still overflowed after 30 rounds and began
+# to drop those rules itself, so every clock net routes at the default rule.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "global route: $cleared nets back on the default rule"
+
+# No -allow_congestion: a route that still overflows after 30 rounds of
+# rip-up stops the flow here. Pin access is left to the detailed router,
+# which works it out again anyway.
+set start [clock seconds]
+global_route -verbose -congestion_iterations 30 \
+  -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion.rpt
+puts "global route: [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair at global-route parasitics
+# Only the nets that the repair or the legalizer changed are routed again.
+# Buffers stay: removing two on an SRAM write-address net took the worst
+# slack from -149 to -540 ps, and the repair never won it back.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair.rpt
+
+# Antennas
+# The kit's LEFs give no antenna rule and no diode cell, so there is nothing
+# for repair_antennas to insert. The check still runs, to show that.
+check_antennas -report_file $::env(TOP_BUILD)/reports/5_1_antennas.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(TOP_OUTPUT)

@@ -52,15 +52,21 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 
 set block [ord::get_db_block]
-set hold_margin 2.0
+set hold_margin 3.0
 # Setup room that a swapped cell's output must keep: at FF, enough that the same cell keeps
 # about 60 ps at SS, where setup binds (the worst functional path has +117 ps at FF, +29 at SS)
 set setup_room [dict get {SS 60.0 FF 160.0} $kit_corner]
 set spef [file rootname $::env(PC_OUTPUT)].spef
 
+# extract_parasitics drops the router's patches from the database in memory, so this session
+# never writes its database: the swaps go to a list, and a fresh session applies them to the
+# routed database as it was read (vt_eco_apply.tcl).
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
+# The port budgets count from a reference register picked at the mean arrival when the SDC is
+# read: read again with the extracted clock trees, it picks the one that sign-off picks.
+read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_pc.sdc
 report_worst_slack -max
 report_worst_slack -min
 
@@ -144,4 +150,11 @@ puts "vt_eco: $::env(PC_ECO_MODE) $kit_corner: [dict size $swapped] cells swappe
 report_worst_slack -max
 report_worst_slack -min
 
-write_db $::env(PC_OUTPUT)
+set swaps [file rootname $::env(PC_OUTPUT)].swaps
+set file [open $swaps w]
+dict for {name master} $swapped {
+  puts $file "$name [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R}]"
+}
+close $file
+exec openroad -exit -no_init -threads 1 -log [file rootname $::env(PC_OUTPUT)]_apply.log \
+  $::env(REPO_ROOT)/flow/rdp_pc/vt_eco_apply.tcl << "" 2>@1

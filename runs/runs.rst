@@ -98,3 +98,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer
      - 0 DRC, 0 router violations
      - 15,417 cells, 55.53%
+   * - `10 <09_rdp_pc_vt_eco.rst>`_
+     - rdp_pc (run 09 plus the Vt-swap ECO)
+     - GDS, whole sign-off: OPEN (one pending item)
+     - +26.7 func SS, +456.6 shift SS
+     - 0
+     - +3.0 func FF; -7.0 shift SS (2 endpoints, pending)
+     - 0 on every layer
+     - 0 DRC, 0 router violations, LVS pass
+     - 15,417 cells, 55.53%

@@ -107,3 +107,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer
      - 0 DRC, 0 router violations, LVS pass
      - 15,417 cells, 55.53%
+   * - `11 <11_rdp_top_tree_and_global_route.rst>`_
+     - rdp_top (partition views of run 08)
+     - clock tree, repair, global route
+     - +1.4 after the tree (SS, placement RC); -149.1 at global route before repair
+     - -30.2 ns at global route
+     - +6.5 SS, -13.9 FF after the tree
+     - 0 on M2 to M7
+     - not routed
+     - 50,313 cells, SLVT 8.9%

@@ -39,10 +39,11 @@ PC_STAGES = 2_1_floorplan 2_2_pins 2_3_taps 2_4_pdn 2_5_scan_swap 2_6_capture \
 PC_COMMON = flow/common/open_stage.tcl flow/common/kit.tcl flow/sdc/rdp_pc.sdc /opt/signoff/sdc.tcl
 PC_STAGE_INPUTS_2_2_pins = flow/common/phy_pins.tcl
 PC_STAGE_INPUTS_2_6_capture = flow/common/phy_pins.tcl
-PC_STAGE_INPUTS_5_3_eco_func_ss = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl
-PC_STAGE_INPUTS_5_4_eco_func_ff = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl
-PC_STAGE_INPUTS_5_5_eco_shift_ff = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl
-PC_STAGE_INPUTS_5_6_eco_shift_ss = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl
+PC_STAGE_INPUTS_4_3_shift_hold = flow/common/kit_ungated.tcl
+PC_STAGE_INPUTS_5_3_eco_func_ss = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
+PC_STAGE_INPUTS_5_4_eco_func_ff = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
+PC_STAGE_INPUTS_5_5_eco_shift_ff = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
+PC_STAGE_INPUTS_5_6_eco_shift_ss = flow/rdp_pc/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
 
 .PHONY: pc-synth pc-floorplan pc-place pc-cts pc-route pc-final pc-views pc-clean FORCE
 

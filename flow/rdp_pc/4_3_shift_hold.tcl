@@ -8,7 +8,17 @@
 set ::clock_tree_built 1
 set ::env(PC_CORNERS) {SS FF}
 set ::env(SIGNOFF_MODE) shift
-source $::env(REPO_ROOT)/flow/common/open_stage.tcl
+
+# The shift mode is timed with the clock gate's timing condition removed, as sign-off times it
+# (flow/common/kit_ungated.tcl); the rest is flow/common/open_stage.tcl.
+set ::env(KIT_UNGATED_DIR) [file join [file dirname $::env(PC_OUTPUT)] kit_ungated]
+source $::env(REPO_ROOT)/flow/common/kit_ungated.tcl
+read_db $::env(PC_INPUT)
+read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_pc.sdc
+set_dont_use $::env(PC_DONT_USE)
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
 
 set keep_cells [get_cells * -filter "ref_name == HB4xp67_ASAP7_75t_L"]
 set_dont_touch $keep_cells
@@ -19,7 +29,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+# Margin 5 ps, as in the functional repair: with the gated registers timed, a margin of 8 ps took
+# 619 hold buffers for 436 endpoints (+1.4% area, worst miss -3.3 ps), which would have put the
+# partition over its 56% utilization.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 detailed_placement
 check_placement -verbose

@@ -12,35 +12,10 @@
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $::env(PC_ECO_MODE)
 
-# The kit's clock gate has a timing condition, when (ENA) + (!ENA * SE), under which OpenSTA
-# passes no clock edge through a gate whose SE is held at 1, so in shift every register behind a
-# gate went untimed here (2 hold misses found against sign-off's 96). This session reads a copy
-# of the sequential libraries without that condition, made at run time outside the repository.
-# The rest is flow/common/open_stage.tcl.
-set kit_dir $::env(FLOW_HOME)/platforms/asap7
-source $kit_dir/liberty_suppressions.tcl
-set kit_corner [expr {[info exists ::env(PC_CORNER)] ? $::env(PC_CORNER) : "SS"}]
-set kit_corners {}
-set copy_dir [file join [file dirname $::env(PC_OUTPUT)] kit_ungated]
-file mkdir $copy_dir
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib*] {
-      if {$group eq "SEQ"} {
-        set text [exec zcat -f $lib]
-        set copy [file join $copy_dir [file rootname [file tail $lib]]]
-        if {![string match *.gz $lib]} {
-          set copy [file join $copy_dir [file tail $lib]]
-        }
-        set file [open $copy w]
-        puts -nonewline $file [string map [list {when : "(ENA) + (!ENA * SE)";} {}] $text]
-        close $file
-        set lib $copy
-      }
-      read_liberty $lib
-    }
-  }
-}
+# The session reads the sequential libraries without the clock gate's timing condition, as
+# sign-off does (flow/common/kit_ungated.tcl). The rest is flow/common/open_stage.tcl.
+set ::env(KIT_UNGATED_DIR) [file join [file dirname $::env(PC_OUTPUT)] kit_ungated]
+source $::env(REPO_ROOT)/flow/common/kit_ungated.tcl
 read_db $::env(PC_INPUT)
 read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_pc.sdc
 set_dont_use $::env(PC_DONT_USE)

@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 pc_views = "build/pcflow/views"
+top_build = "build/topflow"
 
 [files]
-synth = "build/topflow/1_synth.v"
-odb = "build/topflow/6_final.odb"
-gds = "build/topflow/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -465,6 +465,34 @@ for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Hung pins that land early
+# The nets near an SRAM offer few arrivals, so a hung buffer on the best of
+# them still landed up to 50 ps ahead of its target: write clocks came 54 to
+# 127 ps ahead of the flops' mean against the 100 ps planned (record 11), and
+# every ps beyond the target came out of the write-address paths from the slot
+# FIFOs, which missed by 79 ps at global-route parasitics. A hung pin more than
+# 10 ps ahead of its target gets a string of buffers in front of its buffer, one
+# for each 18 ps it lies ahead, in up to three rounds. A BUFx4f there takes 16
+# to 20 ps, so the string falls short rather than overshoots.
+for {set round 0} {$round < 3} {incr round} {
+  set flop_mean [mean_arrival $all_flops]
+  set added 0
+  foreach entry $hung_buffers {
+    lassign $entry name pin offset
+    set ahead [expr {$flop_mean + $offset - [get_property [get_pins $pin] arrival_max_rise]}]
+    if {$ahead < 10.0} continue
+    set input [[$block findInst $name] findITerm A]
+    for {set count 0} {$count < max(1, int($ahead / 18.0))} {incr count} {
+      buffer_pin $input [$input getNet] $delay_master "clock_early_${round}_${count}_$name"
+    }
+    incr added
+  }
+  puts [format "cts: early round %d, flops' mean %.1f ps, %d hung pins delayed" $round $flop_mean $added]
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Tree buffers join the supplies
 global_connect
 check_placement -verbose

@@ -3,8 +3,14 @@
 set parasitics $::env(TOP_PARASITICS)
 set ::clock_tree_built [expr {$parasitics ne "placement"}]
 source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
+# extract_parasitics alone leaves the nets unannotated for timing (the
+# partition's reports were timed without wires until its SPEF was written and
+# read back), so the extracted parasitics go through a SPEF beside the report.
 if {$parasitics eq "extracted"} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  set spef [file rootname $::env(TOP_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

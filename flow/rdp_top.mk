@@ -37,9 +37,17 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 
 # Stages after synthesis, in order
 TOP_STAGES = 2_1_floorplan 2_2_pdn 3_1_scan 3_2_place \
-  4_1_cts 4_2_repair 5_1_global_route 5_2_detail_route 6_1_fill 6_final
+  4_1_cts 4_2_repair 5_1_global_route 5_2_detail_route \
+  5_3_eco_hold_list 5_4_eco_func_ss 5_5_eco_func_ff 5_6_eco_shift_ff 5_7_eco_shift_ss \
+  6_1_fill 6_final
 TOP_COMMON = flow/rdp_top/setup.tcl flow/common/kit.tcl flow/sdc/rdp_top.sdc /opt/signoff/sdc.tcl \
   $(TOP_PC_LEF) $(TOP_PC_LIB) $(TOP_PC_FAST_LIB)
+TOP_ECO_INPUTS = flow/rdp_top/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
+TOP_STAGE_INPUTS_5_3_eco_hold_list = $(TOP_ECO_INPUTS)
+TOP_STAGE_INPUTS_5_4_eco_func_ss = $(TOP_ECO_INPUTS)
+TOP_STAGE_INPUTS_5_5_eco_func_ff = $(TOP_ECO_INPUTS)
+TOP_STAGE_INPUTS_5_6_eco_shift_ff = $(TOP_ECO_INPUTS)
+TOP_STAGE_INPUTS_5_7_eco_shift_ss = $(TOP_ECO_INPUTS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-clean FORCE
 
@@ -64,7 +72,7 @@ $(TOP_SYNTH_NETLIST): $(TOP_STAMP)/1_synth
 # One rule per stage: its stamp covers the previous stage's stamp, its script and the common files
 define top_stage
 $(TOP_STAMP)/$(1): FORCE $(TOP_STAMP)/$(2)
-	@echo "$(TOP_THREADS)" | flow/common/stamp.sh $$@ $(TOP_STAMP)/$(2) flow/rdp_top/$(1).tcl $(TOP_COMMON)
+	@echo "$(TOP_THREADS)" | flow/common/stamp.sh $$@ $(TOP_STAMP)/$(2) flow/rdp_top/$(1).tcl $(TOP_COMMON) $(TOP_STAGE_INPUTS_$(1))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMP)/$(1) | $(3)
 	@mkdir -p $(TOP_LOG) $(TOP_BUILD)/reports

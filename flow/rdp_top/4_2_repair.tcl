@@ -16,9 +16,12 @@ report_worst_slack -min
 
 # Setup first, then hold at both corners. The partitions' views leave their
 # own paths out, and flat timing reads hold inside a partition a few ps worse,
-# so the top keeps a margin of a few ps on both.
+# so the top keeps a margin of a few ps on hold. Setup is repaired to 25 ps:
+# at global-route parasitics the same database read 150 ps worse than here
+# (record 11), mostly on the slot FIFOs' read-pointer fanout and the wires to
+# the SRAM address pins, and repair there is slow at this size.
 repair_design
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 
 detailed_placement

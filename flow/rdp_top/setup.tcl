@@ -1,6 +1,13 @@
 # Open the previous stage's netlist or database with timing views and constraints
 
-source $::env(REPO_ROOT)/flow/common/kit.tcl
+# A session that times the shift mode names a folder in KIT_UNGATED_DIR and
+# reads the sequential views without the clock gate's timing condition, as
+# sign-off does (flow/common/kit_ungated.tcl).
+if {[info exists ::env(KIT_UNGATED_DIR)]} {
+  source $::env(REPO_ROOT)/flow/common/kit_ungated.tcl
+} else {
+  source $::env(REPO_ROOT)/flow/common/kit.tcl
+}
 
 # SRAM and partition views of each corner
 # The SRAM has only a typical view, which every corner reads. The partition's

@@ -1,0 +1,6 @@
+# Vt-swap ECO on the routed top: mode func at SS, setup, then hold (flow/rdp_top/vt_eco.tcl)
+set ::env(TOP_ECO_MODE) func
+set ::env(PC_CORNER) SS
+set ::env(TOP_ECO_SETUP) 1
+set ::env(TOP_ECO_HOLD) 1
+source $::env(REPO_ROOT)/flow/rdp_top/vt_eco.tcl

@@ -130,6 +130,8 @@ pc-views: $(PC_BUILD)/$(PC_VIEW_SOURCE).odb
 	    $(OPENROAD) -exit -no_init -threads $(PC_THREADS) -log $(PC_LOG)/views_$$corner.log flow/rdp_pc/views.tcl > /dev/null \
 	    || exit 1; \
 	done
+	@# The top's sign-off reads the partition's layout beside its views
+	if [ -f $(PC_BUILD)/$(PC_VIEW_SOURCE).gds ]; then cp $(PC_BUILD)/$(PC_VIEW_SOURCE).gds $(PC_VIEWS)/rdp_pc.gds; fi
 
 pc-clean:
 	rm -rf $(PC_BUILD)

@@ -116,3 +116,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - not routed
      - 50,313 cells, SLVT 8.9%
+   * - `12 <12_rdp_pc_signoff_pass.rst>`_
+     - rdp_pc (shift hold repaired through the clock gates before routing)
+     - GDS, whole sign-off: PASS
+     - +12.1 func SS (port budget), +330.8 register paths
+     - 0
+     - +10.4 func SS, +3.0 func FF, +5.4 shift SS, +2.2 shift FF
+     - 0 on every layer
+     - 0 DRC, 0 router violations, LVS pass
+     - 15,554 cells, 55.70%

@@ -1,16 +1,16 @@
 name,figure,value
 rdp_pc,bench_cycles,3629
 rdp_pc,bench_return_gbps,1024.1
-rdp_pc,cell_area_um2,2601.99
+rdp_pc,cell_area_um2,2609.98
 rdp_pc,core_area_um2,4731.85
 rdp_pc,die_area_um2,5049.35
 rdp_pc,excepted_endpoints,886
 rdp_pc,exceptions,10
-rdp_pc,hold_slack_ns,-0.006985
+rdp_pc,hold_slack_ns,0.002217
 rdp_pc,max_delays_ns,1.4
 rdp_pc,period_ns,0.9412
-rdp_pc,power_mw,10.0745
-rdp_pc,setup_slack_ns,0.026679
+rdp_pc,power_mw,10.0992
+rdp_pc,setup_slack_ns,0.01207
 rdp_pc,synth_cells,13014
 rdp_pc,timed_endpoints,16576
-rdp_pc,wire_length_um,84819.2
+rdp_pc,wire_length_um,85004.7

@@ -88,7 +88,8 @@ Own checks on the routed partition (``make check-own-partition CHECKS_BUILD=buil
 log build/checks_r12.log): capture arrival spread 13.4 / 13.1 ps (late / early) at SS and
 11.1 / 9.3 ps at FF (limit 40); rck skew 27.7 ps and insertion 240.4 ps at SS (24.2 ps, 141.0 ps
 at FF; limits 80 and 350); core_clk skew 16.3 ps and 313.7 ps from the pin at SS (13.9 ps,
-187.5 ps at FF). Scan shift on the routed netlist (``python3 scripts/check_scan_shift.py rdp_pc
+187.5 ps at FF). ``check_physical.py --partition build/pcflow/6_final.odb``: utilization 55.7%
+(limit 56%), SLVT 965 of 15,554 cells (6.2%), LVT 14,175, RVT 414. Scan shift on the routed netlist (``python3 scripts/check_scan_shift.py rdp_pc
 build/pcflow/6_final.odb``, log build/scanshift_pc_r12.log): 8 chains of 486 to 505 flops, 864
 bits each, 0 wrong, ``SCAN-SHIFT PASS``.
 

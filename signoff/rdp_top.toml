@@ -60,6 +60,20 @@ modes = ["shift"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.425]
 
+# Register bits that no register holds (interface, Register map: bits that a table does not name
+# read 0, and only the low SLIP_WIDTH bits of each slip field are stored). With DESKEW_UI = 4 a
+# slip field stores two bits, so bits 2 and 3 of each nibble of SLIP_p_n read 0; every other
+# register reads 0 above bit 21.
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no register holds these bits; they read 0 (interface, Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register stores these bits of a write (interface, Register map); counters clear on any write"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
@@ -69,6 +83,29 @@ name = "rdp_pc"
 lef = "$pc_views/rdp_pc.lef"
 gds = "$pc_views/rdp_pc.gds"
 lib = { slow = "$pc_views/rdp_pc_slow.lib", typical = "$pc_views/rdp_pc_typical.lib", fast = "$pc_views/rdp_pc_fast.lib" }
+
+# Resets and scan ports that go on into the partitions: each partition releases its resets through
+# its own synchronizers and keeps its scan chains inside one clock tree; its own sign-off judges
+# those crossings. These entries come before the top's reset entry, which would take them first.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
+to = ["u_pc*.core_rst_n", "u_pc*.rck_rst_n"]
+reason = "a partition's reset pins feed its own reset synchronizers, judged by the partition's sign-off (its reset crossings)"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+to = ["u_pc*.scan_in*"]
+modes = ["func"]
+reason = "in the functional mode scan_en is held at 0, so no scan flop of a partition's chain samples its scan input"
+
+[[crossing]]
+scheme = "static"
+from = ["u_pc*.scan_out*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a partition's scan output carries its last chain flop, read only while shifting; in the functional mode the tester ignores scan_out"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -125,3 +125,12 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on every layer
      - 0 DRC, 0 router violations, LVS pass
      - 15,554 cells, 55.70%
+   * - `13 <13_rdp_top_routed_signoff.rst>`_
+     - rdp_top (run 10's views to routing, run 12's partition in the GDS and sign-off)
+     - GDS, whole sign-off: FAIL (misses in pending)
+     - -43.3 func SS (after the Vt-swap ECO; -83.7 before it)
+     - -1,085
+     - -10.5 func FF and shift FF
+     - 0 on M2 to M7
+     - LVS pass, 0 router violations; 2 grid DRC rules
+     - 50,453 cells, 51.0%, SLVT 11.0%

@@ -102,7 +102,7 @@ proc twin {name flavour} {
   if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
     return ""
   }
-  if {[regexp {^(HB|ICG|SDF|DFF|FILL|TAP|DECAP)} $base]} {
+  if {[regexp {^(ICG|SDF|DFF|FILL|TAP|DECAP)} $base]} {
     return ""
   }
   if {![llength [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour]]} {

@@ -54,21 +54,24 @@ Vt-swap ECO (commit 1a26ec6; one mode and corner a session on OpenROAD's extract
    5_3 func FF: worst setup +178.4 ps, hold -15.98 ps; 3,196 cells within 10 ps of hold listed
    5_4 func SS: setup -83.74 ps; 8 rounds swapped 933 cells to SLVT (none sent back for hold);
                 hold at SS 2 cells to RVT; after: setup -43.26 ps, hold +4.58 ps
-   5_5 func FF: hold (from this stage on, hold buffers may go to RVT too), 5 rounds, 279 cells to RVT; -15.98 -> -10.12 ps, 102 endpoints under
-                3 ps have no swappable cell left
+   5_5 func FF: hold, 5 rounds, 279 cells to RVT; -15.98 -> -10.12 ps, 102 endpoints under
+                3 ps have no swappable cell left (from this stage on, hold buffers may be
+                swapped too)
    5_6 shift FF: 60 cells to RVT; hold -10.12 ps
    5_7 shift SS: 0 cells; hold +4.58 ps
 
-Inside the sessions, ``report_worst_slack -max`` read -575 ps, -841 ps and -4,383 ps right
-after a round of swaps, and the expected figures again after the next full update; sign-off,
-timing the written database afresh, gives the figures below. This is listed as a weakness of
-the ECO sessions, not explained.
+Inside the sessions, ``report_worst_slack -max`` read -575 ps (5_4), -841 ps (5_5) and
+-4,383 ps (5_6) after rounds of swaps. In 5_4 the next full update read -43.26 ps again, and
+sign-off, timing the written database afresh, reads -43.3 ps, so the written databases agree
+with the figures above; the in-session readings are a weakness of the ECO sessions, not
+explained.
 
 Sign-off
 --------
 
 ``signoff run signoff/rdp_top.toml -j 8 -D top_build=build/top12b -D pc_views=build/pcflow/views
---out build/signoff/rdp_top`` (excerpt in runs/excerpts/13_rdp_top_signoff.txt).
+--out build/signoff/rdp_top``. The GDS was merged as ``flow/rdp_top.mk`` does, with run 12's
+partition layout (build/top12b/finish.sh, outside the repository).
 
 First whole run (3,361 s at -j 8; excerpt in runs/excerpts/13_rdp_top_signoff_first.txt)::
 

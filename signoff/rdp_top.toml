@@ -117,9 +117,11 @@ scheme = "qualified"
 from = ["cfg_write", "cfg_addr", "cfg_wdata"]
 reason = "held stable by the requester from cfg_req until cfg_ack, and sampled only after the synchronized request"
 
+# The word-clock resets reach only the partitions (entry above); core_rst_n also feeds the top's
+# own synchronizer.
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
+from = ["core_rst_n"]
 reason = "asserted asynchronously and released through a reset synchronizer in its own domain"
 
 [[inserted]]

@@ -1,4 +1,4 @@
-rdp_top: routed to GDS and a whole sign-off run (FAIL, misses in pending)
+rdp_top: routed to GDS and a whole sign-off run (OPEN, misses in pending)
 =========================================================================
 
 Run 13 (build/top12b)
@@ -108,8 +108,18 @@ shapes as unrouted. ``scripts/check_abutted_pins.py`` stands in (``make check-ab
 database all 1,356 such nets join one top port to one partition pin whose shapes overlap on one
 layer, and its case (a port moved 2 um off its pin) fails.
 
-A second whole run with these entries and rows, and with ``--record`` (which writes the top's
-row of runs/signoff.csv that the record check asks for), was started on the same database.
+A second whole run with these entries and rows failed crossings only on the top's reset entry,
+which still named the word-clock resets that now reach only the partitions
+(``rck0_rst_n ... matches no crossing that an earlier entry has not taken``); it was stopped, the
+entry narrowed to ``core_rst_n`` (commit 59019b6; ``--only crossings,structure`` then passed 8 of
+8 and 7 of 7 items), and a third whole run made with ``--record``, which writes the top's row of
+runs/signoff.csv (3,101 s at -j 12; excerpt in runs/excerpts/13_rdp_top_signoff_open.txt)::
+
+   SIGNOFF OPEN rdp_top (not signed off): 23 passed; open: ir, drc, parasitics, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every open item is a row of signoff/pending with run 13's figure; the figures are those of the
+first run.
 
 Own checks
 ----------

@@ -127,7 +127,7 @@ the table gives the commands, the tool's own lines and what followed.
      - 15,554 cells, 55.70%
    * - `13 <13_rdp_top_routed_signoff.rst>`_
      - rdp_top (run 10's views to routing, run 12's partition in the GDS and sign-off)
-     - GDS, whole sign-off: FAIL (misses in pending)
+     - GDS, whole sign-off: OPEN (23 pass; misses in pending)
      - -43.3 func SS (after the Vt-swap ECO; -83.7 before it)
      - -1,085
      - -10.5 func FF and shift FF

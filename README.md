@@ -49,7 +49,7 @@ sign-off configuration of `35d3fc7`, as record 13 describes.
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants`, 12, 13 |
 | no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
 | scan shift through every chain | rdp_pc: 8 chains of 486 to 505 flops, 864 bits each, 0 wrong, on the routed netlists of runs 08, 10 and 12; rdp_top: 44 chains up to 710 flops, 0 wrong, on the routed top with run 12's partition (`check_scan_shift.py`) | 12, 13 |
-| top: clock tree, routing, GDS, IR drop, sign-off | routed (0 router violations after 7 iterations), GDS with run 12's partition merged, whole sign-off FAIL with 21 checks passing, among them lvs, routing, equiv, gatesim, mutants, power (200 mW) and levels; misses in signoff/pending (record 13) | 13 |
+| top: clock tree, routing, GDS, IR drop, sign-off | routed (0 router violations after 7 iterations), GDS with run 12's partition merged, whole sign-off SIGNOFF OPEN with 23 checks passing, among them lvs, routing, crossings, structure, equiv, gatesim, mutants, power (200 mW) and levels; open: ir, drc, parasitics, slack, clocks, electrical, each in signoff/pending (record 13) | 13 |
 
 ## What is closed and what is open
 
@@ -63,13 +63,13 @@ partition chain; both levels placed on designed floorplans; `signoff run --early
 the floorplan checks; the partition to GDS with a whole sign-off run (12, SIGNOFF PASS, 26 checks,
 among them drc, lvs, routing, slack in both modes at SS, TT and FF, ir, power, gatesim, equiv, rtl
 and crossings) and its own checks (spread, skew, utilization, scan shift); the top routed to GDS
-with the partition merged and a whole sign-off run (13), with the block's own checks (spread and
+with the partition merged and a whole sign-off run (13), SIGNOFF OPEN, with the block's own checks (spread and
 skew of every copy, utilization, SLVT, channels, flat timing, scan shift of all 44 chains);
 `make signoff` to rebuild and judge it all.
 
 Open:
-- rdp_top sign-off is FAIL in its first whole run (record 13); every miss stands in
-  signoff/pending with its figure. Setup at SS misses by 43.3 ps on 80 endpoints, mostly the
+- rdp_top sign-off is OPEN (record 13: 23 checks pass; ir, drc, parasitics, slack, clocks and
+  electrical are open); every miss stands in signoff/pending with its figure. Setup at SS misses by 43.3 ps on 80 endpoints, mostly the
   order queues' clock-gate enables, whose logic starts at the write-slot FIFOs south of the SRAM
   row and ends in the order queues north of it (the floorplan puts the row between them), and
   the func-mode scan inputs of the partitions' rck chains under their one-period bound. Hold at

@@ -177,7 +177,7 @@ before its flops, which takes another 30 to 50 ps from the path. The picture sho
 write-slot FIFOs (purple) sit in the strip south of the SRAM row and the order queues (green) in
 the north, so every enable crosses the SRAM row twice in wire. A cure needs the enable's
 logic (or a register of it) on one side of the row, or a fanout limit in repair so that the
-read-pointer trees are buffered before routing; neither was tried in this session.
+read-pointer trees are buffered before routing; neither has been tried yet.
 
 The hold misses at FF (66 functional endpoints, -10.5 ps) are settings registers of the top to
 the partitions' ``cfg_slip`` pins and a few order-queue scan hops; their paths hold no cell

@@ -5,7 +5,9 @@ The plan of WHIPCORD-RDP was reviewed before design work started by working conc
 through it, from the requirements and the plan alone. Cases R1 to R13 come from the first
 review. Cases S1 to S4 come from a second review of the corrected plan. Cases M1 to M5 are the
 counterexamples that the protocol model check found in the rules as they were then written.
-Every case below failed on the design as it then stood, and each is fixed in the specification.
+Cases L1 and L2 come from the first whole sign-off of the routed top (record 13) and change
+the floorplan. Every case below failed on the design as it then stood, and each is fixed in the
+specification.
 
 The last column names the testbench run (``+test=NAME``), model or flow run that covers the
 case. Every testbench run named here passes on the RTL, the top's sign-off stages ``lock``,
@@ -217,3 +219,21 @@ been made yet are marked as planned.
        it.
      - message model with two reads on port 1. Planned: a testbench case with out-of-order tags
        that fill a bank while an earlier position waits
+   * - L1
+     - The PHY, word-clock and word-clock reset ports lie on the partitions' own pins. Sign-off
+       finds 1,353 ports that meet logic with no buffer, and 1,356 nets with no wire and so no
+       parasitics.
+     - medium
+     - A strip of eight rows between the south edge and the partitions holds one BUFx4f for
+       each of those ports, the same cell for every bit and clock, kept from repair. The
+       partition's matched capture delay then shifts alike for every bit.
+     - run 16: sign-off ``electrical`` and ``parasitics``, and the capture arrival spread of the
+       block (``make check-spread-block``)
+   * - L2
+     - The M5 straps end short of the pins on the north edge, and the top row's rail is fed only
+       along M1 and M2 from where the straps reach it. The grid probe of record 13's placement
+       reads 53 mV there, against 11.2 mV (1.6%).
+     - high
+     - The core stops four rows short of the north and south edges, and M8 and M9 straps are
+       2 um wide at a 6 um pitch.
+     - run 16: sign-off ``ir``

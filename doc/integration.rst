@@ -40,8 +40,9 @@ The outline is a wide rectangle. The floorplan scripts compute it from the parti
 area after synthesis, the partition utilization of 56% and the top's 52%, and from the track
 demand of the SRAM band. The figure is given in the run record of the first placement. The
 partitions sit along the south edge in order ``u_pc0`` to ``u_pc3`` from west to east, each
-under the PHY slice of its own pseudo-channel. The PHY pin order on the south edge is the same
-as the PHY's black-box view, so the PHY must abut with its pins facing the matching pins.
+under the PHY slice of its own pseudo-channel, above a strip of port buffers 4.32 um tall. The
+PHY pin order on the south edge is the same as the PHY's black-box view, so the PHY must abut
+with its pins facing the matching pins.
 
 Clocks and resets
 -----------------

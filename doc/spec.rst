@@ -984,7 +984,12 @@ Floorplan
 ---------
 
 The outline is a wide rectangle. The four partitions sit along the south edge, which abuts the
-PHY, in order ``u_pc0`` to ``u_pc3`` from west to east, with channels of 6 um between them. The
+PHY, in order ``u_pc0`` to ``u_pc3`` from west to east, with channels of 6 um between them. A
+strip of eight rows (4.32 um) between the edge and the partitions holds one buffer for each PHY,
+word-clock and reset port, the same cell for every one of them, so that every port has a buffer
+and the partition's matched capture delay is shifted alike for every bit. The core stops four
+rows short of the north and south edges, where the pins keep the M5 straps from reaching the
+last rails. The
 north band holds the 16 SRAMs and the top logic, with the tag, read, register, clock and scan
 pins on the north edge. Partitions route up to M6 and the top up to M7. The base die's NoC
 crosses the block on M7, so one third of the M7 tracks are blocked over the whole outline by a
@@ -1029,8 +1034,12 @@ ends at the north edge, where the ``burst_*`` pins face the band. The PHY pin or
 with the PHY's black-box view and is the same order as the partition's south pins.
 
 The top's grid has M8 and M9 straps over the whole block and reaches the partitions' M6 supply
-pins through M7. It is fed at points spread along the M9 straps under each power bump of the die
-above, at the bump pitch stated in the integration notes. The static drop limit of 2% is shared
+pins through M7. Both layers carry only power, so their straps are 2 um wide, the deck's
+largest, at a 6 um pitch. The standard cells are fed by M5 straps in the stretches between the
+NoC bundles, which rise to M8 through via stacks of at most six cut rows, since a taller stack
+leaves an M6 pad over the rule's 640 nm. The grid is fed at points 2 um apart along the M9
+straps under each power bump of the die above, at the bump pitch stated in the integration
+notes. The static drop limit of 2% is shared
 as 0.4% inside a partition and 1.6% at the top, with each SRAM counted at 2.5 mW.
 
 Test

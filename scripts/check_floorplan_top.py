@@ -28,6 +28,7 @@ SRAM = "fakeregfile_128x64"
 SRAM_COUNT = 16
 CHAIN_PORTS = range(32, 44)
 CHAIN_LIMIT = 800
+PORT_STRIP = 4.32
 SOUTH = [r"phy\d_.*", r"rck\d", r"rck\d_rst_n"]
 NORTH = [r"rd\d_.*", r"tag\d_.*", r"cfg_.*", r"irq", r"core_clk", r"core_rst_n", r"scan_clk",
          r"test_mode", r"scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]"]
@@ -99,7 +100,8 @@ def main():
     found = {i.getName(): i for i in macros if i.getName() in PARTITIONS}
     check(len(found) == len(PARTITIONS), "partitions", f"{len(found)} of {len(PARTITIONS)} found")
     boxes = [found[name].getBBox() for name in PARTITIONS if name in found]
-    on_south = all(box.yMin() == die.yMin() for box in boxes)
+    # Only the strip of port buffers lies between a partition and the south edge
+    on_south = all(0 <= box.yMin() - die.yMin() <= round(PORT_STRIP * dbu) for box in boxes)
     check(on_south, "partitions on the south edge",
           ", ".join(f"{name} at y {found[name].getBBox().yMin() / dbu:.3f}" for name in PARTITIONS if name in found))
     gaps = [(b.xMin() - a.xMax()) / dbu for a, b in zip(boxes, boxes[1:])]

@@ -132,5 +132,5 @@ reason = "the top's twelve chains are stitched after synthesis onto the scan por
 
 # Feed points on the M9 straps under the die's power bumps, as written by flow/rdp_top/2_2_pdn.tcl
 [power]
-sources.VDD = [["M9", 17.200, 14.000], ["M9", 17.200, 20.000], ["M9", 17.200, 26.000], ["M9", 28.000, 14.000], ["M9", 28.000, 20.000], ["M9", 28.000, 26.000], ["M9", 60.400, 14.000], ["M9", 60.400, 20.000], ["M9", 60.400, 26.000], ["M9", 92.800, 14.000], ["M9", 92.800, 20.000], ["M9", 92.800, 26.000], ["M9", 103.600, 14.000], ["M9", 103.600, 20.000], ["M9", 103.600, 26.000], ["M9", 136.000, 14.000], ["M9", 136.000, 20.000], ["M9", 136.000, 26.000], ["M9", 146.800, 14.000], ["M9", 146.800, 20.000], ["M9", 146.800, 26.000], ["M9", 179.200, 14.000], ["M9", 179.200, 20.000], ["M9", 179.200, 26.000], ["M9", 222.400, 14.000], ["M9", 222.400, 20.000], ["M9", 222.400, 26.000], ["M9", 17.200, 94.000], ["M9", 17.200, 100.000], ["M9", 17.200, 106.000], ["M9", 28.000, 94.000], ["M9", 28.000, 100.000], ["M9", 28.000, 106.000], ["M9", 60.400, 94.000], ["M9", 60.400, 100.000], ["M9", 60.400, 106.000], ["M9", 92.800, 94.000], ["M9", 92.800, 100.000], ["M9", 92.800, 106.000], ["M9", 103.600, 94.000], ["M9", 103.600, 100.000], ["M9", 103.600, 106.000], ["M9", 136.000, 94.000], ["M9", 136.000, 100.000], ["M9", 136.000, 106.000], ["M9", 146.800, 94.000], ["M9", 146.800, 100.000], ["M9", 146.800, 106.000], ["M9", 179.200, 94.000], ["M9", 179.200, 100.000], ["M9", 179.200, 106.000], ["M9", 222.400, 94.000], ["M9", 222.400, 100.000], ["M9", 222.400, 106.000], ["M9", 17.200, 174.000], ["M9", 17.200, 180.000], ["M9", 17.200, 186.000], ["M9", 28.000, 174.000], ["M9", 28.000, 180.000], ["M9", 28.000, 186.000], ["M9", 60.400, 174.000], ["M9", 60.400, 180.000], ["M9", 60.400, 186.000], ["M9", 92.800, 174.000], ["M9", 92.800, 180.000], ["M9", 92.800, 186.000], ["M9", 103.600, 174.000], ["M9", 103.600, 180.000], ["M9", 103.600, 186.000], ["M9", 136.000, 174.000], ["M9", 136.000, 180.000], ["M9", 136.000, 186.000], ["M9", 146.800, 174.000], ["M9", 146.800, 180.000], ["M9", 146.800, 186.000], ["M9", 179.200, 174.000], ["M9", 179.200, 180.000], ["M9", 179.200, 186.000], ["M9", 222.400, 174.000], ["M9", 222.400, 180.000], ["M9", 222.400, 186.000]]
-sources.VSS = [["M9", 22.600, 54.000], ["M9", 22.600, 60.000], ["M9", 22.600, 66.000], ["M9", 55.000, 54.000], ["M9", 55.000, 60.000], ["M9", 55.000, 66.000], ["M9", 65.800, 54.000], ["M9", 65.800, 60.000], ["M9", 65.800, 66.000], ["M9", 98.200, 54.000], ["M9", 98.200, 60.000], ["M9", 98.200, 66.000], ["M9", 141.400, 54.000], ["M9", 141.400, 60.000], ["M9", 141.400, 66.000], ["M9", 173.800, 54.000], ["M9", 173.800, 60.000], ["M9", 173.800, 66.000], ["M9", 184.600, 54.000], ["M9", 184.600, 60.000], ["M9", 184.600, 66.000], ["M9", 217.000, 54.000], ["M9", 217.000, 60.000], ["M9", 217.000, 66.000], ["M9", 22.600, 134.000], ["M9", 22.600, 140.000], ["M9", 22.600, 146.000], ["M9", 55.000, 134.000], ["M9", 55.000, 140.000], ["M9", 55.000, 146.000], ["M9", 65.800, 134.000], ["M9", 65.800, 140.000], ["M9", 65.800, 146.000], ["M9", 98.200, 134.000], ["M9", 98.200, 140.000], ["M9", 98.200, 146.000], ["M9", 141.400, 134.000], ["M9", 141.400, 140.000], ["M9", 141.400, 146.000], ["M9", 173.800, 134.000], ["M9", 173.800, 140.000], ["M9", 173.800, 146.000], ["M9", 184.600, 134.000], ["M9", 184.600, 140.000], ["M9", 184.600, 146.000], ["M9", 217.000, 134.000], ["M9", 217.000, 140.000], ["M9", 217.000, 146.000]]
+sources.VDD = [["M9", 16.000, 13.000], ["M9", 16.000, 15.000], ["M9", 16.000, 17.000], ["M9", 16.000, 19.000], ["M9", 16.000, 21.000], ["M9", 16.000, 23.000], ["M9", 16.000, 25.000], ["M9", 16.000, 27.000], ["M9", 22.000, 13.000], ["M9", 22.000, 15.000], ["M9", 22.000, 17.000], ["M9", 22.000, 19.000], ["M9", 22.000, 21.000], ["M9", 22.000, 23.000], ["M9", 22.000, 25.000], ["M9", 22.000, 27.000], ["M9", 28.000, 13.000], ["M9", 28.000, 15.000], ["M9", 28.000, 17.000], ["M9", 28.000, 19.000], ["M9", 28.000, 21.000], ["M9", 28.000, 23.000], ["M9", 28.000, 25.000], ["M9", 28.000, 27.000], ["M9", 52.000, 13.000], ["M9", 52.000, 15.000], ["M9", 52.000, 17.000], ["M9", 52.000, 19.000], ["M9", 52.000, 21.000], ["M9", 52.000, 23.000], ["M9", 52.000, 25.000], ["M9", 52.000, 27.000], ["M9", 58.000, 13.000], ["M9", 58.000, 15.000], ["M9", 58.000, 17.000], ["M9", 58.000, 19.000], ["M9", 58.000, 21.000], ["M9", 58.000, 23.000], ["M9", 58.000, 25.000], ["M9", 58.000, 27.000], ["M9", 64.000, 13.000], ["M9", 64.000, 15.000], ["M9", 64.000, 17.000], ["M9", 64.000, 19.000], ["M9", 64.000, 21.000], ["M9", 64.000, 23.000], ["M9", 64.000, 25.000], ["M9", 64.000, 27.000], ["M9", 94.000, 13.000], ["M9", 94.000, 15.000], ["M9", 94.000, 17.000], ["M9", 94.000, 19.000], ["M9", 94.000, 21.000], ["M9", 94.000, 23.000], ["M9", 94.000, 25.000], ["M9", 94.000, 27.000], ["M9", 100.000, 13.000], ["M9", 100.000, 15.000], ["M9", 100.000, 17.000], ["M9", 100.000, 19.000], ["M9", 100.000, 21.000], ["M9", 100.000, 23.000], ["M9", 100.000, 25.000], ["M9", 100.000, 27.000], ["M9", 106.000, 13.000], ["M9", 106.000, 15.000], ["M9", 106.000, 17.000], ["M9", 106.000, 19.000], ["M9", 106.000, 21.000], ["M9", 106.000, 23.000], ["M9", 106.000, 25.000], ["M9", 106.000, 27.000], ["M9", 136.000, 13.000], ["M9", 136.000, 15.000], ["M9", 136.000, 17.000], ["M9", 136.000, 19.000], ["M9", 136.000, 21.000], ["M9", 136.000, 23.000], ["M9", 136.000, 25.000], ["M9", 136.000, 27.000], ["M9", 142.000, 13.000], ["M9", 142.000, 15.000], ["M9", 142.000, 17.000], ["M9", 142.000, 19.000], ["M9", 142.000, 21.000], ["M9", 142.000, 23.000], ["M9", 142.000, 25.000], ["M9", 142.000, 27.000], ["M9", 148.000, 13.000], ["M9", 148.000, 15.000], ["M9", 148.000, 17.000], ["M9", 148.000, 19.000], ["M9", 148.000, 21.000], ["M9", 148.000, 23.000], ["M9", 148.000, 25.000], ["M9", 148.000, 27.000], ["M9", 172.000, 13.000], ["M9", 172.000, 15.000], ["M9", 172.000, 17.000], ["M9", 172.000, 19.000], ["M9", 172.000, 21.000], ["M9", 172.000, 23.000], ["M9", 172.000, 25.000], ["M9", 172.000, 27.000], ["M9", 178.000, 13.000], ["M9", 178.000, 15.000], ["M9", 178.000, 17.000], ["M9", 178.000, 19.000], ["M9", 178.000, 21.000], ["M9", 178.000, 23.000], ["M9", 178.000, 25.000], ["M9", 178.000, 27.000], ["M9", 184.000, 13.000], ["M9", 184.000, 15.000], ["M9", 184.000, 17.000], ["M9", 184.000, 19.000], ["M9", 184.000, 21.000], ["M9", 184.000, 23.000], ["M9", 184.000, 25.000], ["M9", 184.000, 27.000], ["M9", 214.000, 13.000], ["M9", 214.000, 15.000], ["M9", 214.000, 17.000], ["M9", 214.000, 19.000], ["M9", 214.000, 21.000], ["M9", 214.000, 23.000], ["M9", 214.000, 25.000], ["M9", 214.000, 27.000], ["M9", 220.000, 13.000], ["M9", 220.000, 15.000], ["M9", 220.000, 17.000], ["M9", 220.000, 19.000], ["M9", 220.000, 21.000], ["M9", 220.000, 23.000], ["M9", 220.000, 25.000], ["M9", 220.000, 27.000], ["M9", 16.000, 93.000], ["M9", 16.000, 95.000], ["M9", 16.000, 97.000], ["M9", 16.000, 99.000], ["M9", 16.000, 101.000], ["M9", 16.000, 103.000], ["M9", 16.000, 105.000], ["M9", 16.000, 107.000], ["M9", 22.000, 93.000], ["M9", 22.000, 95.000], ["M9", 22.000, 97.000], ["M9", 22.000, 99.000], ["M9", 22.000, 101.000], ["M9", 22.000, 103.000], ["M9", 22.000, 105.000], ["M9", 22.000, 107.000], ["M9", 28.000, 93.000], ["M9", 28.000, 95.000], ["M9", 28.000, 97.000], ["M9", 28.000, 99.000], ["M9", 28.000, 101.000], ["M9", 28.000, 103.000], ["M9", 28.000, 105.000], ["M9", 28.000, 107.000], ["M9", 52.000, 93.000], ["M9", 52.000, 95.000], ["M9", 52.000, 97.000], ["M9", 52.000, 99.000], ["M9", 52.000, 101.000], ["M9", 52.000, 103.000], ["M9", 52.000, 105.000], ["M9", 52.000, 107.000], ["M9", 58.000, 93.000], ["M9", 58.000, 95.000], ["M9", 58.000, 97.000], ["M9", 58.000, 99.000], ["M9", 58.000, 101.000], ["M9", 58.000, 103.000], ["M9", 58.000, 105.000], ["M9", 58.000, 107.000], ["M9", 64.000, 93.000], ["M9", 64.000, 95.000], ["M9", 64.000, 97.000], ["M9", 64.000, 99.000], ["M9", 64.000, 101.000], ["M9", 64.000, 103.000], ["M9", 64.000, 105.000], ["M9", 64.000, 107.000], ["M9", 94.000, 93.000], ["M9", 94.000, 95.000], ["M9", 94.000, 97.000], ["M9", 94.000, 99.000], ["M9", 94.000, 101.000], ["M9", 94.000, 103.000], ["M9", 94.000, 105.000], ["M9", 94.000, 107.000], ["M9", 100.000, 93.000], ["M9", 100.000, 95.000], ["M9", 100.000, 97.000], ["M9", 100.000, 99.000], ["M9", 100.000, 101.000], ["M9", 100.000, 103.000], ["M9", 100.000, 105.000], ["M9", 100.000, 107.000], ["M9", 106.000, 93.000], ["M9", 106.000, 95.000], ["M9", 106.000, 97.000], ["M9", 106.000, 99.000], ["M9", 106.000, 101.000], ["M9", 106.000, 103.000], ["M9", 106.000, 105.000], ["M9", 106.000, 107.000], ["M9", 136.000, 93.000], ["M9", 136.000, 95.000], ["M9", 136.000, 97.000], ["M9", 136.000, 99.000], ["M9", 136.000, 101.000], ["M9", 136.000, 103.000], ["M9", 136.000, 105.000], ["M9", 136.000, 107.000], ["M9", 142.000, 93.000], ["M9", 142.000, 95.000], ["M9", 142.000, 97.000], ["M9", 142.000, 99.000], ["M9", 142.000, 101.000], ["M9", 142.000, 103.000], ["M9", 142.000, 105.000], ["M9", 142.000, 107.000], ["M9", 148.000, 93.000], ["M9", 148.000, 95.000], ["M9", 148.000, 97.000], ["M9", 148.000, 99.000], ["M9", 148.000, 101.000], ["M9", 148.000, 103.000], ["M9", 148.000, 105.000], ["M9", 148.000, 107.000], ["M9", 172.000, 93.000], ["M9", 172.000, 95.000], ["M9", 172.000, 97.000], ["M9", 172.000, 99.000], ["M9", 172.000, 101.000], ["M9", 172.000, 103.000], ["M9", 172.000, 105.000], ["M9", 172.000, 107.000], ["M9", 178.000, 93.000], ["M9", 178.000, 95.000], ["M9", 178.000, 97.000], ["M9", 178.000, 99.000], ["M9", 178.000, 101.000], ["M9", 178.000, 103.000], ["M9", 178.000, 105.000], ["M9", 178.000, 107.000], ["M9", 184.000, 93.000], ["M9", 184.000, 95.000], ["M9", 184.000, 97.000], ["M9", 184.000, 99.000], ["M9", 184.000, 101.000], ["M9", 184.000, 103.000], ["M9", 184.000, 105.000], ["M9", 184.000, 107.000], ["M9", 214.000, 93.000], ["M9", 214.000, 95.000], ["M9", 214.000, 97.000], ["M9", 214.000, 99.000], ["M9", 214.000, 101.000], ["M9", 214.000, 103.000], ["M9", 214.000, 105.000], ["M9", 214.000, 107.000], ["M9", 220.000, 93.000], ["M9", 220.000, 95.000], ["M9", 220.000, 97.000], ["M9", 220.000, 99.000], ["M9", 220.000, 101.000], ["M9", 220.000, 103.000], ["M9", 220.000, 105.000], ["M9", 220.000, 107.000], ["M9", 16.000, 173.000], ["M9", 16.000, 175.000], ["M9", 16.000, 177.000], ["M9", 16.000, 179.000], ["M9", 16.000, 181.000], ["M9", 16.000, 183.000], ["M9", 16.000, 185.000], ["M9", 16.000, 187.000], ["M9", 22.000, 173.000], ["M9", 22.000, 175.000], ["M9", 22.000, 177.000], ["M9", 22.000, 179.000], ["M9", 22.000, 181.000], ["M9", 22.000, 183.000], ["M9", 22.000, 185.000], ["M9", 22.000, 187.000], ["M9", 28.000, 173.000], ["M9", 28.000, 175.000], ["M9", 28.000, 177.000], ["M9", 28.000, 179.000], ["M9", 28.000, 181.000], ["M9", 28.000, 183.000], ["M9", 28.000, 185.000], ["M9", 28.000, 187.000], ["M9", 52.000, 173.000], ["M9", 52.000, 175.000], ["M9", 52.000, 177.000], ["M9", 52.000, 179.000], ["M9", 52.000, 181.000], ["M9", 52.000, 183.000], ["M9", 52.000, 185.000], ["M9", 52.000, 187.000], ["M9", 58.000, 173.000], ["M9", 58.000, 175.000], ["M9", 58.000, 177.000], ["M9", 58.000, 179.000], ["M9", 58.000, 181.000], ["M9", 58.000, 183.000], ["M9", 58.000, 185.000], ["M9", 58.000, 187.000], ["M9", 64.000, 173.000], ["M9", 64.000, 175.000], ["M9", 64.000, 177.000], ["M9", 64.000, 179.000], ["M9", 64.000, 181.000], ["M9", 64.000, 183.000], ["M9", 64.000, 185.000], ["M9", 64.000, 187.000], ["M9", 94.000, 173.000], ["M9", 94.000, 175.000], ["M9", 94.000, 177.000], ["M9", 94.000, 179.000], ["M9", 94.000, 181.000], ["M9", 94.000, 183.000], ["M9", 94.000, 185.000], ["M9", 94.000, 187.000], ["M9", 100.000, 173.000], ["M9", 100.000, 175.000], ["M9", 100.000, 177.000], ["M9", 100.000, 179.000], ["M9", 100.000, 181.000], ["M9", 100.000, 183.000], ["M9", 100.000, 185.000], ["M9", 100.000, 187.000], ["M9", 106.000, 173.000], ["M9", 106.000, 175.000], ["M9", 106.000, 177.000], ["M9", 106.000, 179.000], ["M9", 106.000, 181.000], ["M9", 106.000, 183.000], ["M9", 106.000, 185.000], ["M9", 106.000, 187.000], ["M9", 136.000, 173.000], ["M9", 136.000, 175.000], ["M9", 136.000, 177.000], ["M9", 136.000, 179.000], ["M9", 136.000, 181.000], ["M9", 136.000, 183.000], ["M9", 136.000, 185.000], ["M9", 136.000, 187.000], ["M9", 142.000, 173.000], ["M9", 142.000, 175.000], ["M9", 142.000, 177.000], ["M9", 142.000, 179.000], ["M9", 142.000, 181.000], ["M9", 142.000, 183.000], ["M9", 142.000, 185.000], ["M9", 142.000, 187.000], ["M9", 148.000, 173.000], ["M9", 148.000, 175.000], ["M9", 148.000, 177.000], ["M9", 148.000, 179.000], ["M9", 148.000, 181.000], ["M9", 148.000, 183.000], ["M9", 148.000, 185.000], ["M9", 148.000, 187.000], ["M9", 172.000, 173.000], ["M9", 172.000, 175.000], ["M9", 172.000, 177.000], ["M9", 172.000, 179.000], ["M9", 172.000, 181.000], ["M9", 172.000, 183.000], ["M9", 172.000, 185.000], ["M9", 172.000, 187.000], ["M9", 178.000, 173.000], ["M9", 178.000, 175.000], ["M9", 178.000, 177.000], ["M9", 178.000, 179.000], ["M9", 178.000, 181.000], ["M9", 178.000, 183.000], ["M9", 178.000, 185.000], ["M9", 178.000, 187.000], ["M9", 184.000, 173.000], ["M9", 184.000, 175.000], ["M9", 184.000, 177.000], ["M9", 184.000, 179.000], ["M9", 184.000, 181.000], ["M9", 184.000, 183.000], ["M9", 184.000, 185.000], ["M9", 184.000, 187.000], ["M9", 214.000, 173.000], ["M9", 214.000, 175.000], ["M9", 214.000, 177.000], ["M9", 214.000, 179.000], ["M9", 214.000, 181.000], ["M9", 214.000, 183.000], ["M9", 214.000, 185.000], ["M9", 214.000, 187.000], ["M9", 220.000, 173.000], ["M9", 220.000, 175.000], ["M9", 220.000, 177.000], ["M9", 220.000, 179.000], ["M9", 220.000, 181.000], ["M9", 220.000, 183.000], ["M9", 220.000, 185.000], ["M9", 220.000, 187.000]]
+sources.VSS = [["M9", 13.000, 53.000], ["M9", 13.000, 55.000], ["M9", 13.000, 57.000], ["M9", 13.000, 59.000], ["M9", 13.000, 61.000], ["M9", 13.000, 63.000], ["M9", 13.000, 65.000], ["M9", 13.000, 67.000], ["M9", 19.000, 53.000], ["M9", 19.000, 55.000], ["M9", 19.000, 57.000], ["M9", 19.000, 59.000], ["M9", 19.000, 61.000], ["M9", 19.000, 63.000], ["M9", 19.000, 65.000], ["M9", 19.000, 67.000], ["M9", 25.000, 53.000], ["M9", 25.000, 55.000], ["M9", 25.000, 57.000], ["M9", 25.000, 59.000], ["M9", 25.000, 61.000], ["M9", 25.000, 63.000], ["M9", 25.000, 65.000], ["M9", 25.000, 67.000], ["M9", 55.000, 53.000], ["M9", 55.000, 55.000], ["M9", 55.000, 57.000], ["M9", 55.000, 59.000], ["M9", 55.000, 61.000], ["M9", 55.000, 63.000], ["M9", 55.000, 65.000], ["M9", 55.000, 67.000], ["M9", 61.000, 53.000], ["M9", 61.000, 55.000], ["M9", 61.000, 57.000], ["M9", 61.000, 59.000], ["M9", 61.000, 61.000], ["M9", 61.000, 63.000], ["M9", 61.000, 65.000], ["M9", 61.000, 67.000], ["M9", 67.000, 53.000], ["M9", 67.000, 55.000], ["M9", 67.000, 57.000], ["M9", 67.000, 59.000], ["M9", 67.000, 61.000], ["M9", 67.000, 63.000], ["M9", 67.000, 65.000], ["M9", 67.000, 67.000], ["M9", 97.000, 53.000], ["M9", 97.000, 55.000], ["M9", 97.000, 57.000], ["M9", 97.000, 59.000], ["M9", 97.000, 61.000], ["M9", 97.000, 63.000], ["M9", 97.000, 65.000], ["M9", 97.000, 67.000], ["M9", 103.000, 53.000], ["M9", 103.000, 55.000], ["M9", 103.000, 57.000], ["M9", 103.000, 59.000], ["M9", 103.000, 61.000], ["M9", 103.000, 63.000], ["M9", 103.000, 65.000], ["M9", 103.000, 67.000], ["M9", 133.000, 53.000], ["M9", 133.000, 55.000], ["M9", 133.000, 57.000], ["M9", 133.000, 59.000], ["M9", 133.000, 61.000], ["M9", 133.000, 63.000], ["M9", 133.000, 65.000], ["M9", 133.000, 67.000], ["M9", 139.000, 53.000], ["M9", 139.000, 55.000], ["M9", 139.000, 57.000], ["M9", 139.000, 59.000], ["M9", 139.000, 61.000], ["M9", 139.000, 63.000], ["M9", 139.000, 65.000], ["M9", 139.000, 67.000], ["M9", 145.000, 53.000], ["M9", 145.000, 55.000], ["M9", 145.000, 57.000], ["M9", 145.000, 59.000], ["M9", 145.000, 61.000], ["M9", 145.000, 63.000], ["M9", 145.000, 65.000], ["M9", 145.000, 67.000], ["M9", 175.000, 53.000], ["M9", 175.000, 55.000], ["M9", 175.000, 57.000], ["M9", 175.000, 59.000], ["M9", 175.000, 61.000], ["M9", 175.000, 63.000], ["M9", 175.000, 65.000], ["M9", 175.000, 67.000], ["M9", 181.000, 53.000], ["M9", 181.000, 55.000], ["M9", 181.000, 57.000], ["M9", 181.000, 59.000], ["M9", 181.000, 61.000], ["M9", 181.000, 63.000], ["M9", 181.000, 65.000], ["M9", 181.000, 67.000], ["M9", 187.000, 53.000], ["M9", 187.000, 55.000], ["M9", 187.000, 57.000], ["M9", 187.000, 59.000], ["M9", 187.000, 61.000], ["M9", 187.000, 63.000], ["M9", 187.000, 65.000], ["M9", 187.000, 67.000], ["M9", 217.000, 53.000], ["M9", 217.000, 55.000], ["M9", 217.000, 57.000], ["M9", 217.000, 59.000], ["M9", 217.000, 61.000], ["M9", 217.000, 63.000], ["M9", 217.000, 65.000], ["M9", 217.000, 67.000], ["M9", 223.000, 53.000], ["M9", 223.000, 55.000], ["M9", 223.000, 57.000], ["M9", 223.000, 59.000], ["M9", 223.000, 61.000], ["M9", 223.000, 63.000], ["M9", 223.000, 65.000], ["M9", 223.000, 67.000], ["M9", 13.000, 133.000], ["M9", 13.000, 135.000], ["M9", 13.000, 137.000], ["M9", 13.000, 139.000], ["M9", 13.000, 141.000], ["M9", 13.000, 143.000], ["M9", 13.000, 145.000], ["M9", 13.000, 147.000], ["M9", 19.000, 133.000], ["M9", 19.000, 135.000], ["M9", 19.000, 137.000], ["M9", 19.000, 139.000], ["M9", 19.000, 141.000], ["M9", 19.000, 143.000], ["M9", 19.000, 145.000], ["M9", 19.000, 147.000], ["M9", 25.000, 133.000], ["M9", 25.000, 135.000], ["M9", 25.000, 137.000], ["M9", 25.000, 139.000], ["M9", 25.000, 141.000], ["M9", 25.000, 143.000], ["M9", 25.000, 145.000], ["M9", 25.000, 147.000], ["M9", 55.000, 133.000], ["M9", 55.000, 135.000], ["M9", 55.000, 137.000], ["M9", 55.000, 139.000], ["M9", 55.000, 141.000], ["M9", 55.000, 143.000], ["M9", 55.000, 145.000], ["M9", 55.000, 147.000], ["M9", 61.000, 133.000], ["M9", 61.000, 135.000], ["M9", 61.000, 137.000], ["M9", 61.000, 139.000], ["M9", 61.000, 141.000], ["M9", 61.000, 143.000], ["M9", 61.000, 145.000], ["M9", 61.000, 147.000], ["M9", 67.000, 133.000], ["M9", 67.000, 135.000], ["M9", 67.000, 137.000], ["M9", 67.000, 139.000], ["M9", 67.000, 141.000], ["M9", 67.000, 143.000], ["M9", 67.000, 145.000], ["M9", 67.000, 147.000], ["M9", 97.000, 133.000], ["M9", 97.000, 135.000], ["M9", 97.000, 137.000], ["M9", 97.000, 139.000], ["M9", 97.000, 141.000], ["M9", 97.000, 143.000], ["M9", 97.000, 145.000], ["M9", 97.000, 147.000], ["M9", 103.000, 133.000], ["M9", 103.000, 135.000], ["M9", 103.000, 137.000], ["M9", 103.000, 139.000], ["M9", 103.000, 141.000], ["M9", 103.000, 143.000], ["M9", 103.000, 145.000], ["M9", 103.000, 147.000], ["M9", 133.000, 133.000], ["M9", 133.000, 135.000], ["M9", 133.000, 137.000], ["M9", 133.000, 139.000], ["M9", 133.000, 141.000], ["M9", 133.000, 143.000], ["M9", 133.000, 145.000], ["M9", 133.000, 147.000], ["M9", 139.000, 133.000], ["M9", 139.000, 135.000], ["M9", 139.000, 137.000], ["M9", 139.000, 139.000], ["M9", 139.000, 141.000], ["M9", 139.000, 143.000], ["M9", 139.000, 145.000], ["M9", 139.000, 147.000], ["M9", 145.000, 133.000], ["M9", 145.000, 135.000], ["M9", 145.000, 137.000], ["M9", 145.000, 139.000], ["M9", 145.000, 141.000], ["M9", 145.000, 143.000], ["M9", 145.000, 145.000], ["M9", 145.000, 147.000], ["M9", 175.000, 133.000], ["M9", 175.000, 135.000], ["M9", 175.000, 137.000], ["M9", 175.000, 139.000], ["M9", 175.000, 141.000], ["M9", 175.000, 143.000], ["M9", 175.000, 145.000], ["M9", 175.000, 147.000], ["M9", 181.000, 133.000], ["M9", 181.000, 135.000], ["M9", 181.000, 137.000], ["M9", 181.000, 139.000], ["M9", 181.000, 141.000], ["M9", 181.000, 143.000], ["M9", 181.000, 145.000], ["M9", 181.000, 147.000], ["M9", 187.000, 133.000], ["M9", 187.000, 135.000], ["M9", 187.000, 137.000], ["M9", 187.000, 139.000], ["M9", 187.000, 141.000], ["M9", 187.000, 143.000], ["M9", 187.000, 145.000], ["M9", 187.000, 147.000], ["M9", 217.000, 133.000], ["M9", 217.000, 135.000], ["M9", 217.000, 137.000], ["M9", 217.000, 139.000], ["M9", 217.000, 141.000], ["M9", 217.000, 143.000], ["M9", 217.000, 145.000], ["M9", 217.000, 147.000], ["M9", 223.000, 133.000], ["M9", 223.000, 135.000], ["M9", 223.000, 137.000], ["M9", 223.000, 139.000], ["M9", 223.000, 141.000], ["M9", 223.000, 143.000], ["M9", 223.000, 145.000], ["M9", 223.000, 147.000]]

@@ -44,6 +44,9 @@ proc snap_up {value grid} {
 }
 
 # Partition row along the south edge
+# A strip of eight rows below the partitions holds a buffer for each PHY,
+# word-clock and reset port, so that no port meets a partition pin directly.
+set port_strip [expr {2 * $grid_y}]
 set channel 6.0
 set partition_x {}
 for {set k 0} {$k < 4} {incr k} {
@@ -160,11 +163,14 @@ set band_area [expr {$cell_area * $growth / $utilization + $sram_area + $channel
 # Band height
 # The strip, the SRAM row with its halos, and the logic above must all fit.
 # Whichever of track demand and area asks more sets the height.
-set sram_y [snap_up [expr {$partition_height + $macro_halo + $strip_height}] $grid_y]
-set height_by_tracks [expr {$sram_y + $sram_height + $macro_halo - $partition_height}]
+set partition_top [expr {$port_strip + $partition_height}]
+set sram_y [snap_up [expr {$partition_top + $macro_halo + $strip_height}] $grid_y]
+set height_by_tracks [expr {$sram_y + $sram_height + $macro_halo - $partition_top}]
 set height_by_area [expr {$band_area / $die_width}]
 set band_height [expr {max($height_by_tracks, $height_by_area)}]
-set die_height [snap_up [expr {$partition_height + $band_height}] $grid_y]
+# The top rows left empty for the straps' ends (below) come on top of the band
+set edge_rows 1.08
+set die_height [snap_up [expr {$partition_top + $band_height + $edge_rows}] $grid_y]
 
 puts [format "floorplan: partition %.2f x %.2f um, SRAM %.2f x %.2f um" \
   $partition_width $partition_height $sram_width $sram_height]
@@ -176,19 +182,21 @@ puts [format "floorplan: strip %.1f tracks per um, strip height %.2f um, channel
   $capacity_strip $strip_height $channel_area]
 puts [format "floorplan: band by tracks %.2f um, by area %.2f um" $height_by_tracks $height_by_area]
 puts [format "floorplan: outline %.3f x %.3f um, band %.3f um, SRAM row at %.3f um" \
-  $die_width $die_height [expr {$die_height - $partition_height}] $sram_y]
+  $die_width $die_height [expr {$die_height - $partition_top}] $sram_y]
 
-# The core stops one row below the north edge, so that the last supply rail
-# and its vias stay inside the die.
+# The core stops four rows short of the north and south edges. The M5
+# straps end short of the pins on those edges, and a rail beyond their ends
+# is fed only along M1 and M2 (53 mV of drop on the north row of record 13's
+# grid, in a grid probe of its placement).
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width [expr {$die_height - 0.27}]]
+  -core_area [list 0 $edge_rows $die_width [expr {$die_height - $edge_rows}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # Partitions
 for {set k 0} {$k < 4} {incr k} {
   set inst [lindex $partitions $k]
-  place_macro -macro_name [$inst getName] -location [list [lindex $partition_x $k] 0] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list [lindex $partition_x $k] $port_strip] -orientation R0
   $inst setPlacementStatus FIRM
 }
 
@@ -238,8 +246,8 @@ tapcell -distance 25 \
   -row_min_width 5.0
 
 # Pins
-# Each port that meets a partition's south pin is placed on the die edge
-# right below it, on the same layer. All others go on the north edge: read
+# Each port whose net reaches a partition's south pin is placed on the die
+# edge right below that pin, on the same layer, with the port strip between. All others go on the north edge: read
 # data above its slice column, the partitions' scan ports above their
 # partition, and the tag, register, clock and test ports at the middle.
 set pin_depth 0.3

@@ -27,11 +27,18 @@ add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.2 -pitch [expr {2 * $noc_period}] \
   -offset [expr {$free_centre - 0.16}] -starts_with POWER
-add_pdn_stripe -grid block -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+# M8 and M9 carry nothing but power, at 0.4 ohm a square each, so their
+# straps are as wide as the deck allows (2 um) at the least spacing of long
+# edges (1 um). Record 13's 1.2 and 1.6 um straps at 5.4 and 10.8 um read 25 mV
+# of drop in a grid probe of its placement, these 15 mV.
+add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid block -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8}
+# pdngen's default stack from M5 to M8 sets its V6 cuts 34 nm apart (the rule
+# is 45) and leaves an M6 pad as tall as the M8 strap (at most 640 nm). The
+# cuts go at 80 nm along the strap, six rows at most.
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 # Default via arrays between M8 and M9 break the deck's cut spacing.
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 
@@ -66,7 +73,7 @@ foreach inst [$block getInsts] {
   add_pdn_stripe -grid sram_$name -layer M5 -width 0.12 -spacing 0.2 -pitch $noc_period -offset $start \
     -starts_with POWER
   add_pdn_connect -grid sram_$name -layers {M4 M5}
-  add_pdn_connect -grid sram_$name -layers {M5 M8}
+  add_pdn_connect -grid sram_$name -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 }
 
 pdngen
@@ -146,8 +153,8 @@ if {$overlaps > 0} {
 # Feed points under the bumps
 # The die above has a bump every 40 um in both directions, VDD and VSS in
 # alternate rows, each bump a 16 um pad. Each rail is fed at points on its
-# M9 straps under its pads, 6 um apart along the strap, written out for the
-# sign-off configuration.
+# M9 straps under its pads, 2 um apart along the strap across the pad's
+# height, written out for the sign-off configuration.
 set bump_pitch 40.0
 set pad_half 8.0
 set strap_x {VDD {} VSS {}}
@@ -170,7 +177,7 @@ foreach rail {VDD VSS} row_start {0 1} {
       set bump_x [expr {($column + 0.5) * $bump_pitch}]
       foreach x [lsort -unique -real [dict get $strap_x $rail]] {
         if {abs($x - $bump_x) > $pad_half} continue
-        foreach dy {-6.0 0.0 6.0} {
+        foreach dy {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
           lappend points [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
         }
       }

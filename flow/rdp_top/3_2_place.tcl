@@ -6,14 +6,38 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Port buffers
-# The PHY words, word clocks and their resets go straight from the south pins
-# into the partitions, whose capture delay strings stand at those pins, so
-# those nets get no buffer here.
+# Each PHY bit, word clock and word-clock reset gets the same buffer in the
+# strip below its partition pin, so the capture timing that the partition
+# matches at its pins is shifted alike for every bit. buffer_ports leaves the
+# clock ports out, so these are made here, and they and their nets are kept
+# from repair. The other ports get buffers from buffer_ports.
+set phy_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set phy_buffers 0
 foreach bterm [$block getBTerms] {
-  if {[regexp {^(phy\d_|rck\d)} [$bterm getName]]} {
-    [$bterm getNet] setDoNotTouch 1
+  set name [$bterm getName]
+  if {![regexp {^(phy\d_|rck\d)} $name]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set buffer [odb::dbInst_create $block $phy_buffer "port_buffer_[regsub -all {[^A-Za-z0-9]+} $name _]"]
+  set buffered [odb::dbNet_create $block "[$net getName]_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
   }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  if {[$net getSigType] eq "CLOCK"} {
+    $buffered setSigType CLOCK
+  }
+  set pin_box [[lindex $loads 0] getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] / 2}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  $buffered setDoNotTouch 1
+  incr phy_buffers
 }
+puts "place: $phy_buffers PHY, word-clock and reset ports buffered in the port strip"
 buffer_ports -inputs -outputs
 
 # Global placement
@@ -139,7 +163,10 @@ repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 estimate_parasitics -placement
 repair_design
 detailed_placement
-check_placement -verbose
+if {[catch {check_placement -verbose} message]} {
+  write_db $::env(TOP_BUILD)/3_2_place_unchecked.odb
+  error $message
+}
 estimate_parasitics -placement
 
 write_db $::env(TOP_OUTPUT)

@@ -35,14 +35,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $hung] SRAM and partition clock pins taken off the net"
 
-# BUFx12 tree, clusters of up to 30 sinks within 60 um as in the partition
+# BUFx12 tree
+# The partition's clusters of 30 sinks within 60 um gave the top's leaves
+# 150 ps of slew at TT (limit 60): the read ports' registers stand in a thin
+# line along the north edge, so a cluster there is a long wire. Leaves here
+# take 16 sinks within 24 um.
 set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis \
   -buf_list $tree_buffer \
   -root_buf $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 24 \
   -repair_clock_nets
 detailed_placement
 
@@ -158,6 +162,27 @@ foreach inst [$block getInsts] {
   incr flattened
 }
 puts "cts: $flattened small gated branches driven by their gate alone"
+
+# A gate that drives its flops directly is an ICGx3: behind the RTL's ICGx1
+# those flops' clock slew was 70 to 100 ps at TT (limit 60).
+set strong_gate [$db findMaster ICGx3_ASAP7_75t_L]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set direct 1
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 0
+    }
+  }
+  if {$direct && [$inst swapMaster $strong_gate]} {
+    incr strengthened
+  }
+}
+puts "cts: $strengthened gates that drive their flops directly made ICGx3"
 
 set gate_flops {}
 foreach inst [$block getInsts] {

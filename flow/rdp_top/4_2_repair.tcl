@@ -16,13 +16,15 @@ report_worst_slack -min
 
 # Setup first, then hold at both corners. The partitions' views leave their
 # own paths out, and flat timing reads hold inside a partition a few ps worse,
-# so the top keeps a margin of a few ps on hold. Setup is repaired to 25 ps:
+# so the top keeps a margin of 8 ps on hold. Setup is repaired to 25 ps:
 # at global-route parasitics the same database read 150 ps worse than here
 # (record 11), mostly on the slot FIFOs' read-pointer fanout and the wires to
 # the SRAM address pins, and repair there is slow at this size.
-repair_design
+# Slew and capacitance keep a margin, since at extraction long nets behind
+# small drivers came out up to 60 ps over the 320 ps limit (record 13).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 25 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose
 
 detailed_placement
 optimize_mirroring

@@ -48,9 +48,9 @@ report_tns
 # Buffers stay: removing two on an SRAM write-address net took the worst
 # slack from -149 to -540 ps, and the repair never won it back.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair.rpt
 

@@ -102,6 +102,13 @@ if {$::clock_tree_built} {
   sta::report_line [format "core tree: %d flops, clock arrival %.1f to %.1f ps (spread %.1f), mean %.1f ps" \
     [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $mean]
+  set slews {}
+  foreach pin [get_pins -of_objects $flops -filter "name == CLK"] {
+    lappend slews [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  set slews [lsort -real $slews]
+  sta::report_line [format "core tree: flop clock slew up to %.1f ps, %d of %d pins over 60 ps" \
+    [lindex $slews end] [expr {[llength $slews] - [lsearch -real -bisect $slews 60.0] - 1}] [llength $slews]]
   foreach pin {rclk wclk} {
     set offsets {}
     foreach sram_pin [get_pins -hierarchical */$pin] {

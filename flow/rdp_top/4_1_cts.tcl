@@ -39,14 +39,14 @@ puts "cts: [llength $hung] SRAM and partition clock pins taken off the net"
 # The partition's clusters of 30 sinks within 60 um gave the top's leaves
 # 150 ps of slew at TT (limit 60): the read ports' registers stand in a thin
 # line along the north edge, so a cluster there is a long wire. Leaves here
-# take 16 sinks within 24 um.
+# take 12 sinks within 20 um.
 set tree_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis \
   -buf_list $tree_buffer \
   -root_buf $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
-  -sink_clustering_max_diameter 24 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 \
   -repair_clock_nets
 detailed_placement
 
@@ -210,13 +210,26 @@ foreach flop $all_flops {
     lappend ungated $flop
   }
 }
+
+# The order-queue entries' status gates are set 50 ps later than the other
+# flops. Their enables and the status registers' data come from the slot
+# FIFOs' marks across the band and missed setup by about 95 ps after the
+# tree, while every path from the status registers had 260 ps to spare.
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set late_gates {}
+dict for {name flops} $gate_flops {
+  if {[regexp {u_order_queue\.g_entry.*\.u_status_gate\.} [string map {\\ {}} $name]]} {
+    dict set late_gates $name 50.0
+  }
+}
+puts "cts: [dict size $late_gates] order-queue status gates set 50 ps late"
 for {set round 0} {$round < 4} {incr round} {
   set target [mean_arrival $ungated]
   set added 0
   dict for {name flops} $gate_flops {
     if {[llength $flops] == 0} continue
-    set ahead [expr {$target - [mean_arrival $flops]}]
+    set late [expr {[dict exists $late_gates $name] ? [dict get $late_gates $name] : 0.0}]
+    set ahead [expr {$target + $late - [mean_arrival $flops]}]
     if {$ahead < 12.0} continue
     set clock_pin [[$block findInst $name] findITerm CLK]
     for {set count 0} {$count < max(1, round($ahead / 25.0))} {incr count} {

@@ -6,6 +6,48 @@ source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
 set_wire_rc -clock -layer M5
 set_dont_touch [get_cells clock_*]
 
+# Flops on trunk nets
+# The tree builder leaves an odd flop on a net that drives leaf buffers; with
+# eleven buffer inputs and 50 um of wire there, its clock slew read 157 ps at
+# TT (limit 60). Each such flop moves to the nearest tree buffer below that
+# net (not to the hung SRAM and gate buffers, which have targets of their own).
+set block [ord::get_db_block]
+set moved_flops 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend leaves [$iterm getInst]
+    } elseif {[regexp {^(SDFH|DFF)} $master]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $leaves] == 0 || [llength $flops] == 0} continue
+  foreach clock_pin $flops {
+    lassign [[$clock_pin getInst] getLocation] x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    if {$leaf_net eq "NULL"} continue
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    incr moved_flops
+  }
+}
+puts "global route: $moved_flops flops moved from trunk nets to a leaf"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Layer adjustments, as in the congestion probe of the placed top. Pin access

@@ -114,9 +114,11 @@ check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 	tests/cases/owncheck/abutted/run.sh $(CHECKS_TOP_ODB)
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks.
-# Threads are pinned (SIGNOFF_THREADS), since the flow repeats exactly only at a fixed count.
-# The partition is hardened first and its views feed the top. About three to four hours.
-SIGNOFF_THREADS ?= 8
+# Threads are pinned for each level, since the flow repeats exactly only at a fixed count: 8 for
+# the partition and 12 for the top, whose detailed route takes most of the time. The partition is
+# hardened first and its views feed the top. About six hours.
+SIGNOFF_PC_THREADS ?= 8
+SIGNOFF_TOP_THREADS ?= 12
 
 .PHONY: signoff signoff-rdp_pc signoff-rdp_top
 signoff: signoff-rdp_pc signoff-rdp_top
@@ -126,9 +128,9 @@ signoff: signoff-rdp_pc signoff-rdp_top
 	$(PYTHON) scripts/check_four_state.py
 
 signoff-rdp_pc:
-	$(MAKE) pc-final pc-views PC_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_pc
+	$(MAKE) pc-final pc-views PC_THREADS=$(SIGNOFF_PC_THREADS)
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_PC_THREADS) --out build/signoff/rdp_pc
 
 signoff-rdp_top: signoff-rdp_pc
-	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_THREADS)
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/rdp_top
+	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top

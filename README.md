@@ -109,7 +109,7 @@ Open:
 | `make top-cts`, `make top-route`, `make top-final` | the top's clock tree and repair, routing, the Vt-swap ECO stages, fill and GDS with the partition merged |
 | `make pc-views` | the partition's LEF and Liberty (one corner a session, from the routed and extracted database, without the SDC's driving cell) |
 | `make check-own` | own checks on the final databases: capture spread, clock skew and insertion, utilization, SLVT share, channels, nets joined by coincident pins (`check-abutted`), flat timing across the levels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the own checks and the scan shift and four-state runs, at `SIGNOFF_THREADS` (8) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each, the own checks and the scan shift and four-state runs, at 8 threads for the partition (`SIGNOFF_PC_THREADS`) and 12 for the top (`SIGNOFF_TOP_THREADS`) |
 
 A stage reruns when the content of its inputs changes. The project needs the `signoff` command
 (the project's sign-off), OpenROAD-flow-scripts with ASAP7, Yosys with read_slang, OpenROAD,

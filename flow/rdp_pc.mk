@@ -2,7 +2,7 @@
 # redone when the content of its inputs changes: its stamp holds a sha256 of its scripts, its
 # settings and the stamp of the stage before, and is rewritten only when that digest changes.
 
-PC_THREADS ?= 4
+PC_THREADS ?= 8
 PC_BUILD ?= build/pcflow
 PC_ROOT := $(abspath .)
 PC_OUT := $(PC_ROOT)/$(PC_BUILD)

@@ -2,7 +2,7 @@
 # Each stage is redone when the content of its inputs changes: its stamp holds a sha256 of its
 # scripts, its settings and the stamp of the stage before (flow/common/stamp.sh).
 
-TOP_THREADS ?= $(NUM_CORES)
+TOP_THREADS ?= 12
 TOP_BUILD ?= build/topflow
 TOP_ROOT := $(abspath .)
 TOP_OUT := $(TOP_ROOT)/$(TOP_BUILD)

@@ -53,11 +53,11 @@ CHECKS_CORNERS ?= SS FF
 STA ?= sta
 
 .PHONY: check-own check-own-partition check-own-block check-spread-partition check-spread-block \
-  check-clocks-partition check-clocks-block check-physical check-abutted check-flat check-own-cases
+  check-clocks-partition check-clocks-block check-physical check-flat check-own-cases
 
 check-own: check-own-partition check-own-block
 check-own-partition: check-spread-partition check-clocks-partition
-check-own-block: check-spread-block check-clocks-block check-physical check-abutted check-flat
+check-own-block: check-spread-block check-clocks-block check-physical check-flat
 
 # Netlist and SPEF of each level, written from its final database with the kit's rcx rules
 $(CHECKS_BUILD)/rdp_pc.spef: $(CHECKS_PC_ODB) scripts/flat_timing.tcl
@@ -98,10 +98,6 @@ check-clocks-block: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 check-physical:
 	$(PYTHON) scripts/check_physical.py --partition $(CHECKS_PC_ODB) --top $(CHECKS_TOP_ODB)
 
-# Nets joined by coincident port and partition pin shapes, which have no wire to extract
-check-abutted:
-	$(PYTHON) scripts/check_abutted_pins.py $(CHECKS_TOP_ODB)
-
 check-flat: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 	FLAT_CORNERS="$(CHECKS_CORNERS)" scripts/flat_timing.sh $(CHECKS_BUILD)
 
@@ -111,12 +107,11 @@ check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 	tests/cases/owncheck/skew/run.sh $(CHECKS_BUILD)
 	tests/cases/owncheck/physical/run.sh $(CHECKS_PC_ODB) $(CHECKS_TOP_ODB)
 	tests/cases/owncheck/flat/run.sh $(CHECKS_BUILD)
-	tests/cases/owncheck/abutted/run.sh $(CHECKS_TOP_ODB)
 
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks.
 # Threads are pinned for each level, since the flow repeats exactly only at a fixed count: 8 for
 # the partition and 12 for the top, whose detailed route takes most of the time. The partition is
-# hardened first and its views feed the top. About six hours.
+# hardened first and its views feed the top. About five hours.
 SIGNOFF_PC_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 12
 

@@ -226,7 +226,9 @@ been made yet are marked as planned.
      - medium
      - A strip of eight rows between the south edge and the partitions holds one BUFx4f for
        each of those ports, the same cell for every bit and clock, kept from repair. The
-       partition's matched capture delay then shifts alike for every bit.
+       partition's matched capture delay then shifts alike for every bit. The grid's M5 straps
+       stop 0.7 um short of the partitions' edges, since a partition pin in line with a strap
+       end cannot otherwise be reached (record 16).
      - run 16: sign-off ``electrical`` and ``parasitics``, and the capture arrival spread of the
        block (``make check-spread-block``)
    * - L2

@@ -188,3 +188,104 @@ stopped in ``ir``::
 ``6_1_fill`` now connects the supply pins of every dont-touch cell (2,712 pins) and stops if any
 supply pin is left on no net; only ``6_1_fill`` and later were redone. The connection belongs
 where the buffers are made, in ``3_2_place``, and moves there with the grid's strap cut.
+
+Sign-off
+--------
+
+``signoff run signoff/rdp_top.toml -j 12 --record --out build/signoff/rdp_top`` on the final
+database (excerpt in runs/excerpts/16_rdp_top_signoff.txt). Before it, a run of
+``--only slack,clocks,electrical,parasitics,ir,power`` showed which rows of record 13 no longer
+fail, and they were taken out: ``parasitics`` (every net now has wire), ``electrical``
+capacitance and ``port_buffers``. The grid DRC rows of record 13 were taken out on the grid's
+change.
+
+The whole run (2,634 s at -j 12)::
+
+   SIGNOFF FAIL rdp_top (not signed off): 24 passed; failed: ir, drc, clocks; open: slack,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Two of the three failures were rows of record 13 under which nothing failed any more
+(``ir:drop/VSS`` and the two ``clocks`` slew rows at TT, which the quick run had not yet
+judged when this run started); the third was new, two V7 rules in ``drc``. The rows were
+taken out, the V7 rules and run 16's IR figure put in, and those three checks run again:
+
+ROWS_RUN
+
+The misses, each a row of signoff/pending with its figure:
+
+.. code-block:: text
+
+   slack      setup/func/SS -58.7 ps (24 of 20,498 endpoints, -614 ps in all): SRAM write
+              addresses from the write-slot FIFOs' read pointers
+              hold/func/FF and hold/shift/FF -5.5 ps (8 endpoints): scan hops into write-slot
+              FIFO entries and read-port skid registers
+   electrical slew 65 pins over 320 ps at SS (worst 373 ps): one BUFx24 with 127 loads on
+              g_intake[3]'s read pointer, and a BUFx5 with 25 loads over 108 um
+   ir         VDD 7.99% (55.9 mV) in the port strip; 2.21% (15.5 mV) at the east SRAMs
+              elsewhere; VSS 1.16% passes
+   drc        V7.S.1-2-3 (176 markers) and V7.W.1 (28) at the partitions' north edges
+
+Passed among others: lvs, routing, parasitics, crossings, structure, equiv, rtl, gatesim, bench,
+coverage, mutants, power (204.5 mW), grid, placement, macros and corners. Against record 13,
+``parasitics``, ``clocks`` (flop clock slew now under 60 ps at TT) and the capacitance and
+port-buffer items of ``electrical`` pass, and the grid's M6 and V6 rules are gone; the block's
+skew own check and the strip's drop are new misses.
+
+The IR figure was read from sign-off's ``ir/VDD.voltage.csv`` by band: 12,900 strip pins up to
+55.9 mV, the band with the SRAMs up to 15.5 mV, the north rows up to 12.1 mV (53 mV in the grid
+probe of record 13's north row). The strip's M5 VDD straps stop at 3.72 um after the cut, below
+the M8 VDD strap at 4.08 to 6.08 um; the VSS strap at 1.08 to 3.08 um still crosses them, so
+VSS reads 3.4 mV there. The V7 markers lie where the M8 VDD strap at 100.08 to 102.08 um
+straddles the partitions' north edge: the partitions' M7 straps run on to 102.08 um with their
+M7-M8 arrays (26 x 7 cuts at 78 nm), and the grid's M5-M8 stacks (cuts at 80 nm) land in the
+same free stretch of M7 over them, so two V7 arrays of different pitch overlap. Both call for
+the grid stage to keep its straps and stacks clear of the partitions' edges by itself, with a
+VDD strap over the strip.
+
+Own checks
+----------
+
+``make check-spread-block check-clocks-block CHECKS_BUILD=build/checks/r16`` and then ``make -k
+check-physical check-flat`` (the first call stopped at the skew failure), with the final
+databases through links, so that make could not rebuild them. On run 16's partition
+``make check-own-partition`` gave run 12's figures again (spread 13.4 / 13.1 ps SS, skews 27.7
+and 16.3 ps).
+
+.. code-block:: text
+
+   capture spread per copy: 13.0 to 13.6 ps (late and early) at SS, 9.1 to 11.2 ps at FF
+   SS  rck0-3 skew 27.7 ps, insertion 259.4 ps (limits 80, 350)
+       core_clk in each partition: skew 16.3 ps, 481.4 to 508.2 ps
+       core_clk top flops 441.6..573.5 ps; block: 12,420 flops, skew 131.9 ps (limit 100), FAIL,
+       insertion 573.5 ps (limit 590); write clocks -118.8..-17.0 ps from the flops' mean (483.7)
+   FF  block skew 116.2 ps, FAIL; insertion 366.2 ps; write clocks -77.4..+19.1 ps
+   top utilization 51.0% of the rows (limit 52%); SLVT 5,337 of 54,167 top cells (9.9%),
+   block 9,197 of 116,383 (7.9%; limit 35%); channels 5.94 to 6.37 um between partitions,
+   2.01 to 9.78 um between SRAMs (limit 12)
+   flat: func SS core_clk setup -58.7 ps (25), func-mode scan inputs -252.8 ps (24);
+         func FF hold -5.5 ps (10); shift SS and FF pass (hold +22.5, +3.0 ps); every net
+         annotated
+
+The 192 top flops later than 530 ps at SS are all in the order queues (``g_queue``), whose
+status gates ``4_1_cts`` balances 50 ps after the others (a histogram of the top's flop
+arrivals, read in sta on the same netlist and SPEF). That moved the order-queue enables off
+the setup list (record 13: 80 endpoints there) but took the block past its 100 ps skew limit.
+The SRAM write clocks also spread: -118.8 to -17.0 ps from the mean against a target of -100
+at the tree (-103.0 to -95.8 ps on placement parasitics).
+
+Scan shift on the routed top (``python3 scripts/check_scan_shift.py rdp_top
+build/topflow/6_final.odb --partition build/pcflow/6_final.odb``, 947 s): 44 chains up to 710
+flops, 864 bits each, 0 wrong, ``SCAN-SHIFT PASS``. The partition's own (``rdp_pc``, 120 s):
+8 chains, 0 wrong.
+
+``make -k check-own-cases`` on the same databases: each own check failed on each of its bad
+inputs (a slow lane, a late flop, a slow path, a partition over its utilization and SLVT
+limits, a top with too wide a channel, and a missing database, netlist or SPEF), as in record 13; the case of the retired coincident-pin check went
+with it.
+
+.. image:: images/16_rdp_top_final.png
+   :width: 700
+
+*The routed top of run 16: the port strip under the partitions (dark grey), the strip with the
+write-slot FIFOs (purple) and settings (brown), the 16 SRAMs, and the order queues (green) and
+read ports (red) under the north edge.*

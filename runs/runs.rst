@@ -134,3 +134,13 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - LVS pass, 0 router violations; 2 grid DRC rules
      - 50,453 cells, 51.0%, SLVT 11.0%
+   * - `16 <16_rdp_top_second_pass.rst>`_
+     - rdp_top second pass under make (port strip, wider grid, tree leaves, late status gates);
+       rdp_pc rebuilt
+     - GDS, whole sign-off: ROWS_X
+     - -58.7 func SS (after the Vt-swap ECO; -111.0 before it)
+     - -614
+     - -5.5 func FF and shift FF
+     - 0 on M2 to M7
+     - LVS pass, 0 router violations; V7 rules at the partitions' north edges
+     - 54,167 cells, 51.0%, SLVT 9.9%

@@ -45,8 +45,8 @@ name run 12 and hold for run 16; top figures are run 16's.
 | rck skew at most 80 ps within a partition, insertion at most 350 ps | 27.7 ps SS / 24.2 ps FF; insertion 240.4 ps SS / 141.0 ps FF | 12 |
 | core_clk skew 80 ps in a partition, 100 ps across the block, insertion 590 ps | 16.3 ps SS in a partition; block 131.9 ps at SS (12,420 flops, 441.6 to 573.5 ps) and 116.2 ps at FF, a miss: 192 flops of the order queues, whose status gates are balanced 50 ps late, land at 530 to 574 ps; insertion 573.5 ps SS (routed, extracted) | 12, 16 |
 | static IR drop, partition 0.4%, top 1.6% | partition 0.212% (VDD), 0.153% (VSS); top VSS 1.16% (8.1 mV); top VDD 7.99% (55.9 mV) in the port strip, whose straps lost their M8 feed to the pin-access cut, and 2.21% (15.5 mV) at the east SRAMs elsewhere; VDD pending | 12, 16 |
-| DRC, LVS, routing, antenna | partition: 0 DRC, LVS pass, 0 router violations; top: LVS pass, 0 router violations, DRC_X; ASAP7 has no antenna rules | 12, 16 |
-| flat timing across the levels (`make check-own-block`) | FLAT_X | 16 |
+| DRC, LVS, routing, antenna | partition: 0 DRC, LVS pass, 0 router violations; top: LVS pass, 0 router violations, two via rules in the grid where it meets the partitions' north edges (V7.S.1-2-3, 176 markers; V7.W.1, 28; pending); ASAP7 has no antenna rules | 12, 16 |
+| flat timing across the levels (`make check-own-block`) | func SS setup -58.7 ps (25 endpoints), func FF hold -5.5 ps (10); shift passes at SS and FF (hold +22.5 / +3.0 ps); the func-mode scan inputs read -252.8 ps flat against their one-period bound; every net annotated | 16 |
 | coverage, 90% of lines and branches | rdp_pc 100% / 100%, rdp_top 99.6% / 99.4% | 10, `make check-function` |
 | order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants`, 12, 13 |

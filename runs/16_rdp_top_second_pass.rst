@@ -209,7 +209,16 @@ Two of the three failures were rows of record 13 under which nothing failed any 
 judged when this run started); the third was new, two V7 rules in ``drc``. The rows were
 taken out, the V7 rules and run 16's IR figure put in, and those three checks run again:
 
-ROWS_RUN
+   OPEN  ir           1 of 2 items passed
+   OPEN  drc          3 of 5 items passed
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PARTIAL rdp_top (not signed off): 1 passed; open: ir, drc
+
+(``--only ir,clocks,drc``, 2,377 s at -j 10, appended to the same excerpt.) With the whole run's
+other checks, 25 checks of run 16 pass and slack, electrical, ir and drc fail only on pending
+rows. A whole run with the corrected rows was not made in this pass, so no SIGNOFF OPEN line
+stands for run 16. Flop clock slew at TT is 50.6 ps at most (limit 60; record 13: 149.75), and
+the port registers' skew 25.8 ps at SS (limit 47.1).
 
 The misses, each a row of signoff/pending with its figure:
 

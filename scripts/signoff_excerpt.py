@@ -47,4 +47,5 @@ for name in arguments.checks.split(","):
     print()
     print(f"# {name}: {check.get('status')}, {len(items)} items shown")
     for item in items:
-        print(f"{item.get('status', '?'):5} {item['name']:28} {item.get('text', '')}")
+        text = item.get("text", "").replace(build, "build")
+        print(f"{item.get('status', '?'):5} {item['name']:28} {text}")

@@ -226,9 +226,9 @@ been made yet are marked as planned.
      - medium
      - A strip of eight rows between the south edge and the partitions holds one BUFx4f for
        each of those ports, the same cell for every bit and clock, kept from repair. The
-       partition's matched capture delay then shifts alike for every bit. The grid's M5 straps
-       stop 0.7 um short of the partitions' edges, since a partition pin in line with a strap
-       end cannot otherwise be reached (record 16).
+       partition's matched capture delay then shifts alike for every bit. The M5 straps are cut
+       back to 0.7 um short of the partitions' edges before detailed route, since a partition
+       pin in line with a strap end cannot otherwise be reached (record 16).
      - run 16: sign-off ``electrical`` and ``parasitics``, and the capture arrival spread of the
        block (``make check-spread-block``)
    * - L2
@@ -238,4 +238,5 @@ been made yet are marked as planned.
      - high
      - The core stops four rows short of the north and south edges, and M8 and M9 straps are
        2 um wide at a 6 um pitch.
-     - run 16: sign-off ``ir``
+     - run 16: sign-off ``ir`` (the north rows read 12.1 mV; the limit is still missed in the
+       port strip and at the east SRAMs, record 16)

@@ -5,9 +5,10 @@ Run 16
 ------
 
 Run: on a new machine with an empty build folder, ``make pc-final pc-views PC_THREADS=8`` and
-``make top-final TOP_THREADS=12`` at commit cc62a34, whose flow scripts are those of commits
-ae766f6 and fe10ee5; every stage of both levels ran under make from synthesis on, so every stamp
-is written. The partition came out as run 12's: the Vt-swap ECO swapped the same 0, 74, 325 and
+``make top-final TOP_THREADS=12`` from commit cc62a34 on, whose flow scripts are those of
+commits ae766f6 and fe10ee5. Detailed route and fill were redone under make at commits ba85403
+and adfd7ed (below), so the final top is that of commit adfd7ed's flow. Every stage of both
+levels ran under make from synthesis on, so every stamp is written. The partition came out as run 12's: the Vt-swap ECO swapped the same 0, 74, 325 and
 4 cells, and its whole sign-off (``signoff run signoff/rdp_pc.toml -j 3``, excerpt in
 runs/excerpts/16_rdp_pc_signoff_rebuilt.txt) gave ``SIGNOFF PASS rdp_pc: 27 passed`` with every
 figure of runs/signoff.csv within its tolerance (the record check passed 17 of 17 items). The
@@ -17,6 +18,14 @@ routing).
 An earlier attempt of the same top flow, with placement at 3 threads, was lost in detailed
 routing when its machine was replaced. Its figures up to global route are the same as this
 run's to the last digit, so placement did not depend on the thread count.
+
+A make call for the own checks, made without ``TOP_THREADS``, found the top's stamps written at
+12 threads and began to rebuild the top at 4 (the default then followed ``NUM_CORES``). It was
+stopped in ``3_2_place``, before that stage wrote anything; synthesis and ``2_1`` to ``3_1`` had
+been redone. Synthesis at 12 threads then gave the same netlist byte for byte, and ``2_1`` to
+``3_1`` redone at 12 threads the same databases (md5) as at 4, so the later stages stand on the
+same inputs; their stamps were renewed and their databases kept. The flow now pins 12 threads
+for the top and 8 for the partition by default.
 
 What changed, and why
 ---------------------
@@ -113,7 +122,7 @@ the final leaves all pins under 60 ps but one flop on a trunk net (154.5 ps), wh
 repair 42 slew buffers, 193 setup endpoints (183 resized, 13 buffers), 1,190 hold endpoints
 (1,042 buffers); after legalization setup +4.3 ps, hold -2.8 ps.
 
-``5_1_global_route`` (926 s): 0 overflow (M2 42.1%, M3 42.4%, M4 38.5%, M5 27.5%, M6 26.4%,
+``5_1_global_route`` (781 s): 0 overflow (M2 42.1%, M3 42.4%, M4 38.5%, M5 27.5%, M6 26.4%,
 M7 10.4%), 732,904 um. At global-route parasitics, two corners: before repair setup
 -52.2 ps, hold -34.5 ps (record 13: -142.9 and -58.8); repair 13 slew buffers, 44 setup
 endpoints, 452 hold endpoints (397 buffers); after setup -11.9 ps, hold +1.3 ps (record 13:
@@ -136,6 +145,7 @@ The markers of iteration 15 (419) lie in two bands: 162 just south of the partit
     65  Short           M5  port-buffer nets with VDD
     54  Short           M3, M4  nets to the north pins with the partition's obstruction
     59  end-of-line     M5
+    44  others          M4 spacing, M5 shorts of supply straps, M6 spacing
 
 The partitions' north and south pins are M5 stubs, 24 nm wide and 300 nm tall, on the edges,
 and the partition's obstruction covers M1 to M6 up to its edge. The top's M5 straps end 96 nm
@@ -207,7 +217,7 @@ The whole run (2,634 s at -j 12)::
 Two of the three failures were rows of record 13 under which nothing failed any more
 (``ir:drop/VSS`` and the two ``clocks`` slew rows at TT, which the quick run had not yet
 judged when this run started); the third was new, two V7 rules in ``drc``. The rows were
-taken out, the V7 rules and run 16's IR figure put in, and those three checks run again:
+taken out, the V7 rules and run 16's IR figure put in, and those three checks run again::
 
    OPEN  ir           1 of 2 items passed
    OPEN  drc          3 of 5 items passed
@@ -277,10 +287,10 @@ and 16.3 ps).
 
 The 192 top flops later than 530 ps at SS are all in the order queues (``g_queue``), whose
 status gates ``4_1_cts`` balances 50 ps after the others (a histogram of the top's flop
-arrivals, read in sta on the same netlist and SPEF). That moved the order-queue enables off
+arrivals, read in sta on the same netlist and SPEF by a script outside the repository). That moved the order-queue enables off
 the setup list (record 13: 80 endpoints there) but took the block past its 100 ps skew limit.
 The SRAM write clocks also spread: -118.8 to -17.0 ps from the mean against a target of -100
-at the tree (-103.0 to -95.8 ps on placement parasitics).
+(-104.7 to -45.1 ps after the tree on placement parasitics).
 
 Scan shift on the routed top (``python3 scripts/check_scan_shift.py rdp_top
 build/topflow/6_final.odb --partition build/pcflow/6_final.odb``, 947 s): 44 chains up to 710

@@ -49,7 +49,7 @@ name run 12 and hold for run 16; top figures are run 16's.
 | flat timing across the levels (`make check-own-block`) | func SS setup -58.7 ps (25 endpoints), func FF hold -5.5 ps (10); shift passes at SS and FF (hold +22.5 / +3.0 ps); the func-mode scan inputs read -252.8 ps flat against their one-period bound; every net annotated | 16 |
 | coverage, 90% of lines and branches | rdp_pc 100% / 100%, rdp_top 99.6% / 99.4% | 10, `make check-function` |
 | order-queue head to read port in at most 4 core cycles | at most 1 cycle between returns with `rd_ready` high | `test=reorder` |
-| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | `signoff run --only mutants`, 12, 13 |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | whole sign-off runs 12, 13 and 16 |
 | no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
 | scan shift through every chain | rdp_pc: 8 chains of 486 to 505 flops, 864 bits each, 0 wrong, on the routed netlists of runs 08, 10, 12 and 16; rdp_top: 44 chains up to 710 flops, 0 wrong, on the routed top with the partition (`check_scan_shift.py`, 947 s) | 12, 16 |
 | top: clock tree, routing, GDS, IR drop, sign-off | routed (0 router violations after 6 iterations, once the grid's M5 straps were cut back from the partitions' pins), GDS with the partition merged, whole sign-off with 24 checks passing, among them lvs, routing, parasitics, crossings, equiv, gatesim, mutants and power (204.5 mW); it failed on rows that no longer failed (ir VSS, clock slew) and on two new V7 rules, and with the rows corrected `--only ir,clocks,drc` gave clocks PASS and ir and drc OPEN, so every miss (slack, electrical slew, VDD drop, V7) stands in signoff/pending (record 16) | 16 |

@@ -85,8 +85,10 @@ Power
 The block's supplies are ``VDD`` and ``VSS``. Its grid has M8 and M9 straps over the whole
 outline, and its supply pins are the M9 straps. The chip must feed the M9 straps at points spread
 along each strap under each power bump of the die above, not at one point per bump. The grid is
-sized for a bump pitch of 50 um, and the block's static IR check assumes that pitch, with feed
-points on the straps under every bump. That check has not been run yet. The 2% static drop limit
+sized for bumps every 40 um in both directions, with VDD and VSS in alternate rows and a 16 um
+pad, and the block's static IR check assumes that map, with feed points every 2 um along each M9
+strap under a pad. On the routed block of record 16 that check still misses on VDD (see the
+README's open items). The 2% static drop limit
 is shared as 0.4% inside a partition and 1.6% in the top, with each SRAM counted at 2.5 mW, and
 the chip's own grid drop comes on top of that. M8 and M9 over the block belong to the block's
 grid, and chip routing should not cross it on those layers.

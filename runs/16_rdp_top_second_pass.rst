@@ -226,8 +226,14 @@ taken out, the V7 rules and run 16's IR figure put in, and those three checks ru
 
 (``--only ir,clocks,drc``, 2,377 s at -j 10, appended to the same excerpt.) With the whole run's
 other checks, 25 checks of run 16 pass and slack, electrical, ir and drc fail only on pending
-rows. A whole run with the corrected rows was not made in this pass, so no SIGNOFF OPEN line
-stands for run 16. Flop clock slew at TT is 50.6 ps at most (limit 60; record 13: 149.75), and
+rows. A third whole run with the corrected rows (``signoff run signoff/rdp_top.toml -j 14
+--record --out build/signoff/rdp_top.final``, 2,900 s; excerpt in
+runs/excerpts/16_rdp_top_signoff_open.txt) confirmed it::
+
+   SIGNOFF OPEN rdp_top (not signed off): 25 passed; open: ir, drc, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Flop clock slew at TT is 50.6 ps at most (limit 60; record 13: 149.75), and
 the port registers' skew 25.8 ps at SS (limit 47.1).
 
 The misses, each a row of signoff/pending with its figure:

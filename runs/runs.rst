@@ -137,7 +137,7 @@ the table gives the commands, the tool's own lines and what followed.
    * - `16 <16_rdp_top_second_pass.rst>`_
      - rdp_top second pass under make (port strip, wider grid, tree leaves, late status gates);
        rdp_pc rebuilt
-     - GDS, whole sign-off: FAIL on stale rows and two V7 rules; with the rows corrected, every miss pending
+     - GDS, whole sign-off: OPEN (25 pass; misses in pending) after a first run that failed on stale rows
      - -58.7 func SS (after the Vt-swap ECO; -111.0 before it)
      - -614
      - -5.5 func FF and shift FF

@@ -52,7 +52,7 @@ name run 12 and hold for run 16; top figures are run 16's.
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 19/20; rdp_pc 29/30, 18/20 | whole sign-off runs 12, 13 and 16 |
 | no control output unknown after reset (four-state Icarus run) | 21 outputs 0 or 1 in every cycle after release | `make check-four-state` |
 | scan shift through every chain | rdp_pc: 8 chains of 486 to 505 flops, 864 bits each, 0 wrong, on the routed netlists of runs 08, 10, 12 and 16; rdp_top: 44 chains up to 710 flops, 0 wrong, on the routed top with the partition (`check_scan_shift.py`, 947 s) | 12, 16 |
-| top: clock tree, routing, GDS, IR drop, sign-off | routed (0 router violations after 6 iterations, once the grid's M5 straps were cut back from the partitions' pins), GDS with the partition merged, whole sign-off with 24 checks passing, among them lvs, routing, parasitics, crossings, equiv, gatesim, mutants and power (204.5 mW); it failed on rows that no longer failed (ir VSS, clock slew) and on two new V7 rules, and with the rows corrected `--only ir,clocks,drc` gave clocks PASS and ir and drc OPEN, so every miss (slack, electrical slew, VDD drop, V7) stands in signoff/pending (record 16) | 16 |
+| top: clock tree, routing, GDS, IR drop, sign-off | routed (0 router violations after 6 iterations, once the grid's M5 straps were cut back from the partitions' pins), GDS with the partition merged, whole sign-off SIGNOFF OPEN with 25 checks passing, among them lvs, routing, parasitics, clocks, crossings, equiv, gatesim, mutants and power (204.5 mW); open: slack, electrical (slew), ir (VDD) and drc (V7), each in signoff/pending; an earlier whole run failed on rows that no longer failed (record 16) | 16 |
 
 ## What is closed and what is open
 
@@ -72,7 +72,8 @@ partition merged and a whole sign-off run (16), SIGNOFF OPEN, with the block's o
 chains); `make signoff` to rebuild and judge it all.
 
 Open (figures from run 16, flow of commit `adfd7ed`):
-- rdp_top sign-off is OPEN (record 16); every miss stands in signoff/pending with its figure.
+- rdp_top sign-off is OPEN (record 16: 25 checks pass; ir, drc, slack and electrical are open);
+  every miss stands in signoff/pending with its figure.
   Setup at SS misses by 58.7 ps on 24 endpoints, the SRAM write addresses from the write-slot
   FIFOs' read pointers, since the write clocks are taken 100 ps early by plan; the order-queue
   enables of record 13 now meet. Hold at FF misses by 5.5 ps on 8 scan hops with no cell that a

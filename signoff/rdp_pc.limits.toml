@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 40000
 
 [limits]
-ir_drop_pct = 0.4
+# Share of the 2% static drop, with 1.7% at the top
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M6"
@@ -39,3 +40,8 @@ name = ["phy_*"]
 modes = ["func"]
 input_ns = [0.06, 0.38]
 against = "pin"
+
+# Outline fixed at RTL freeze: the routed partition at 56% utilization (run 12, 5,049 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 5050

@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 34000
 
 [limits]
-ir_drop_pct = 1.6
+# Share of the 2% static drop, with 0.3% in each partition
+ir_drop_pct = 1.7
 
 [routing]
 top_layer = "M7"
@@ -66,3 +67,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_return_gbps"
 min = 1014
+
+# Outline fixed at RTL freeze: four partitions, the SRAM row and the top's cells at 52% (run 16, 44,495 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 44500

@@ -23,7 +23,6 @@ module rdp_pc_control (
   output logic        fifo_pop,
 
   output logic        write_enable,
-  output logic [6:0]  write_address,
 
   output logic        mark_valid,
   output logic        mark_port,
@@ -42,12 +41,10 @@ module rdp_pc_control (
   logic       head_discard;
   logic       head_port;
   logic [5:0] head_position;
-  logic [6:0] head_slot;
 
   assign head_discard = fifo_head[14];
   assign head_port = fifo_head[13];
   assign head_position = fifo_head[12:7];
-  assign head_slot = fifo_head[6:0];
 
   // Pop, bank write and mark
   always_comb begin
@@ -66,7 +63,6 @@ module rdp_pc_control (
     end
   end
 
-  assign write_address = head_slot;
   assign mark_port = head_port;
   assign mark_position = head_position;
 

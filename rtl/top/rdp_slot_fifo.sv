@@ -12,6 +12,7 @@ module rdp_slot_fifo (
   input  logic [3:0][14:0]  push_entry,
   input  logic              pop,
   output logic [14:0]       head,
+  output logic [14:0]       head_next,
   output logic              empty,
   output logic [5:0]        count
 );
@@ -80,7 +81,20 @@ module rdp_slot_fifo (
     end
   end
 
-  assign head = entry[read_pointer];
+  // Head register
+  // The head is registered so that the bank's write address and the marks start from flops.
+  // It takes what entry[read_pointer] will hold after this cycle's pushes and pop.
+  logic [4:0] read_target;
+
+  always_comb begin
+    read_target = reset_n ? read_pointer + 5'(pop) : 5'd0;
+    head_next = entry_enable[read_target] ? rotated[read_target[1:0]] : entry[read_target];
+  end
+
+  always_ff @(posedge clock) begin
+    head <= head_next;
+  end
+
   assign empty = count == 6'd0;
 
 endmodule

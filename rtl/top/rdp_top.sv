@@ -340,9 +340,9 @@ module rdp_top (
   for (genvar pc = 0; pc < 4; pc++) begin : g_intake
     logic [3:0]  fifo_push;
     logic [14:0] fifo_head;
+    logic [14:0] fifo_head_next;
     logic        fifo_empty;
     logic        write_enable;
-    logic [6:0]  write_address;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       assign fifo_push[lane] = push_valid[lane] & (push_pc[lane] == 2'(pc));
@@ -356,6 +356,7 @@ module rdp_top (
       .push_entry(push_entry),
       .pop(fifo_pop[pc]),
       .head(fifo_head),
+      .head_next(fifo_head_next),
       .empty(fifo_empty),
       .count(fifo_count[pc])
     );
@@ -372,7 +373,6 @@ module rdp_top (
       .fifo_empty(fifo_empty),
       .fifo_pop(fifo_pop[pc]),
       .write_enable(write_enable),
-      .write_address(write_address),
       .mark_valid(mark_valid[pc]),
       .mark_port(mark_port[pc]),
       .mark_position(mark_position[pc]),
@@ -388,7 +388,7 @@ module rdp_top (
     rdp_reorder_bank u_bank (
       .clock(core_clock),
       .write_enable(write_enable),
-      .write_address(write_address),
+      .write_address_next(fifo_head_next[6:0]),
       .write_data(burst_data[pc]),
       .read_enable(bank_read_enable[pc]),
       .read_address(bank_read_address[pc]),

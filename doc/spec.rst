@@ -887,10 +887,21 @@ a partition and under 100 ps across the block. Skew is counted on flip-flop cloc
 clock pins are reported against their planned offsets.
 
 The SRAM read clocks are balanced with the port registers, because the read, its wire and the
-slot select share one cycle before the port flops. The SRAM write clocks are taken about 100 ps
-early. That turns the SRAM's 50 ps write hold into margin against the short paths from the
-partitions' output flops, which sit just south of the SRAMs, and still leaves over 400 ps of
-write setup.
+slot select share one cycle before the port flops. The SRAM write clocks are taken 50 ps
+early, which is what the SRAM's write hold needs and no more. Each SRAM's write address comes
+from its own copy of the slot FIFO's head slot, a register placed beside the SRAM's pins, so
+the shortest path into a write pin is one flop's clock-to-output and a few um of wire. At FF
+that is about 29 ps for an LVT ``SDFHx1`` at a light load, or 27 ps after the 5% derate. The
+pin needs 50 ps of hold after its clock and the hold uncertainty is 10 ps, so the write clock
+must lead the flops by at least 50 + 10 - 27 = 33 ps. The other 17 ps cover a hung clock pin
+that lands off its target, which the tree stage keeps within about 10 ps. Write setup is then
+the period less the 50 ps lead, the pin's 50 ps setup and 30 ps of uncertainty, about 810 ps
+from the address flops and about 560 ps after the partitions' ``burst_*`` outputs.
+
+The first plan took the write clocks 100 ps early and read the write address straight from
+the slot FIFO's 32-entry head multiplexer in the strip, and those paths missed setup by 59 ps
+in the routed block. The head is now registered in the slot FIFO, and the copies beside the
+SRAMs take the same next value, so a write still lands in the cycle of its burst.
 
 The rck trees and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -960,7 +971,7 @@ Core-clock budgets count from the mean clock arrival at our registers. Every inp
      - about 600 ps for the wire and select after 240 ps of derated clock-to-output
    * - ``burst_*`` to SRAM write pins
      - valid 250 ps after the mean clock at the partition
-     - about 560 ps, with the write clock 100 ps early
+     - about 560 ps, with the write clock 50 ps early
 
 The SRAM figures rest on the kit's typical-only Liberty model of ``fakeregfile_128x64``
 (218 ps clock-to-output) and are estimates.

@@ -37,12 +37,13 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 
 # Stages after synthesis, in order
 TOP_STAGES = 2_1_floorplan 2_2_pdn 3_1_scan 3_2_place \
-  4_1_cts 4_2_repair 5_1_global_route 5_2_detail_route \
+  4_1_cts 4_2_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route \
   5_3_eco_hold_list 5_4_eco_func_ss 5_5_eco_func_ff 5_6_eco_shift_ff 5_7_eco_shift_ss \
   6_1_fill 6_final
 TOP_COMMON = flow/rdp_top/setup.tcl flow/common/kit.tcl flow/sdc/rdp_top.sdc /opt/signoff/sdc.tcl \
   $(TOP_PC_LEF) $(TOP_PC_LIB) $(TOP_PC_FAST_LIB)
 TOP_ECO_INPUTS = flow/rdp_top/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
+TOP_STAGE_INPUTS_4_3_shift_hold = flow/common/kit_ungated.tcl
 TOP_STAGE_INPUTS_5_3_eco_hold_list = $(TOP_ECO_INPUTS)
 TOP_STAGE_INPUTS_5_4_eco_func_ss = $(TOP_ECO_INPUTS)
 TOP_STAGE_INPUTS_5_5_eco_func_ff = $(TOP_ECO_INPUTS)
@@ -54,7 +55,7 @@ TOP_STAGE_INPUTS_5_7_eco_shift_ss = $(TOP_ECO_INPUTS)
 top-synth: $(TOP_SYNTH_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN_ODB)
 top-place: $(TOP_PLACED_ODB)
-top-cts: $(TOP_BUILD)/4_2_repair.odb $(TOP_BUILD)/reports/4_cts_SS.rpt $(TOP_BUILD)/reports/4_cts_FF.rpt
+top-cts: $(TOP_BUILD)/4_3_shift_hold.odb $(TOP_BUILD)/reports/4_cts_SS.rpt $(TOP_BUILD)/reports/4_cts_FF.rpt
 top-route: $(TOP_BUILD)/5_2_detail_route.odb
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final_SS.rpt $(TOP_BUILD)/reports/6_final_FF.rpt
 
@@ -143,3 +144,10 @@ top-congestion: $(TOP_PLACED_ODB)
 	REPO_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_OUT) TOP_INPUT=$(TOP_PLACED_ODB) \
 	  TOP_PC_LEF=$(abspath $(TOP_PC_LEF)) TOP_PC_LIB=$(abspath $(TOP_PC_LIB)) \
 	  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(TOP_LOG)/congestion.log flow/rdp_top/congestion.tcl > /dev/null
+
+# Feed points of the sign-off configuration's [power] table, from the grid's straps
+.PHONY: top-power-sources
+top-power-sources: $(TOP_BUILD)/2_2_pdn.odb
+	REPO_ROOT=$(TOP_ROOT) TOP_INPUT=$(TOP_OUT)/2_2_pdn.odb TOP_SOURCES=$(TOP_OUT)/reports/power_sources.toml \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/rdp_top/power_sources.tcl > $(TOP_LOG)/power_sources.log
+	@cat $(TOP_LOG)/power_sources.log

@@ -31,7 +31,10 @@ add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.2 -pitch [expr {2 * 
 # straps are as wide as the deck allows (2 um) at the least spacing of long
 # edges (1 um). Record 13's 1.2 and 1.6 um straps at 5.4 and 10.8 um read 25 mV
 # of drop in a grid probe of its placement, these 15 mV.
-add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+# The M8 pattern starts at the die's edge, so that the port strip below the
+# partitions has a VSS strap (0 to 2 um) and a VDD strap (3 to 5 um) over its
+# M5 straps, which end 0.6 um short of the partitions (below).
+add_pdn_stripe -grid block -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset -0.08
 add_pdn_stripe -grid block -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
@@ -76,7 +79,114 @@ foreach inst [$block getInsts] {
   add_pdn_connect -grid sram_$name -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 }
 
+# Strap ends at the partition pins
+# The partitions' north and south pins are M5 stubs at their edges. A grid M5
+# strap that ends in line with such a pin (107 of a partition's 717) leaves
+# the pin reachable only through the strap's end, and the router stalled at
+# about 420 markers there (record 16). So the grid keeps M3 to M5 out of a
+# 0.6 um zone beside each partition edge, where a wire can come in on M4 and
+# drop onto the pin. The rails under a zone are fed from the straps on either
+# side. The zones are routing obstructions while pdngen runs, so that it ends
+# the straps and sets their via stacks outside them.
+set clearance [expr {round(0.6 * $dbu)}]
+set zones {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rdp_pc"} continue
+  set box [$inst getBBox]
+  lappend zones [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $clearance}]]
+  lappend zones [list [$box xMin] [expr {[$box yMin] - $clearance}] [$box xMax] [$box yMin]]
+}
+set tech [[ord::get_db] getTech]
+set zone_obstructions {}
+foreach zone $zones {
+  foreach layer {M3 M4 M5} {
+    lappend zone_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$zone]
+  }
+}
+
 pdngen
+
+foreach obstruction $zone_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+proc box_layers {box} {
+  if {![$box isVia]} {
+    return [[$box getTechLayer] getName]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
+}
+set in_zone 0
+foreach rail {VDD VSS} {
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {[lsearch -regexp [box_layers $box] {^M[345]$}] < 0} continue
+      foreach zone $zones {
+        if {[overlaps $box {*}$zone]} {
+          incr in_zone
+          break
+        }
+      }
+    }
+  }
+}
+if {$in_zone > 0} {
+  error "pdn: $in_zone supply shapes on M3 to M5 inside the zones beside the partition pins"
+}
+
+# Stacks over the partitions' arrays
+# Where an M8 strap crosses a partition edge, the partition's M7 straps and
+# their M7-M8 arrays (cuts at 78 nm) run on under the same strap as the
+# grid's M5-M8 stacks (cuts at 80 nm). Two V7 arrays of different pitch
+# that overlap break the V7 spacing and width rules (record 16), so such a
+# stack is removed whole; its M5 strap is fed at its other crossings.
+set partition_arrays {}
+set stacks {}
+foreach rail {VDD VSS} {
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach box [$swire getWires] {
+      if {[box_layers $box] ne {M7 M8}} continue
+      if {[$box getDX] > round(0.3 * $dbu)} {
+        lappend partition_arrays $box
+      } else {
+        lappend stacks [list $swire $box]
+      }
+    }
+  }
+}
+set margin [expr {round(0.1 * $dbu)}]
+set removed_stacks 0
+foreach stack $stacks {
+  lassign $stack swire top
+  set conflict 0
+  foreach array $partition_arrays {
+    if {[overlaps $array [expr {[$top xMin] - $margin}] [expr {[$top yMin] - $margin}] \
+          [expr {[$top xMax] + $margin}] [expr {[$top yMax] + $margin}]]} {
+      set conflict 1
+      break
+    }
+  }
+  if {!$conflict} continue
+  set x1 [$top xMin]
+  set x2 [$top xMax]
+  set y1 [$top yMin]
+  set y2 [$top yMax]
+  foreach box [$swire getWires] {
+    if {![$box isVia] || [$box getDX] > round(0.3 * $dbu)} continue
+    if {[lsearch -exact {{M5 M6} {M6 M7} {M7 M8}} [box_layers $box]] < 0} continue
+    if {[overlaps $box $x1 $y1 $x2 $y2]} {
+      odb::dbSBox_destroy $box
+    }
+  }
+  incr removed_stacks
+}
+puts "pdn: $removed_stacks grid stacks removed over the partitions' M7-M8 arrays"
 
 # Strap ends snap to the crossing layer's tracks, a few nm past the die edge
 # on M8 and M9. Those ends are cut back to the die.
@@ -149,43 +259,5 @@ foreach net [$block getNets] {
 if {$overlaps > 0} {
   error "pdn: $overlaps supply shapes on M7 stand on NoC tracks"
 }
-
-# Feed points under the bumps
-# The die above has a bump every 40 um in both directions, VDD and VSS in
-# alternate rows, each bump a 16 um pad. Each rail is fed at points on its
-# M9 straps under its pads, 2 um apart along the strap across the pad's
-# height, written out for the sign-off configuration.
-set bump_pitch 40.0
-set pad_half 8.0
-set strap_x {VDD {} VSS {}}
-foreach rail {VDD VSS} {
-  foreach swire [[$block findNet $rail] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend strap_x $rail [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    }
-  }
-}
-set sources [open $::env(TOP_BUILD)/reports/power_sources.toml w]
-puts $sources "# Generated by flow/rdp_top/2_2_pdn.tcl from the placed straps"
-puts $sources "\[power\]"
-foreach rail {VDD VSS} row_start {0 1} {
-  set points {}
-  for {set row $row_start} {($row + 0.5) * $bump_pitch < $die_height} {incr row 2} {
-    set bump_y [expr {($row + 0.5) * $bump_pitch}]
-    for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
-      set bump_x [expr {($column + 0.5) * $bump_pitch}]
-      foreach x [lsort -unique -real [dict get $strap_x $rail]] {
-        if {abs($x - $bump_x) > $pad_half} continue
-        foreach dy {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
-          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$bump_y + $dy}]]
-        }
-      }
-    }
-  }
-  puts $sources "sources.$rail = \[[join $points {, }]\]"
-  puts "pdn: [llength $points] feed points on $rail"
-}
-close $sources
 
 write_db $::env(TOP_OUTPUT)

@@ -32,6 +32,9 @@ foreach bterm [$block getBTerms] {
   set pin_box [[lindex $loads 0] getBBox]
   $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] / 2}]
   $buffer setPlacementStatus PLACED
+  # global_connect passes over dont-touch cells, so the supplies go on first
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
   $buffered setDoNotTouch 1
@@ -160,7 +163,10 @@ repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 
 # Repair and legal placement
+# The slot FIFOs' pointers and the write addresses fan out to hundreds of
+# pins, so the flow caps fanout well below the library's limit.
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

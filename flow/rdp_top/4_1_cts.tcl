@@ -211,25 +211,13 @@ foreach flop $all_flops {
   }
 }
 
-# The order-queue entries' status gates are set 50 ps later than the other
-# flops. Their enables and the status registers' data come from the slot
-# FIFOs' marks across the band and missed setup by about 95 ps after the
-# tree, while every path from the status registers had 260 ps to spare.
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
-set late_gates {}
-dict for {name flops} $gate_flops {
-  if {[regexp {u_order_queue\.g_entry.*\.u_status_gate\.} [string map {\\ {}} $name]]} {
-    dict set late_gates $name 50.0
-  }
-}
-puts "cts: [dict size $late_gates] order-queue status gates set 50 ps late"
 for {set round 0} {$round < 4} {incr round} {
   set target [mean_arrival $ungated]
   set added 0
   dict for {name flops} $gate_flops {
     if {[llength $flops] == 0} continue
-    set late [expr {[dict exists $late_gates $name] ? [dict get $late_gates $name] : 0.0}]
-    set ahead [expr {$target + $late - [mean_arrival $flops]}]
+    set ahead [expr {$target - [mean_arrival $flops]}]
     if {$ahead < 12.0} continue
     set clock_pin [[$block findInst $name] findITerm CLK]
     for {set count 0} {$count < max(1, round($ahead / 25.0))} {incr count} {
@@ -436,8 +424,9 @@ puts [format "cts: partition core_clk insertion %.1f ps" $insertion]
 
 # Hung clock pins
 # SRAM read clocks land on the flops' mean, so a read and its port register
-# see one edge. Write clocks land 100 ps early, which turns the SRAM's write
-# hold into margin against the short paths from the partitions. A partition
+# see one edge. Write clocks land 50 ps early, what the SRAM's 50 ps write
+# hold needs against the address flops beside it at FF (specification,
+# Clocks). A partition
 # pin lands early by its own insertion, so that its flops meet the top's.
 # A BUFx4 in front of each pin takes about 25 ps, the first guess for the
 # buffer's own delay.
@@ -446,7 +435,7 @@ set hung_buffers {}
 foreach iterm $hung {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
-  set offset [dict get [list rclk 0.0 wclk -100.0 core_clk [expr {-$insertion}]] $pin]
+  set offset [dict get [list rclk 0.0 wclk -50.0 core_clk [expr {-$insertion}]] $pin]
   set target [expr {$flop_mean + $offset}]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -22,6 +22,7 @@ report_worst_slack -min
 # the SRAM address pins, and repair there is slow at this size.
 # Slew and capacitance keep a margin, since at extraction long nets behind
 # small drivers came out up to 60 ps over the 320 ps limit (record 13).
+set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 25 -verbose
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose

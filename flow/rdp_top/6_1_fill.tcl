@@ -17,24 +17,10 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# Supply pins of kept cells
-# global_connect passes over dont-touch instances, so the port buffers, kept
-# from repair, get their supply pins here, with the flag lifted meanwhile.
+# Every supply pin must be on its net, the port buffers' too, which
+# 3_2_place connects since global_connect passes over dont-touch cells
 set block [ord::get_db_block]
 set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
-set connected 0
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {[$iterm getNet] ne "NULL" || ![dict exists $supply_nets $type]} continue
-    $inst setDoNotTouch 0
-    $iterm connect [dict get $supply_nets $type]
-    $inst setDoNotTouch 1
-    incr connected
-  }
-}
-puts "fill: $connected supply pins of dont-touch cells connected"
 set open_supply 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -174,6 +174,10 @@ if {$::env(TOP_ECO_SETUP)} {
       break
     }
   }
+  # After replace_cell the worst-slack summary can keep a required time of zero on an endpoint
+  # whose paths were rebuilt, and then reads minus its arrival (-588 ps where the paths and a
+  # fresh session read -58.7). Required times are brought up to date in full before each summary.
+  sta::find_requireds
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -240,6 +244,7 @@ for {set round 1} {$::env(TOP_ECO_HOLD) && $round <= 16} {incr round} {
   }
 }
 puts "vt_eco: $mode $corner: [dict size $swapped] cells swapped in all, $held for hold"
+sta::find_requireds
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 3 -format end

@@ -139,9 +139,8 @@ set_output_delay {*}$core -max $scan_output_budget $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # A partition's chains start and end on its rck registers as well as on its
-# core ones, so in func its scan ports meet rck. scan_en is 0 there and no
-# data passes, but the paths keep a bound of one core period, as the other
-# asynchronous ports do, instead of a relation between unrelated periods.
+# core ones, so in func its scan ports meet rck. The outputs keep a bound of
+# one core period, as the other asynchronous ports do.
 if {$mode eq "func"} {
   set partition_scan_inputs {}
   set partition_scan_outputs {}
@@ -150,9 +149,9 @@ if {$mode eq "func"} {
     lappend partition_scan_outputs [get_ports "scan_out\[$bit\]"]
   }
   set word_clocks [get_clocks {rck0 rck1 rck2 rck3}]
-  set_max_delay 941.2 -ignore_clock_latency -from $partition_scan_inputs -to $word_clocks
-  # No data passes in func, so no hold check.
-  set_false_path -hold -from $partition_scan_inputs -to $word_clocks
+  # In func scan_en is held at 0, so no scan flop of a partition's rck chains
+  # samples its scan input and these paths carry no data.
+  set_false_path -from $partition_scan_inputs -to $word_clocks
   set_max_delay 941.2 -ignore_clock_latency -from $word_clocks -to $partition_scan_outputs
   # No data passes in func, so no hold check.
   set_false_path -hold -from $word_clocks -to $partition_scan_outputs

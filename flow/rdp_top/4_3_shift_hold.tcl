@@ -1,0 +1,36 @@
+# Hold repair of the scan hops in the shift mode, at SS and FF
+# The functional repair leaves hops from a flop's QN straight to the next SI
+# with a few ps of hold, and routing took 8 of them to -5.5 ps at FF (record
+# 16), where no cell on the hop has a slower twin for the routed ECO. So the
+# hops get their hold buffers here, before routing, with the margin below.
+
+set ::clock_tree_built 1
+set ::env(PC_CORNERS) {SS FF}
+set ::env(SIGNOFF_MODE) shift
+set ::env(KIT_UNGATED_DIR) [file join [file dirname $::env(TOP_OUTPUT)] kit_ungated]
+source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
+set_wire_rc -clock -layer M5
+set_dont_touch [get_cells clock_*]
+
+estimate_parasitics -placement
+report_worst_slack -min
+
+# Only the scan hops are repaired here. The functional data pins were
+# repaired in 4_2_repair with its own margin, and in shift they see the same
+# tree, so this session leaves their hold to that stage.
+set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $data_pins
+puts "shift hold: [llength $data_pins] data pins left to the functional repair"
+
+unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 5 -verbose
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns
+
+write_db $::env(TOP_OUTPUT)

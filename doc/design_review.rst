@@ -240,3 +240,142 @@ been made yet are marked as planned.
        2 um wide at a 6 um pitch.
      - run 16: sign-off ``ir`` (the north rows read 12.1 mV; the limit is still missed in the
        port strip and at the east SRAMs, record 16)
+
+Review of the registered slot FIFO head
+---------------------------------------
+
+The slot FIFO's head used to be ``entry[read_pointer]``, read through a 32-entry multiplexer.
+It is now a register loaded from ``head_next``, the value that entry will hold after the
+cycle's pushes and pop, and each of a bank's four SRAMs gets its own copy of the head slot as
+its write address. The same change takes the SRAM write clocks 50 ps early instead of 100 ps,
+and it turns the func-mode paths from the partitions' ``scan_in`` ports to ``rck0`` to ``rck3``
+into false paths. Cases H1 to H9 were worked against the RTL in the working tree, the
+synthesis netlist of run 17 (``build/topflow17/1_synth.v``, the only stage of that run that
+was finished) and the routed block of run 16 at FF.
+
+The testbench and the proof of H1 are in ``tests/cases/slot_fifo_head/`` and are run with
+``tests/cases/slot_fifo_head/run.sh [CYCLES [SEED]]`` from the repository root (default
+200,000 cycles, seed 1, about 3.5 minutes). The testbench runs the new FIFO in lockstep with
+the old one (``rdp_slot_fifo_reference.sv``, kept unchanged apart from its name) and a bank
+fed from ``head_next`` beside a memory written at the old head. The proof is a k-induction
+(``sby``, depth 6, yices) that ``head`` equals ``entry[read_pointer]`` after every edge with
+``scan_en`` low, from any state. The script passes only when the design passes both and each
+planted fault fails. The planted faults are a ``head_next`` without the push bypass (the first
+form of the change), a read target that ignores reset, one that ignores the pop, a bypass from
+the wrong lane, and one stuck address copy (which only the simulation can see). Every fault
+failed both checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Case
+     - Failing case or question
+     - Severity
+     - Outcome
+     - Covered by
+   * - H1
+     - Does ``head`` differ from the old ``entry[read_pointer]`` in any cycle? The directed
+       cases were: reset with four pushes in each reset cycle, release with two pushes, pop
+       and push behind the head with one entry, a full FIFO and then a 33rd entry over the
+       head, a full FIFO with a pop and a push to the popped entry, a blocked flush of 32
+       entries with pushes behind it, a pop with the FIFO empty, alone and with a push, and
+       a reset in the middle of pushes. Random phases followed, with a core reset every
+       1,500 cycles on average.
+     - none
+     - No difference, X included, in any cycle after an edge with ``scan_en`` low. Count and
+       empty match as well, and every bank write lands at the old head's slot in its own
+       cycle. Seed 11 ran 2,000,076 cycles (1,301 resets, 116,939 bypassed pushes, 127,461
+       pushes past a full FIFO, 21,712 pushes to the popped entry, 4,385 pops with the FIFO
+       empty), and seed 13 ran 1,000,076 cycles, both with no mismatch. The proof passes.
+     - ``tests/cases/slot_fifo_head/run.sh``
+   * - H2
+     - With ``scan_en`` high the RTL clock gates pass every edge, so every entry loads its
+       lane's value. Two entries are held, and ``scan_en`` is raised for one cycle with no
+       push. The old head reads ``0000`` at once, while the new one keeps ``19fb`` for that
+       cycle and agrees again from the next.
+     - none
+     - This is accepted, because the functional mode holds ``scan_en`` at 0 and in the
+       netlist ``scan_en`` shifts the chains, the head included. Seed 12 ran 2,000,076
+       cycles with 1 to 8 cycle pulses of ``scan_en``. It found no mismatch in the 1,996,888
+       cycles after edges with ``scan_en`` low, and 1,685 differences in the 3,188 cycles
+       that follow edges with it high. Without that condition the proof fails on a trace
+       with ``scan_en`` at 1.
+     - ``run.sh``, the run with scan pulses
+   * - H3
+     - The four address copies of a bank do not survive synthesis. In run 17's netlist the
+       ``waddr_in`` pins of all four SRAMs of each bank share seven nets, driven through
+       ``INVx1`` cells by six flops named ``g_sram[1].write_address[5:0]`` and by the FIFO's
+       own ``head[6]``. That makes 7 flops a bank where 28 were meant. ``(* keep *)`` on the
+       variable does not reach the flop cells, so ``opt_merge`` merges the identical flops.
+       ``synth -flatten`` of ``rdp_reorder_bank`` alone gives the same 7 flops. With
+       ``(* keep *)`` on the ``always_ff`` instead it keeps 28. Nothing in the placement
+       stage puts a copy beside its SRAM either.
+     - medium
+     - Open. The specification's hold derivation assumes one flop beside each SRAM's pins,
+       but one flop per bit now drives a bank's four SRAMs across four slice columns. The
+       keep belongs on the process, and placement needs a rule or a check of each copy's
+       distance to its SRAM. The flow's own synthesis of the fix has not been run.
+     - count of copy flops in ``1_synth.v`` (planned)
+   * - H4
+     - The 50 ps write-clock lead does not cover the shortest write paths. In run 16 at FF
+       (flat, func), the write clocks landed -77.4 to +19.1 ps from the flops' mean of
+       286.1 ps against the planned -100 ps, and ``4_1_cts`` delays only pins that land
+       early. The shortest paths run from the partitions' ``burst_data`` flops, not from the
+       address flops. The worst is ``u_pc1`` ``burst_data[16]`` to bank 1 SRAM 0
+       ``wdata_in[16]``, with -1.1 ps of hold slack even with two hold buffers already in
+       it (launch clock 246.7 ps, SRAM clock 305.2 ps). 177 of the 1,024 ``wdata_in`` pins
+       have less than 50 ps of hold slack and 600 have less than 75 ps. So do 2 of the 16
+       ``wen_in`` pins.
+     - high
+     - Open. If the clocks land as in run 16, moving them 50 ps later leaves about 177 data
+       pins missing hold by up to about 51 ps, to be padded in the strip. This is a first
+       estimate, the run-16 slack less 50 ps. The 17 ps allowed for a pin off its target is
+       far below the 119 ps that run 16 shows. The lead must be derived from the partition
+       paths and the measured landing spread, or the tree stage must also correct pins that
+       land late. Run 17 must be checked at FF.
+     - flat FF hold at the SRAM write pins on the routed run 17
+   * - H5
+     - The write enable still passes through ``rdp_pc_control``'s gates from
+       ``burst_valid``, ``blocked``, the count and ``head[14]``. In run 16 the shortest
+       enable path started at a FIFO entry flop and went through the head multiplexer (six
+       gates, 14.8 ps of hold slack at FF with the 100 ps lead). ``head[14]`` is now a flop
+       one or two gates from the pin.
+     - low
+     - Open. The shortest enable path loses most of the multiplexer while the lead loses
+       50 ps, so the 16 ``wen_in`` pins will need hold repair. This has not been timed.
+     - flat FF hold on run 17
+   * - H6
+     - Does the path into the head register and the copies meet setup? ``head_next``
+       depends on ``pop``, so it starts at ``burst_valid`` (valid 250 ps after the clock).
+       It then passes the pop gate, the ``read_target`` add, the 32-entry multiplexer and
+       the bypass before the wire to copies across the band.
+     - question
+     - Not checked. The specification's 810 ps counts from the address flops, not into
+       them, and run 17 was not yet placed.
+     - setup at SS into the copies on run 17
+   * - H7
+     - Does the func-mode false path from ``scan_in[31:0]`` to the word clocks hide a real
+       path? In run 16's netlists each of these ports passes one buffer at the top and one
+       or two in the partition, and then reaches only the SI pin of its chain's first flop.
+       Five of each partition's eight chains start on rck registers. With ``scan_en`` at 0
+       the SI pin is never selected. In shift the same paths keep their 4,000 ps budgets at
+       ``scan_clk``.
+     - none
+     - No hidden path was found. The exception retires record 16's failing row "func-mode
+       scan inputs -252.8 ps (24)" at SS, which carries no data in func.
+     - ``signoff`` timing in mode ``shift``
+   * - H8
+     - Can an X after reset reach a control output? ``head`` and the address copies hold X
+       until the first push, as the old head did. ``wen_in`` stays 0 because the
+       pseudo-channel is blocked after reset and the FIFO is empty.
+     - none
+     - ``check_four_state.py`` on the changed RTL gives ``FOUR-STATE PASS``.
+     - ``make check-four-state``
+   * - H9
+     - Do the Murphi models need rerunning? They would if the change moved the cycle in
+       which a slot becomes FULL or changed how the head window forwards a burst write.
+     - none
+     - No. The head, the marks taken from it and the SRAM write address are the same in
+       every cycle (H1). ``make model`` was not run in this review.
+     - H1

@@ -1,0 +1,8 @@
+// Latch and AND clock gate with the function of ICGx1_ASAP7_75t_R, for the proof only
+module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule

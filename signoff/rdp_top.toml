@@ -130,7 +130,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's twelve chains are stitched after synthesis onto the scan ports that the RTL declares"
 
-# Feed points on the M9 straps under the die's power bumps, as written by flow/rdp_top/2_2_pdn.tcl
+# Feed points on the M9 straps under the die's power bumps, as written by flow/rdp_top/power_sources.tcl
+# (make top-power-sources) for the bump map of the integration notes
 [power]
-sources.VDD = [["M9", 16.000, 13.000], ["M9", 16.000, 15.000], ["M9", 16.000, 17.000], ["M9", 16.000, 19.000], ["M9", 16.000, 21.000], ["M9", 16.000, 23.000], ["M9", 16.000, 25.000], ["M9", 16.000, 27.000], ["M9", 22.000, 13.000], ["M9", 22.000, 15.000], ["M9", 22.000, 17.000], ["M9", 22.000, 19.000], ["M9", 22.000, 21.000], ["M9", 22.000, 23.000], ["M9", 22.000, 25.000], ["M9", 22.000, 27.000], ["M9", 28.000, 13.000], ["M9", 28.000, 15.000], ["M9", 28.000, 17.000], ["M9", 28.000, 19.000], ["M9", 28.000, 21.000], ["M9", 28.000, 23.000], ["M9", 28.000, 25.000], ["M9", 28.000, 27.000], ["M9", 52.000, 13.000], ["M9", 52.000, 15.000], ["M9", 52.000, 17.000], ["M9", 52.000, 19.000], ["M9", 52.000, 21.000], ["M9", 52.000, 23.000], ["M9", 52.000, 25.000], ["M9", 52.000, 27.000], ["M9", 58.000, 13.000], ["M9", 58.000, 15.000], ["M9", 58.000, 17.000], ["M9", 58.000, 19.000], ["M9", 58.000, 21.000], ["M9", 58.000, 23.000], ["M9", 58.000, 25.000], ["M9", 58.000, 27.000], ["M9", 64.000, 13.000], ["M9", 64.000, 15.000], ["M9", 64.000, 17.000], ["M9", 64.000, 19.000], ["M9", 64.000, 21.000], ["M9", 64.000, 23.000], ["M9", 64.000, 25.000], ["M9", 64.000, 27.000], ["M9", 94.000, 13.000], ["M9", 94.000, 15.000], ["M9", 94.000, 17.000], ["M9", 94.000, 19.000], ["M9", 94.000, 21.000], ["M9", 94.000, 23.000], ["M9", 94.000, 25.000], ["M9", 94.000, 27.000], ["M9", 100.000, 13.000], ["M9", 100.000, 15.000], ["M9", 100.000, 17.000], ["M9", 100.000, 19.000], ["M9", 100.000, 21.000], ["M9", 100.000, 23.000], ["M9", 100.000, 25.000], ["M9", 100.000, 27.000], ["M9", 106.000, 13.000], ["M9", 106.000, 15.000], ["M9", 106.000, 17.000], ["M9", 106.000, 19.000], ["M9", 106.000, 21.000], ["M9", 106.000, 23.000], ["M9", 106.000, 25.000], ["M9", 106.000, 27.000], ["M9", 136.000, 13.000], ["M9", 136.000, 15.000], ["M9", 136.000, 17.000], ["M9", 136.000, 19.000], ["M9", 136.000, 21.000], ["M9", 136.000, 23.000], ["M9", 136.000, 25.000], ["M9", 136.000, 27.000], ["M9", 142.000, 13.000], ["M9", 142.000, 15.000], ["M9", 142.000, 17.000], ["M9", 142.000, 19.000], ["M9", 142.000, 21.000], ["M9", 142.000, 23.000], ["M9", 142.000, 25.000], ["M9", 142.000, 27.000], ["M9", 148.000, 13.000], ["M9", 148.000, 15.000], ["M9", 148.000, 17.000], ["M9", 148.000, 19.000], ["M9", 148.000, 21.000], ["M9", 148.000, 23.000], ["M9", 148.000, 25.000], ["M9", 148.000, 27.000], ["M9", 172.000, 13.000], ["M9", 172.000, 15.000], ["M9", 172.000, 17.000], ["M9", 172.000, 19.000], ["M9", 172.000, 21.000], ["M9", 172.000, 23.000], ["M9", 172.000, 25.000], ["M9", 172.000, 27.000], ["M9", 178.000, 13.000], ["M9", 178.000, 15.000], ["M9", 178.000, 17.000], ["M9", 178.000, 19.000], ["M9", 178.000, 21.000], ["M9", 178.000, 23.000], ["M9", 178.000, 25.000], ["M9", 178.000, 27.000], ["M9", 184.000, 13.000], ["M9", 184.000, 15.000], ["M9", 184.000, 17.000], ["M9", 184.000, 19.000], ["M9", 184.000, 21.000], ["M9", 184.000, 23.000], ["M9", 184.000, 25.000], ["M9", 184.000, 27.000], ["M9", 214.000, 13.000], ["M9", 214.000, 15.000], ["M9", 214.000, 17.000], ["M9", 214.000, 19.000], ["M9", 214.000, 21.000], ["M9", 214.000, 23.000], ["M9", 214.000, 25.000], ["M9", 214.000, 27.000], ["M9", 220.000, 13.000], ["M9", 220.000, 15.000], ["M9", 220.000, 17.000], ["M9", 220.000, 19.000], ["M9", 220.000, 21.000], ["M9", 220.000, 23.000], ["M9", 220.000, 25.000], ["M9", 220.000, 27.000], ["M9", 16.000, 93.000], ["M9", 16.000, 95.000], ["M9", 16.000, 97.000], ["M9", 16.000, 99.000], ["M9", 16.000, 101.000], ["M9", 16.000, 103.000], ["M9", 16.000, 105.000], ["M9", 16.000, 107.000], ["M9", 22.000, 93.000], ["M9", 22.000, 95.000], ["M9", 22.000, 97.000], ["M9", 22.000, 99.000], ["M9", 22.000, 101.000], ["M9", 22.000, 103.000], ["M9", 22.000, 105.000], ["M9", 22.000, 107.000], ["M9", 28.000, 93.000], ["M9", 28.000, 95.000], ["M9", 28.000, 97.000], ["M9", 28.000, 99.000], ["M9", 28.000, 101.000], ["M9", 28.000, 103.000], ["M9", 28.000, 105.000], ["M9", 28.000, 107.000], ["M9", 52.000, 93.000], ["M9", 52.000, 95.000], ["M9", 52.000, 97.000], ["M9", 52.000, 99.000], ["M9", 52.000, 101.000], ["M9", 52.000, 103.000], ["M9", 52.000, 105.000], ["M9", 52.000, 107.000], ["M9", 58.000, 93.000], ["M9", 58.000, 95.000], ["M9", 58.000, 97.000], ["M9", 58.000, 99.000], ["M9", 58.000, 101.000], ["M9", 58.000, 103.000], ["M9", 58.000, 105.000], ["M9", 58.000, 107.000], ["M9", 64.000, 93.000], ["M9", 64.000, 95.000], ["M9", 64.000, 97.000], ["M9", 64.000, 99.000], ["M9", 64.000, 101.000], ["M9", 64.000, 103.000], ["M9", 64.000, 105.000], ["M9", 64.000, 107.000], ["M9", 94.000, 93.000], ["M9", 94.000, 95.000], ["M9", 94.000, 97.000], ["M9", 94.000, 99.000], ["M9", 94.000, 101.000], ["M9", 94.000, 103.000], ["M9", 94.000, 105.000], ["M9", 94.000, 107.000], ["M9", 100.000, 93.000], ["M9", 100.000, 95.000], ["M9", 100.000, 97.000], ["M9", 100.000, 99.000], ["M9", 100.000, 101.000], ["M9", 100.000, 103.000], ["M9", 100.000, 105.000], ["M9", 100.000, 107.000], ["M9", 106.000, 93.000], ["M9", 106.000, 95.000], ["M9", 106.000, 97.000], ["M9", 106.000, 99.000], ["M9", 106.000, 101.000], ["M9", 106.000, 103.000], ["M9", 106.000, 105.000], ["M9", 106.000, 107.000], ["M9", 136.000, 93.000], ["M9", 136.000, 95.000], ["M9", 136.000, 97.000], ["M9", 136.000, 99.000], ["M9", 136.000, 101.000], ["M9", 136.000, 103.000], ["M9", 136.000, 105.000], ["M9", 136.000, 107.000], ["M9", 142.000, 93.000], ["M9", 142.000, 95.000], ["M9", 142.000, 97.000], ["M9", 142.000, 99.000], ["M9", 142.000, 101.000], ["M9", 142.000, 103.000], ["M9", 142.000, 105.000], ["M9", 142.000, 107.000], ["M9", 148.000, 93.000], ["M9", 148.000, 95.000], ["M9", 148.000, 97.000], ["M9", 148.000, 99.000], ["M9", 148.000, 101.000], ["M9", 148.000, 103.000], ["M9", 148.000, 105.000], ["M9", 148.000, 107.000], ["M9", 172.000, 93.000], ["M9", 172.000, 95.000], ["M9", 172.000, 97.000], ["M9", 172.000, 99.000], ["M9", 172.000, 101.000], ["M9", 172.000, 103.000], ["M9", 172.000, 105.000], ["M9", 172.000, 107.000], ["M9", 178.000, 93.000], ["M9", 178.000, 95.000], ["M9", 178.000, 97.000], ["M9", 178.000, 99.000], ["M9", 178.000, 101.000], ["M9", 178.000, 103.000], ["M9", 178.000, 105.000], ["M9", 178.000, 107.000], ["M9", 184.000, 93.000], ["M9", 184.000, 95.000], ["M9", 184.000, 97.000], ["M9", 184.000, 99.000], ["M9", 184.000, 101.000], ["M9", 184.000, 103.000], ["M9", 184.000, 105.000], ["M9", 184.000, 107.000], ["M9", 214.000, 93.000], ["M9", 214.000, 95.000], ["M9", 214.000, 97.000], ["M9", 214.000, 99.000], ["M9", 214.000, 101.000], ["M9", 214.000, 103.000], ["M9", 214.000, 105.000], ["M9", 214.000, 107.000], ["M9", 220.000, 93.000], ["M9", 220.000, 95.000], ["M9", 220.000, 97.000], ["M9", 220.000, 99.000], ["M9", 220.000, 101.000], ["M9", 220.000, 103.000], ["M9", 220.000, 105.000], ["M9", 220.000, 107.000], ["M9", 16.000, 173.000], ["M9", 16.000, 175.000], ["M9", 16.000, 177.000], ["M9", 16.000, 179.000], ["M9", 16.000, 181.000], ["M9", 16.000, 183.000], ["M9", 16.000, 185.000], ["M9", 16.000, 187.000], ["M9", 22.000, 173.000], ["M9", 22.000, 175.000], ["M9", 22.000, 177.000], ["M9", 22.000, 179.000], ["M9", 22.000, 181.000], ["M9", 22.000, 183.000], ["M9", 22.000, 185.000], ["M9", 22.000, 187.000], ["M9", 28.000, 173.000], ["M9", 28.000, 175.000], ["M9", 28.000, 177.000], ["M9", 28.000, 179.000], ["M9", 28.000, 181.000], ["M9", 28.000, 183.000], ["M9", 28.000, 185.000], ["M9", 28.000, 187.000], ["M9", 52.000, 173.000], ["M9", 52.000, 175.000], ["M9", 52.000, 177.000], ["M9", 52.000, 179.000], ["M9", 52.000, 181.000], ["M9", 52.000, 183.000], ["M9", 52.000, 185.000], ["M9", 52.000, 187.000], ["M9", 58.000, 173.000], ["M9", 58.000, 175.000], ["M9", 58.000, 177.000], ["M9", 58.000, 179.000], ["M9", 58.000, 181.000], ["M9", 58.000, 183.000], ["M9", 58.000, 185.000], ["M9", 58.000, 187.000], ["M9", 64.000, 173.000], ["M9", 64.000, 175.000], ["M9", 64.000, 177.000], ["M9", 64.000, 179.000], ["M9", 64.000, 181.000], ["M9", 64.000, 183.000], ["M9", 64.000, 185.000], ["M9", 64.000, 187.000], ["M9", 94.000, 173.000], ["M9", 94.000, 175.000], ["M9", 94.000, 177.000], ["M9", 94.000, 179.000], ["M9", 94.000, 181.000], ["M9", 94.000, 183.000], ["M9", 94.000, 185.000], ["M9", 94.000, 187.000], ["M9", 100.000, 173.000], ["M9", 100.000, 175.000], ["M9", 100.000, 177.000], ["M9", 100.000, 179.000], ["M9", 100.000, 181.000], ["M9", 100.000, 183.000], ["M9", 100.000, 185.000], ["M9", 100.000, 187.000], ["M9", 106.000, 173.000], ["M9", 106.000, 175.000], ["M9", 106.000, 177.000], ["M9", 106.000, 179.000], ["M9", 106.000, 181.000], ["M9", 106.000, 183.000], ["M9", 106.000, 185.000], ["M9", 106.000, 187.000], ["M9", 136.000, 173.000], ["M9", 136.000, 175.000], ["M9", 136.000, 177.000], ["M9", 136.000, 179.000], ["M9", 136.000, 181.000], ["M9", 136.000, 183.000], ["M9", 136.000, 185.000], ["M9", 136.000, 187.000], ["M9", 142.000, 173.000], ["M9", 142.000, 175.000], ["M9", 142.000, 177.000], ["M9", 142.000, 179.000], ["M9", 142.000, 181.000], ["M9", 142.000, 183.000], ["M9", 142.000, 185.000], ["M9", 142.000, 187.000], ["M9", 148.000, 173.000], ["M9", 148.000, 175.000], ["M9", 148.000, 177.000], ["M9", 148.000, 179.000], ["M9", 148.000, 181.000], ["M9", 148.000, 183.000], ["M9", 148.000, 185.000], ["M9", 148.000, 187.000], ["M9", 172.000, 173.000], ["M9", 172.000, 175.000], ["M9", 172.000, 177.000], ["M9", 172.000, 179.000], ["M9", 172.000, 181.000], ["M9", 172.000, 183.000], ["M9", 172.000, 185.000], ["M9", 172.000, 187.000], ["M9", 178.000, 173.000], ["M9", 178.000, 175.000], ["M9", 178.000, 177.000], ["M9", 178.000, 179.000], ["M9", 178.000, 181.000], ["M9", 178.000, 183.000], ["M9", 178.000, 185.000], ["M9", 178.000, 187.000], ["M9", 184.000, 173.000], ["M9", 184.000, 175.000], ["M9", 184.000, 177.000], ["M9", 184.000, 179.000], ["M9", 184.000, 181.000], ["M9", 184.000, 183.000], ["M9", 184.000, 185.000], ["M9", 184.000, 187.000], ["M9", 214.000, 173.000], ["M9", 214.000, 175.000], ["M9", 214.000, 177.000], ["M9", 214.000, 179.000], ["M9", 214.000, 181.000], ["M9", 214.000, 183.000], ["M9", 214.000, 185.000], ["M9", 214.000, 187.000], ["M9", 220.000, 173.000], ["M9", 220.000, 175.000], ["M9", 220.000, 177.000], ["M9", 220.000, 179.000], ["M9", 220.000, 181.000], ["M9", 220.000, 183.000], ["M9", 220.000, 185.000], ["M9", 220.000, 187.000]]
-sources.VSS = [["M9", 13.000, 53.000], ["M9", 13.000, 55.000], ["M9", 13.000, 57.000], ["M9", 13.000, 59.000], ["M9", 13.000, 61.000], ["M9", 13.000, 63.000], ["M9", 13.000, 65.000], ["M9", 13.000, 67.000], ["M9", 19.000, 53.000], ["M9", 19.000, 55.000], ["M9", 19.000, 57.000], ["M9", 19.000, 59.000], ["M9", 19.000, 61.000], ["M9", 19.000, 63.000], ["M9", 19.000, 65.000], ["M9", 19.000, 67.000], ["M9", 25.000, 53.000], ["M9", 25.000, 55.000], ["M9", 25.000, 57.000], ["M9", 25.000, 59.000], ["M9", 25.000, 61.000], ["M9", 25.000, 63.000], ["M9", 25.000, 65.000], ["M9", 25.000, 67.000], ["M9", 55.000, 53.000], ["M9", 55.000, 55.000], ["M9", 55.000, 57.000], ["M9", 55.000, 59.000], ["M9", 55.000, 61.000], ["M9", 55.000, 63.000], ["M9", 55.000, 65.000], ["M9", 55.000, 67.000], ["M9", 61.000, 53.000], ["M9", 61.000, 55.000], ["M9", 61.000, 57.000], ["M9", 61.000, 59.000], ["M9", 61.000, 61.000], ["M9", 61.000, 63.000], ["M9", 61.000, 65.000], ["M9", 61.000, 67.000], ["M9", 67.000, 53.000], ["M9", 67.000, 55.000], ["M9", 67.000, 57.000], ["M9", 67.000, 59.000], ["M9", 67.000, 61.000], ["M9", 67.000, 63.000], ["M9", 67.000, 65.000], ["M9", 67.000, 67.000], ["M9", 97.000, 53.000], ["M9", 97.000, 55.000], ["M9", 97.000, 57.000], ["M9", 97.000, 59.000], ["M9", 97.000, 61.000], ["M9", 97.000, 63.000], ["M9", 97.000, 65.000], ["M9", 97.000, 67.000], ["M9", 103.000, 53.000], ["M9", 103.000, 55.000], ["M9", 103.000, 57.000], ["M9", 103.000, 59.000], ["M9", 103.000, 61.000], ["M9", 103.000, 63.000], ["M9", 103.000, 65.000], ["M9", 103.000, 67.000], ["M9", 133.000, 53.000], ["M9", 133.000, 55.000], ["M9", 133.000, 57.000], ["M9", 133.000, 59.000], ["M9", 133.000, 61.000], ["M9", 133.000, 63.000], ["M9", 133.000, 65.000], ["M9", 133.000, 67.000], ["M9", 139.000, 53.000], ["M9", 139.000, 55.000], ["M9", 139.000, 57.000], ["M9", 139.000, 59.000], ["M9", 139.000, 61.000], ["M9", 139.000, 63.000], ["M9", 139.000, 65.000], ["M9", 139.000, 67.000], ["M9", 145.000, 53.000], ["M9", 145.000, 55.000], ["M9", 145.000, 57.000], ["M9", 145.000, 59.000], ["M9", 145.000, 61.000], ["M9", 145.000, 63.000], ["M9", 145.000, 65.000], ["M9", 145.000, 67.000], ["M9", 175.000, 53.000], ["M9", 175.000, 55.000], ["M9", 175.000, 57.000], ["M9", 175.000, 59.000], ["M9", 175.000, 61.000], ["M9", 175.000, 63.000], ["M9", 175.000, 65.000], ["M9", 175.000, 67.000], ["M9", 181.000, 53.000], ["M9", 181.000, 55.000], ["M9", 181.000, 57.000], ["M9", 181.000, 59.000], ["M9", 181.000, 61.000], ["M9", 181.000, 63.000], ["M9", 181.000, 65.000], ["M9", 181.000, 67.000], ["M9", 187.000, 53.000], ["M9", 187.000, 55.000], ["M9", 187.000, 57.000], ["M9", 187.000, 59.000], ["M9", 187.000, 61.000], ["M9", 187.000, 63.000], ["M9", 187.000, 65.000], ["M9", 187.000, 67.000], ["M9", 217.000, 53.000], ["M9", 217.000, 55.000], ["M9", 217.000, 57.000], ["M9", 217.000, 59.000], ["M9", 217.000, 61.000], ["M9", 217.000, 63.000], ["M9", 217.000, 65.000], ["M9", 217.000, 67.000], ["M9", 223.000, 53.000], ["M9", 223.000, 55.000], ["M9", 223.000, 57.000], ["M9", 223.000, 59.000], ["M9", 223.000, 61.000], ["M9", 223.000, 63.000], ["M9", 223.000, 65.000], ["M9", 223.000, 67.000], ["M9", 13.000, 133.000], ["M9", 13.000, 135.000], ["M9", 13.000, 137.000], ["M9", 13.000, 139.000], ["M9", 13.000, 141.000], ["M9", 13.000, 143.000], ["M9", 13.000, 145.000], ["M9", 13.000, 147.000], ["M9", 19.000, 133.000], ["M9", 19.000, 135.000], ["M9", 19.000, 137.000], ["M9", 19.000, 139.000], ["M9", 19.000, 141.000], ["M9", 19.000, 143.000], ["M9", 19.000, 145.000], ["M9", 19.000, 147.000], ["M9", 25.000, 133.000], ["M9", 25.000, 135.000], ["M9", 25.000, 137.000], ["M9", 25.000, 139.000], ["M9", 25.000, 141.000], ["M9", 25.000, 143.000], ["M9", 25.000, 145.000], ["M9", 25.000, 147.000], ["M9", 55.000, 133.000], ["M9", 55.000, 135.000], ["M9", 55.000, 137.000], ["M9", 55.000, 139.000], ["M9", 55.000, 141.000], ["M9", 55.000, 143.000], ["M9", 55.000, 145.000], ["M9", 55.000, 147.000], ["M9", 61.000, 133.000], ["M9", 61.000, 135.000], ["M9", 61.000, 137.000], ["M9", 61.000, 139.000], ["M9", 61.000, 141.000], ["M9", 61.000, 143.000], ["M9", 61.000, 145.000], ["M9", 61.000, 147.000], ["M9", 67.000, 133.000], ["M9", 67.000, 135.000], ["M9", 67.000, 137.000], ["M9", 67.000, 139.000], ["M9", 67.000, 141.000], ["M9", 67.000, 143.000], ["M9", 67.000, 145.000], ["M9", 67.000, 147.000], ["M9", 97.000, 133.000], ["M9", 97.000, 135.000], ["M9", 97.000, 137.000], ["M9", 97.000, 139.000], ["M9", 97.000, 141.000], ["M9", 97.000, 143.000], ["M9", 97.000, 145.000], ["M9", 97.000, 147.000], ["M9", 103.000, 133.000], ["M9", 103.000, 135.000], ["M9", 103.000, 137.000], ["M9", 103.000, 139.000], ["M9", 103.000, 141.000], ["M9", 103.000, 143.000], ["M9", 103.000, 145.000], ["M9", 103.000, 147.000], ["M9", 133.000, 133.000], ["M9", 133.000, 135.000], ["M9", 133.000, 137.000], ["M9", 133.000, 139.000], ["M9", 133.000, 141.000], ["M9", 133.000, 143.000], ["M9", 133.000, 145.000], ["M9", 133.000, 147.000], ["M9", 139.000, 133.000], ["M9", 139.000, 135.000], ["M9", 139.000, 137.000], ["M9", 139.000, 139.000], ["M9", 139.000, 141.000], ["M9", 139.000, 143.000], ["M9", 139.000, 145.000], ["M9", 139.000, 147.000], ["M9", 145.000, 133.000], ["M9", 145.000, 135.000], ["M9", 145.000, 137.000], ["M9", 145.000, 139.000], ["M9", 145.000, 141.000], ["M9", 145.000, 143.000], ["M9", 145.000, 145.000], ["M9", 145.000, 147.000], ["M9", 175.000, 133.000], ["M9", 175.000, 135.000], ["M9", 175.000, 137.000], ["M9", 175.000, 139.000], ["M9", 175.000, 141.000], ["M9", 175.000, 143.000], ["M9", 175.000, 145.000], ["M9", 175.000, 147.000], ["M9", 181.000, 133.000], ["M9", 181.000, 135.000], ["M9", 181.000, 137.000], ["M9", 181.000, 139.000], ["M9", 181.000, 141.000], ["M9", 181.000, 143.000], ["M9", 181.000, 145.000], ["M9", 181.000, 147.000], ["M9", 187.000, 133.000], ["M9", 187.000, 135.000], ["M9", 187.000, 137.000], ["M9", 187.000, 139.000], ["M9", 187.000, 141.000], ["M9", 187.000, 143.000], ["M9", 187.000, 145.000], ["M9", 187.000, 147.000], ["M9", 217.000, 133.000], ["M9", 217.000, 135.000], ["M9", 217.000, 137.000], ["M9", 217.000, 139.000], ["M9", 217.000, 141.000], ["M9", 217.000, 143.000], ["M9", 217.000, 145.000], ["M9", 217.000, 147.000], ["M9", 223.000, 133.000], ["M9", 223.000, 135.000], ["M9", 223.000, 137.000], ["M9", 223.000, 139.000], ["M9", 223.000, 141.000], ["M9", 223.000, 143.000], ["M9", 223.000, 145.000], ["M9", 223.000, 147.000]]
+sources.VDD = [["M9", 10.000, 8.000], ["M9", 10.000, 10.000], ["M9", 10.000, 12.000], ["M9", 10.000, 14.000], ["M9", 10.000, 16.000], ["M9", 10.000, 18.000], ["M9", 10.000, 20.000], ["M9", 10.000, 22.000], ["M9", 16.000, 8.000], ["M9", 16.000, 10.000], ["M9", 16.000, 12.000], ["M9", 16.000, 14.000], ["M9", 16.000, 16.000], ["M9", 16.000, 18.000], ["M9", 16.000, 20.000], ["M9", 16.000, 22.000], ["M9", 22.000, 8.000], ["M9", 22.000, 10.000], ["M9", 22.000, 12.000], ["M9", 22.000, 14.000], ["M9", 22.000, 16.000], ["M9", 22.000, 18.000], ["M9", 22.000, 20.000], ["M9", 22.000, 22.000], ["M9", 40.000, 8.000], ["M9", 40.000, 10.000], ["M9", 40.000, 12.000], ["M9", 40.000, 14.000], ["M9", 40.000, 16.000], ["M9", 40.000, 18.000], ["M9", 40.000, 20.000], ["M9", 40.000, 22.000], ["M9", 46.000, 8.000], ["M9", 46.000, 10.000], ["M9", 46.000, 12.000], ["M9", 46.000, 14.000], ["M9", 46.000, 16.000], ["M9", 46.000, 18.000], ["M9", 46.000, 20.000], ["M9", 46.000, 22.000], ["M9", 52.000, 8.000], ["M9", 52.000, 10.000], ["M9", 52.000, 12.000], ["M9", 52.000, 14.000], ["M9", 52.000, 16.000], ["M9", 52.000, 18.000], ["M9", 52.000, 20.000], ["M9", 52.000, 22.000], ["M9", 70.000, 8.000], ["M9", 70.000, 10.000], ["M9", 70.000, 12.000], ["M9", 70.000, 14.000], ["M9", 70.000, 16.000], ["M9", 70.000, 18.000], ["M9", 70.000, 20.000], ["M9", 70.000, 22.000], ["M9", 76.000, 8.000], ["M9", 76.000, 10.000], ["M9", 76.000, 12.000], ["M9", 76.000, 14.000], ["M9", 76.000, 16.000], ["M9", 76.000, 18.000], ["M9", 76.000, 20.000], ["M9", 76.000, 22.000], ["M9", 82.000, 8.000], ["M9", 82.000, 10.000], ["M9", 82.000, 12.000], ["M9", 82.000, 14.000], ["M9", 82.000, 16.000], ["M9", 82.000, 18.000], ["M9", 82.000, 20.000], ["M9", 82.000, 22.000], ["M9", 100.000, 8.000], ["M9", 100.000, 10.000], ["M9", 100.000, 12.000], ["M9", 100.000, 14.000], ["M9", 100.000, 16.000], ["M9", 100.000, 18.000], ["M9", 100.000, 20.000], ["M9", 100.000, 22.000], ["M9", 106.000, 8.000], ["M9", 106.000, 10.000], ["M9", 106.000, 12.000], ["M9", 106.000, 14.000], ["M9", 106.000, 16.000], ["M9", 106.000, 18.000], ["M9", 106.000, 20.000], ["M9", 106.000, 22.000], ["M9", 112.000, 8.000], ["M9", 112.000, 10.000], ["M9", 112.000, 12.000], ["M9", 112.000, 14.000], ["M9", 112.000, 16.000], ["M9", 112.000, 18.000], ["M9", 112.000, 20.000], ["M9", 112.000, 22.000], ["M9", 130.000, 8.000], ["M9", 130.000, 10.000], ["M9", 130.000, 12.000], ["M9", 130.000, 14.000], ["M9", 130.000, 16.000], ["M9", 130.000, 18.000], ["M9", 130.000, 20.000], ["M9", 130.000, 22.000], ["M9", 136.000, 8.000], ["M9", 136.000, 10.000], ["M9", 136.000, 12.000], ["M9", 136.000, 14.000], ["M9", 136.000, 16.000], ["M9", 136.000, 18.000], ["M9", 136.000, 20.000], ["M9", 136.000, 22.000], ["M9", 142.000, 8.000], ["M9", 142.000, 10.000], ["M9", 142.000, 12.000], ["M9", 142.000, 14.000], ["M9", 142.000, 16.000], ["M9", 142.000, 18.000], ["M9", 142.000, 20.000], ["M9", 142.000, 22.000], ["M9", 160.000, 8.000], ["M9", 160.000, 10.000], ["M9", 160.000, 12.000], ["M9", 160.000, 14.000], ["M9", 160.000, 16.000], ["M9", 160.000, 18.000], ["M9", 160.000, 20.000], ["M9", 160.000, 22.000], ["M9", 166.000, 8.000], ["M9", 166.000, 10.000], ["M9", 166.000, 12.000], ["M9", 166.000, 14.000], ["M9", 166.000, 16.000], ["M9", 166.000, 18.000], ["M9", 166.000, 20.000], ["M9", 166.000, 22.000], ["M9", 172.000, 8.000], ["M9", 172.000, 10.000], ["M9", 172.000, 12.000], ["M9", 172.000, 14.000], ["M9", 172.000, 16.000], ["M9", 172.000, 18.000], ["M9", 172.000, 20.000], ["M9", 172.000, 22.000], ["M9", 190.000, 8.000], ["M9", 190.000, 10.000], ["M9", 190.000, 12.000], ["M9", 190.000, 14.000], ["M9", 190.000, 16.000], ["M9", 190.000, 18.000], ["M9", 190.000, 20.000], ["M9", 190.000, 22.000], ["M9", 196.000, 8.000], ["M9", 196.000, 10.000], ["M9", 196.000, 12.000], ["M9", 196.000, 14.000], ["M9", 196.000, 16.000], ["M9", 196.000, 18.000], ["M9", 196.000, 20.000], ["M9", 196.000, 22.000], ["M9", 202.000, 8.000], ["M9", 202.000, 10.000], ["M9", 202.000, 12.000], ["M9", 202.000, 14.000], ["M9", 202.000, 16.000], ["M9", 202.000, 18.000], ["M9", 202.000, 20.000], ["M9", 202.000, 22.000], ["M9", 220.000, 8.000], ["M9", 220.000, 10.000], ["M9", 220.000, 12.000], ["M9", 220.000, 14.000], ["M9", 220.000, 16.000], ["M9", 220.000, 18.000], ["M9", 220.000, 20.000], ["M9", 220.000, 22.000], ["M9", 10.000, 68.000], ["M9", 10.000, 70.000], ["M9", 10.000, 72.000], ["M9", 10.000, 74.000], ["M9", 10.000, 76.000], ["M9", 10.000, 78.000], ["M9", 10.000, 80.000], ["M9", 10.000, 82.000], ["M9", 16.000, 68.000], ["M9", 16.000, 70.000], ["M9", 16.000, 72.000], ["M9", 16.000, 74.000], ["M9", 16.000, 76.000], ["M9", 16.000, 78.000], ["M9", 16.000, 80.000], ["M9", 16.000, 82.000], ["M9", 22.000, 68.000], ["M9", 22.000, 70.000], ["M9", 22.000, 72.000], ["M9", 22.000, 74.000], ["M9", 22.000, 76.000], ["M9", 22.000, 78.000], ["M9", 22.000, 80.000], ["M9", 22.000, 82.000], ["M9", 40.000, 68.000], ["M9", 40.000, 70.000], ["M9", 40.000, 72.000], ["M9", 40.000, 74.000], ["M9", 40.000, 76.000], ["M9", 40.000, 78.000], ["M9", 40.000, 80.000], ["M9", 40.000, 82.000], ["M9", 46.000, 68.000], ["M9", 46.000, 70.000], ["M9", 46.000, 72.000], ["M9", 46.000, 74.000], ["M9", 46.000, 76.000], ["M9", 46.000, 78.000], ["M9", 46.000, 80.000], ["M9", 46.000, 82.000], ["M9", 52.000, 68.000], ["M9", 52.000, 70.000], ["M9", 52.000, 72.000], ["M9", 52.000, 74.000], ["M9", 52.000, 76.000], ["M9", 52.000, 78.000], ["M9", 52.000, 80.000], ["M9", 52.000, 82.000], ["M9", 70.000, 68.000], ["M9", 70.000, 70.000], ["M9", 70.000, 72.000], ["M9", 70.000, 74.000], ["M9", 70.000, 76.000], ["M9", 70.000, 78.000], ["M9", 70.000, 80.000], ["M9", 70.000, 82.000], ["M9", 76.000, 68.000], ["M9", 76.000, 70.000], ["M9", 76.000, 72.000], ["M9", 76.000, 74.000], ["M9", 76.000, 76.000], ["M9", 76.000, 78.000], ["M9", 76.000, 80.000], ["M9", 76.000, 82.000], ["M9", 82.000, 68.000], ["M9", 82.000, 70.000], ["M9", 82.000, 72.000], ["M9", 82.000, 74.000], ["M9", 82.000, 76.000], ["M9", 82.000, 78.000], ["M9", 82.000, 80.000], ["M9", 82.000, 82.000], ["M9", 100.000, 68.000], ["M9", 100.000, 70.000], ["M9", 100.000, 72.000], ["M9", 100.000, 74.000], ["M9", 100.000, 76.000], ["M9", 100.000, 78.000], ["M9", 100.000, 80.000], ["M9", 100.000, 82.000], ["M9", 106.000, 68.000], ["M9", 106.000, 70.000], ["M9", 106.000, 72.000], ["M9", 106.000, 74.000], ["M9", 106.000, 76.000], ["M9", 106.000, 78.000], ["M9", 106.000, 80.000], ["M9", 106.000, 82.000], ["M9", 112.000, 68.000], ["M9", 112.000, 70.000], ["M9", 112.000, 72.000], ["M9", 112.000, 74.000], ["M9", 112.000, 76.000], ["M9", 112.000, 78.000], ["M9", 112.000, 80.000], ["M9", 112.000, 82.000], ["M9", 130.000, 68.000], ["M9", 130.000, 70.000], ["M9", 130.000, 72.000], ["M9", 130.000, 74.000], ["M9", 130.000, 76.000], ["M9", 130.000, 78.000], ["M9", 130.000, 80.000], ["M9", 130.000, 82.000], ["M9", 136.000, 68.000], ["M9", 136.000, 70.000], ["M9", 136.000, 72.000], ["M9", 136.000, 74.000], ["M9", 136.000, 76.000], ["M9", 136.000, 78.000], ["M9", 136.000, 80.000], ["M9", 136.000, 82.000], ["M9", 142.000, 68.000], ["M9", 142.000, 70.000], ["M9", 142.000, 72.000], ["M9", 142.000, 74.000], ["M9", 142.000, 76.000], ["M9", 142.000, 78.000], ["M9", 142.000, 80.000], ["M9", 142.000, 82.000], ["M9", 160.000, 68.000], ["M9", 160.000, 70.000], ["M9", 160.000, 72.000], ["M9", 160.000, 74.000], ["M9", 160.000, 76.000], ["M9", 160.000, 78.000], ["M9", 160.000, 80.000], ["M9", 160.000, 82.000], ["M9", 166.000, 68.000], ["M9", 166.000, 70.000], ["M9", 166.000, 72.000], ["M9", 166.000, 74.000], ["M9", 166.000, 76.000], ["M9", 166.000, 78.000], ["M9", 166.000, 80.000], ["M9", 166.000, 82.000], ["M9", 172.000, 68.000], ["M9", 172.000, 70.000], ["M9", 172.000, 72.000], ["M9", 172.000, 74.000], ["M9", 172.000, 76.000], ["M9", 172.000, 78.000], ["M9", 172.000, 80.000], ["M9", 172.000, 82.000], ["M9", 190.000, 68.000], ["M9", 190.000, 70.000], ["M9", 190.000, 72.000], ["M9", 190.000, 74.000], ["M9", 190.000, 76.000], ["M9", 190.000, 78.000], ["M9", 190.000, 80.000], ["M9", 190.000, 82.000], ["M9", 196.000, 68.000], ["M9", 196.000, 70.000], ["M9", 196.000, 72.000], ["M9", 196.000, 74.000], ["M9", 196.000, 76.000], ["M9", 196.000, 78.000], ["M9", 196.000, 80.000], ["M9", 196.000, 82.000], ["M9", 202.000, 68.000], ["M9", 202.000, 70.000], ["M9", 202.000, 72.000], ["M9", 202.000, 74.000], ["M9", 202.000, 76.000], ["M9", 202.000, 78.000], ["M9", 202.000, 80.000], ["M9", 202.000, 82.000], ["M9", 220.000, 68.000], ["M9", 220.000, 70.000], ["M9", 220.000, 72.000], ["M9", 220.000, 74.000], ["M9", 220.000, 76.000], ["M9", 220.000, 78.000], ["M9", 220.000, 80.000], ["M9", 220.000, 82.000], ["M9", 10.000, 128.000], ["M9", 10.000, 130.000], ["M9", 10.000, 132.000], ["M9", 10.000, 134.000], ["M9", 10.000, 136.000], ["M9", 10.000, 138.000], ["M9", 10.000, 140.000], ["M9", 10.000, 142.000], ["M9", 16.000, 128.000], ["M9", 16.000, 130.000], ["M9", 16.000, 132.000], ["M9", 16.000, 134.000], ["M9", 16.000, 136.000], ["M9", 16.000, 138.000], ["M9", 16.000, 140.000], ["M9", 16.000, 142.000], ["M9", 22.000, 128.000], ["M9", 22.000, 130.000], ["M9", 22.000, 132.000], ["M9", 22.000, 134.000], ["M9", 22.000, 136.000], ["M9", 22.000, 138.000], ["M9", 22.000, 140.000], ["M9", 22.000, 142.000], ["M9", 40.000, 128.000], ["M9", 40.000, 130.000], ["M9", 40.000, 132.000], ["M9", 40.000, 134.000], ["M9", 40.000, 136.000], ["M9", 40.000, 138.000], ["M9", 40.000, 140.000], ["M9", 40.000, 142.000], ["M9", 46.000, 128.000], ["M9", 46.000, 130.000], ["M9", 46.000, 132.000], ["M9", 46.000, 134.000], ["M9", 46.000, 136.000], ["M9", 46.000, 138.000], ["M9", 46.000, 140.000], ["M9", 46.000, 142.000], ["M9", 52.000, 128.000], ["M9", 52.000, 130.000], ["M9", 52.000, 132.000], ["M9", 52.000, 134.000], ["M9", 52.000, 136.000], ["M9", 52.000, 138.000], ["M9", 52.000, 140.000], ["M9", 52.000, 142.000], ["M9", 70.000, 128.000], ["M9", 70.000, 130.000], ["M9", 70.000, 132.000], ["M9", 70.000, 134.000], ["M9", 70.000, 136.000], ["M9", 70.000, 138.000], ["M9", 70.000, 140.000], ["M9", 70.000, 142.000], ["M9", 76.000, 128.000], ["M9", 76.000, 130.000], ["M9", 76.000, 132.000], ["M9", 76.000, 134.000], ["M9", 76.000, 136.000], ["M9", 76.000, 138.000], ["M9", 76.000, 140.000], ["M9", 76.000, 142.000], ["M9", 82.000, 128.000], ["M9", 82.000, 130.000], ["M9", 82.000, 132.000], ["M9", 82.000, 134.000], ["M9", 82.000, 136.000], ["M9", 82.000, 138.000], ["M9", 82.000, 140.000], ["M9", 82.000, 142.000], ["M9", 100.000, 128.000], ["M9", 100.000, 130.000], ["M9", 100.000, 132.000], ["M9", 100.000, 134.000], ["M9", 100.000, 136.000], ["M9", 100.000, 138.000], ["M9", 100.000, 140.000], ["M9", 100.000, 142.000], ["M9", 106.000, 128.000], ["M9", 106.000, 130.000], ["M9", 106.000, 132.000], ["M9", 106.000, 134.000], ["M9", 106.000, 136.000], ["M9", 106.000, 138.000], ["M9", 106.000, 140.000], ["M9", 106.000, 142.000], ["M9", 112.000, 128.000], ["M9", 112.000, 130.000], ["M9", 112.000, 132.000], ["M9", 112.000, 134.000], ["M9", 112.000, 136.000], ["M9", 112.000, 138.000], ["M9", 112.000, 140.000], ["M9", 112.000, 142.000], ["M9", 130.000, 128.000], ["M9", 130.000, 130.000], ["M9", 130.000, 132.000], ["M9", 130.000, 134.000], ["M9", 130.000, 136.000], ["M9", 130.000, 138.000], ["M9", 130.000, 140.000], ["M9", 130.000, 142.000], ["M9", 136.000, 128.000], ["M9", 136.000, 130.000], ["M9", 136.000, 132.000], ["M9", 136.000, 134.000], ["M9", 136.000, 136.000], ["M9", 136.000, 138.000], ["M9", 136.000, 140.000], ["M9", 136.000, 142.000], ["M9", 142.000, 128.000], ["M9", 142.000, 130.000], ["M9", 142.000, 132.000], ["M9", 142.000, 134.000], ["M9", 142.000, 136.000], ["M9", 142.000, 138.000], ["M9", 142.000, 140.000], ["M9", 142.000, 142.000], ["M9", 160.000, 128.000], ["M9", 160.000, 130.000], ["M9", 160.000, 132.000], ["M9", 160.000, 134.000], ["M9", 160.000, 136.000], ["M9", 160.000, 138.000], ["M9", 160.000, 140.000], ["M9", 160.000, 142.000], ["M9", 166.000, 128.000], ["M9", 166.000, 130.000], ["M9", 166.000, 132.000], ["M9", 166.000, 134.000], ["M9", 166.000, 136.000], ["M9", 166.000, 138.000], ["M9", 166.000, 140.000], ["M9", 166.000, 142.000], ["M9", 172.000, 128.000], ["M9", 172.000, 130.000], ["M9", 172.000, 132.000], ["M9", 172.000, 134.000], ["M9", 172.000, 136.000], ["M9", 172.000, 138.000], ["M9", 172.000, 140.000], ["M9", 172.000, 142.000], ["M9", 190.000, 128.000], ["M9", 190.000, 130.000], ["M9", 190.000, 132.000], ["M9", 190.000, 134.000], ["M9", 190.000, 136.000], ["M9", 190.000, 138.000], ["M9", 190.000, 140.000], ["M9", 190.000, 142.000], ["M9", 196.000, 128.000], ["M9", 196.000, 130.000], ["M9", 196.000, 132.000], ["M9", 196.000, 134.000], ["M9", 196.000, 136.000], ["M9", 196.000, 138.000], ["M9", 196.000, 140.000], ["M9", 196.000, 142.000], ["M9", 202.000, 128.000], ["M9", 202.000, 130.000], ["M9", 202.000, 132.000], ["M9", 202.000, 134.000], ["M9", 202.000, 136.000], ["M9", 202.000, 138.000], ["M9", 202.000, 140.000], ["M9", 202.000, 142.000], ["M9", 220.000, 128.000], ["M9", 220.000, 130.000], ["M9", 220.000, 132.000], ["M9", 220.000, 134.000], ["M9", 220.000, 136.000], ["M9", 220.000, 138.000], ["M9", 220.000, 140.000], ["M9", 220.000, 142.000], ["M9", 10.000, 188.000], ["M9", 10.000, 190.000], ["M9", 10.000, 192.000], ["M9", 10.000, 194.000], ["M9", 16.000, 188.000], ["M9", 16.000, 190.000], ["M9", 16.000, 192.000], ["M9", 16.000, 194.000], ["M9", 22.000, 188.000], ["M9", 22.000, 190.000], ["M9", 22.000, 192.000], ["M9", 22.000, 194.000], ["M9", 40.000, 188.000], ["M9", 40.000, 190.000], ["M9", 40.000, 192.000], ["M9", 40.000, 194.000], ["M9", 46.000, 188.000], ["M9", 46.000, 190.000], ["M9", 46.000, 192.000], ["M9", 46.000, 194.000], ["M9", 52.000, 188.000], ["M9", 52.000, 190.000], ["M9", 52.000, 192.000], ["M9", 52.000, 194.000], ["M9", 70.000, 188.000], ["M9", 70.000, 190.000], ["M9", 70.000, 192.000], ["M9", 70.000, 194.000], ["M9", 76.000, 188.000], ["M9", 76.000, 190.000], ["M9", 76.000, 192.000], ["M9", 76.000, 194.000], ["M9", 82.000, 188.000], ["M9", 82.000, 190.000], ["M9", 82.000, 192.000], ["M9", 82.000, 194.000], ["M9", 100.000, 188.000], ["M9", 100.000, 190.000], ["M9", 100.000, 192.000], ["M9", 100.000, 194.000], ["M9", 106.000, 188.000], ["M9", 106.000, 190.000], ["M9", 106.000, 192.000], ["M9", 106.000, 194.000], ["M9", 112.000, 188.000], ["M9", 112.000, 190.000], ["M9", 112.000, 192.000], ["M9", 112.000, 194.000], ["M9", 130.000, 188.000], ["M9", 130.000, 190.000], ["M9", 130.000, 192.000], ["M9", 130.000, 194.000], ["M9", 136.000, 188.000], ["M9", 136.000, 190.000], ["M9", 136.000, 192.000], ["M9", 136.000, 194.000], ["M9", 142.000, 188.000], ["M9", 142.000, 190.000], ["M9", 142.000, 192.000], ["M9", 142.000, 194.000], ["M9", 160.000, 188.000], ["M9", 160.000, 190.000], ["M9", 160.000, 192.000], ["M9", 160.000, 194.000], ["M9", 166.000, 188.000], ["M9", 166.000, 190.000], ["M9", 166.000, 192.000], ["M9", 166.000, 194.000], ["M9", 172.000, 188.000], ["M9", 172.000, 190.000], ["M9", 172.000, 192.000], ["M9", 172.000, 194.000], ["M9", 190.000, 188.000], ["M9", 190.000, 190.000], ["M9", 190.000, 192.000], ["M9", 190.000, 194.000], ["M9", 196.000, 188.000], ["M9", 196.000, 190.000], ["M9", 196.000, 192.000], ["M9", 196.000, 194.000], ["M9", 202.000, 188.000], ["M9", 202.000, 190.000], ["M9", 202.000, 192.000], ["M9", 202.000, 194.000], ["M9", 220.000, 188.000], ["M9", 220.000, 190.000], ["M9", 220.000, 192.000], ["M9", 220.000, 194.000]]
+sources.VSS = [["M9", 7.000, 38.000], ["M9", 7.000, 40.000], ["M9", 7.000, 42.000], ["M9", 7.000, 44.000], ["M9", 7.000, 46.000], ["M9", 7.000, 48.000], ["M9", 7.000, 50.000], ["M9", 7.000, 52.000], ["M9", 13.000, 38.000], ["M9", 13.000, 40.000], ["M9", 13.000, 42.000], ["M9", 13.000, 44.000], ["M9", 13.000, 46.000], ["M9", 13.000, 48.000], ["M9", 13.000, 50.000], ["M9", 13.000, 52.000], ["M9", 19.000, 38.000], ["M9", 19.000, 40.000], ["M9", 19.000, 42.000], ["M9", 19.000, 44.000], ["M9", 19.000, 46.000], ["M9", 19.000, 48.000], ["M9", 19.000, 50.000], ["M9", 19.000, 52.000], ["M9", 37.000, 38.000], ["M9", 37.000, 40.000], ["M9", 37.000, 42.000], ["M9", 37.000, 44.000], ["M9", 37.000, 46.000], ["M9", 37.000, 48.000], ["M9", 37.000, 50.000], ["M9", 37.000, 52.000], ["M9", 43.000, 38.000], ["M9", 43.000, 40.000], ["M9", 43.000, 42.000], ["M9", 43.000, 44.000], ["M9", 43.000, 46.000], ["M9", 43.000, 48.000], ["M9", 43.000, 50.000], ["M9", 43.000, 52.000], ["M9", 49.000, 38.000], ["M9", 49.000, 40.000], ["M9", 49.000, 42.000], ["M9", 49.000, 44.000], ["M9", 49.000, 46.000], ["M9", 49.000, 48.000], ["M9", 49.000, 50.000], ["M9", 49.000, 52.000], ["M9", 67.000, 38.000], ["M9", 67.000, 40.000], ["M9", 67.000, 42.000], ["M9", 67.000, 44.000], ["M9", 67.000, 46.000], ["M9", 67.000, 48.000], ["M9", 67.000, 50.000], ["M9", 67.000, 52.000], ["M9", 73.000, 38.000], ["M9", 73.000, 40.000], ["M9", 73.000, 42.000], ["M9", 73.000, 44.000], ["M9", 73.000, 46.000], ["M9", 73.000, 48.000], ["M9", 73.000, 50.000], ["M9", 73.000, 52.000], ["M9", 79.000, 38.000], ["M9", 79.000, 40.000], ["M9", 79.000, 42.000], ["M9", 79.000, 44.000], ["M9", 79.000, 46.000], ["M9", 79.000, 48.000], ["M9", 79.000, 50.000], ["M9", 79.000, 52.000], ["M9", 97.000, 38.000], ["M9", 97.000, 40.000], ["M9", 97.000, 42.000], ["M9", 97.000, 44.000], ["M9", 97.000, 46.000], ["M9", 97.000, 48.000], ["M9", 97.000, 50.000], ["M9", 97.000, 52.000], ["M9", 103.000, 38.000], ["M9", 103.000, 40.000], ["M9", 103.000, 42.000], ["M9", 103.000, 44.000], ["M9", 103.000, 46.000], ["M9", 103.000, 48.000], ["M9", 103.000, 50.000], ["M9", 103.000, 52.000], ["M9", 109.000, 38.000], ["M9", 109.000, 40.000], ["M9", 109.000, 42.000], ["M9", 109.000, 44.000], ["M9", 109.000, 46.000], ["M9", 109.000, 48.000], ["M9", 109.000, 50.000], ["M9", 109.000, 52.000], ["M9", 127.000, 38.000], ["M9", 127.000, 40.000], ["M9", 127.000, 42.000], ["M9", 127.000, 44.000], ["M9", 127.000, 46.000], ["M9", 127.000, 48.000], ["M9", 127.000, 50.000], ["M9", 127.000, 52.000], ["M9", 133.000, 38.000], ["M9", 133.000, 40.000], ["M9", 133.000, 42.000], ["M9", 133.000, 44.000], ["M9", 133.000, 46.000], ["M9", 133.000, 48.000], ["M9", 133.000, 50.000], ["M9", 133.000, 52.000], ["M9", 139.000, 38.000], ["M9", 139.000, 40.000], ["M9", 139.000, 42.000], ["M9", 139.000, 44.000], ["M9", 139.000, 46.000], ["M9", 139.000, 48.000], ["M9", 139.000, 50.000], ["M9", 139.000, 52.000], ["M9", 157.000, 38.000], ["M9", 157.000, 40.000], ["M9", 157.000, 42.000], ["M9", 157.000, 44.000], ["M9", 157.000, 46.000], ["M9", 157.000, 48.000], ["M9", 157.000, 50.000], ["M9", 157.000, 52.000], ["M9", 163.000, 38.000], ["M9", 163.000, 40.000], ["M9", 163.000, 42.000], ["M9", 163.000, 44.000], ["M9", 163.000, 46.000], ["M9", 163.000, 48.000], ["M9", 163.000, 50.000], ["M9", 163.000, 52.000], ["M9", 169.000, 38.000], ["M9", 169.000, 40.000], ["M9", 169.000, 42.000], ["M9", 169.000, 44.000], ["M9", 169.000, 46.000], ["M9", 169.000, 48.000], ["M9", 169.000, 50.000], ["M9", 169.000, 52.000], ["M9", 187.000, 38.000], ["M9", 187.000, 40.000], ["M9", 187.000, 42.000], ["M9", 187.000, 44.000], ["M9", 187.000, 46.000], ["M9", 187.000, 48.000], ["M9", 187.000, 50.000], ["M9", 187.000, 52.000], ["M9", 193.000, 38.000], ["M9", 193.000, 40.000], ["M9", 193.000, 42.000], ["M9", 193.000, 44.000], ["M9", 193.000, 46.000], ["M9", 193.000, 48.000], ["M9", 193.000, 50.000], ["M9", 193.000, 52.000], ["M9", 199.000, 38.000], ["M9", 199.000, 40.000], ["M9", 199.000, 42.000], ["M9", 199.000, 44.000], ["M9", 199.000, 46.000], ["M9", 199.000, 48.000], ["M9", 199.000, 50.000], ["M9", 199.000, 52.000], ["M9", 217.000, 38.000], ["M9", 217.000, 40.000], ["M9", 217.000, 42.000], ["M9", 217.000, 44.000], ["M9", 217.000, 46.000], ["M9", 217.000, 48.000], ["M9", 217.000, 50.000], ["M9", 217.000, 52.000], ["M9", 223.000, 38.000], ["M9", 223.000, 40.000], ["M9", 223.000, 42.000], ["M9", 223.000, 44.000], ["M9", 223.000, 46.000], ["M9", 223.000, 48.000], ["M9", 223.000, 50.000], ["M9", 223.000, 52.000], ["M9", 7.000, 98.000], ["M9", 7.000, 100.000], ["M9", 7.000, 102.000], ["M9", 7.000, 104.000], ["M9", 7.000, 106.000], ["M9", 7.000, 108.000], ["M9", 7.000, 110.000], ["M9", 7.000, 112.000], ["M9", 13.000, 98.000], ["M9", 13.000, 100.000], ["M9", 13.000, 102.000], ["M9", 13.000, 104.000], ["M9", 13.000, 106.000], ["M9", 13.000, 108.000], ["M9", 13.000, 110.000], ["M9", 13.000, 112.000], ["M9", 19.000, 98.000], ["M9", 19.000, 100.000], ["M9", 19.000, 102.000], ["M9", 19.000, 104.000], ["M9", 19.000, 106.000], ["M9", 19.000, 108.000], ["M9", 19.000, 110.000], ["M9", 19.000, 112.000], ["M9", 37.000, 98.000], ["M9", 37.000, 100.000], ["M9", 37.000, 102.000], ["M9", 37.000, 104.000], ["M9", 37.000, 106.000], ["M9", 37.000, 108.000], ["M9", 37.000, 110.000], ["M9", 37.000, 112.000], ["M9", 43.000, 98.000], ["M9", 43.000, 100.000], ["M9", 43.000, 102.000], ["M9", 43.000, 104.000], ["M9", 43.000, 106.000], ["M9", 43.000, 108.000], ["M9", 43.000, 110.000], ["M9", 43.000, 112.000], ["M9", 49.000, 98.000], ["M9", 49.000, 100.000], ["M9", 49.000, 102.000], ["M9", 49.000, 104.000], ["M9", 49.000, 106.000], ["M9", 49.000, 108.000], ["M9", 49.000, 110.000], ["M9", 49.000, 112.000], ["M9", 67.000, 98.000], ["M9", 67.000, 100.000], ["M9", 67.000, 102.000], ["M9", 67.000, 104.000], ["M9", 67.000, 106.000], ["M9", 67.000, 108.000], ["M9", 67.000, 110.000], ["M9", 67.000, 112.000], ["M9", 73.000, 98.000], ["M9", 73.000, 100.000], ["M9", 73.000, 102.000], ["M9", 73.000, 104.000], ["M9", 73.000, 106.000], ["M9", 73.000, 108.000], ["M9", 73.000, 110.000], ["M9", 73.000, 112.000], ["M9", 79.000, 98.000], ["M9", 79.000, 100.000], ["M9", 79.000, 102.000], ["M9", 79.000, 104.000], ["M9", 79.000, 106.000], ["M9", 79.000, 108.000], ["M9", 79.000, 110.000], ["M9", 79.000, 112.000], ["M9", 97.000, 98.000], ["M9", 97.000, 100.000], ["M9", 97.000, 102.000], ["M9", 97.000, 104.000], ["M9", 97.000, 106.000], ["M9", 97.000, 108.000], ["M9", 97.000, 110.000], ["M9", 97.000, 112.000], ["M9", 103.000, 98.000], ["M9", 103.000, 100.000], ["M9", 103.000, 102.000], ["M9", 103.000, 104.000], ["M9", 103.000, 106.000], ["M9", 103.000, 108.000], ["M9", 103.000, 110.000], ["M9", 103.000, 112.000], ["M9", 109.000, 98.000], ["M9", 109.000, 100.000], ["M9", 109.000, 102.000], ["M9", 109.000, 104.000], ["M9", 109.000, 106.000], ["M9", 109.000, 108.000], ["M9", 109.000, 110.000], ["M9", 109.000, 112.000], ["M9", 127.000, 98.000], ["M9", 127.000, 100.000], ["M9", 127.000, 102.000], ["M9", 127.000, 104.000], ["M9", 127.000, 106.000], ["M9", 127.000, 108.000], ["M9", 127.000, 110.000], ["M9", 127.000, 112.000], ["M9", 133.000, 98.000], ["M9", 133.000, 100.000], ["M9", 133.000, 102.000], ["M9", 133.000, 104.000], ["M9", 133.000, 106.000], ["M9", 133.000, 108.000], ["M9", 133.000, 110.000], ["M9", 133.000, 112.000], ["M9", 139.000, 98.000], ["M9", 139.000, 100.000], ["M9", 139.000, 102.000], ["M9", 139.000, 104.000], ["M9", 139.000, 106.000], ["M9", 139.000, 108.000], ["M9", 139.000, 110.000], ["M9", 139.000, 112.000], ["M9", 157.000, 98.000], ["M9", 157.000, 100.000], ["M9", 157.000, 102.000], ["M9", 157.000, 104.000], ["M9", 157.000, 106.000], ["M9", 157.000, 108.000], ["M9", 157.000, 110.000], ["M9", 157.000, 112.000], ["M9", 163.000, 98.000], ["M9", 163.000, 100.000], ["M9", 163.000, 102.000], ["M9", 163.000, 104.000], ["M9", 163.000, 106.000], ["M9", 163.000, 108.000], ["M9", 163.000, 110.000], ["M9", 163.000, 112.000], ["M9", 169.000, 98.000], ["M9", 169.000, 100.000], ["M9", 169.000, 102.000], ["M9", 169.000, 104.000], ["M9", 169.000, 106.000], ["M9", 169.000, 108.000], ["M9", 169.000, 110.000], ["M9", 169.000, 112.000], ["M9", 187.000, 98.000], ["M9", 187.000, 100.000], ["M9", 187.000, 102.000], ["M9", 187.000, 104.000], ["M9", 187.000, 106.000], ["M9", 187.000, 108.000], ["M9", 187.000, 110.000], ["M9", 187.000, 112.000], ["M9", 193.000, 98.000], ["M9", 193.000, 100.000], ["M9", 193.000, 102.000], ["M9", 193.000, 104.000], ["M9", 193.000, 106.000], ["M9", 193.000, 108.000], ["M9", 193.000, 110.000], ["M9", 193.000, 112.000], ["M9", 199.000, 98.000], ["M9", 199.000, 100.000], ["M9", 199.000, 102.000], ["M9", 199.000, 104.000], ["M9", 199.000, 106.000], ["M9", 199.000, 108.000], ["M9", 199.000, 110.000], ["M9", 199.000, 112.000], ["M9", 217.000, 98.000], ["M9", 217.000, 100.000], ["M9", 217.000, 102.000], ["M9", 217.000, 104.000], ["M9", 217.000, 106.000], ["M9", 217.000, 108.000], ["M9", 217.000, 110.000], ["M9", 217.000, 112.000], ["M9", 223.000, 98.000], ["M9", 223.000, 100.000], ["M9", 223.000, 102.000], ["M9", 223.000, 104.000], ["M9", 223.000, 106.000], ["M9", 223.000, 108.000], ["M9", 223.000, 110.000], ["M9", 223.000, 112.000], ["M9", 7.000, 158.000], ["M9", 7.000, 160.000], ["M9", 7.000, 162.000], ["M9", 7.000, 164.000], ["M9", 7.000, 166.000], ["M9", 7.000, 168.000], ["M9", 7.000, 170.000], ["M9", 7.000, 172.000], ["M9", 13.000, 158.000], ["M9", 13.000, 160.000], ["M9", 13.000, 162.000], ["M9", 13.000, 164.000], ["M9", 13.000, 166.000], ["M9", 13.000, 168.000], ["M9", 13.000, 170.000], ["M9", 13.000, 172.000], ["M9", 19.000, 158.000], ["M9", 19.000, 160.000], ["M9", 19.000, 162.000], ["M9", 19.000, 164.000], ["M9", 19.000, 166.000], ["M9", 19.000, 168.000], ["M9", 19.000, 170.000], ["M9", 19.000, 172.000], ["M9", 37.000, 158.000], ["M9", 37.000, 160.000], ["M9", 37.000, 162.000], ["M9", 37.000, 164.000], ["M9", 37.000, 166.000], ["M9", 37.000, 168.000], ["M9", 37.000, 170.000], ["M9", 37.000, 172.000], ["M9", 43.000, 158.000], ["M9", 43.000, 160.000], ["M9", 43.000, 162.000], ["M9", 43.000, 164.000], ["M9", 43.000, 166.000], ["M9", 43.000, 168.000], ["M9", 43.000, 170.000], ["M9", 43.000, 172.000], ["M9", 49.000, 158.000], ["M9", 49.000, 160.000], ["M9", 49.000, 162.000], ["M9", 49.000, 164.000], ["M9", 49.000, 166.000], ["M9", 49.000, 168.000], ["M9", 49.000, 170.000], ["M9", 49.000, 172.000], ["M9", 67.000, 158.000], ["M9", 67.000, 160.000], ["M9", 67.000, 162.000], ["M9", 67.000, 164.000], ["M9", 67.000, 166.000], ["M9", 67.000, 168.000], ["M9", 67.000, 170.000], ["M9", 67.000, 172.000], ["M9", 73.000, 158.000], ["M9", 73.000, 160.000], ["M9", 73.000, 162.000], ["M9", 73.000, 164.000], ["M9", 73.000, 166.000], ["M9", 73.000, 168.000], ["M9", 73.000, 170.000], ["M9", 73.000, 172.000], ["M9", 79.000, 158.000], ["M9", 79.000, 160.000], ["M9", 79.000, 162.000], ["M9", 79.000, 164.000], ["M9", 79.000, 166.000], ["M9", 79.000, 168.000], ["M9", 79.000, 170.000], ["M9", 79.000, 172.000], ["M9", 97.000, 158.000], ["M9", 97.000, 160.000], ["M9", 97.000, 162.000], ["M9", 97.000, 164.000], ["M9", 97.000, 166.000], ["M9", 97.000, 168.000], ["M9", 97.000, 170.000], ["M9", 97.000, 172.000], ["M9", 103.000, 158.000], ["M9", 103.000, 160.000], ["M9", 103.000, 162.000], ["M9", 103.000, 164.000], ["M9", 103.000, 166.000], ["M9", 103.000, 168.000], ["M9", 103.000, 170.000], ["M9", 103.000, 172.000], ["M9", 109.000, 158.000], ["M9", 109.000, 160.000], ["M9", 109.000, 162.000], ["M9", 109.000, 164.000], ["M9", 109.000, 166.000], ["M9", 109.000, 168.000], ["M9", 109.000, 170.000], ["M9", 109.000, 172.000], ["M9", 127.000, 158.000], ["M9", 127.000, 160.000], ["M9", 127.000, 162.000], ["M9", 127.000, 164.000], ["M9", 127.000, 166.000], ["M9", 127.000, 168.000], ["M9", 127.000, 170.000], ["M9", 127.000, 172.000], ["M9", 133.000, 158.000], ["M9", 133.000, 160.000], ["M9", 133.000, 162.000], ["M9", 133.000, 164.000], ["M9", 133.000, 166.000], ["M9", 133.000, 168.000], ["M9", 133.000, 170.000], ["M9", 133.000, 172.000], ["M9", 139.000, 158.000], ["M9", 139.000, 160.000], ["M9", 139.000, 162.000], ["M9", 139.000, 164.000], ["M9", 139.000, 166.000], ["M9", 139.000, 168.000], ["M9", 139.000, 170.000], ["M9", 139.000, 172.000], ["M9", 157.000, 158.000], ["M9", 157.000, 160.000], ["M9", 157.000, 162.000], ["M9", 157.000, 164.000], ["M9", 157.000, 166.000], ["M9", 157.000, 168.000], ["M9", 157.000, 170.000], ["M9", 157.000, 172.000], ["M9", 163.000, 158.000], ["M9", 163.000, 160.000], ["M9", 163.000, 162.000], ["M9", 163.000, 164.000], ["M9", 163.000, 166.000], ["M9", 163.000, 168.000], ["M9", 163.000, 170.000], ["M9", 163.000, 172.000], ["M9", 169.000, 158.000], ["M9", 169.000, 160.000], ["M9", 169.000, 162.000], ["M9", 169.000, 164.000], ["M9", 169.000, 166.000], ["M9", 169.000, 168.000], ["M9", 169.000, 170.000], ["M9", 169.000, 172.000], ["M9", 187.000, 158.000], ["M9", 187.000, 160.000], ["M9", 187.000, 162.000], ["M9", 187.000, 164.000], ["M9", 187.000, 166.000], ["M9", 187.000, 168.000], ["M9", 187.000, 170.000], ["M9", 187.000, 172.000], ["M9", 193.000, 158.000], ["M9", 193.000, 160.000], ["M9", 193.000, 162.000], ["M9", 193.000, 164.000], ["M9", 193.000, 166.000], ["M9", 193.000, 168.000], ["M9", 193.000, 170.000], ["M9", 193.000, 172.000], ["M9", 199.000, 158.000], ["M9", 199.000, 160.000], ["M9", 199.000, 162.000], ["M9", 199.000, 164.000], ["M9", 199.000, 166.000], ["M9", 199.000, 168.000], ["M9", 199.000, 170.000], ["M9", 199.000, 172.000], ["M9", 217.000, 158.000], ["M9", 217.000, 160.000], ["M9", 217.000, 162.000], ["M9", 217.000, 164.000], ["M9", 217.000, 166.000], ["M9", 217.000, 168.000], ["M9", 217.000, 170.000], ["M9", 217.000, 172.000], ["M9", 223.000, 158.000], ["M9", 223.000, 160.000], ["M9", 223.000, 162.000], ["M9", 223.000, 164.000], ["M9", 223.000, 166.000], ["M9", 223.000, 168.000], ["M9", 223.000, 170.000], ["M9", 223.000, 172.000]]

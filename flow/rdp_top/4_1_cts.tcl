@@ -424,9 +424,10 @@ puts [format "cts: partition core_clk insertion %.1f ps" $insertion]
 
 # Hung clock pins
 # SRAM read clocks land on the flops' mean, so a read and its port register
-# see one edge. Write clocks land 50 ps early, what the SRAM's 50 ps write
-# hold needs against the address flops beside it at FF (specification,
-# Clocks). A partition
+# see one edge. Write clocks land 100 ps early, which is what the SRAM's
+# 50 ps write hold needs against the partitions' burst data at FF
+# (specification, Clocking): a 50 ps lead took 1,700 more hold buffers on
+# the write data pins and the top to 52.2% at global route. A partition
 # pin lands early by its own insertion, so that its flops meet the top's.
 # A BUFx4 in front of each pin takes about 25 ps, the first guess for the
 # buffer's own delay.
@@ -435,7 +436,7 @@ set hung_buffers {}
 foreach iterm $hung {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
-  set offset [dict get [list rclk 0.0 wclk -50.0 core_clk [expr {-$insertion}]] $pin]
+  set offset [dict get [list rclk 0.0 wclk -100.0 core_clk [expr {-$insertion}]] $pin]
   set target [expr {$flop_mean + $offset}]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

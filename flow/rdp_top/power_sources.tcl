@@ -21,7 +21,8 @@ foreach rail {VDD VSS} {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       if {[$box getDX] < 2 * $dbu} continue
-      dict lappend strap_x $rail [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      dict lappend strap_x $rail [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu) + 0.5}] [expr {[$box yMax] / double($dbu) - 0.5}]]
     }
   }
 }
@@ -35,11 +36,12 @@ foreach rail {VDD VSS} row_start {0 1} {
     set bump_y [expr {($row + 0.5) * $bump_pitch}]
     for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
       set bump_x [expr {($column + 0.5) * $bump_pitch}]
-      foreach x [lsort -unique -real [dict get $strap_x $rail]] {
+      foreach strap [lsort -unique -real -index 0 [dict get $strap_x $rail]] {
+        lassign $strap x bottom top
         if {abs($x - $bump_x) > $pad_half} continue
         foreach dy {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
           set y [expr {$bump_y + $dy}]
-          if {$y <= 0.0 || $y >= $die_height} continue
+          if {$y < $bottom || $y > $top} continue
           lappend points [format {["M9", %.3f, %.3f]} $x $y]
         }
       }

@@ -5,9 +5,8 @@ WHIPCORD-RDP interface
 its north edge. Each of the four pseudo-channels brings one 336-bit word per cycle of its own
 forwarded clock ``rckK``. The controller names a reorder slot and a request position for each
 read on a tag port, and reads the data back in request order on a read port. A register port
-carries the lane settings, the status and the counters. This document gives every port, protocol
-and register, and the rules that the controller must keep. How the block works inside is in the
-specification.
+carries the lane settings, the status and the counters. How the block works inside is in the
+specification, and where the pins are, with the port budgets, in the integration notes.
 
 Ports of rdp_top
 ----------------
@@ -170,27 +169,10 @@ correction.
 Port timing
 ~~~~~~~~~~~
 
-Core-clock budgets count from the mean arrival of ``core_clk`` at our registers. PHY budgets
-count from the ``rckK`` edge at the pin. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
-every output loads 5 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Budget
-   * - ``phyK_data``, ``phyK_valid``
-     - input delay 60 ps minimum, 380 ps maximum, captured on the next rise
-   * - ``tagP_valid``, ``tagP_pc``, ``tagP_slot``, ``tagP_pos``
-     - input delay 470 ps
-   * - ``tagP_ready``
-     - output delay 425 ps
-   * - ``rdP_valid``, ``rdP_data``, ``rdP_id``, ``rdP_poison``
-     - output delay 425 ps
-   * - ``rdP_ready``
-     - input delay 380 ps
-   * - register port
-     - asynchronous, bounded by a maximum delay through the synchronizer
+The PHY word is timed from the ``rckK`` edge at the pin and every core-clock port from the mean
+arrival of ``core_clk`` at the block's registers. The budgets of every port and mode are in the
+integration notes, section "Port budgets". The register port has no clock, and its inputs and
+outputs are bounded by a maximum delay of one core period.
 
 Ports of rdp_pc
 ---------------
@@ -310,8 +292,8 @@ The partition's south edge faces the PHY and its north edge the SRAM band.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - ``core_clk``
-     - eight chains
+     - ``rck``, ``core_clk``
+     - eight chains, 0 to 5 on the rck tree and 6 and 7 on ``core_clk`` in mode ``func``
 
 Every ``burst_*`` and ``stat_*`` output comes from a register and is valid about 250 ps after
 the mean clock arrival at the partition. When ``burst_valid`` is 0, ``burst_lost``,
@@ -346,7 +328,7 @@ A tag lane transfers at a rising edge of ``core_clk`` at which its ``tagP_valid`
 ``tagP_ready`` are both 1. This edge is the tag handshake. While ``tagP_ready`` is 0 nothing is
 sampled, and the controller may change or withdraw its tags. Either lane may be valid alone.
 Tags of one cycle are taken in the order port 0 lane 0, port 0 lane 1, port 1 lane 0, port 1
-lane 1. ::
+lane 1, which is called lane order below. ::
 
     cycle              0     1     2     3     4     5
     tag0_ready         1     1     0     0     1     1
@@ -354,23 +336,32 @@ lane 1. ::
     tag0_slot[6:0]     A     B     C     C     C     .
     handshake          A     B     .     .     C     .
 
-``tagP_ready`` is high in a cycle exactly when every write-slot FIFO has room for four more
-entries after all tags that were accepted at earlier edges, counting those that have not yet
-been processed. Four is the most that one cycle can bring to one pseudo-channel, so a tag
-accepted while ``tagP_ready`` is high always finds room. Both ports see the same condition.
+A tag passes three stages. With its handshake at the edge that ends cycle ``t``, cycle ``t + 1``
+is its lookup cycle, in which the busy bitmap, the valid bits of its port's order queue and the
+blocked flag of its pseudo-channel are read as they stand at the start of the cycle. The lookup
+also sees the decisions of the tags one cycle ahead, which are written at the end of the same
+cycle, and the earlier lanes of its own handshake. The decision is registered at the end of
+``t + 1``, and the write-slot FIFO entry, busy bit and order-queue entry are written at the end
+of ``t + 2``. A beat that arrives in cycle ``t + 3`` or later finds the entry. Busy and position
+errors are counted and set their ``IRQ_STATUS`` bits at the end of ``t + 2``.
 
-The block looks a tag up in the cycle after its handshake, against the busy bitmap, the order
-queue and the blocked flags as they stand at the start of that cycle, and writes its write-slot
-FIFO entry, busy bit and order-queue entry at the second core edge after the handshake. Tags one
-cycle apart see each other's effects, because the lookup forwards the writes of the stage ahead.
+``tagP_ready`` is a register, and both ports show the same value. It is 1 in cycle ``c + 1``
+exactly when, for every pseudo-channel, the entries of its write-slot FIFO after the edge that
+ends cycle ``c``, plus every tag for it that is still in the lookup or decision stage after that
+edge (accepted at the end of ``c`` or ``c - 1``), leave room for four more entries of the 32. A
+tag in those stages counts whether or not it will take an entry (a tag for a blocked
+pseudo-channel takes none), and a discard entry counts like a normal one. Four is the most that one
+cycle can bring to one pseudo-channel, so a tag accepted while ``tagP_ready`` is high always finds
+room. The order queues are not part of the test, since rule 3 below keeps each port within its
+64 positions.
 
 Read port
 ---------
 
 A beat of port ``P`` carries one or two slots. Lane 0 holds the older slot, and lane 1 is valid
-only together with lane 0 and holds the next position. A beat transfers at a rising edge at
-which ``rdP_valid[0]`` and ``rdP_ready`` are both 1. Until then the beat stays on the port
-unchanged. ``rdP_ready`` may change in any cycle. ::
+only together with lane 0 and holds the next position, so ``rdP_valid`` is never ``10``. A beat
+transfers at a rising edge at which ``rdP_valid[0]`` and ``rdP_ready`` are both 1. Until then the
+beat stays on the port unchanged. ``rdP_ready`` may change in any cycle. ::
 
     cycle              0     1     2     3     4     5
     rd0_ready          1     1     0     0     1     1
@@ -386,6 +377,13 @@ port exactly once and in position order, each with the ``{pc, slot}`` of its tag
 an error, and 0 on a lane whose ``rdP_valid`` bit is 0. The data of a poisoned lane is the
 decoded burst if one was written, and otherwise whatever the slot last held. ``rdP_data`` and
 ``rdP_id`` are defined only on valid lanes.
+
+A slot written by a beat in cycle ``t`` can be picked in cycle ``t + 1``. A pick in cycle ``t``
+reads the SRAM at the end of ``t``, loads the port register at the end of ``t + 1`` if the port
+is free, and shows ``rdP_valid`` in ``t + 2``. A port picks only while the beats it holds (port
+register and two skid entries) plus the beat picked in the previous cycle are at most 2, so a
+pick always has a place to land. With ``rdP_ready`` held at 1 a port can return a beat in every
+cycle.
 
 Register port
 -------------
@@ -403,9 +401,15 @@ low. ::
     cfg_ack     _______________/-----------------\__________
     cfg_rdata   ---------------<  valid  >------------------
 
-A write takes effect in the cycle before ``cfg_ack`` rises, so a read that follows sees it.
-``cfg_rdata`` during a write's acknowledge is not specified. While ``core_rst_n`` is asserted,
-``cfg_ack`` stays low. A request that is still held when the reset ends is served after it.
+Counted in ``core_clk`` edges from the rise of ``cfg_req``, the request is seen after the second
+edge, the address and data are captured at the third, the access is made in the cycle after it,
+and ``cfg_ack`` rises with ``cfg_rdata`` at the fourth edge. Each step comes one edge later when
+the rise falls in the synchronizer's sampling window. ``cfg_ack`` falls at the third edge after
+``cfg_req`` falls. A read returns each register as it stood at the start of the access cycle. A
+write takes effect at the edge at which ``cfg_ack`` rises, so a read that follows sees it.
+``cfg_rdata`` is 0 during a write's acknowledge. While ``core_rst_n`` is asserted, ``cfg_ack``
+stays low, and a request that is still held when the reset ends is served after it as a new
+access.
 
 Register map
 ------------
@@ -426,7 +430,7 @@ ignored. Bits that a table does not name read 0. ``p`` is the pseudo-channel, 0 
      - ``INFO``
      - RO
      - see fields
-     - ``[4:0]`` ``DESKEW_UI``, ``[15:8]`` version 0x01 (0x00000108 at ``DESKEW_UI`` = 8)
+     - ``[4:0]`` ``DESKEW_UI``, ``[15:8]`` version 0x01, so 0x00000104 at the block's window of 4
    * - 0x001
      - ``IRQ_STATUS``
      - W1C
@@ -471,8 +475,8 @@ ignored. Bits that a table does not name read 0. ``p`` is the pseudo-channel, 0 
      - ``CNT_DROPPED_p``
      - clear on write
      - 0
-     - ``[15:0]`` beats from ``p`` dropped while blocked or with an empty write-slot FIFO,
-       plus lost beats
+     - ``[15:0]`` beats from ``p`` that arrive while ``p`` is blocked or find its write-slot
+       FIFO empty, and every lost beat, each beat counted once
    * - 0x020
      - ``CNT_TAG_ERRORS``
      - clear on write
@@ -488,10 +492,17 @@ ignored. Bits that a table does not name read 0. ``p`` is the pseudo-channel, 0 
      - RW
      - 0
      - ``[0]`` dbi_en, ``[8]`` repair_en, ``[21:16]`` repair_lane
+   * - 0x107 + 16p to 0x10F + 16p
+     - none
+     -
+     -
+     - read 0, writes ignored and no ``cfg_update``
 
 Every counter is 16 bits wide and saturates at 0xFFFF. A write of any value clears it.
 ``CNT_TAG_ERRORS`` can count up to four errors in one cycle. The parity and ECC counters count
-every data beat with the flag set, whether the top keeps the burst or drops it.
+every data beat with the flag set, whether the top keeps the burst or drops it, and a lost beat
+carries no flag. A data beat popped by a discard entry is dropped without a count in
+``CNT_DROPPED_p``, since its tag was already counted as an error.
 
 Only the low ``SLIP_WIDTH`` bits of each slip field are stored, and the other bits of the field
 read 0. ``SLIP_p_5`` holds only lanes 40 and 41, and its bits ``[31:8]`` read 0. Every write to
@@ -507,18 +518,20 @@ unchanged.
      - Set by
    * - 0
      - ``tag_busy``
-     - a tag for a slot that is busy or named by an earlier lane of the same cycle, when its
+     - a tag for a slot that is busy or named by an earlier lane of the same handshake
+       (whatever that lane's own outcome), when the tag is no position error and its
        pseudo-channel is not blocked
    * - 1
      - ``tag_position``
-     - a tag for a position that is already valid in its port's order queue
+     - a tag for a position that is already valid in its port's order queue, or named by an
+       earlier lane of the same port in the same handshake, blocked or not
    * - 2
      - ``burst_no_tag``
      - a beat that found its write-slot FIFO empty while its pseudo-channel was not blocked
    * - 3
      - ``burst_lost``
-     - a lost beat while its pseudo-channel was not blocked (beats dropped while blocked are
-       only counted)
+     - a lost beat while its pseudo-channel was not blocked, also one that pops a discard entry
+       or finds the FIFO empty (beats dropped while blocked are only counted)
    * - 4
      - ``pc_blocked``
      - a block event of any pseudo-channel, on the same cycles as ``PC_EVENT``
@@ -532,8 +545,10 @@ unchanged.
      - ``corrected``
      - a data beat with ``stat_corrected``
 
-``irq`` is a register. It is 1 in the cycle after any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``.
+A beat's events are counted and set their bits at the end of the cycle in which the beat is
+shown on ``burst_valid``, and a tag's errors at the end of its decision cycle. ``irq`` is a
+register. It is 1 in the cycle after any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, so
+an enabled event in cycle ``t`` raises ``irq`` in ``t + 2``.
 
 A block event of pseudo-channel ``p`` sets bit ``p`` of ``PC_EVENT``. It is either a blocked flag
 going from 0 to 1 (after a beat with no tag or a fall of ``stat_live``) or a fall of ``stat_live``
@@ -612,8 +627,13 @@ Events that meet in one cycle
 -----------------------------
 
 "Cycle" is a ``core_clk`` cycle at the top. A flag or state is read as it stands at the start
-of the cycle. A tag is looked up in the cycle after its handshake, its lookup cycle, and its
-entries are written at the end of the cycle after that.
+of the cycle and written at its end. A tag is looked up in the cycle after its handshake, its
+lookup cycle, and its entries are written at the end of the cycle after that (see `Tag port`_).
+The requests that can meet on one slot, position, FIFO, bank, flag or register are listed
+below with their outcome, and where the order between them is free, the table says so.
+
+Tags
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -621,43 +641,114 @@ entries are written at the end of the cycle after that.
 
    * - Events
      - Outcome
-   * - two tag lanes, of one port or of both, name one slot
-     - the earlier lane in lane order takes the slot, and the later is a busy error (discard
-       entry in the write-slot FIFO, its position returns poisoned with its own id, counted)
-   * - two lanes of one port name one position
+   * - two tag lanes, of one port or of both, name one slot in one handshake
+     - the earlier lane in lane order is decided as usual. The later lane sees the slot busy,
+       also when the earlier lane is a position error and takes no slot, which then stays free.
+       If its pseudo-channel is not blocked, the later lane is a busy error (discard entry in the
+       write-slot FIFO, its position returns poisoned with its own id, counted). If it is
+       blocked, the later lane's entry is full and poisoned, does not own the slot and is not
+       counted
+   * - two lanes of one port name one position in one handshake
      - the earlier lane is entered, and the later is a position error (discard entry if its
        pseudo-channel is not blocked, counted). The position returns once, with the earlier
        tag's id
    * - lanes of the two ports name the same position number
      - no interaction, the ports have separate queues
-   * - a tag's lookup cycle is the cycle in which its slot is freed
+   * - tags one cycle apart name one slot or one position
+     - the later tag sees the earlier one's decision, so the outcome is as if they came in
+       separate cycles
+   * - a tag's lookup cycle is the cycle in which its slot is picked, or the cycle after
      - the tag sees the slot busy and is a busy error. A slot picked in cycle ``t`` is free for
        tags whose lookup cycle is ``t + 2`` or later, that is whose handshake is at the end of
        cycle ``t + 1`` or later. Rule 4 keeps the controller well clear of this
+   * - a tag's lookup cycle is the cycle in which its position is picked
+     - the tag sees the position valid and is a position error. A position picked in cycle
+       ``t`` is free for tags whose lookup cycle is ``t + 1`` or later. Rule 3 keeps the
+       controller well clear of this
+   * - a tag for a blocked pseudo-channel names a position that is already valid
+     - a position error, counted, with no other effect
+   * - several tags for one pseudo-channel in one handshake
+     - they enter its write-slot FIFO in lane order, which is also the order in which their
+       bursts must arrive
+
+Write-slot FIFOs and beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
    * - a beat from ``p`` finds write-slot FIFO ``p`` empty in the cycle at whose end a tag's
        entry is written
-     - the beat is dropped and blocks ``p``. Rule 1 prevents this
-   * - a tag enters write-slot FIFO ``p`` while a beat pops a non-empty FIFO ``p``
+     - the beat is dropped, counted, sets ``burst_no_tag`` and blocks ``p``. Rule 1 prevents
+       this
+   * - a tag's entry enters write-slot FIFO ``p`` while a beat or a flush pops a non-empty
+       FIFO ``p``
      - both take place
-   * - a burst write, lost beat or flush marks an order-queue entry full while a pick is made
-     - picks use the registered window, so the entry is picked from the next cycle on
+   * - a data beat with a discard entry at the head of its FIFO
+     - the entry is popped and the data dropped, with no count in ``CNT_DROPPED_p``. The beat's
+       parity and ECC flags are counted as for every data beat
+   * - a lost beat with a discard entry at the head of its FIFO
+     - the entry is popped. The beat is counted in ``CNT_DROPPED_p`` and sets ``burst_lost``,
+       and nothing else happens
+   * - a lost beat with an empty FIFO
+     - the beat is counted once, sets ``burst_no_tag`` and ``burst_lost`` and blocks ``p``
    * - beats from several partitions in one cycle
      - each goes to its own bank and order-queue entry, the order is free
+   * - a tag names a slot whose burst is being written, or a beat writes a slot while a tag
+       names it
+     - the slot is busy from its owner's decision to its release, so the tag is a busy error.
+       A beat writes only through a normal FIFO entry, whose tag owns the slot, so a free slot
+       is never written
+
+Order queues, picks and SRAM reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
+   * - a burst write, lost beat or flush marks an order-queue entry full while a pick is made
+     - picks use the registered window, so the entry is picked from the next cycle on
+   * - a slot is written by a beat in cycle ``t`` and picked in ``t + 1``
+     - the pick returns that beat's data
    * - the first picks of both ports want one bank
      - the port named by the bank's turn bit reads, and the bit flips to the other port
    * - the first pick of one port and the second pick of the other want one bank
      - the first pick reads and the second is denied, turn bit unchanged
-   * - the second picks of both ports want one bank left free by the first picks
-     - port 0's second pick reads and port 1's is denied, turn bit unchanged
-   * - a read of a slot while a burst writes it
-     - only possible for an entry of a tag error, which does not own the slot. The read returns
-       the old word, and the entry is poisoned anyway
+   * - the second picks of both ports want one bank that the first picks left free
+     - the port named by the bank's turn bit reads, and the bit flips to the other port
+   * - a port's first pick is denied
+     - its second pick is denied too
+   * - a pick reads a slot in the cycle in which a beat writes it
+     - only possible for an entry that does not own the slot (a busy error, or a tag for a
+       blocked pseudo-channel whose slot was busy). The lane returns poisoned, and its data may
+       be the old or the new word (the testbench's SRAM model returns the old one)
    * - ``rdP_ready`` falls in the cycle after a pick
      - the pick lands in a skid entry, nothing is lost
+   * - ``rdP_ready`` is low while a port holds three beats, or two with one in flight
+     - the port makes no pick until a beat leaves
+
+Blocking and resume
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
    * - a pseudo-channel becomes blocked in the cycle in which a beat arrives or a tag for it is
        in its lookup cycle
      - the beat or tag is handled as not blocked. A tag so entered is flushed later and returns
        poisoned
+   * - a pseudo-channel's flag clears in the cycle in which a tag for it is in its lookup cycle
+     - the tag is handled as blocked and returns poisoned with no FIFO entry. Rule 9 prevents
+       this
    * - a resume write and a block event of the same pseudo-channel
      - the event wins. The pseudo-channel is not armed, the flag stays set and the event is
        reported, so the controller answers it with a new resume
@@ -666,28 +757,54 @@ entries are written at the end of the cycle after that.
    * - a resume write for a pseudo-channel that is not blocked, including one that becomes
        blocked in that cycle
      - ignored. A block in that cycle is an event, which the controller answers
-   * - a bit of ``PC_EVENT`` is set in the cycle in which a 1 is written to it
-     - set wins, the bit stays 1
-   * - a lost beat with a discard entry at the head of its FIFO
-     - the discard entry is popped and nothing else happens
-   * - a tag for a blocked pseudo-channel names a position that is already valid
-     - a position error, counted, with no other effect
+   * - a resume write while the pseudo-channel is blocked and its FIFO not yet empty or
+       ``stat_live`` still 0
+     - it is armed, and the flag clears once the FIFO is empty, ``stat_live`` is 1 and 32 quiet
+       cycles have passed, unless an event comes first
+   * - a second resume write while the pseudo-channel is armed
+     - it stays armed, and the quiet counter starts again
+   * - ``stat_live`` falls while the pseudo-channel is blocked and armed
+     - a block event, and the arming is cancelled
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
    * - a counter increments in the cycle in which it is written
-     - the counter takes that cycle's increment, so no event is lost
+     - the counter takes that cycle's increment (up to four for ``CNT_TAG_ERRORS``), so no
+       event is lost
+   * - a counter at 0xFFFF increments
+     - it stays at 0xFFFF
    * - an ``IRQ_STATUS`` bit is set in the cycle in which a 1 is written to it
+     - set wins, the bit stays 1
+   * - a bit of ``PC_EVENT`` is set in the cycle in which a 1 is written to it
      - set wins, the bit stays 1
    * - a register is read in a cycle in which it changes
      - the read returns the value at the start of the cycle
+   * - a write to ``IRQ_ENABLE`` and a status bit set in one cycle
+     - both take place, and ``irq`` rises one cycle after both registers show the bit
    * - a write to ``SLIP_p_n`` or ``LANE_CTRL_p`` while a settings transfer of ``p`` is pending
      - the register takes the value at once and reads it back. The value goes to the rck side
        with the next transfer, within about 15 core cycles, and ``cfg_ack`` does not wait
    * - a write to ``SLIP_p_n`` or ``LANE_CTRL_p`` while ``rckp_rst_n`` is asserted
      - the register takes the value, and the rck side loads it after the reset ends
-   * - a write to ``IRQ_ENABLE`` and a status bit set in one cycle
-     - both take place, and ``irq`` follows in the next cycle
+   * - a settings write while the pseudo-channel has reads outstanding
+     - the new settings take effect between two words, and a burst in flight may be misaligned.
+       Its slot pairing holds, but its data and poison are not specified. Rule 6 prevents this
 
-Ports during a reset
---------------------
+Resets
+------
+
+``core_rst_n`` resets the core side of every partition and all of the top. ``rckK_rst_n`` resets
+the rck side of partition ``K``, and the partition's core side follows it through a synchronizer.
+Each reset is asserted asynchronously. Its domain leaves reset two edges of its own clock after
+the pin rises, or three if the release falls in the synchronizer's sampling window, and counts
+below are from that internal release.
 
 .. list-table::
    :header-rows: 1
@@ -699,18 +816,49 @@ Ports during a reset
      - every word is dropped until each partition has reloaded its settings
      - partition K drops every word until it has reloaded its settings
    * - ``tagP_ready``
-     - 0 during the reset, high again within two cycles after it ends
+     - 0 during the reset, 1 again from the first edge after the internal release, so the
+       first handshake can be at the second edge
      - unchanged, tags for K return poisoned until K is resumed
    * - ``rdP_valid``
-     - 0 during the reset, every earlier request is discarded
+     - 0 during the reset, and a beat held on the port is withdrawn. Every earlier request is
+       discarded
      - unchanged, both ports keep returning, K's outstanding positions poisoned
    * - ``cfg_ack``, ``cfg_rdata``
-     - ``cfg_ack`` low during the reset, every register back to its reset value
+     - ``cfg_ack`` low during the reset, every register back to its reset value. A request held
+       through the release is seen two edges after it
      - unchanged
    * - ``irq``, ``PC_EVENT``
      - 0
      - bit K of ``PC_EVENT`` set, ``irq`` raised if ``pc_blocked`` is enabled
+   * - ``PC_STATUS``
+     - 0x0F, and each live bit rises once its partition is out of reset and has reloaded its
+       settings, about 10 ns after both its resets have ended
+     - live bit K falls and blocked bit K is set. The live bit rises again once K has reloaded
+       its settings
 
-A reset ends internally two ``core_clk`` (or ``rckK``) edges after its pin rises, or three if the
-release falls in the synchronizer's sampling window. The first access after that is served by
-the rules above.
+The events of a reset meet other requests as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Events
+     - Outcome
+   * - ``rckK_rst_n`` falls while beats of K are in flight
+     - about three core edges after the fall, ``stat_live`` of K falls and the partition's core
+       stages are cleared in the same cycle. Beats shown before that are taken as usual, and
+       K becomes blocked at the end of the first cycle with ``stat_live`` at 0. Every slot whose
+       burst was still inside the partition is retired by the flush and returns poisoned
+   * - ``core_rst_n`` falls while a register access is in progress
+     - the access may or may not take effect, and every register is reset anyway. A request
+       still held after the release is served as a new access, so a write held across the reset
+       is made again. A ``PC_RESUME`` write held in this way arms the pseudo-channels, which the
+       reset has blocked, before the controller has drained them
+   * - ``core_rst_n`` falls at a tag handshake or with tags in the pipeline
+     - those tags are discarded with everything else in the top
+   * - ``core_rst_n`` and ``rckK_rst_n`` asserted together
+     - as a core reset, and partition K's rck side restarts only after both are released
+   * - an access in the first cycle after a reset ends
+     - served by the rules above. After a core reset every pseudo-channel is blocked, so a tag
+       accepted at once returns poisoned, and a register access completes as in `Register
+       port`_

@@ -503,7 +503,7 @@ where its next burst goes. Every beat from partition ``p`` pops the head of FIFO
   entry at the head's port and position full, with poison from ``burst_poison``.
 * A data beat with a discard head is dropped.
 * A lost beat marks the head's entry full and poisoned, with no SRAM write. A lost beat with a
-  discard head only pops it.
+  discard head pops it and is counted, with no other effect.
 * A beat of either kind with an empty FIFO is dropped, counted in ``CNT_DROPPED_p``, sets
   ``burst_no_tag`` and blocks the pseudo-channel.
 
@@ -531,8 +531,8 @@ Picks are made from the registered window and the registered port occupancy.
 * Each bank serves one read per cycle.
 * The first picks of both ports are arbitrated first. When they want one bank, the bank's turn
   bit decides, and the bit flips on every such contest, so it then names the port that lost.
-* Second picks then take only the banks that the first picks left free, port 0's second pick
-  before port 1's. They never change a turn bit.
+* Second picks then take only the banks that the first picks left free. When both want one
+  such bank, its turn bit decides and flips in the same way.
 * A second pick is denied when its own port's first pick is denied.
 
 A pick reads every entry the same way, whether its data came from a burst or it was retired.
@@ -792,11 +792,131 @@ record of the window choice has the commands).
      - about 113,000
      - about 130,000
 
-The top has about 48,000 cells at synthesis, nearly three times the plan's 17,000, because its
-8,700 flops (port registers and skid entries, order queues, write-slot FIFOs, the busy bitmap)
-each carry their enables and muxes. Even the smallest window leaves the block about 9% above the
-97,000 target. With a window of 4 UI a lane can be held back by 0 to 3 UI, so the PHY's
-training must leave every lane within 3 UI of the latest one.
+The block estimates of the table take the top at about 50,000 placed cells, from its first
+synthesis (48,219 cells in run 02), and the window of 4 is the one that comes nearest 97,000. The
+counts that the block then reached are under `Cell counts`_. With a window of 4 UI a lane can be
+held back by 0 to 3 UI, so the PHY's training must leave every lane within 3 UI of the latest
+one.
+
+Cell counts
+~~~~~~~~~~~
+
+The specification estimates about 20,000 cells for a partition, 17,000 for the top and about
+97,000 placed cells for the block. The partition came in well below its estimate and the top
+far above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Placed, before the trees (run 04)
+     - Routed (run 16)
+   * - ``rdp_pc``
+     - 20,000
+     - 13,014 (run 02, window of 4)
+     - 13,268
+     - 15,554
+   * - ``rdp_top``
+     - 17,000
+     - 48,219 (run 02, window of 8), about 46,500 at 4 (46,529 in run 16)
+     - 46,203
+     - 54,167
+   * - block
+     - about 97,000 placed
+     -
+     - 99,275 = 4 x 13,268 + 46,203
+     - 116,383 = 4 x 15,554 + 54,167
+
+Before the trees the block is 2.3% above the estimate, even at the smallest deskew window. The
+top's size is in its registers. Of its 8,518 flops (run 16), the two read ports' port registers
+and skid entries hold 2 x 3 x 534 = 3,204, each beat being 512 data bits with its ids, poison and
+valid bits, and the port register takes every bit through a three-way select from the arriving
+beat and the two skid entries. The slot crossbar in front of them adds 1,024 four-way selects
+(two ports, two lanes, 256 bits). The order queues (1,664 flops), the write-slot FIFOs (1,920)
+and the busy bitmap (512) make up most of the rest. Routing adds the clock trees, about 1,440
+hold buffers at the top and the 1,356 port buffers of the strip, which take the routed block 20%
+above the estimate. The planned sizes are corrected to these figures rather than trimming the
+function or padding the partition.
+
+Outline
+~~~~~~~
+
+``flow/rdp_pc/2_1_floorplan.tcl`` and ``flow/rdp_top/2_1_floorplan.tcl`` compute the outline
+from the synthesized netlists. The figures below are those of run 16.
+
+The partition's cells take 2,383.7 um2, each flop counted at the size of its scan twin. With 11%
+for taps, repair, trees and hold buffers at 56%, the core needs 4,725 um2, which in the planned
+55:105 shape is 49.788 x 95.040 um of whole sites and rows. Four rows (1.08 um) on every side
+keep the M5 straps clear of the edge pins, so the partition is 51.948 x 97.200 um (5,049 um2).
+It routed at 55.7% (run 12).
+
+Four partitions with 6 um channels, each origin on the 0.432 um placement grid, set the width.
+The origins are 0, 58.320, 116.208 and 174.096 um, the last partition ends at 226.044 um, and
+the grid makes the block 226.368 um wide.
+
+The height is the port strip (4.32 um), the partition (97.20 um), the band and one set of four
+empty rows (1.08 um) under the north edge. The band must hold the top's cells and carry the
+write side across its middle, and the larger of the two needs sets it.
+
+* By area, the top's 6,757 um2 of cells (flops as scan twins) with 6% growth at 52% need
+  13,774 um2. The 16 SRAMs (4,494 um2) and their logic channels (2,685 um2) come on top, which
+  makes 20,952 um2, or 92.56 um over the block's width.
+* By tracks, 576 nets cross the middle of the band (512 write data bits, 64 addresses and
+  enables). Over the SRAM row only M6 runs horizontally, so they pass in a strip below the row
+  on M2, M4 and M6, half of whose tracks are left to the strip's logic. That is 32.1 tracks per
+  um, a strip of 17.93 um, the SRAM row at 120.96 um and a band of 54.12 um.
+
+Area wins by 38 um, so 4.32 + 97.20 + 92.56 + 1.08 = 195.16 um, which the 2.16 um vertical grid
+makes 196.560 um. The block is 226.368 x 196.560 um = 44,495 um2, with the top's rows 51.0%
+used (run 16). The locked limits now cap the outline at 44,500 um2, so a closure fix must find
+its room inside it. Against the first estimate of about 240 x 160 um the band is nearly twice as
+tall, because the top has nearly three times its estimated cells.
+
+The channels between partitions are 6 um in the plan, half the specification's 12 um, and the
+grid makes them 6.372, 5.940 and 5.940 um. Between the SRAMs of a column the logic channels are
+8.49 um in the outer columns and 9.78 um in the inner ones (run 16), the column's width less four
+SRAMs and their halos, shared by two channels.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2% static limit is shared as 0.3% inside a partition and 1.7% at the top, because the drops
+of the two levels add. The first split was 0.4% and 1.6%. The routed partition reads 0.212% on
+VDD and 0.153% on VSS (run 12), so 0.3% keeps some margin there and gives the rest to the top,
+whose mesh between the bump rows carries most of the drop.
+
+M8 and M9 carry nothing but the grid, so their straps are as wide and as dense as the deck
+allows, 2 um wide (M8.W.5) with 1 um between long edges (M8.S.8), a VSS and a VDD strap in every
+6 um. Each rail then has a third of each layer at 0.4 ohm a square. The NoC takes 8 of every 24
+M7 tracks, in bundles every 1.536 um, and every supply shape on M7 and every stack from M5 to M8
+stays in the free stretch between two bundles. The standard-cell rails are fed by a VDD and VSS
+pair of M5 straps every 3.072 um, in every second stretch. M5 straps twice as dense would take a
+fifth more of M5's tracks for about 2 mV (the grid probe of record 16). The partitions are fed
+by M7 straps, VDD and VSS in alternate stretches, down to their M6 pins.
+
+With the straps at their limit, the drop is set by the bump map, that is by the distance from a
+load to the nearest bump row of its rail. The integration notes give the map (a bump every
+30 um, VDD and VSS in alternate rows) and its figures. With its feed points, the sign-off IR check
+on record 16's routed database read 5.7 mV (0.82%) on VDD and 9.5 mV (1.36%) on VSS outside the
+port strip, against 11.9 mV (1.7% of 0.7 V). That run used a scratch copy of the sign-off
+configuration.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The plan under `The core tree`_ shares the 590 ps between about 300 ps from the block pin to the
+partition pins and about 220 ps inside a partition. Run 12's partition tree reaches its flops
+281 ps after its pin on average at SS, 61 ps over that plan, because it is balanced against the
+test branch through the rck tree (187 ps). The planned 300 ps at the top would still fit, at
+581 ps, but with 9 ps to spare. The top's tree therefore puts each partition pin 281.4 ps ahead
+of the flops' mean, rather than at a fixed 300 ps, so the partitions' flops land with the top's.
+In run 16 that put the partition pins about 190 ps from the block pin (flops' mean 470.1 ps less
+281.4 ps, after the tree stage). Extracted at SS, the block's flops then land 441.6 to 573.5 ps
+from the pin, 483.7 ps on average, and insertion is 573.5 ps against 590. The latest were the
+order-queue flops, which run 16's tree balanced 50 ps late and the flow no longer does. The lead
+of the SRAM write clocks over the flops is derived under `The core tree`_.
 
 Resets
 ------
@@ -829,7 +949,9 @@ it is in reset.
      - held empty in partition K, entries not yet read are lost
    * - C0 to C2, ``burst_*``
      - cleared
-     - beats already past the FIFO still come out, and the top drops them once K is blocked
+     - beats shown before ``stat_live`` falls, about three core edges after the pin, are taken
+       as usual. The stages are cleared at that edge, and the flush retires the slots of the
+       bursts still inside
    * - settings transfer
      - request and acknowledge cleared, dirty set, reload after release
      - the same, for partition K
@@ -887,21 +1009,26 @@ a partition and under 100 ps across the block. Skew is counted on flip-flop cloc
 clock pins are reported against their planned offsets.
 
 The SRAM read clocks are balanced with the port registers, because the read, its wire and the
-slot select share one cycle before the port flops. The SRAM write clocks are taken 50 ps
-early, which is what the SRAM's write hold needs and no more. Each SRAM's write address comes
-from its own copy of the slot FIFO's head slot, a register placed beside the SRAM's pins, so
-the shortest path into a write pin is one flop's clock-to-output and a few um of wire. At FF
-that is about 29 ps for an LVT ``SDFHx1`` at a light load, or 27 ps after the 5% derate. The
-pin needs 50 ps of hold after its clock and the hold uncertainty is 10 ps, so the write clock
-must lead the flops by at least 50 + 10 - 27 = 33 ps. The other 17 ps cover a hung clock pin
-that lands off its target, which the tree stage keeps within about 10 ps. Write setup is then
-the period less the 50 ps lead, the pin's 50 ps setup and 30 ps of uncertainty, about 810 ps
-from the address flops and about 560 ps after the partitions' ``burst_*`` outputs.
+slot select share one cycle before the port flops. The SRAM write clocks are taken 100 ps
+early, which is what the SRAM's 50 ps write hold needs against the partitions' burst data at
+FF. The shortest paths into the write pins are the ``burst_data`` bits, from the partitions'
+output flops a few um south of the SRAM row to ``wdata_in``. At SS the tree puts the write
+clocks on their target, but at FF the partitions' launch clocks come out later against the
+top's hung SRAM clock pins, because the partitions' own trees and the top's buffers scale
+differently. In record 16, with the 100 ps lead, the worst such path at FF had its SRAM clock
+58.5 ps after the launching flop's clock and kept -1.1 ps of hold even with two hold buffers.
+A 50 ps lead, tried in run 17's first placement, took 3,162 hold buffers against record 16's
+1,439 and the top to 52.2% utilization at global route, against its 52% limit. So the lead stays
+at 100 ps. Setup on these pins is then no concern: at global route the address pins kept
+333 ps, the enables 262 ps and the data 518 ps at SS with the 50 ps lead, so about 50 ps less
+with 100.
 
-The first plan took the write clocks 100 ps early and read the write address straight from
-the slot FIFO's 32-entry head multiplexer in the strip, and those paths missed setup by 59 ps
-in the routed block. The head is now registered in the slot FIFO, and the copies beside the
-SRAMs take the same next value, so a write still lands in the cycle of its burst.
+The write address now starts from a register. The first plan read it straight from the slot
+FIFO's 32-entry head multiplexer in the strip, and those paths missed setup by 59 ps in the
+routed block of record 16. The head is now registered in the slot FIFO (review case H1), so a
+write still lands in the cycle of its burst. The RTL gives each SRAM its own copy of the head
+slot, but synthesis merges the four copies of a bank (review case H3), so in the netlist the
+head register's slot bits drive a bank's four SRAMs.
 
 The rck trees and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -971,7 +1098,7 @@ Core-clock budgets count from the mean clock arrival at our registers. Every inp
      - about 600 ps for the wire and select after 240 ps of derated clock-to-output
    * - ``burst_*`` to SRAM write pins
      - valid 250 ps after the mean clock at the partition
-     - about 560 ps, with the write clock 50 ps early
+     - about 510 ps, with the write clock 100 ps early
 
 The SRAM figures rest on the kit's typical-only Liberty model of ``fakeregfile_128x64``
 (218 ps clock-to-output) and are estimates.
@@ -996,7 +1123,7 @@ Floorplan
 
 The outline is a wide rectangle. The four partitions sit along the south edge, which abuts the
 PHY, in order ``u_pc0`` to ``u_pc3`` from west to east, with channels of 6 um between them. A
-strip of eight rows (4.32 um) between the edge and the partitions holds one buffer for each PHY,
+strip of 16 rows (4.32 um) between the edge and the partitions holds one buffer for each PHY,
 word-clock and reset port, the same cell for every one of them, so that every port has a buffer
 and the partition's matched capture delay is shifted alike for every bit. The core stops four
 rows short of the north and south edges, where the pins keep the M5 straps from reaching the
@@ -1035,8 +1162,9 @@ carries no power over the band.
    * - block
      - about 240 x 160 um (four partitions and three 6 um channels wide)
 
-The outline is not fixed by these figures. The floorplan scripts compute it from the partitions'
-cell area after synthesis, the partition utilization of 56% and the top's 52%.
+The outline is not fixed by these figures. The floorplan scripts compute it from the cell areas
+after synthesis, the partition utilization of 56% and the top's 52%, as derived under
+`Outline`_.
 
 In a partition, the capture flops and their delay strings fill the first rows along the south
 edge, each lane beside its own eight pins, with the ``rck`` pin in the middle of the PHY pins.
@@ -1050,8 +1178,8 @@ largest, at a 6 um pitch. The standard cells are fed by M5 straps in the stretch
 NoC bundles, which rise to M8 through via stacks of at most six cut rows, since a taller stack
 leaves an M6 pad over the rule's 640 nm. The grid is fed at points 2 um apart along the M9
 straps under each power bump of the die above, at the bump pitch stated in the integration
-notes. The static drop limit of 2% is shared
-as 0.4% inside a partition and 1.6% at the top, with each SRAM counted at 2.5 mW.
+notes. The static drop limit of 2% is shared as 0.3% inside a partition and 1.7% at the top,
+with each SRAM counted at 2.5 mW (see `Power grid and IR drop`_).
 
 Test
 ----
@@ -1067,10 +1195,11 @@ Verification
 The Python reference model in ``model/`` is written from the rules above. The self-checking
 testbench of ``rdp_top`` is written from this specification and the interface specification,
 and it checks every returned slot against the model. Its runs are listed below. Every run
-passes on the RTL, and so do the top's sign-off stages ``lock``, ``design`` and ``bench``
-(``signoff run --only lock,design,bench``). That RTL predates three rules of this revision:
-``PC_EVENT``, the cancelling of an arming by a block event, and second picks that take only
-banks left free with port 0 first. No run covers those three yet.
+passed on the RTL in the ``bench`` check of record 16's whole sign-off. The reset runs answer
+each block event through ``PC_EVENT``, one of them with a new block while a resume is armed, and
+the ``cfg`` run aims block events at the cycle of a ``PC_EVENT`` write. Since record 16 the RTL
+registers the write-slot FIFO head and takes the SRAM write addresses from that register, which
+changes nothing that the ports show.
 
 .. list-table::
    :header-rows: 1
@@ -1089,7 +1218,8 @@ banks left free with port 0 first. No run covers those three yet.
    * - ``rck_reset``, ``core_reset``
      - each reset alone in mid-traffic, and an access in the first cycle after it ends
    * - ``cfg``
-     - the register port and every register
+     - the register port and every register, and ``CNT_TAG_ERRORS`` run into saturation by four
+       position errors per cycle, then cleared
    * - ``protocol``
      - tags to busy slots, bursts with no tag and position collisions
    * - ``conflict``
@@ -1097,7 +1227,9 @@ banks left free with port 0 first. No run covers those three yet.
    * - ``reuse``
      - slot reuse with complementary data
    * - ``lead``
-     - a tag lead beyond the rule, printing ``FIGURE return_gbps``
+     - a tag lead beyond the rule, printing ``FIGURE return_gbps``, then every write-slot FIFO
+       filled to its 32 entries and one to 29, with ``tagP_ready`` checked against the count of
+       entries
    * - ``reorder``
      - requests A, B, C read from the DRAM as A, C, B
 

@@ -221,6 +221,12 @@ module rdp_top_tb;
   int unsigned pseudo_channels = 4;
   int unsigned counters = 4;
   int unsigned slip_registers = 6;
+  int unsigned ports = 2;
+  int unsigned rck_episodes = 8;
+  int unsigned fill_episodes = 5;
+  int unsigned fill_cycles = 10;
+  int unsigned saturation_steps = 5;
+  int unsigned held_requests = 16;
 
   // clocks: core_clk from +period_ns, rck at 1 ns with its own phase each. A run can stretch
   // one low phase of core_clk by core_hold_ns, which stops the core side for that time.
@@ -903,6 +909,11 @@ module rdp_top_tb;
     repeat (4) @(posedge core_clk);
   endtask
 
+  // expected reading of a 16-bit counter after count events
+  function automatic logic [31:0] counted(int unsigned count);
+    return (count > 32'h0000ffff) ? 32'h0000ffff : count;
+  endfunction
+
   // counters and interrupt bits against what the run caused
   task automatic check_registers(input logic [7:0] irq_ignore, input bit [3:0] dropped_ignore,
                                  input bit [3:0] counters_ignore);
@@ -910,9 +921,9 @@ module rdp_top_tb;
     for (int pc = 0; pc < pseudo_channels; pc++)
       for (int which = 0; which < counters; which++)
         if ((which != CNT_DROPPED || !dropped_ignore[pc]) && !counters_ignore[pc])
-          expect_reg(counter_address(pc, which), 32'h0000ffff, expect_count[pc][which],
+          expect_reg(counter_address(pc, which), 32'hffffffff, counted(expect_count[pc][which]),
                      $sformatf("counter %0d of pseudo-channel %0d", which, pc));
-    expect_reg(CNT_TAG_ERRORS, 32'h0000ffff, expect_tag_errors, "CNT_TAG_ERRORS");
+    expect_reg(CNT_TAG_ERRORS, 32'hffffffff, counted(expect_tag_errors), "CNT_TAG_ERRORS");
     read_reg(IRQ_STATUS, status);
     if ((status[7:0] & ~irq_ignore) !== (expect_irq & ~irq_ignore) || status[31:8] !== 24'h0)
       fail($sformatf("IRQ_STATUS %08h, expected %02h (bits %02h not judged)", status, expect_irq, irq_ignore));
@@ -1158,6 +1169,100 @@ module rdp_top_tb;
     join
     drain(1000.0);
     print_rate();
+    check_registers(8'h00, 4'h0, 4'h0);
+  endtask
+
+  // Write-slot FIFO fill. The bench counts a FIFO's entries from the tag handshakes, exactly
+  // until the first of its bursts leaves the PHY and as a lower bound after that (a word takes
+  // several ns to reach the top). tagP_ready must be high exactly when every FIFO has room for
+  // four more, and low whenever the lower bound leaves less.
+  localparam real FILL_LEAD_NS = 20.0;
+
+  bit fill_check;
+  int unsigned fill_pc;
+  int unsigned fill_tags;
+  int unsigned fill_launched;
+  int fill_most;
+  int unsigned fill_full_cycles;
+
+  always @(posedge core_clk) begin
+    if (fill_check && core_rst_n) begin
+      int held;
+      bit exact;
+      exact = phy_launched(fill_pc) == fill_launched;
+      held = int'(fill_tags) - int'(phy_launched(fill_pc) - fill_launched);
+      if (held > fill_most)
+        fill_most = held;
+      if (exact && fill_tags > 28)
+        fill_full_cycles++;
+      for (int port = 0; port < 2; port++) begin
+        if (exact && tag_ready[port] !== (fill_tags <= 28))
+          fail($sformatf("tag%0d_ready %b with %0d entries in write-slot FIFO %0d", port, tag_ready[port],
+                         fill_tags, fill_pc));
+        else if (!exact && held > 28 && tag_ready[port] !== 1'b0)
+          fail($sformatf("tag%0d_ready %b with at least %0d entries in write-slot FIFO %0d", port,
+                         tag_ready[port], held, fill_pc));
+      end
+      for (int port = 0; port < 2; port++)
+        for (int lane = 0; lane < 2; lane++)
+          if (tag_ready[port] === 1'b1 && tag_valid[port][lane]) begin
+            if (tag_pc[port][2*lane +: 2] !== 2'(fill_pc))
+              fail("bench: a tag of another pseudo-channel during a FIFO fill");
+            fill_tags++;
+          end
+    end
+  end
+
+  // Tags for pc offered by a schedule of tags per cycle, port 0 taking the first two of a
+  // cycle. The bursts wait FILL_LEAD_NS in the PHY model, beyond the lead rule, which costs
+  // only rate. Every return is checked by the scoreboards.
+  task automatic fill_episode(input int unsigned pc, input int schedule [10], input int unsigned length,
+                              input int most);
+    fill_pc = pc;
+    fill_tags = 0;
+    fill_launched = phy_launched(pc);
+    fill_most = 0;
+    fill_full_cycles = 0;
+    wait_position(0, 24);
+    wait_position(1, 24);
+    @(posedge core_clk);
+    #0.05;
+    fill_check = 1;
+    for (int cycle = 0; cycle < length; cycle++) begin
+      for (int k = 0; k < schedule[cycle]; k++) begin
+        int unsigned port;
+        int slot;
+        port = (k < 2) ? 0 : 1;
+        take_slot(pc, slot);
+        push_request(port, make_request(pc, slot, take_position(port), random_data(), FILL_LEAD_NS,
+                                        '0, '0, '0));
+      end
+      @(posedge core_clk);
+      #0.05;
+    end
+    drain(1000.0);
+    fill_check = 0;
+    $display("write-slot FIFO %0d: %0d entries at most, %0d cycles above 28 before the first burst left the PHY",
+             pc, fill_most, fill_full_cycles);
+    if (fill_most != most || fill_full_cycles < 5)
+      fail($sformatf("bench: write-slot FIFO %0d held %0d entries at most, for %0d cycles, expected %0d",
+                     pc, fill_most, fill_full_cycles, most));
+  endtask
+
+  // Each FIFO to its 32 entries from 28 by four tags in one cycle, reaching 28 on different
+  // paths, with a 33rd tag waiting on port 0 until four bursts have left. Then FIFO 2 to 29 by
+  // one tag after 28, with four more waiting.
+  task automatic run_lead();
+    int fill_pc_of [5] = '{0, 1, 2, 3, 2};
+    int schedules [5][10] = '{'{4, 4, 4, 4, 4, 4, 4, 4, 1, 0},
+                              '{3, 4, 4, 4, 4, 4, 4, 1, 4, 1},
+                              '{1, 3, 4, 4, 4, 4, 4, 4, 4, 1},
+                              '{2, 4, 4, 4, 4, 4, 4, 2, 4, 1},
+                              '{4, 4, 4, 4, 4, 4, 4, 1, 4, 0}};
+    int most [5] = '{32, 32, 32, 32, 29};
+    run_sustained(LEAD_BEYOND_NS);
+    for (int n = 0; n < fill_episodes; n++)
+      fill_episode(fill_pc_of[n], schedules[n], fill_cycles, most[n]);
     check_registers(8'h00, 4'h0, 4'h0);
   endtask
 
@@ -1564,6 +1669,15 @@ module rdp_top_tb;
     logic [31:0] dropped;
     logic [31:0] events;
     int unsigned launched_start [4];
+
+    // every partition alone, with a settings write during the long resets and a re-block
+    // of each kind on the inner two
+    real episode_gap [8] = '{400.0, 300.0, 200.0, 200.0, 200.0, 200.0, 200.0, 200.0};
+    int unsigned episode_pc [8] = '{1, 2, 1, 2, 0, 3, 3, 0};
+    int unsigned episode_cycles [8] = '{30, 2, 3, 3, 30, 2, 30, 2};
+    int episode_disturbance [8] = '{RESUME_QUIET, RESUME_QUIET, RESUME_REBLOCK_AFTER_CLEAR,
+                                    RESUME_REBLOCK_WHILE_ARMED, RESUME_QUIET, RESUME_QUIET,
+                                    RESUME_QUIET, RESUME_QUIET};
     startup();
     resume(4'hf);
     clear_registers();
@@ -1573,23 +1687,17 @@ module rdp_top_tb;
     end
     start = $realtime;
     fork
-      send_traffic(0, PATTERN_ALTERNATE, 4'b0011, start + 3000.0, LEAD_RULE_NS, 1, 1);
-      send_traffic(1, PATTERN_RANDOM, 4'b1100, start + 3000.0, LEAD_RULE_NS, 1, 1);
-      begin
-        wait_ns(400.0);
-        rck_reset_episode(1, 30, RESUME_QUIET);
-        wait_ns(300.0);
-        rck_reset_episode(2, 2, RESUME_QUIET);
-        wait_ns(200.0);
-        rck_reset_episode(1, 3, RESUME_REBLOCK_AFTER_CLEAR);
-        wait_ns(200.0);
-        rck_reset_episode(2, 3, RESUME_REBLOCK_WHILE_ARMED);
+      send_traffic(0, PATTERN_ALTERNATE, 4'b0011, start + 3800.0, LEAD_RULE_NS, 1, 1);
+      send_traffic(1, PATTERN_RANDOM, 4'b1100, start + 3800.0, LEAD_RULE_NS, 1, 1);
+      for (int n = 0; n < rck_episodes; n++) begin
+        wait_ns(episode_gap[n]);
+        rck_reset_episode(episode_pc[n], episode_cycles[n], episode_disturbance[n]);
       end
     join
     drain(1000.0);
-    check_registers(8'h00, 4'b0110, 4'h0);
+    check_registers(8'h00, 4'b1111, 4'h0);
     expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after every event was answered");
-    for (int pc = 1; pc < 3; pc++) begin
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
       read_reg(counter_address(pc, CNT_DROPPED), dropped);
       if (dropped > phy_launched(pc) - launched_start[pc])
         fail($sformatf("CNT_DROPPED_%0d is %0d, more than the %0d words launched", pc, dropped,
@@ -1753,6 +1861,79 @@ module rdp_top_tb;
     core_reset_episode(4, 2);
   endtask
 
+  // Position errors on positions 6 and 7 of both ports, two per port and cycle
+  task automatic position_errors(input int unsigned count);
+    int unsigned quota [2];
+    quota[0] = (count + 1) / 2;
+    quota[1] = count / 2;
+    while (quota[0] != 0 || quota[1] != 0 || pending_count(0) != 0 || pending_count(1) != 0) begin
+      for (int port = 0; port < ports; port++)
+        while (quota[port] != 0 && pending_count(port) < 4) begin
+          request_t request;
+          request = '0;
+          request.pc = $urandom % 4;
+          request.slot = $urandom % 128;
+          request.pos = 6 + $urandom % 2;
+          request.mode = POISON;
+          push_request(port, request);
+          quota[port]--;
+        end
+      @(posedge core_clk);
+      #0.05;
+    end
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  // CNT_TAG_ERRORS to saturation and past it. Four tag errors per cycle is the fastest event
+  // source of any counter, and 0xFFFF of them take about 16,400 cycles. After a core reset every
+  // pc stays blocked, so a tag that names a valid position is counted with no other effect.
+  // With rd_ready low a port takes at most six positions into its register and skid entries,
+  // so positions 6 and 7 of each port stay valid.
+  task automatic counter_saturation();
+    int unsigned step_errors [5] = '{65532, 3, 1, 400, 5};
+    logic [31:0] step_reading [5] = '{32'h0000fffc, 32'h0000ffff, 32'h0000ffff, 32'h0000ffff, 32'h00000005};
+
+    // a new core reset, asserted clear of a core_clk edge, and eight held positions per port
+    @(posedge core_clk);
+    #0.43;
+    reset_bench_state();
+    startup();
+    @(posedge core_clk);
+    #0.2;
+    rd_ready[0] = 0;
+    rd_ready[1] = 0;
+    for (int i = 0; i < held_requests; i++) begin
+      bit made;
+      new_request(i % 2, (i / 2) % 4, LEAD_RULE_NS, 0, made);
+    end
+    while (pending_count(0) != 0 || pending_count(1) != 0)
+      @(posedge core_clk);
+    repeat (10) @(posedge core_clk);
+
+    // Up to four below saturation, to it, past it by 1 and by 400, then after a clear. Any
+    // value written clears the counter.
+    for (int step = 0; step < saturation_steps; step++) begin
+      if (step == saturation_steps - 1) begin
+        if (counted(expect_tag_errors) !== 32'h0000ffff)
+          fail($sformatf("bench: %0d tag errors counted, expected saturation", expect_tag_errors));
+        write_reg(CNT_TAG_ERRORS, 32'h0000ffff);
+        expect_tag_errors = 0;
+        expect_reg(CNT_TAG_ERRORS, 32'hffffffff, 32'h0, "CNT_TAG_ERRORS cleared at saturation");
+      end
+      position_errors(step_errors[step]);
+      expect_reg(CNT_TAG_ERRORS, 32'hffffffff, step_reading[step],
+                 $sformatf("CNT_TAG_ERRORS after step %0d of the saturation", step));
+    end
+
+    // the held positions return poisoned, and only the counter moved
+    #0.2;
+    rd_ready[0] = 1;
+    rd_ready[1] = 1;
+    drain(1000.0);
+    expect_reg(PC_STATUS, 32'hffffffff, 32'h000000ff, "PC_STATUS after the tag errors");
+    check_registers(8'h00, 4'h0, 4'h0);
+  endtask
+
   task automatic run_cfg();
     logic [31:0] value;
     logic [31:0] status;
@@ -1857,6 +2038,7 @@ module rdp_top_tb;
     event_collisions(0);
     write_reg(IRQ_ENABLE, 32'h000000ff);
     check_registers(8'h00, 4'h0, 4'h0);
+    counter_saturation();
   endtask
 
   // edges at which cfg_ack and irq were last seen rising, counted in core cycles
@@ -2526,7 +2708,8 @@ module rdp_top_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    limit_ns = 20000.0;
+    // the counter saturation in cfg takes about 16 us alone
+    limit_ns = (test_name == "cfg") ? 40000.0 : 20000.0;
     fork
       begin
         #(limit_ns);
@@ -2538,7 +2721,7 @@ module rdp_top_tb;
 
     case (test_name)
       "workload": run_sustained(LEAD_RULE_NS);
-      "lead": run_sustained(LEAD_BEYOND_NS);
+      "lead": run_lead();
       "backpressure": run_backpressure();
       "deskew": run_deskew();
       "ecc": run_ecc();

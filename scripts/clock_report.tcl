@@ -298,6 +298,13 @@ if {$report eq "skew"} {
   puts "capture arrival spread: rdp_$level, corner $corner, mode func, $source"
   puts "times in ps from the rck edge at the port, data with the PHY's clock-to-output (380 ps late, 60 ps early)"
   puts "lane l is phy_data\[8l+7:8l\], each figure the range over its bits"
+
+  # Every measured bit, for the lane table of scripts/arrival_table.py
+  if {[info exists ::env(CLOCK_TABLE)]} {
+    set table [open $::env(CLOCK_TABLE) w]
+    puts $table "# capture arrivals in ps: rdp_$level, corner $corner, mode func, $source"
+    puts $table [join {copy port clock_late data_late clock_early data_early} "\t"]
+  }
   foreach word $words {
     lassign $word label data_port valid_port
     puts ""
@@ -308,6 +315,12 @@ if {$report eq "skew"} {
       lappend problems "${label}[llength $ports] PHY ports instead of 337"
     }
     set arrivals [capture_offsets $ports]
+    if {[info exists table]} {
+      set copy [expr {$label eq "" ? "rdp_pc" : [string trim $label]}]
+      dict for {name values} $arrivals {
+        puts $table [join [list $copy $name {*}[lmap value $values {format %.2f $value}]] "\t"]
+      }
+    }
     for {set lane 0} {$lane < 42} {incr lane} {
       set names {}
       for {set bit [expr {8 * $lane}]} {$bit < 8 * $lane + 8} {incr bit} {
@@ -347,6 +360,10 @@ if {$report eq "skew"} {
         $label $side $spread $verdict $low_name $low $high_name $high $lane_spread]
     }
   }
+}
+
+if {[info exists table]} {
+  close $table
 }
 
 puts ""

@@ -2,31 +2,61 @@
 
 NUM_CORES ?= 4
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= $(NUM_CORES)
 PYTHON ?= python3
 export NUM_CORES
 
 -include flow/rdp_pc.mk
 -include flow/rdp_top.mk
+-include flow/handoff.mk
 
-.PHONY: test check-function check-mutants check-early check-floorplan check-four-state check-scan-shift check-model model
+.PHONY: test test-partition test-top test-signoff-first test-signoff-second \
+  check-function check-function-pc check-function-top check-mutants check-mutants-top check-mutants-pc \
+  check-early check-early-pc check-early-top check-floorplan check-four-state check-scan-shift check-model model
 
 # CI entry point
-test: check-model check-function check-four-state check-mutants pc-place check-early check-floorplan
+# The checks run in four lanes side by side: the partition's flow, the top's synthesis, and two
+# lanes of signoff runs at TEST_CORES each, so that together they keep to NUM_CORES. The flows
+# keep their own thread counts, which they use only in bursts.
+TEST_CORES = $(shell echo $$(( $(NUM_CORES) > 3 ? ($(NUM_CORES) - 2) / 2 : 1 )))
+
+test:
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 8 SIGNOFF_CORES=$(TEST_CORES) \
+	  test-partition test-top test-signoff-first test-signoff-second
+
+# Lanes
+test-partition: check-early-pc check-floorplan
+test-top: check-early-top
+test-signoff-first: check-mutants-top .WAIT check-function-pc
+test-signoff-second: check-function-top .WAIT check-mutants-pc .WAIT check-four-state check-model
 
 check-model:
 	$(PYTHON) -m pytest -q model/tests
 
-check-function:
-	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out build/signoff/rdp_pc.function
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,goals --out build/signoff/rdp_top.function
+check-function: check-function-pc check-function-top
 
-check-mutants:
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --only mutants --out build/signoff/rdp_top.mutants
-	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --only mutants --out build/signoff/rdp_pc.mutants
+check-function-pc:
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/rdp_pc.function
 
-check-early: pc-place top-synth
-	$(SIGNOFF) run signoff/rdp_pc.toml -j $(NUM_CORES) --early $(PC_PLACED_ODB) --out build/signoff/rdp_pc.early
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(NUM_CORES) --early $(TOP_SYNTH_NETLIST) --out build/signoff/rdp_top.early
+# The goals wait for the whole run: the outline's goal needs the routed top, which CI has not
+check-function-top:
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/rdp_top.function
+
+check-mutants: check-mutants-top check-mutants-pc
+
+check-mutants-top:
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/rdp_top.mutants
+
+check-mutants-pc:
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/rdp_pc.mutants
+
+check-early: check-early-pc check-early-top
+
+check-early-pc: pc-place
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_CORES) --early $(PC_PLACED_ODB) --out build/signoff/rdp_pc.early
+
+check-early-top: top-synth
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH_NETLIST) --out build/signoff/rdp_top.early
 
 check-four-state:
 	$(PYTHON) scripts/check_four_state.py

@@ -328,13 +328,12 @@ failed both checks.
        have less than 50 ps of hold slack and 600 have less than 75 ps. So do 2 of the 16
        ``wen_in`` pins.
      - high
-     - Open. If the clocks land as in run 16, moving them 50 ps later leaves about 177 data
-       pins missing hold by up to about 51 ps, to be padded in the strip. This is a first
-       estimate, the run-16 slack less 50 ps. The 17 ps allowed for a pin off its target is
-       far below the 119 ps that run 16 shows. The lead must be derived from the partition
-       paths and the measured landing spread, or the tree stage must also correct pins that
-       land late. Run 17 must be checked at FF.
-     - flat FF hold at the SRAM write pins on the routed run 17
+     - Confirmed and answered. Run 17's first placement took the write clocks 50 ps early,
+       and repair needed 2,590 hold buffers (record 16: 1,439) and left the top at 52.2%. The
+       lead went back to 100 ps, and the specification (Clocking, The core tree) now derives
+       it from the partitions' data paths at FF. On the routed run 17 flat func hold at FF
+       is +2.7 ps.
+     - record 17, flat timing at FF
    * - H5
      - The write enable still passes through ``rdp_pc_control``'s gates from
        ``burst_valid``, ``blocked``, the count and ``head[14]``. In run 16 the shortest
@@ -342,18 +341,21 @@ failed both checks.
        gates, 14.8 ps of hold slack at FF with the 100 ps lead). ``head[14]`` is now a flop
        one or two gates from the pin.
      - low
-     - Open. The shortest enable path loses most of the multiplexer while the lead loses
-       50 ps, so the 16 ``wen_in`` pins will need hold repair. This has not been timed.
-     - flat FF hold on run 17
+     - Open as a plan item. With the 100 ps lead the enable pins meet hold (flat func FF
+       +2.7 ps over the block, record 17), but the enable is still not registered beside each
+       SRAM, as the plan asks.
+     - record 17, flat timing at FF
    * - H6
      - Does the path into the head register and the copies meet setup? ``head_next``
        depends on ``pop``, so it starts at ``burst_valid`` (valid 250 ps after the clock).
        It then passes the pop gate, the ``read_target`` add, the 32-entry multiplexer and
        the bypass before the wire to copies across the band.
      - question
-     - Not checked. The specification's 810 ps counts from the address flops, not into
-       them, and run 17 was not yet placed.
-     - setup at SS into the copies on run 17
+     - Confirmed. Sign-off, through the partition's Liberty view, reads these paths at
+       +1.7 ps on the routed run 17, but flat timing reads -6.9 ps on five endpoints from
+       ``burst_valid`` through the pop and the select into ``head`` at SS. The views are
+       optimistic at their ports (the hand-off read-back). Open.
+     - record 17, flat timing at SS
    * - H7
      - Does the func-mode false path from ``scan_in[31:0]`` to the word clocks hide a real
        path? In run 16's netlists each of these ports passes one buffer at the top and one

@@ -136,7 +136,8 @@ The clocks check of that quick run was stopped when the database was rewritten.
 Whole sign-off
 --------------
 
-WHOLE_SIGNOFF_PLACEHOLDER
+The whole run (``signoff run signoff/rdp_top.toml -j 12 -D top_build=build/topflow17 --record``) had
+not finished when this record was first written.
 
 Own checks
 ----------

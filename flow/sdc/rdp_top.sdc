@@ -150,8 +150,11 @@ if {$mode eq "func"} {
   }
   set word_clocks [get_clocks {rck0 rck1 rck2 rck3}]
   # In func scan_en is held at 0, so no scan flop of a partition's rck chains
-  # samples its scan input and these paths carry no data.
-  set_false_path -from $partition_scan_inputs -to $word_clocks
+  # samples its scan input and these paths carry no data. They keep the bound
+  # of one scan_clk period, the clock they work at in shift.
+  set_max_delay 10000 -ignore_clock_latency -from $partition_scan_inputs -to $word_clocks
+  # No data passes in func, so no hold check.
+  set_false_path -hold -from $partition_scan_inputs -to $word_clocks
   set_max_delay 941.2 -ignore_clock_latency -from $word_clocks -to $partition_scan_outputs
   # No data passes in func, so no hold check.
   set_false_path -hold -from $word_clocks -to $partition_scan_outputs

@@ -136,8 +136,46 @@ The clocks check of that quick run was stopped when the database was rewritten.
 Whole sign-off
 --------------
 
-The whole run (``signoff run signoff/rdp_top.toml -j 12 -D top_build=build/topflow17 --record``) had
-not finished when this record was first written.
+The first whole run (``signoff run signoff/rdp_top.toml -j 12 -D top_build=build/topflow17
+--record``, 2,412 s) passed 27 checks, among them slack (42 of 42 items), electrical, ir, drc,
+lvs, routing, clocks, gatesim, equiv, mutants (28 of 30, 19 of 20), power (204.8 mW at TT) and
+goals (``die_area_um2`` 44,495), and failed two::
+
+   FAIL  constrained  17 of 19 items passed, 2410 s
+           fail crossings/func: core_clk to rck0: no bound on the paths to u_pc0/scan_in[0], u_pc0/scan_in[1] and 4 more; ...
+           fail inputs: 24 inputs are cut in every mode (give an asynchronous one a set_max_delay): scan_in[0], scan_in[10], ...
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rdp_pc: build/signoff/rdp_pc_r17/report.json says PASS, but changed since: rtl/top/rdp_slot_fifo.sv
+   SIGNOFF FAIL rdp_top (not signed off): 27 passed; failed: constrained, levels
+
+The false path of the func-mode scan inputs cut them, and sign-off wants every asynchronous
+input bounded. The SDC now gives them the bound of one scan_clk period (10 ns), with the hold
+check off, and the reason that no data passes in func (commit 5384cf8). The partition's whole
+run of this record had started before the top's RTL changed, so it was run again
+(``signoff run signoff/rdp_pc.toml -j 14 --record``): ``SIGNOFF PASS rdp_pc: 27 passed``. The
+run's databases were built with the false path. Under the new bound these paths keep several
+ns of slack, so no stage would have repaired them, but the stamps follow the SDC's content, so
+make will redo the top from its floorplan.
+
+The second whole run (``signoff run signoff/rdp_top.toml -j 13 -D top_build=build/topflow17
+--record``, 2,577 s; excerpt in runs/excerpts/17_rdp_top_signoff.txt) gave::
+
+   PASS  slack        42 of 42 items passed, 313 s
+   PASS  ir           2 of 2 items passed, 1438 s
+   PASS  mutants      2 of 2 items passed, 1816 s
+   PASS  drc          3 of 3 items passed, 1976 s
+   PASS  constrained  19 of 19 items passed, 2573 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=44495 ... power_mw=204.78 period_ns=0.9412 setup_slack_ns=0.001659 hold_slack_ns=0.002724 ...
+   SIGNOFF PASS rdp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drc check ran the deck on 92 of the die's 460 windows, as it samples at this size, and the
+V7 rules of record 16 are clean there. The mutants that survive are a clock-mux inversion in a
+partition, an SRAM read clock inverted at one write pin, and the saturation value of the
+per-pseudo-channel counters, which no bench run reaches (28 of 30, 19 of 20). The whole run's
+figures are in runs/signoff.csv. Flat timing with the new SDC (``make check-flat``, on the
+final database) reads the same -6.9 ps at SS and +239.4 ps on the path-delay group.
 
 Own checks
 ----------

@@ -144,3 +144,13 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - LVS pass, 0 router violations; V7 rules at the partitions' north edges
      - 54,167 cells, 51.0%, SLVT 9.9%
+   * - `17 <17_rdp_top_closure.rst>`_
+     - rdp_top closure pass (registered FIFO head, grid at the partition edges, shift hold
+       before routing, 30 um bump map); rdp_pc whole sign-off under the new limits
+     - GDS, whole sign-off: PASS (29 checks) after a first run that failed constrained and levels
+     - +1.7 func SS (after the Vt-swap ECO; -40.3 before it)
+     - 0
+     - +2.7 func FF and shift FF
+     - 0 on M2 to M7
+     - DRC and LVS pass, 0 router violations
+     - 55,465 cells, 52.3% (a miss), SLVT 9.1%

@@ -81,8 +81,10 @@ Open:
   read-back of run 16). The path needs its pop taken off the select, or the views derated.
 - The RTL gives each SRAM a copy of the write address, but synthesis merges the four copies of a
   bank (review H3), and the write enable is not registered (review H5).
-- The routed-database buffer ECO for hold (flow/rdp_top/5_8_eco_hold_buffer.tcl) is not yet a
-  stage of the flow; hold passed without it in run 17.
+- A buffer ECO for hold on the routed database is not part of the flow. A trial on record 16's
+  database stopped in its detailed route with DRT-1231 after 2,729 s. Hold passed without it in
+  run 17. In record 17's ECO sessions the timer read within 0.1 ps of the final report, but the
+  cause of the readings hundreds of ps off in records 13 and 16 was not found.
 - The block is 21% above the 97,000-cell target once routed.
 - Release 1.0: needs one clean `make signoff` after the last change and `signoff run --release`
   at each level.

@@ -10,7 +10,9 @@ views and GDS in build/pcflow, unchanged). The top was rebuilt twice from the tr
 with the write clocks 50 ps early (stopped in detailed route, below) and once with 100 ps. The
 slew ECO (``5_8_eco_slew``) and the new fill step were added after the first quick sign-off of
 the routed database, and only ``5_8`` to ``6_final`` were redone for them. Every stage ran under
-make, so every stamp is written.
+make, so every stamp is written. After the sign-off the build folder build/topflow17 took the
+name build/topflow, where the sign-off configuration looks for the top, and record 16's became
+build/topflow16.
 
 The partition's whole sign-off was run again under the new limits (IR split 0.3%, outline
 goal 5,050 um2): ``signoff run signoff/rdp_pc.toml -j 8 --record`` gave ``SIGNOFF PASS rdp_pc:

@@ -106,7 +106,12 @@ Placement to routing
    5_8_eco_slew   158 s  2 drivers to SLVT (one scan-hop flop, one BUFx3)
 
 The timer inside the ECO sessions read setup within 0.1 ps of the final report this time
-(``6_final_SS.rpt``: setup +1.7 ps, hold +12.1 ps).
+(``6_final_SS.rpt``: setup +1.7 ps, hold +12.1 ps). The readings hundreds of ps off in records
+13 and 16 were reproduced on record 16's databases: after rounds of ``replace_cell`` the
+worst-slack summary kept a required time of zero on some endpoints and read minus their arrival
+(-588.3 ps at a slot FIFO SI pin whose path reports gave +735.1 ps), while path reports and a
+fresh session agreed (-58.67 ps). ``vt_eco.tcl`` calls ``sta::find_requireds`` before each
+summary (commit c79bcf8); the patched stages wrote byte-identical databases.
 
 Quick sign-off and the fixes it asked for
 -----------------------------------------

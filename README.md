@@ -83,8 +83,10 @@ Open:
   bank (review H3), and the write enable is not registered (review H5).
 - A buffer ECO for hold on the routed database is not part of the flow. A trial on record 16's
   database stopped in its detailed route with DRT-1231 after 2,729 s. Hold passed without it in
-  run 17. In record 17's ECO sessions the timer read within 0.1 ps of the final report, but the
-  cause of the readings hundreds of ps off in records 13 and 16 was not found.
+  run 17. The ECO sessions' readings hundreds of ps off (records 13 and 16) came from OpenSTA's
+  worst-slack summary keeping a required time of zero on some endpoints after `replace_cell`
+  (it read minus the arrival); `vt_eco.tcl` now calls `sta::find_requireds` before each summary,
+  and run 17's sessions read within 0.1 ps of the final report.
 - The block is 21% above the 97,000-cell target once routed.
 - Release 1.0: needs one clean `make signoff` after the last change and `signoff run --release`
   at each level.

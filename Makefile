@@ -145,17 +145,32 @@ check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 SIGNOFF_PC_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 12
 
-.PHONY: signoff signoff-rdp_pc signoff-rdp_top
-signoff: signoff-rdp_pc signoff-rdp_top
-	$(MAKE) check-own check-own-cases
-	$(PYTHON) scripts/check_scan_shift.py rdp_pc $(PC_BUILD)/6_final.odb
-	$(PYTHON) scripts/check_scan_shift.py rdp_top $(TOP_BUILD)/6_final.odb --partition $(PC_BUILD)/6_final.odb
-	$(PYTHON) scripts/check_four_state.py
+# With make -j2 the partition's sign-off runs beside the top's last stages, and the own checks
+# beside each other; the top's sign-off starts once the partition's has ended.
+.PHONY: signoff signoff-rdp_pc signoff-rdp_top signoff-pc-built signoff-top-built \
+  signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
+signoff: signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
 
-signoff-rdp_pc:
+signoff-pc-built:
 	$(MAKE) pc-final pc-views PC_THREADS=$(SIGNOFF_PC_THREADS)
+
+signoff-top-built: signoff-pc-built
+	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+signoff-rdp_pc: signoff-pc-built
 	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_PC_THREADS) --out build/signoff/rdp_pc
 
-signoff-rdp_top: signoff-rdp_pc
-	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+signoff-rdp_top: signoff-rdp_pc signoff-top-built
 	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top
+
+signoff-own: signoff-rdp_top
+	$(MAKE) check-own check-own-cases
+
+signoff-scan-pc: signoff-rdp_top
+	$(PYTHON) scripts/check_scan_shift.py rdp_pc $(PC_BUILD)/6_final.odb
+
+signoff-scan-top: signoff-rdp_top
+	$(PYTHON) scripts/check_scan_shift.py rdp_top $(TOP_BUILD)/6_final.odb --partition $(PC_BUILD)/6_final.odb
+
+signoff-four-state: signoff-rdp_top
+	$(PYTHON) scripts/check_four_state.py

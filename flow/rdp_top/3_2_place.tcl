@@ -162,6 +162,54 @@ foreach order $chains {
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 
+# One tie per pin gave 1,027 tie cells (45 um2, 0.3% of the rows, record 17).
+# An SRAM's 64 write-mask pins stand within about 3 um on its west edge, so
+# each run of 16 of them, in the order of their height, shares the tie of its
+# middle pin: a net of 16 pins and a few um, well inside the fanout cap of 24.
+proc tie_share {group_size} {
+  set block [ord::get_db_block]
+  set removed 0
+  set groups 0
+  foreach sram [$block getInsts] {
+    if {![string match fakeregfile_* [[$sram getMaster] getName]]} continue
+    set pins {}
+    foreach iterm [$sram getITerms] {
+      if {![string match {wmask_in*} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      set tie NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set tie [$other getInst]
+        }
+      }
+      if {$tie eq "NULL" || ![string match TIEHI* [[$tie getMaster] getName]]} continue
+      lappend pins [list [[$iterm getBBox] yMin] $iterm $tie $net]
+    }
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $group_size} {
+      set group [lrange $pins $first [expr {$first + $group_size - 1}]]
+      set keep [lindex $group [expr {[llength $group] / 2}]]
+      set keep_net [lindex $keep 3]
+      foreach pin $group {
+        lassign $pin y iterm tie net
+        if {$net eq $keep_net} continue
+        $iterm disconnect
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        $iterm connect $keep_net
+        incr removed
+      }
+      incr groups
+    }
+  }
+  puts "ties: $groups write-mask groups of up to $group_size pins share a tie, $removed tie cells removed"
+  if {$groups == 0} {
+    error "ties: no SRAM write-mask pin found on a tie of its own"
+  }
+}
+tie_share 16
+
 # Repair and legal placement
 # The slot FIFOs' pointers and the write addresses fan out to hundreds of
 # pins, so the flow caps fanout well below the library's limit.

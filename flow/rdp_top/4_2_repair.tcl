@@ -27,8 +27,12 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 25 -verbose
 # Hold buffers: the platform bars the HB delay cells (*xp*), so hold repair took
 # 2,539 BUFx2 (185 um2, 1.2% of the rows, record 17), most on scan hops. A
-# delay cell gives more delay for less area, as in 4_3_shift_hold.
+# delay cell gives more delay for less area, as in 4_3_shift_hold. The tag
+# inputs' paths have too little setup room for a delay cell (-84.7 ps left on
+# u_tag_pipeline.input_index), so a second pass mends them with BUFx2.
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose
+set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose
 
 detailed_placement

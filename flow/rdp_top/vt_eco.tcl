@@ -125,17 +125,54 @@ if {$mode eq "func" && $corner eq "FF" && !$::env(TOP_ECO_HOLD)} {
   puts "vt_eco: [llength [lsort -unique $limited]] cells on paths within 10 ps of hold at FF"
 }
 
+# Paths launched inside a partition are timed here through its Liberty view, whose arcs leave
+# out the derates on the partition's own cells and wires. Flat timing read the worst of them
+# 8.6 ps worse than this session (record 17: -6.9 ps flat, +1.7 ps here, burst_valid into the
+# slot FIFO head). TOP_ECO_PARTITION_MARGIN (ps) is the setup slack that such paths are sped up
+# to.
+set partition_margin 0.0
+if {[info exists ::env(TOP_ECO_PARTITION_MARGIN)]} {
+  set partition_margin $::env(TOP_ECO_PARTITION_MARGIN)
+}
+# The port budgets count from the register at the mean arrival of core_clk, which flat timing
+# picks among the partitions' registers and this session among the top's, a few ps apart.
+# TOP_ECO_SETUP_MARGIN (ps) is the setup slack that every other path is sped up to.
+set ::setup_margin 0.0
+if {[info exists ::env(TOP_ECO_SETUP_MARGIN)]} {
+  set ::setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+}
+# The worst path into an endpoint can be the top's own, so paths through a partition's outputs
+# are asked for apart
+set partition_outputs [get_pins -of_objects [get_cells -filter "ref_name == rdp_pc"] \
+  -filter "direction == output"]
+# A path result is freed by the next query, so each query's paths are read before the next
+proc setup_paths {margin} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $::setup_margin] {
+    lappend paths [path_cells $end]
+  }
+  if {$margin > 0.0} {
+    foreach end [find_timing_paths -path_delay max -through $::partition_outputs \
+                   -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend paths [path_cells $end]
+    }
+  }
+  return $paths
+}
+
 if {$::env(TOP_ECO_SETUP)} {
   set limited [read_list $hold_file]
+  if {$partition_margin > 0.0} {
+    set partition_ends [find_timing_paths -path_delay max -through $partition_outputs \
+                          -group_path_count 5000 -endpoint_path_count 1 -slack_max $partition_margin]
+    puts "vt_eco: [format %.1f $partition_margin] ps setup margin on paths from a partition,\
+      [llength $partition_ends] endpoints under it"
+  }
   for {set round 1} {$round <= 8} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                -slack_max 0.0]
-    if {![llength $ends]} {
+    set paths [setup_paths $partition_margin]
+    if {![llength $paths]} {
       break
-    }
-    set paths {}
-    foreach end $ends {
-      lappend paths [path_cells $end]
     }
     set count 0
     foreach names $paths {
@@ -169,7 +206,7 @@ if {$::env(TOP_ECO_SETUP)} {
       }
       unset round_swaps
     }
-    puts "vt_eco: setup round $round: [llength $ends] endpoints under 0 ps, $count cells swapped to SLVT, $reverted back for hold"
+    puts "vt_eco: setup round $round: [llength $paths] paths under their margin, $count cells swapped to SLVT, $reverted back for hold"
     if {$count == $reverted} {
       break
     }

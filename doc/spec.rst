@@ -1219,7 +1219,10 @@ changes nothing that the ports show.
      - each reset alone in mid-traffic, and an access in the first cycle after it ends
    * - ``cfg``
      - the register port and every register, and ``CNT_TAG_ERRORS`` run into saturation by four
-       position errors per cycle, then cleared
+       position errors per cycle, then cleared. Meanwhile the sixteen counters of the
+       pseudo-channels saturate on bursts with parity, corrected and uncorrectable errors that
+       the blocked pseudo-channels drop, and each is read below 0xFFFF, at it, past it and
+       after a clear
    * - ``protocol``
      - tags to busy slots, bursts with no tag and position collisions
    * - ``conflict``

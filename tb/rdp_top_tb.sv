@@ -212,6 +212,16 @@ module rdp_top_tb;
   logic [7:0] expect_irq;
   bit count_flags [4];
 
+  // Bursts that raise a chosen set of event flags, by kind and variant, and the bursts of each
+  // kind still to be sent to each pseudo-channel
+  localparam int KIND_ALL = 0;
+  localparam int KIND_PARITY_CORRECTED = 1;
+  localparam int KIND_CORRECTED = 2;
+  localparam int KIND_CLEAN = 3;
+  logic [327:0] flagged_lanes [4][8];
+  logic [3:0] flagged_flags [4][8];
+  int unsigned feed_left [4][4];
+
   bit cfg_busy;
   int unsigned reset_low_edges;
 
@@ -227,6 +237,8 @@ module rdp_top_tb;
   int unsigned fill_cycles = 10;
   int unsigned saturation_steps = 5;
   int unsigned held_requests = 16;
+  int unsigned burst_kinds = 4;
+  int unsigned burst_variants = 8;
 
   // clocks: core_clk from +period_ns, rck at 1 ns with its own phase each. A run can stretch
   // one low phase of core_clk by core_hold_ns, which stops the core side for that time.
@@ -1884,20 +1896,130 @@ module rdp_top_tb;
     repeat (4) @(posedge core_clk);
   endtask
 
+  // Bursts of each kind, with the reference decode's flags. The corrected code has one data bit
+  // in error, the uncorrectable one two, and parity fails through a flip on the parity lane.
+  task automatic build_flagged_bursts();
+    logic [3:0] wanted [4] = '{4'b1111, 4'b1011, 4'b0010, 4'b0000};
+    for (int kind = 0; kind < burst_kinds; kind++)
+      for (int variant = 0; variant < burst_variants; variant++) begin
+        logic [255:0] data_errors;
+        logic [327:0] flips;
+        logic [3:0] flags;
+        int unsigned single_bit;
+        int unsigned double_code;
+        int unsigned first;
+        int unsigned second;
+        int unsigned parity_bit;
+
+        // Indices are drawn beforehand, since a bit-select target with $urandom in it is
+        // evaluated twice in Verilator and can set two bits
+        single_bit = $urandom % 256;
+        double_code = (single_bit / 64 + 1 + $urandom % 3) % 4;
+        first = 64 * double_code + $urandom % 64;
+        second = 64 * double_code + (first + 1 + $urandom % 63) % 64;
+        parity_bit = 8 * PARITY_LANE + $urandom % 8;
+        data_errors = '0;
+        flips = '0;
+        if (kind != KIND_CLEAN)
+          data_errors[single_bit] = 1;
+        if (kind == KIND_ALL) begin
+          data_errors[first] = 1;
+          data_errors[second] = 1;
+        end
+        if (kind == KIND_ALL || kind == KIND_PARITY_CORRECTED)
+          flips[parity_bit] = 1;
+        flagged_lanes[kind][variant] = encode_burst(random_data(), 0, data_errors, '0) ^ flips;
+        void'(decode_burst(flagged_lanes[kind][variant], 0, flags));
+        flagged_flags[kind][variant] = flags;
+        if (flags !== wanted[kind])
+          fail($sformatf("bench: burst kind %0d decodes with flags %04b, expected %04b", kind, flags, wanted[kind]));
+      end
+  endtask
+
+  // The bursts in feed_left go to the PHY of each blocked pc at one per rck cycle, and the task
+  // returns once the counters have taken them. Each beat is dropped, and its flags are counted too.
+  task automatic feed_flagged();
+    bit busy;
+    do begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int pc = 0; pc < pseudo_channels; pc++) begin
+        int kind;
+        kind = -1;
+        for (int k = burst_kinds - 1; k >= 0; k--)
+          if (feed_left[pc][k] != 0)
+            kind = k;
+        if (kind < 0)
+          continue;
+        busy = 1;
+        if (burst_sequence[pc] - phy_bursts_placed(pc) < 4) begin
+          logic [3:0] flags;
+          flags = flagged_flags[kind][burst_sequence[pc] % burst_variants];
+          phy_push(pc, flagged_lanes[kind][burst_sequence[pc] % burst_variants], $realtime);
+          feed_left[pc][kind]--;
+          expect_count[pc][CNT_DROPPED]++;
+          if (flags[FLAG_PARITY]) begin
+            expect_count[pc][CNT_PARITY]++;
+            expect_irq |= IRQ_PARITY;
+          end
+          if (flags[FLAG_CORRECTED]) begin
+            expect_count[pc][CNT_CORRECTED]++;
+            expect_irq |= IRQ_CORRECTED;
+          end
+          if (flags[FLAG_UNCORRECTABLE]) begin
+            expect_count[pc][CNT_UNCORRECTABLE]++;
+            expect_irq |= IRQ_UNCORRECTABLE;
+          end
+        end
+      end
+    end while (busy);
+    wait_phy_idle(4'hf);
+    wait_ns(40.0);
+  endtask
+
+  task automatic feed_every_pc(input int unsigned all, input int unsigned parity_corrected,
+                               input int unsigned corrected, input int unsigned clean);
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
+      feed_left[pc][KIND_ALL] = all;
+      feed_left[pc][KIND_PARITY_CORRECTED] = parity_corrected;
+      feed_left[pc][KIND_CORRECTED] = corrected;
+      feed_left[pc][KIND_CLEAN] = clean;
+    end
+    feed_flagged();
+  endtask
+
+  task automatic check_pc_counters(input string when);
+    for (int pc = 0; pc < pseudo_channels; pc++)
+      for (int which = 0; which < counters; which++)
+        expect_reg(counter_address(pc, which), 32'hffffffff, counted(expect_count[pc][which]),
+                   $sformatf("counter %0d of pseudo-channel %0d %s", which, pc, when));
+  endtask
+
   // CNT_TAG_ERRORS to saturation and past it. Four tag errors per cycle is the fastest event
   // source of any counter, and 0xFFFF of them take about 16,400 cycles. After a core reset every
   // pc stays blocked, so a tag that names a valid position is counted with no other effect.
   // With rd_ready low a port takes at most six positions into its register and skid entries,
   // so positions 6 and 7 of each port stay valid.
+  //
+  // The sixteen pc counters saturate meanwhile, from bursts that the blocked pcs drop. Each
+  // counter can rise only once per beat, so this takes 65,534 rck cycles, about 66 us. The
+  // bursts raise different flags, so that the counters of a pc stand 1 to 4 below 0xFFFF and
+  // then reach it one by one.
   task automatic counter_saturation();
     int unsigned step_errors [5] = '{65532, 3, 1, 400, 5};
     logic [31:0] step_reading [5] = '{32'h0000fffc, 32'h0000ffff, 32'h0000ffff, 32'h0000ffff, 32'h00000005};
+    logic [31:0] status;
 
     // a new core reset, asserted clear of a core_clk edge, and eight held positions per port
     @(posedge core_clk);
     #0.43;
     reset_bench_state();
     startup();
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
+      default_lanes(pc);
+      phy_apply_lanes(pc);
+    end
+    build_flagged_bursts();
     @(posedge core_clk);
     #0.2;
     rd_ready[0] = 0;
@@ -1909,28 +2031,74 @@ module rdp_top_tb;
     while (pending_count(0) != 0 || pending_count(1) != 0)
       @(posedge core_clk);
     repeat (10) @(posedge core_clk);
+    status = '0;
+    for (int poll = 0; poll < 20 && status !== 32'h000000ff; poll++)
+      read_reg(PC_STATUS, status);
+    if (status !== 32'h000000ff)
+      fail($sformatf("PC_STATUS %08h after the core reset, expected every pc live and blocked", status));
 
-    // Up to four below saturation, to it, past it by 1 and by 400, then after a clear. Any
-    // value written clears the counter.
-    for (int step = 0; step < saturation_steps; step++) begin
-      if (step == saturation_steps - 1) begin
-        if (counted(expect_tag_errors) !== 32'h0000ffff)
-          fail($sformatf("bench: %0d tag errors counted, expected saturation", expect_tag_errors));
-        write_reg(CNT_TAG_ERRORS, 32'h0000ffff);
-        expect_tag_errors = 0;
-        expect_reg(CNT_TAG_ERRORS, 32'hffffffff, 32'h0, "CNT_TAG_ERRORS cleared at saturation");
+    fork
+      // Up to four below saturation, to it, past it by 1 and by 400, then after a clear. Any
+      // value written clears the counter.
+      for (int step = 0; step < saturation_steps; step++) begin
+        if (step == saturation_steps - 1) begin
+          if (counted(expect_tag_errors) !== 32'h0000ffff)
+            fail($sformatf("bench: %0d tag errors counted, expected saturation", expect_tag_errors));
+          write_reg(CNT_TAG_ERRORS, 32'h0000ffff);
+          expect_tag_errors = 0;
+          expect_reg(CNT_TAG_ERRORS, 32'hffffffff, 32'h0, "CNT_TAG_ERRORS cleared at saturation");
+        end
+        position_errors(step_errors[step]);
+        expect_reg(CNT_TAG_ERRORS, 32'hffffffff, step_reading[step],
+                   $sformatf("CNT_TAG_ERRORS after step %0d of the saturation", step));
       end
-      position_errors(step_errors[step]);
-      expect_reg(CNT_TAG_ERRORS, 32'hffffffff, step_reading[step],
-                 $sformatf("CNT_TAG_ERRORS after step %0d of the saturation", step));
-    end
 
-    // the held positions return poisoned, and only the counter moved
+      // uncorrectable, parity, corrected and dropped at 0xFFFB to 0xFFFE
+      feed_every_pc(65531, 1, 1, 1);
+    join
+    for (int pc = 0; pc < pseudo_channels; pc++)
+      for (int which = 0; which < counters; which++)
+        if (expect_count[pc][which] >= 32'h0000ffff)
+          fail($sformatf("bench: counter %0d of pseudo-channel %0d at %0d, expected below saturation",
+                         which, pc, expect_count[pc][which]));
+    check_pc_counters("below saturation");
+
+    // one burst at a time takes dropped, corrected, parity and uncorrectable to 0xFFFF in turn
+    for (int step = 0; step < counters; step++) begin
+      feed_every_pc(1, 0, 0, 0);
+      check_pc_counters($sformatf("after burst %0d of the saturation", step + 1));
+    end
+    for (int pc = 0; pc < pseudo_channels; pc++)
+      for (int which = 0; which < counters; which++)
+        if (counted(expect_count[pc][which]) !== 32'h0000ffff)
+          fail($sformatf("bench: counter %0d of pseudo-channel %0d at %0d, expected saturation",
+                         which, pc, expect_count[pc][which]));
+    feed_every_pc(100, 100, 100, 100);
+    check_pc_counters("400 bursts past saturation");
+
+    // cleared at saturation, then counting again from 0
+    for (int pc = 0; pc < pseudo_channels; pc++)
+      for (int which = 0; which < counters; which++) begin
+        write_reg(counter_address(pc, which), $urandom);
+        expect_count[pc][which] = 0;
+      end
+    check_pc_counters("cleared at saturation");
+    for (int pc = 0; pc < pseudo_channels; pc++) begin
+      feed_left[pc][KIND_ALL] = 1 + pc;
+      feed_left[pc][KIND_PARITY_CORRECTED] = 1;
+      feed_left[pc][KIND_CORRECTED] = 1;
+      feed_left[pc][KIND_CLEAN] = 2;
+    end
+    feed_flagged();
+    check_pc_counters("counting again after the clear");
+    expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after bursts dropped while blocked");
+
+    // the held positions return poisoned, and only the counters moved
     #0.2;
     rd_ready[0] = 1;
     rd_ready[1] = 1;
     drain(1000.0);
-    expect_reg(PC_STATUS, 32'hffffffff, 32'h000000ff, "PC_STATUS after the tag errors");
+    expect_reg(PC_STATUS, 32'hffffffff, 32'h000000ff, "PC_STATUS after the tag errors and dropped bursts");
     check_registers(8'h00, 4'h0, 4'h0);
   endtask
 
@@ -2708,8 +2876,8 @@ module rdp_top_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    // the counter saturation in cfg takes about 16 us alone
-    limit_ns = (test_name == "cfg") ? 40000.0 : 20000.0;
+    // the counter saturation in cfg takes about 70 us alone
+    limit_ns = (test_name == "cfg") ? 120000.0 : 20000.0;
     fork
       begin
         #(limit_ns);

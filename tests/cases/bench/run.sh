@@ -6,7 +6,8 @@ set -uo pipefail
 cases=$(dirname "$0")
 work=$(pwd)/build/benchcases
 jobs=${NUM_CORES:-2}
-declare -A run_of=([counter_wraps]=cfg [room_for_29]=lead [outer_live_ignored]=rck_reset)
+declare -A run_of=([counter_wraps]=cfg [room_for_29]=lead [outer_live_ignored]=rck_reset
+  [counter_saturates_low]=cfg [dropped_saturates_low]=cfg)
 names=("$@")
 [ ${#names[@]} -eq 0 ] && names=("${!run_of[@]}")
 status=0

@@ -157,11 +157,12 @@ signoff-pc-built:
 signoff-top-built: signoff-pc-built
 	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
+# Each whole run renews its level's row of runs/signoff.csv, which is then committed with the run
 signoff-rdp_pc: signoff-pc-built
-	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_PC_THREADS) --out build/signoff/rdp_pc
+	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_PC_THREADS) --out build/signoff/rdp_pc --record
 
 signoff-rdp_top: signoff-rdp_pc signoff-top-built
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top --record
 
 signoff-own: signoff-rdp_top
 	$(MAKE) check-own check-own-cases

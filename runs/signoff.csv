@@ -16,16 +16,16 @@ rdp_pc,timed_endpoints,16576
 rdp_pc,wire_length_um,85004.7
 rdp_top,bench_cycles,3629
 rdp_top,bench_return_gbps,1024.1
-rdp_top,cell_area_um2,7935.7
+rdp_top,cell_area_um2,7845.48
 rdp_top,core_area_um2,44005.9
 rdp_top,die_area_um2,44494.9
 rdp_top,excepted_endpoints,376
 rdp_top,exceptions,14
-rdp_top,hold_slack_ns,0.002724
+rdp_top,hold_slack_ns,0.003173
 rdp_top,max_delays_ns,10.9412
 rdp_top,period_ns,0.9412
-rdp_top,power_mw,204.781
-rdp_top,setup_slack_ns,0.001659
+rdp_top,power_mw,204.716
+rdp_top,setup_slack_ns,0.00506
 rdp_top,synth_cells,46819
 rdp_top,timed_endpoints,42124
-rdp_top,wire_length_um,637798
+rdp_top,wire_length_um,636115

@@ -17,8 +17,8 @@ offset is the mean of its eight bits minus the mean of all 336 lane bits of the 
 spread of a copy is its latest bit minus its earliest bit over the 42 lanes. The valid bit is
 listed under each copy for reference and is not part of the spread.
 
-The figures come from the routed databases of run 17 (build/topflow17/6_final.odb and build/pcflow/6_final.odb),
-timed flat with extracted parasitics and the scripts and constraints of commit 5384cf8,
+The figures come from the routed databases of run 18 (build/topflow/6_final.odb and build/pcflow/6_final.odb),
+timed flat with extracted parasitics and the scripts and constraints of commit 1dd24ee-dirty,
 in one sta session for each corner.
 
 Summary
@@ -74,7 +74,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 16     DQ16       478.2     483.6         -2.5       82.9       89.9          -2.2
 17     DQ17       480.0     486.5         -0.2       85.2       92.3          -0.2
 18     DQ18       478.2     483.9         -1.8       83.0       90.0          -1.6
-19     DQ19       480.5     485.6         -0.6       85.7       91.3          -0.4
+19     DQ19       480.5     485.5         -0.6       85.7       91.3          -0.4
 20     DQ20       478.9     483.3         -1.0       83.7       89.2          -0.6
 21     DQ21       484.6     487.6          2.9       90.5       93.6           3.5
 22     DQ22       481.4     485.8         -0.3       86.3       91.7          -0.4
@@ -85,15 +85,15 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 27     DQ27       479.5     487.6          1.6       84.9       93.6           1.6
 28     DQ28       477.4     486.7         -1.8       83.0       91.7          -1.6
 29     DQ29       483.5     488.0          2.3       88.6       94.0           2.3
-30     DQ30       478.2     487.7         -1.1       83.6       92.9          -0.9
-31     DQ31       484.0     490.5          3.4       88.9       95.7           3.1
-32     DBI0       479.1     488.0         -0.9       84.3       93.5          -0.8
+30     DQ30       478.2     487.7         -1.2       83.6       92.9          -1.0
+31     DQ31       484.0     490.4          3.4       88.9       95.7           3.1
+32     DBI0       479.1     488.0         -0.9       84.3       93.5          -0.7
 33     DBI1       484.4     489.0          3.3       88.9       94.7           3.0
 34     DBI2       479.8     483.7         -1.3       85.1       89.8          -1.2
 35     DBI3       483.5     489.3          2.9       88.0       94.5           2.5
 36     ECC0       480.2     485.9         -0.6       84.9       92.1          -0.4
 37     ECC1       482.8     488.9          1.8       87.3       94.9           1.8
-38     ECC2       480.2     484.6         -0.7       85.0       90.2          -0.7
+38     ECC2       480.2     484.6         -0.7       85.0       90.2          -0.6
 39     ECC3       481.8     486.2          1.1       86.8       92.1           1.2
 40     parity     477.7     485.2          0.5       82.7       91.1           0.4
 41     spare      486.7     488.4          4.5       91.1       92.8           3.5
@@ -112,7 +112,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 3      DQ3        481.4     486.6          0.1       86.2       92.7           0.2
 4      DQ4        478.5     485.7         -1.2       83.3       91.2          -1.3
 5      DQ5        482.0     487.4          0.9       86.9       93.2           0.6
-6      DQ6        478.5     483.7         -2.2       83.1       89.6          -2.3
+6      DQ6        478.5     483.6         -2.2       83.1       89.6          -2.3
 7      DQ7        478.9     487.0         -0.4       84.3       92.3          -0.4
 8      DQ8        479.4     484.9         -1.5       83.9       90.5          -1.6
 9      DQ9        480.1     486.9         -0.4       85.2       92.8          -0.4
@@ -159,25 +159,25 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 =====  ======  ========  ========  ===========  =========  =========  ============
 0      DQ0        479.0     484.1         -1.4       84.0       90.0          -1.0
 1      DQ1        480.8     485.9         -0.6       85.8       92.1          -0.4
-2      DQ2        478.0     485.8         -0.9       82.8       91.7          -0.8
-3      DQ3        481.1     486.4          0.2       86.0       92.5           0.4
+2      DQ2        478.0     485.8         -1.0       82.7       91.7          -0.8
+3      DQ3        481.0     486.4          0.2       85.9       92.6           0.3
 4      DQ4        478.2     485.3         -1.3       83.0       90.9          -1.4
 5      DQ5        481.8     487.2          0.8       86.7       93.0           0.6
 6      DQ6        478.2     483.6         -2.2       82.8       89.6          -2.3
 7      DQ7        478.5     486.6         -0.5       83.9       92.0          -0.5
 8      DQ8        479.2     484.8         -1.5       83.8       90.3          -1.6
-9      DQ9        480.1     486.7         -0.4       85.3       92.7          -0.3
-10     DQ10       479.9     485.3         -0.7       84.3       90.5          -1.1
-11     DQ11       479.6     484.7         -0.9       84.6       90.7          -0.8
-12     DQ12       477.6     485.7         -1.9       82.9       91.4          -1.9
-13     DQ13       480.5     485.6         -0.2       85.2       91.5          -0.2
+9      DQ9        480.1     486.7         -0.3       85.3       92.7          -0.3
+10     DQ10       479.9     485.4         -0.7       84.3       90.5          -1.1
+11     DQ11       479.4     484.7         -0.9       84.3       90.7          -0.9
+12     DQ12       477.6     485.8         -1.9       83.0       91.5          -1.9
+13     DQ13       480.5     485.6         -0.3       85.2       91.4          -0.3
 14     DQ14       478.2     483.5         -3.0       82.9       89.4          -2.7
-15     DQ15       480.1     487.5          0.7       85.4       92.8           0.6
-16     DQ16       478.2     483.6         -2.5       82.9       90.0          -2.1
+15     DQ15       480.1     487.5          0.8       85.5       92.9           0.6
+16     DQ16       478.2     483.6         -2.5       82.9       89.9          -2.1
 17     DQ17       480.2     486.6         -0.1       85.5       92.4          -0.1
 18     DQ18       478.2     483.8         -1.8       83.0       89.9          -1.6
 19     DQ19       480.7     485.5         -0.5       85.8       91.2          -0.3
-20     DQ20       478.8     483.3         -1.0       83.7       89.2          -0.6
+20     DQ20       478.8     483.2         -1.0       83.7       89.2          -0.6
 21     DQ21       484.3     487.3          2.9       90.2       93.3           3.4
 22     DQ22       481.3     485.4         -0.4       86.2       91.2          -0.5
 23     DQ23       481.2     487.8          0.5       86.4       93.6           0.7
@@ -211,7 +211,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 0      DQ0        479.0     484.5         -1.3       83.9       90.5          -0.9
 1      DQ1        480.9     486.1         -0.6       85.9       92.4          -0.4
 2      DQ2        478.1     485.8         -1.0       82.9       91.7          -0.9
-3      DQ3        481.3     486.8          0.3       86.1       92.9           0.5
+3      DQ3        481.3     487.3          0.3       86.1       93.5           0.5
 4      DQ4        478.4     485.4         -1.3       83.1       90.9          -1.4
 5      DQ5        482.0     487.2          0.7       86.9       93.0           0.5
 6      DQ6        478.5     483.6         -2.1       83.2       89.6          -2.2
@@ -234,8 +234,8 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 23     DQ23       481.3     488.0          0.5       86.5       93.8           0.7
 24     DQ24       481.4     489.2          0.8       86.0       94.5           0.4
 25     DQ25       480.6     488.6          0.6       86.0       94.4           0.6
-26     DQ26       479.1     485.7         -0.1       84.8       91.3          -0.3
-27     DQ27       479.8     487.5          1.6       85.2       93.5           1.6
+26     DQ26       479.2     485.8         -0.1       84.9       91.4          -0.2
+27     DQ27       479.8     487.5          1.6       85.2       93.5           1.5
 28     DQ28       477.2     487.2         -1.9       82.7       92.4          -1.7
 29     DQ29       483.5     488.1          2.3       88.5       94.1           2.3
 30     DQ30       478.3     487.9         -1.2       83.8       93.0          -1.0
@@ -249,7 +249,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 38     ECC2       480.2     484.6         -0.6       85.1       90.1          -0.6
 39     ECC3       481.9     486.2          1.3       87.0       92.1           1.4
 40     parity     477.6     485.3          0.6       82.7       91.5           0.4
-41     spare      486.4     488.5          4.4       90.8       92.7           3.4
+41     spare      486.4     488.4          4.4       90.8       92.7           3.4
 valid             483.3     483.3          0.2       88.9       88.9           0.3
 =====  ======  ========  ========  ===========  =========  =========  ============
 
@@ -286,7 +286,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 24     DQ24       407.5     412.9          0.8       64.8       69.5           0.7
 25     DQ25       407.1     412.3          0.7       64.5       69.3           0.6
 26     DQ26       403.7     409.8         -0.4       62.0       67.1          -0.3
-27     DQ27       406.2     411.8          1.3       63.7       68.7           1.1
+27     DQ27       406.2     411.8          1.3       63.7       68.7           1.2
 28     DQ28       403.1     411.7         -2.0       61.4       68.4          -1.5
 29     DQ29       408.2     411.9          1.8       65.8       68.6           1.6
 30     DQ30       403.6     412.3         -1.6       61.8       69.0          -1.2
@@ -300,7 +300,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 38     ECC2       405.9     409.2         -1.0       63.6       66.5          -0.7
 39     ECC3       407.3     410.5          0.6       64.8       67.6           0.6
 40     parity     404.6     409.8         -0.4       62.4       66.8          -0.2
-41     spare      410.7     412.1          3.0       67.6       68.8           2.5
+41     spare      410.7     412.1          3.0       67.6       68.8           2.6
 valid             409.2     409.2          0.7       66.3       66.3           0.5
 =====  ======  ========  ========  ===========  =========  =========  ============
 
@@ -363,21 +363,21 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 =====  ======  ========  ========  ===========  =========  =========  ============
 0      DQ0        405.9     408.9         -1.1       63.3       66.2          -0.7
 1      DQ1        407.2     410.0         -0.3       64.5       67.2          -0.3
-2      DQ2        405.5     410.0         -0.7       62.9       67.2          -0.5
-3      DQ3        407.6     410.5          0.3       64.8       67.6           0.2
+2      DQ2        405.4     410.0         -0.7       62.8       67.2          -0.5
+3      DQ3        407.6     410.5          0.2       64.7       67.6           0.2
 4      DQ4        405.6     410.3         -0.6       63.0       67.2          -0.6
 5      DQ5        408.3     411.4          1.1       65.3       68.3           0.8
 6      DQ6        405.8     408.6         -1.2       63.1       65.9          -1.2
 7      DQ7        405.3     411.9          0.0       63.0       68.5          -0.1
 8      DQ8        406.2     409.9         -0.7       63.6       67.0          -0.8
 9      DQ9        406.7     411.0          0.1       64.1       68.0           0.0
-10     DQ10       406.8     410.9          0.3       64.1       67.6           0.0
-11     DQ11       406.7     409.7         -0.2       64.0       66.9          -0.3
-12     DQ12       404.3     410.3         -1.2       62.1       67.3          -1.2
-13     DQ13       407.6     410.4          0.2       64.6       67.4           0.1
+10     DQ10       406.8     411.0          0.3       64.1       67.6           0.0
+11     DQ11       406.6     409.7         -0.3       63.9       66.8          -0.4
+12     DQ12       404.3     410.3         -1.2       62.1       67.3          -1.1
+13     DQ13       407.6     410.4          0.2       64.6       67.4           0.0
 14     DQ14       404.8     408.5         -2.4       62.5       65.8          -2.1
 15     DQ15       406.4     412.1          1.0       63.9       68.7           0.7
-16     DQ16       405.3     408.0         -2.1       62.9       65.5          -1.8
+16     DQ16       405.3     407.9         -2.1       62.9       65.5          -1.8
 17     DQ17       406.7     411.1          0.3       64.2       68.0           0.1
 18     DQ18       405.5     408.5         -1.5       62.9       65.9          -1.4
 19     DQ19       407.0     410.3         -0.2       64.4       67.3          -0.2
@@ -415,7 +415,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 0      DQ0        405.9     409.2         -1.1       63.3       66.5          -0.7
 1      DQ1        407.3     410.1         -0.3       64.5       67.4          -0.3
 2      DQ2        405.4     410.1         -0.7       62.9       67.2          -0.6
-3      DQ3        407.7     410.7          0.3       64.8       67.8           0.2
+3      DQ3        407.7     411.0          0.3       64.8       68.1           0.2
 4      DQ4        405.7     410.3         -0.6       63.1       67.2          -0.6
 5      DQ5        408.3     411.3          1.0       65.4       68.2           0.7
 6      DQ6        406.0     408.5         -1.2       63.3       65.9          -1.2
@@ -435,10 +435,10 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 20     DQ20       405.8     408.3         -0.9       63.2       65.6          -0.8
 21     DQ21       409.7     411.3          2.1       66.8       68.3           1.9
 22     DQ22       407.1     409.5         -0.6       64.6       66.9          -0.4
-23     DQ23       407.6     411.8          0.3       64.8       68.8           0.3
+23     DQ23       407.5     411.8          0.3       64.8       68.8           0.3
 24     DQ24       407.6     413.0          0.8       64.9       69.6           0.7
 25     DQ25       406.8     412.1          0.5       64.3       69.1           0.5
-26     DQ26       403.9     409.9         -0.3       62.2       67.2          -0.2
+26     DQ26       403.9     410.0         -0.3       62.2       67.2          -0.2
 27     DQ27       406.3     411.8          1.3       63.8       68.7           1.1
 28     DQ28       402.9     412.0         -2.0       61.2       68.8          -1.6
 29     DQ29       408.3     411.9          1.8       65.9       68.7           1.6

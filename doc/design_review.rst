@@ -351,11 +351,13 @@ failed both checks.
        It then passes the pop gate, the ``read_target`` add, the 32-entry multiplexer and
        the bypass before the wire to copies across the band.
      - question
-     - Confirmed. Sign-off, through the partition's Liberty view, reads these paths at
-       +1.7 ps on the routed run 17, but flat timing reads -6.9 ps on five endpoints from
-       ``burst_valid`` through the pop and the select into ``head`` at SS. The views are
-       optimistic at their ports (the hand-off read-back). Open.
-     - record 17, flat timing at SS
+     - Confirmed. Sign-off, through the partition's Liberty view, read these paths at
+       +1.7 ps on the routed run 17, but flat timing read -6.9 ps on five endpoints from
+       ``burst_valid`` through the pop and the select into ``head`` at SS. The view was up to
+       29 ps optimistic on them. Run 18's ECO speeds every path from a partition to 32 ps in
+       the view, and flat timing passes at SS and FF. Closed for this layout; the RTL path is
+       unchanged.
+     - records 17 and 18, flat timing at SS
    * - H7
      - Does the func-mode false path from ``scan_in[31:0]`` to the word clocks hide a real
        path? In run 16's netlists each of these ports passes one buffer at the top and one

@@ -10,9 +10,9 @@ the die above feeds its supplies through a bump array over the whole outline. Th
 their protocols are specified in the document "WHIPCORD-RDP interface", and the design, with
 the derivation of its sizes, in "WHIPCORD-RDP specification".
 
-The block is not signed off. Its whole sign-off of record 17 is given in the README, and two
-of the project's own checks miss on it (the top's utilization and flat timing at SS), each in
-signoff/pending with its figure. Figures below name the run that made them.
+The block is signed off at both levels by run 18 (one ``make -j2 signoff``, record 18), with
+every own check passing, and the README gives its figures and the release. Figures below name
+the run that made them.
 
 Views
 -----
@@ -38,8 +38,8 @@ The views are written from the routed databases by ``make handoff``.
    * - SDC
      - ``flow/sdc/rdp_top.sdc``, one constraint set per mode (``func`` and ``shift``)
 
-``make handoff HANDOFF_RUN=17`` built the views from run 17's databases and read each back
-once (record 17). The LEF and GDS load together in KLayout with every pin on its metal, and the
+``make handoff HANDOFF_RUN=18`` built the views from run 18's databases and read each back
+once (record 18). The LEF and GDS load together in KLayout with every pin on its metal, and the
 netlist, SPEF and SDC of each mode give the same slack as the session that wrote them. The
 Liberty abstract of ``rdp_top`` is optimistic against flat timing of the same netlists, because
 ``write_timing_model`` leaves the derates out of its arcs:
@@ -53,20 +53,20 @@ Liberty abstract of ``rdp_top`` is optimistic against flat timing of the same ne
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - +20.9 to +39.7 ps
-     - +23.1 to +32.6 ps
-     - -16.2 to -1.6 ps
-     - +30.1 to +59.1 ps
+     - +21.5 to +39.1 ps
+     - +23.1 to +34.2 ps
+     - -16.2 to -1.7 ps
+     - +30.6 to +59.1 ps
    * - TT
-     - +15.4 to +28.8 ps
-     - +16.8 to +24.0 ps
+     - +15.8 to +28.4 ps
+     - +16.8 to +24.8 ps
      - -10.5 to -1.2 ps
-     - +19.4 to +41.0 ps
+     - +19.9 to +41.1 ps
    * - FF
-     - +12.4 to +22.9 ps
-     - +13.3 to +19.1 ps
-     - -7.4 to -0.9 ps
-     - +14.0 to +30.4 ps
+     - +12.4 to +22.5 ps
+     - +13.3 to +19.5 ps
+     - -7.4 to -1.0 ps
+     - +14.2 to +30.3 ps
 
 The figures are the abstract's slack less the flat slack at each port with a clocked budget, so
 a positive one is optimistic. Integration should take that much margin at the block's ports, or

@@ -812,7 +812,7 @@ far above it.
      - Estimate
      - Synthesis
      - Placed, before the trees (run 04)
-     - Routed (run 16)
+     - Routed (run 18)
    * - ``rdp_pc``
      - 20,000
      - 13,014 (run 02, window of 4)
@@ -820,14 +820,14 @@ far above it.
      - 15,554
    * - ``rdp_top``
      - 17,000
-     - 48,219 (run 02, window of 8), about 46,500 at 4 (46,529 in run 16)
+     - 48,219 (run 02, window of 8), about 46,500 at 4 (46,819 in run 18)
      - 46,203
-     - 54,167
+     - 54,247
    * - block
      - about 97,000 placed
      -
      - 99,275 = 4 x 13,268 + 46,203
-     - 116,383 = 4 x 15,554 + 54,167
+     - 116,463 = 4 x 15,554 + 54,247
 
 Before the trees the block is 2.3% above the estimate, even at the smallest deskew window. The
 top's size is in its registers. Of its 8,518 flops (run 16), the two read ports' port registers
@@ -835,9 +835,9 @@ and skid entries hold 2 x 3 x 534 = 3,204, each beat being 512 data bits with it
 valid bits, and the port register takes every bit through a three-way select from the arriving
 beat and the two skid entries. The slot crossbar in front of them adds 1,024 four-way selects
 (two ports, two lanes, 256 bits). The order queues (1,664 flops), the write-slot FIFOs (1,920)
-and the busy bitmap (512) make up most of the rest. Routing adds the clock trees, about 1,440
-hold buffers at the top and the 1,356 port buffers of the strip, which take the routed block 20%
-above the estimate. The planned sizes are corrected to these figures rather than trimming the
+and the busy bitmap (512) make up most of the rest. Routing adds the clock trees, 3,027 hold
+cells at the top (run 18, most of them HB1xp67 on scan hops) and the 1,356 port buffers of the
+strip, which take the routed block 20% above the estimate. The planned sizes are corrected to these figures rather than trimming the
 function or padding the partition.
 
 Outline

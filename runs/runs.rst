@@ -154,3 +154,14 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - DRC and LVS pass, 0 router violations
      - 55,465 cells, 52.3% (a miss), SLVT 9.1%
+   * - `18 <18_rdp_top_release.rst>`_
+     - rdp_top area and flat-timing closure (shared ties, delay-cell hold repair, ECO margins
+       on partition paths); one ``make -j2 signoff`` at both levels
+     - GDS, whole sign-off at both levels: PASS (rdp_pc 27 checks, rdp_top 29), every own check
+       passes
+     - +5.1 func SS (after the Vt-swap ECO; -43.3 before it)
+     - 0
+     - +3.2 func FF and shift FF
+     - 0 on M2 to M7
+     - DRC and LVS pass, 0 router violations
+     - 54,247 cells, 51.7%, SLVT 9.9%

@@ -6,8 +6,9 @@ rdp_top (29 checks), and every own check, scan shift through all chains and the 
 passed. `signoff run --release` then gave SIGNOFF PASS at both levels on the same databases
 (rdp_pc 28 checks, rdp_top 30 checks, the record check included). Release 1.0 is the design
 of commit `1407870`; nothing stands in signoff/pending. Figures below are from run 18
-(runs/18_rdp_top_release.rst) unless a row names another run. The partition's database is run 12's, unchanged since and
-signed off again by run 18.
+(runs/18_rdp_top_release.rst) unless a row names another run. The partition's database is run
+12's, unchanged since and signed off again by run 18. CI (`make test`) on a clean clone of the
+release's record commit passed in 12 minutes.
 
 WHIPCORD-RDP is the HBM4 read data path for two channels (four pseudo-channels) in ASAP7 at
 1.0625 GHz. Each pseudo-channel partition `rdp_pc` captures the PHY's 42 deserialized lanes on the
@@ -64,7 +65,8 @@ run now takes all sixteen per-pseudo-channel counters into saturation; both leve
 make with SIGNOFF PASS in one `make -j2 signoff`; the top's area back under 52% (write-mask pins
 share ties, hold repair uses a delay cell); flat timing across the levels by a Vt-swap ECO that
 keeps margin on the paths that the partitions' views misjudge; the hand-off views (`make
-handoff`, HANDOFF PASS on run 18) and the arrival-spread table (`make arrival-table`); CI in four lanes.
+handoff`, HANDOFF PASS on run 18) and the arrival-spread table (`make arrival-table`); CI in
+four lanes.
 
 Open:
 - Two mutants survive at the top, within the limit of 85%: the rck mux output of one

@@ -1,14 +1,26 @@
 # WHIPCORD-RDP
 
-**Status: release 1.0, signed off at both levels in run 18.** One `make -j2 signoff` on commit
-`1407870` rebuilt what had changed and gave SIGNOFF PASS rdp_pc (27 checks) and SIGNOFF PASS
-rdp_top (29 checks), and every own check, scan shift through all chains and the four-state run
-passed. `signoff run --release` then gave SIGNOFF PASS at both levels on the same databases
-(rdp_pc 28 checks, rdp_top 30 checks, the record check included). Release 1.0 is the design
-of commit `1407870`; nothing stands in signoff/pending. Figures below are from run 18
-(runs/18_rdp_top_release.rst) unless a row names another run. The partition's database is run
-12's, unchanged since and signed off again by run 18. CI (`make test`) on a clean clone of the
-release's record commit passed in 12 minutes.
+**Status: release 1.0 did not reproduce from a clean checkout, and rdp_top is not signed off
+by a build of one commit.** A clean clone of commit `33d1107` (the design of `1407870`, tag v1.0,
+plus records), built by `make -j2 signoff` from an empty build folder at the pinned thread counts
+on a 15-core machine, gave:
+
+- rdp_pc: SIGNOFF PASS, 27 checks, with the figures of run 18 (setup +12.07 ps, hold +2.2 ps,
+  wire 85,005 um). The partition repeats, and it is signed off by that build of `33d1107`.
+- rdp_top: SIGNOFF FAIL, 27 of 29 checks. `setup/func/SS` -0.65 ps on 1 of 20,618 endpoints
+  (the tag-error counter: a wide compare into a status counter in one cycle), and slew in func
+  and shift at SS on 3 pins up to 322.9 ps against 320 ps. Own flat timing in func at SS failed
+  too (core_clk -2.8 ps on 3 endpoints). Scan shift (44 chains, 0 wrong) and the other own
+  checks passed. Its stage figures differ from record 18 from placement on (3_2_place setup
+  -222.5 ps against -195.3 ps; global route 754,658 um against 752,408 um).
+
+Run 18's SIGNOFF PASS of rdp_top came from stages up to detailed route that `make top-route`
+had built on earlier commits (`7b07c1b`, `752b59a`) and that `make signoff` on `1407870` reused
+by their stamps, so no released figure of the top came from a build of the released commit, and
+its margins (setup +5.1 ps, hold +3.2 ps, slew within 5 ps of its limit) lie inside the
+difference between two builds. The rule from here on: a released figure comes only from one
+`make signoff` of the released commit from an empty build folder. The figures below are run 18's
+and stand as a record of that run, not as a release.
 
 WHIPCORD-RDP is the HBM4 read data path for two channels (four pseudo-channels) in ASAP7 at
 1.0625 GHz. Each pseudo-channel partition `rdp_pc` captures the PHY's 42 deserialized lanes on the

@@ -476,7 +476,10 @@ core edge after its handshake. Each tag is checked in this order.
    owning the slot.
 
 Busy and position errors are counted in ``CNT_TAG_ERRORS`` and set ``tag_busy`` or
-``tag_position`` in ``IRQ_STATUS``.
+``tag_position`` in ``IRQ_STATUS``. Both move at the same ``core_clk`` edge: the second edge
+after the one that takes the tag into the input registers, which ends the tag's decision cycle.
+The count is summed from the decision registers, so that no path runs from the lookup's compares
+through the sum into a register.
 
 Slot life cycle
 ~~~~~~~~~~~~~~~
@@ -917,6 +920,45 @@ In run 16 that put the partition pins about 190 ps from the block pin (flops' me
 from the pin, 483.7 ps on average, and insertion is 573.5 ps against 590. The latest were the
 order-queue flops, which run 16's tree balanced 50 ps late and the flow no longer does. The lead
 of the SRAM write clocks over the flops is derived under `The core tree`_.
+
+Closure margins
+~~~~~~~~~~~~~~~
+
+Sign-off passes at zero slack, but closure aims higher, so that a rebuild or the difference
+between two ways of timing the block cannot take a level below zero. Release 1.0 closed the top
+at +5.1 ps of setup at SS and +3.2 ps of hold at FF (record 18). A clean build of the same design
+read -0.65 ps and +0.90 ps, and three pins came out 2.9 ps over the 320 ps slew limit that record
+18 had kept 0.6 ps under. Record 18's stages had been built on earlier commits, so that
+difference of 5.7 ps of setup and 2.3 ps of hold bounds what a rebuild can move, and it is
+measured again by two builds of one commit (record 19). Paths from a partition add a second
+difference. The partitions' Liberty views read them up to 32 ps more optimistic than flat timing
+on record 17's routed top, where the port budgets' reference register also differs by up to
+2.2 ps between the two.
+
+From these the top closes to the following, and sign-off and flat timing are read against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Margin
+     - Stage that aims at it
+   * - setup at SS, in sign-off and in flat timing, both modes
+     - 15 ps
+     - func SS Vt ECO: 47 ps on paths from a partition (15 + 32), 20 ps on the rest (15 + 5)
+   * - hold at FF, in sign-off and in flat timing, both modes
+     - 5 ps
+     - placed repair at 10 ps, shift hold at 12 ps, Vt ECOs at 7 ps in every mode and corner
+   * - slew at SS on a routed pin
+     - 32 ps (10% of 320 ps)
+     - repair at 30% before and after global route, routed slew ECO on pins within 20 ps
+   * - setup at SS inside the partition
+     - 10 ps
+     - the partition's repair at 10 ps; its builds repeat exactly (record 19)
+
+Cells on paths with under 60 ps of setup slack at SS, and drivers of nets whose slew at SS is
+over 240 ps, are never slowed for hold, so that hold repair cannot eat the setup or slew margin.
 
 Resets
 ------

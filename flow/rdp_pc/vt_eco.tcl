@@ -27,7 +27,8 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 
 set block [ord::get_db_block]
-set hold_margin 3.0
+# Hold is mended to 7 ps so that 5 ps stand at sign-off (specification, Closure margins)
+set hold_margin 7.0
 # Setup room that a swapped cell's output must keep: at FF, enough that the same cell keeps
 # about 60 ps at SS, where setup binds (the worst functional path has +117 ps at FF, +29 at SS)
 set setup_room [dict get {SS 60.0 FF 160.0} $kit_corner]

@@ -16,14 +16,15 @@ report_worst_slack -min
 
 # Setup first, then hold at both corners. The partitions' views leave their
 # own paths out, and flat timing reads hold inside a partition a few ps worse,
-# so the top keeps a margin of 8 ps on hold. Setup is repaired to 25 ps:
+# so the top keeps a margin of 10 ps on hold, for 5 ps at sign-off. Setup is repaired to 25 ps:
 # at global-route parasitics the same database read 150 ps worse than here
 # (record 11), mostly on the slot FIFOs' read-pointer fanout and the wires to
 # the SRAM address pins, and repair there is slow at this size.
 # Slew and capacitance keep a margin, since at extraction long nets behind
-# small drivers came out up to 60 ps over the 320 ps limit (record 13).
+# small drivers came out up to 60 ps over the 320 ps limit (record 13), and
+# at 20% three pins still came out at 322.9 ps in a clean build.
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 25 -verbose
 # Hold buffers: the platform bars the HB delay cells (*xp*), so hold repair took
 # 2,539 BUFx2 (185 um2, 1.2% of the rows, record 17), most on scan hops. A
@@ -31,9 +32,9 @@ repair_timing -setup -setup_margin 25 -verbose
 # inputs' paths have too little setup room for a delay cell (-84.7 ps left on
 # u_tag_pipeline.input_index), so a second pass mends them with BUFx2.
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 set_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 
 detailed_placement
 optimize_mirroring

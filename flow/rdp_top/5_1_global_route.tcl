@@ -91,7 +91,7 @@ report_tns
 # slack from -149 to -540 ps, and the repair never won it back.
 global_route -start_incremental
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 detailed_placement

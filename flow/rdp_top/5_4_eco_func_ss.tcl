@@ -3,11 +3,11 @@ set ::env(TOP_ECO_MODE) func
 set ::env(PC_CORNER) SS
 set ::env(TOP_ECO_SETUP) 1
 set ::env(TOP_ECO_HOLD) 1
-# Paths from a partition get 32 ps. On record 17's routed database flat timing read such paths
-# up to 29 ps below this session (g_intake[2]'s head from burst_valid: -3.0 ps flat, +26.1 ps
-# here), since the partition's view leaves its derates out.
-set ::env(TOP_ECO_PARTITION_MARGIN) 32.0
-# Every other path gets 5 ps: flat timing read the tag interface's worst path 2.2 ps below zero
-# where this session read it at zero or more (record 18's trial)
-set ::env(TOP_ECO_SETUP_MARGIN) 5.0
+# Paths from a partition get 47 ps: the 15 ps setup margin of the specification (Closure
+# margins) plus the 32 ps by which flat timing read such paths below this session on record 17's
+# routed database (g_intake[2]'s head from burst_valid: -3.0 ps flat, +26.1 ps here).
+set ::env(TOP_ECO_PARTITION_MARGIN) 47.0
+# Every other path gets 20 ps: the same 15 ps plus 5 ps for the port budgets' reference register,
+# which flat timing and this session pick a few ps apart (record 18's trial: 2.2 ps)
+set ::env(TOP_ECO_SETUP_MARGIN) 20.0
 source $::env(REPO_ROOT)/flow/rdp_top/vt_eco.tcl

@@ -29,8 +29,14 @@ read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_top.sdc
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
-set hold_margin 3.0
-set setup_room [dict get {SS 40.0 FF 140.0} $corner]
+# Closure margins (specification, Closure margins): hold is mended to 7 ps so that 5 ps stand at
+# sign-off, and cells with under 60 ps of setup slack at SS are never slowed for hold, since
+# paths from a partition are sped up to 47 ps here.
+set hold_margin 7.0
+set setup_room [dict get {SS 60.0 FF 140.0} $corner]
+# Drivers of nets whose slew at SS comes within this of the 320 ps limit are never slowed either:
+# a hold swap to RVT took three pins from under 320 ps to 322.9 ps in a clean build.
+set slew_room 240.0
 set spef [file rootname $::env(TOP_OUTPUT)].spef
 set reports $::env(TOP_BUILD)/reports
 
@@ -225,6 +231,11 @@ if {$mode eq "func" && $corner eq "SS"} {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack < $setup_room} {
       lappend critical [get_full_name [$pin instance]]
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $slew_room} {
+      lappend critical [get_full_name [$pin instance]]
     }
   }
   write_list $setup_file $critical
@@ -233,7 +244,7 @@ set protected {}
 if {[file exists $setup_file]} {
   set protected [read_list $setup_file]
 }
-puts "vt_eco: [dict size $protected] cells with little setup slack in func at SS are kept"
+puts "vt_eco: [dict size $protected] cells with little setup slack or a slow output in func at SS are kept"
 
 # Each round picks one cell for each endpoint with the slacks as they stand, then swaps them
 # all, so that the timer updates once a round and not once a cell.

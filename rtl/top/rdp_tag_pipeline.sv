@@ -134,24 +134,12 @@ module rdp_tag_pipeline (
   logic [3:0]      decide_busy;
   logic [3:0]      decide_position_hit;
   logic [3:0]      decide_blocked;
-  logic [2:0]      error_count_next;
-
-  // Errors of the decision stage, counted one stage early to keep the counter's adder alone
-  always_comb begin
-    error_count_next = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      error_count_next = error_count_next
-                       + 3'(input_valid[lane] && (lookup_position[lane] || (lookup_busy[lane] && !lookup_blocked[lane])));
-    end
-  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       decide_valid <= '0;
-      tag_error_count <= '0;
     end else begin
       decide_valid <= input_valid;
-      tag_error_count <= error_count_next;
     end
   end
 
@@ -188,6 +176,21 @@ module rdp_tag_pipeline (
       tag_busy_event[lane] = decide_valid[lane] & decide_busy[lane] & ~decide_position_hit[lane]
                            & ~decide_blocked[lane];
       tag_position_event[lane] = decide_valid[lane] & decide_position_hit[lane];
+    end
+  end
+
+  // Errors of the decision stage, counted from its registers
+  // Each lane's busy or position error is held in the decision registers, and the counter adds
+  // their sum in the decision cycle. The sum used to be formed in the lookup stage, behind the
+  // slot and position compares, and registered. That made one long path of the compares and the
+  // sum, which was the top's worst setup path at SS. The count moves at the same clock edge as
+  // before: the one that ends the tag's decision cycle, with its IRQ_STATUS bit.
+  always_comb begin
+    tag_error_count = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      tag_error_count = tag_error_count
+                      + 3'(decide_valid[lane] && (decide_position_hit[lane]
+                                                  || (decide_busy[lane] && !decide_blocked[lane])));
     end
   end
 

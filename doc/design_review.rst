@@ -383,3 +383,43 @@ failed both checks.
      - No. The head, the marks taken from it and the SRAM write address are the same in
        every cycle (H1). ``make model`` was not run in this review.
      - H1
+
+Review of the tag-error count
+-----------------------------
+
+A clean build of release 1.0 missed setup at SS by 0.65 ps on one path, from the tag pipeline's
+input index through the slot and position compares and the sum of the four lanes' errors into
+the count register. The sum is now formed from the decision registers, which hold the same
+per-lane terms one register later, and feeds the counter's adder directly. The case below was
+worked against the RTL of that change with ``tests/cases/tag_error_count/run.sh`` from the
+repository root (default 200,000 cycles, seed 1, about 6 minutes). It runs the new pipeline in
+lockstep with the one from before the change (``rdp_tag_pipeline_reference.sv``, kept unchanged
+apart from its name) and proves every output equal by k-induction (``sby``, depth 6, yices).
+The script passes only when the design passes both and each of five planted faults fails both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Case
+     - Failing case or question
+     - Severity
+     - Outcome
+     - Evidence
+   * - H10
+     - Does ``CNT_TAG_ERRORS`` move at another edge, or show X or a stale count around a core
+       reset, now that the count is summed from the decision registers instead of registered
+       from the lookup? ``decide_valid`` is cleared at the reset edge that cleared the old
+       count register.
+     - none
+     - No difference. Every output of the tag pipeline matches the old one in every cycle from
+       the first reset edge on, reset cycles and X in the registers without reset included.
+       The count equals the busy and position events of its own cycle, so the counter and
+       ``IRQ_STATUS`` move at the same edge, the second after the edge that takes the tag into
+       the input registers. Seed 1 ran 200,009 cycles (511 core resets, 241 of them one cycle
+       long, 45,328 busy and 164,610 position errors, 15,765 cycles with four errors) with no
+       mismatch, and the proof passes. The five planted faults (a cycle late, a cycle early,
+       busy errors of blocked pseudo-channels counted, idle lanes counted, a valid copy without
+       reset) each fail both. The top's testbench passes on the changed RTL (``signoff run
+       --only lock,design,bench``, 19 of 19 items).
+     - ``tests/cases/tag_error_count/run.sh``

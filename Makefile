@@ -147,14 +147,18 @@ SIGNOFF_TOP_THREADS ?= 12
 
 # With make -j2 the partition's sign-off runs beside the top's last stages, and the own checks
 # beside each other; the top's sign-off starts once the partition's has ended.
-.PHONY: signoff signoff-rdp_pc signoff-rdp_top signoff-pc-built signoff-top-built \
+.PHONY: signoff signoff-rdp_pc signoff-rdp_top signoff-pc-built signoff-top-synth signoff-top-built \
   signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
 signoff: signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
 
 signoff-pc-built:
 	$(MAKE) pc-final pc-views PC_THREADS=$(SIGNOFF_PC_THREADS)
 
-signoff-top-built: signoff-pc-built
+# Synthesis of the top needs no partition view, so it runs beside the partition's flow
+signoff-top-synth:
+	$(MAKE) top-synth TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+signoff-top-built: signoff-pc-built signoff-top-synth
 	$(MAKE) top-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
 # Each whole run renews its level's row of runs/signoff.csv, which is then committed with the run

@@ -75,6 +75,48 @@ clock latency (the register port, the resets and the partitions' scan ports) are
 the netlist. Figures that rest on the kit's SRAM model are estimates, as listed under
 `Estimates`_.
 
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top is built and signed off with one Liberty view of ``rdp_pc`` per corner, written by
+``make pc-views`` from the routed partition and its extracted parasitics. ``write_timing_model``
+builds the model without the SDC's 5% derates. A session that reads the view derates its
+clock-to-output arcs like any cell arc, but no setup or hold arc, so the view raises every setup
+and hold value by what the derates add to it in the partition's own timing. Under a wrapper with
+the top's derates, the views then match the partition's own derated timing within 0.01 ps at
+every input and within 1.1 ps in clock-to-output, at SS and FF. Before that correction they were
+optimistic at the inputs by 11.6 to 25.2 ps at SS and 6.8 to 13.8 ps at FF. These figures come
+from the partition built by the flow of commit 4e9dbee, whose database the correction leaves
+unchanged.
+
+One difference remains. A Liberty arc holds a single delay, and the view's clock-to-output is
+that of the slowest path, while hold needs the fastest. Hold on a path launched from a
+partition output is therefore optimistic through the view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Output hold optimism
+     - Early cell derate on ``u_pc0`` to ``u_pc3`` that removes it
+   * - SS
+     - 12.3 to 23.4 ps
+     - 0.887
+   * - TT
+     - 8.3 to 14.7 ps
+     - 0.897
+   * - FF
+     - 5.8 to 9.9 ps
+     - 0.904
+
+A chip session that times the block through these views must take that margin on hold at the
+partitions' outputs, or set the early derate of the table on the four instances in place of
+0.95 (for example ``set_timing_derate -early -cell_delay 0.887 [get_cells u_pc*]`` at SS). The
+views also assume an ideal edge at the partition's pins, so flat timing includes the effect of
+the transitions that the top delivers there: 40 ps at ``core_clk`` adds about 10 ps to every
+clock-to-output at SS. That, and not the derates, is why the top's flow keeps 32 ps of extra
+setup margin on paths from a partition (specification, Closure margins).
+
 Placement in the chip
 ---------------------
 

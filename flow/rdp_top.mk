@@ -62,14 +62,15 @@ top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/reports/6_final_SS.rpt $(TOP_BU
 
 $(TOP_STAMP)/1_synth: FORCE
 	@echo "$(TOP_DONT_USE) $(TOP_THREADS)" | flow/common/stamp.sh $@ flow/rdp_top/config.mk \
-	  flow/rdp_top/synth_canonicalize.tcl design.json $(TOP_RTL)
+	  flow/rdp_top/synth_canonicalize.tcl flow/rdp_top/netlist_order.py design.json $(TOP_RTL)
 
 $(TOP_SYNTH_NETLIST): $(TOP_STAMP)/1_synth
 	@mkdir -p $(TOP_LOG) $(TOP_BUILD)/reports
 	$(TOP_ORFS) clean_synth > $(TOP_LOG)/1_synth.log 2>&1
 	TMPDIR=/tmp $(TOP_ORFS) $(TOP_ORFS_RESULTS)/1_2_yosys.v >> $(TOP_LOG)/1_synth.log 2>&1
 	cp $(TOP_OUT)/orfs/reports/asap7/rdp_top/base/synth_stat.txt $(TOP_BUILD)/reports/1_synth_stat.txt
-	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	@# Yosys numbers and orders its pass-through buffers differently from run to run
+	python3 flow/rdp_top/netlist_order.py $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
 # One rule per stage: its stamp covers the previous stage's stamp, its script and the common files
 define top_stage

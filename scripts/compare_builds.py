@@ -5,7 +5,7 @@ Usage: scripts/compare_builds.py BUILD_A BUILD_B [--level pcflow|topflow ...]
 
 Each stage's database is compared by content, and its log's timing lines are shown side by side.
 Synthesised Verilog is compared with its source-path attributes removed, since they name the
-checkout. GDS files hold their write date and are left out. Prints REPEAT PASS when every stage
+checkout. GDS files hold their write date and are left out, and a SPEF's date line is. Prints REPEAT PASS when every stage
 present in A is present and equal in B, else REPEAT FAIL with the first stage that differs.
 """
 
@@ -22,6 +22,8 @@ def digest(path):
     data = path.read_bytes()
     if path.suffix == ".v":
         data = re.sub(rb'\(\* src = "[^"]*" \*\)', b"", data)
+    if path.suffix == ".spef":
+        data = re.sub(rb'\*DATE "[^"]*"', b"", data)
     return hashlib.sha256(data).hexdigest()
 
 

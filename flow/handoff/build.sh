@@ -174,6 +174,8 @@ if ! sha256sum --quiet -c "$work/inputs.sha256"; then
 fi
 
 # Manifest
+output_hold=$(sed -n 's/^ABSTRACT DIFFERENCE \(\S*\) outputs hold \(.*\) ps$/\2 ps at \1/p' \
+  "$logs/abstract_SS_slow.log" "$logs/abstract_TT_typical.log" "$logs/abstract_FF_fast.log" 2> /dev/null | paste -sd , | sed 's/,/, /g')
 {
   echo "rdp_top and rdp_pc hand-off views of run $HANDOFF_RUN, commit $HANDOFF_COMMIT, written by flow/handoff/build.sh"
   echo
@@ -194,14 +196,16 @@ fi
   echo "  The SPEF of each level is one extraction with the kit's rules, which hold a single RC corner"
   echo "  that the flow uses at SS, TT and FF. The three names per level are the same file."
   echo "  The Liberty abstracts are of mode func, written without the SDC's driving cell: rdp_top's"
-  echo "  from the flat netlists and SPEFs, rdp_pc's by flow/rdp_pc/views.tcl. write_timing_model"
-  echo "  leaves the derates out of the arcs and gives each output the delay of its slowest path."
-  echo "  With the design's 5% derate set on the abstract, as the read-back does, the input checks"
-  echo "  stay optimistic by the derate's share of their paths, and output hold is optimistic because"
-  echo "  the fastest path is lost. The ABSTRACT DIFFERENCE lines give the abstract-minus-flat slack"
-  echo "  of the ports with clocked budgets. Ports bounded only by a maximum delay that ignores the"
-  echo "  clock latency (register port, resets, the partitions' scan ports) cannot be modelled by an"
-  echo "  abstract and must be timed from the netlists."
+  echo "  from the flat netlists and SPEFs, rdp_pc's by flow/rdp_pc/views.tcl. Their setup and hold"
+  echo "  values include what the 5% derates add to the required time at each port, since a reader"
+  echo "  derates no check arc. Their clock-to-output arcs are nominal, and a reader with the 5%"
+  echo "  derates set scales them like any cell arc. Each output keeps only the delay of its slowest"
+  echo "  path, so hold at the outputs is optimistic through an abstract. The read-back of rdp_top"
+  echo "  puts that optimism at ${output_hold:-no figure, since no read-back gave one}."
+  echo "  The ABSTRACT DIFFERENCE lines give the abstract-minus-flat slack of the ports with clocked"
+  echo "  budgets. Ports bounded only by a maximum delay that ignores the clock latency (register"
+  echo "  port, resets, the partitions' scan ports) cannot be modelled by an abstract and must be"
+  echo "  timed from the netlists."
   echo "  The SDC files name reference registers of the netlists, picked at SS."
   echo "  The kit ships no layout for fakeregfile_128x64, so its cell in rdp_top.gds is empty."
 } > "$build/MANIFEST"

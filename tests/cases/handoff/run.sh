@@ -1,7 +1,8 @@
 #!/bin/bash
 # The hand-off read-backs must fail on broken views: an M7 obstruction over the NoC gone missing,
 # a pin moved off its metal, a Liberty pin without arcs, a LEF without VSS, and an SDC without
-# its setup uncertainty.
+# its setup uncertainty. The abstract's derate step must fail on a check table and on a check
+# without a path.
 # Usage: tests/cases/handoff/run.sh DIR, where DIR is a folder written by make handoff
 set -uo pipefail
 
@@ -11,7 +12,7 @@ python_klayout=${PYTHON_EXE:-python3}
 mkdir -p "$work"
 status=0
 for file in rdp_top/rdp_top.lef rdp_top/rdp_top.gds rdp_top/rdp_top_slow.lib work/ports_flat_SS.tsv \
-    rdp_pc/rdp_pc.v rdp_pc/rdp_pc_slow.spef work/rdp_pc_func.figures; do
+    rdp_pc/rdp_pc.v rdp_pc/rdp_pc_slow.spef work/rdp_pc_func.figures work/rdp_top.spef work/rdp_pc.spef; do
   if [ ! -f "$build/$file" ]; then
     echo "FAIL: no $build/$file"
     exit 1
@@ -79,5 +80,39 @@ ln -sf "$(realpath "$build/work/rdp_pc_func.figures")" "$work/sdc/work/rdp_pc_fu
 grep -v '^set_clock_uncertainty -setup' "$build/rdp_pc/rdp_pc_func.sdc" > "$work/sdc/rdp_pc/rdp_pc_func.sdc"
 expect_failure no_uncertainty "where the writing session had" \
   env HANDOFF_LEVEL=rdp_pc HANDOFF_MODE=func HANDOFF_BUILD="$work/sdc" sta -no_splash -exit flow/handoff/sdc_check.tcl
+
+# Derate step of the abstract, given a raw model with a check table where a single value belongs,
+# or with a hold check on cfg_wdata[3], which has no hold path. The model is taken from the
+# hand-off's own abstract in place of the one that write_timing_model would write.
+mkdir -p "$work/model"
+for file in rdp_top.v rdp_top.spef rdp_pc.v rdp_pc.spef; do
+  ln -sf "$(realpath "$build/work/$file")" "$work/model/$file"
+done
+python3 - "$build/rdp_top/rdp_top_slow.lib" "$work/model" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("phy0_data[5]")')
+value = re.compile(r'values\("([-0-9.]+)"\);')
+found = value.search(text, start)
+table = text[:found.start()] + 'values("%s, %s");' % (found.group(1), found.group(1)) + text[found.end():]
+open(sys.argv[2] + "/table.lib", "w").write(table)
+start = text.index('pin("cfg_wdata[3]")')
+end = text.index("timing()", start)
+hold = ('timing() {\n        related_pin : "core_clk";\n        timing_type : hold_rising;\n'
+        '        rise_constraint(scalar) {\n          values("0.00000");\n        }\n      }\n      ')
+open(sys.argv[2] + "/no_path.lib", "w").write(text[:end] + hold + text[end:])
+PYTHON
+cat > "$work/model/write.tcl" <<'TCL'
+proc write_timing_model {args} {
+  file copy -force $::env(HANDOFF_RAW) [lindex $args end]
+}
+source flow/handoff/timing_model.tcl
+TCL
+expect_failure model_table "phy0_data\[5\] has a check table" \
+  env HANDOFF_CORNER=SS HANDOFF_WORK="$work/model" HANDOFF_LIBRARY="$work/model/rdp_top_slow.lib" \
+  HANDOFF_RAW="$work/model/table.lib" sta -no_splash -exit "$work/model/write.tcl"
+expect_failure model_no_path "no min path from a rise at cfg_wdata\[3\]" \
+  env HANDOFF_CORNER=SS HANDOFF_WORK="$work/model" HANDOFF_LIBRARY="$work/model/rdp_top_slow.lib" \
+  HANDOFF_RAW="$work/model/no_path.lib" sta -no_splash -exit "$work/model/write.tcl"
 
 exit $status

@@ -38,14 +38,13 @@ TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 # Stages after synthesis, in order
 TOP_STAGES = 2_1_floorplan 2_2_pdn 3_1_scan 3_2_place \
   4_1_cts 4_2_repair 4_3_shift_hold 5_1_global_route 5_2_detail_route \
-  5_3_eco_hold_list 5_3_eco_shift_hold_list 5_4_eco_func_ss 5_5_eco_func_ff 5_6_eco_shift_ff 5_7_eco_shift_ss 5_8_eco_slew \
+  5_3_eco_hold_list 5_4_eco_func_ss 5_5_eco_func_ff 5_6_eco_shift_ff 5_7_eco_shift_ss 5_8_eco_slew \
   6_1_fill 6_final
 TOP_COMMON = flow/rdp_top/setup.tcl flow/common/kit.tcl flow/sdc/rdp_top.sdc /opt/signoff/sdc.tcl \
   $(TOP_PC_LEF) $(TOP_PC_LIB) $(TOP_PC_FAST_LIB)
 TOP_ECO_INPUTS = flow/rdp_top/vt_eco.tcl flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
 TOP_STAGE_INPUTS_4_3_shift_hold = flow/common/kit_ungated.tcl
 TOP_STAGE_INPUTS_5_3_eco_hold_list = $(TOP_ECO_INPUTS)
-TOP_STAGE_INPUTS_5_3_eco_shift_hold_list = $(TOP_ECO_INPUTS)
 TOP_STAGE_INPUTS_5_4_eco_func_ss = $(TOP_ECO_INPUTS)
 TOP_STAGE_INPUTS_5_5_eco_func_ff = $(TOP_ECO_INPUTS)
 TOP_STAGE_INPUTS_5_6_eco_shift_ff = $(TOP_ECO_INPUTS)

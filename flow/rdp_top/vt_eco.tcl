@@ -3,8 +3,8 @@
 # detailed route is rerun (on the partition a buffer ECO crashed the router, exit 139).
 # TOP_ECO_MODE names the mode (func or shift), PC_CORNER the corner, TOP_ECO_SETUP (1 or 0)
 # whether this session speeds up setup misses and TOP_ECO_HOLD (1 or 0) whether it repairs hold.
-# The stages 5_3 to 5_7 source this script in this order: func FF and shift FF (the lists of
-# hold-limited cells only), func SS (setup, then hold), func FF, shift FF, shift SS.
+# The stages 5_3 to 5_7 source this script in this order: func FF (the list of hold-limited
+# cells only), func SS (setup, then hold), func FF, shift FF, shift SS.
 # - Hold: for each endpoint under the hold margin, the first cell of its path, from the launch on,
 #   whose LVT master has an RVT twin and whose output keeps the setup room, goes to RVT (slower).
 # - Setup: for each endpoint under zero, every LVT cell of its path that has an SLVT twin and is
@@ -117,22 +117,18 @@ proc twin {name flavour} {
   return ${base}_ASAP7_75t_$flavour
 }
 
-# Cells near their hold limit at FF, one list a mode. Setup swaps keep off both: in a clean build
-# the func SS swaps took a tag input's path to -0.02 ps of hold in shift at FF, which no later
-# hold swap could mend, since an SLVT cell has no slower twin here.
-set hold_files [dict create func $reports/vt_eco_hold_critical.txt shift $reports/vt_eco_hold_critical_shift.txt]
-set hold_file [dict get $hold_files $mode]
+set hold_file $reports/vt_eco_hold_critical.txt
 set setup_file $reports/vt_eco_setup_critical.txt
 set swapped {}
 
-if {$corner eq "FF" && !$::env(TOP_ECO_HOLD) && !$::env(TOP_ECO_SETUP)} {
+if {$mode eq "func" && $corner eq "FF" && !$::env(TOP_ECO_HOLD)} {
   set limited {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                  -slack_max 10.0] {
     lappend limited {*}[path_cells $end]
   }
   write_list $hold_file $limited
-  puts "vt_eco: [llength [lsort -unique $limited]] cells on paths within 10 ps of hold at FF in $mode"
+  puts "vt_eco: [llength [lsort -unique $limited]] cells on paths within 10 ps of hold at FF"
 }
 
 # Paths launched inside a partition are timed here through its Liberty view, whose arcs leave
@@ -172,7 +168,7 @@ proc setup_paths {margin} {
 }
 
 if {$::env(TOP_ECO_SETUP)} {
-  set limited [dict merge [read_list [dict get $hold_files func]] [read_list [dict get $hold_files shift]]]
+  set limited [read_list $hold_file]
   if {$partition_margin > 0.0} {
     set partition_ends [find_timing_paths -path_delay max -through $partition_outputs \
                           -group_path_count 5000 -endpoint_path_count 1 -slack_max $partition_margin]

@@ -19,7 +19,10 @@ report_worst_slack -min
 # repaired in 4_2_repair with its own margin, and in shift they see the same
 # tree, so this session leaves their hold to that stage.
 set data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == D"]
-set_false_path -hold -to $data_pins
+# Paths from input ports keep their shift budgets at scan_clk, which the functional repair never
+# sees: a clean build left a tag input 0.02 ps short of hold in shift at FF
+set_false_path -hold -from [all_registers -clock_pins] -to $data_pins
+set_false_path -hold -through [get_pins -of_objects [get_cells -filter "ref_name == rdp_pc || ref_name == fakeregfile_128x64"] -filter "direction == output"] -to $data_pins
 puts "shift hold: [llength $data_pins] data pins left to the functional repair"
 
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]

@@ -141,7 +141,7 @@ check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 # Every level from a clean checkout to GDS, then the sign-off command and the own checks.
 # Threads are pinned for each level, since the flow repeats exactly only at a fixed count: 8 for
 # the partition and 12 for the top, whose detailed route takes most of the time. The partition is
-# hardened first and its views feed the top. About five hours.
+# hardened first and its views feed the top. About two hours on 15 cores.
 SIGNOFF_PC_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 12
 

@@ -312,11 +312,14 @@ failed both checks.
        ``(* keep *)`` on the ``always_ff`` instead it keeps 28. Nothing in the placement
        stage puts a copy beside its SRAM either.
      - medium
-     - Open. The specification's hold derivation assumes one flop beside each SRAM's pins,
-       but one flop per bit now drives a bank's four SRAMs across four slice columns. The
-       keep belongs on the process, and placement needs a rule or a check of each copy's
-       distance to its SRAM. The flow's own synthesis of the fix has not been run.
-     - count of copy flops in ``1_synth.v`` (planned)
+     - Answered by changing the plan, not the RTL. Copies beside each SRAM would add three
+       loads to every bit of ``head_next``, the path of H6 that flat timing reads worst, for a
+       setup and hold room that one flop per bit already has. On run 19's routed block, flat
+       timing reads the ``waddr_in`` pins at +262.6 ps of setup at SS and +27.3 ps of hold at FF
+       (``scripts/probe_flat.tcl``), with 7 flops a bank in ``1_synth.v`` (6 copy bits and
+       ``head[6]``). The specification's write-clock lead is derived from the partitions' data
+       paths (H4), which do not depend on the copies.
+     - run 19, flat timing at SS and FF; ``1_synth.v``
    * - H4
      - The 50 ps write-clock lead does not cover the shortest write paths. In run 16 at FF
        (flat, func), the write clocks landed -77.4 to +19.1 ps from the flops' mean of
@@ -341,10 +344,12 @@ failed both checks.
        gates, 14.8 ps of hold slack at FF with the 100 ps lead). ``head[14]`` is now a flop
        one or two gates from the pin.
      - low
-     - Open as a plan item. With the 100 ps lead the enable pins meet hold (flat func FF
-       +2.7 ps over the block, record 17), but the enable is still not registered beside each
-       SRAM, as the plan asks.
-     - record 17, flat timing at FF
+     - Answered by timing, not by a register. Registering the enable would move each bank
+       write a cycle later, and with it the 1,024 data bits and the head window's forwarding of
+       the write, which the plan's cycle of a FULL slot relies on. On run 19's routed block,
+       flat timing reads the ``wen_in`` pins at +181.3 ps of setup at SS and +85.0 ps of hold at
+       FF (``scripts/probe_flat.tcl``), so the gates ahead of the pin cost no margin.
+     - run 19, flat timing at SS and FF
    * - H6
      - Does the path into the head register and the copies meet setup? ``head_next``
        depends on ``pop``, so it starts at ``burst_valid`` (valid 250 ps after the clock).

@@ -10,9 +10,10 @@ the die above feeds its supplies through a bump array over the whole outline. Th
 their protocols are specified in the document "WHIPCORD-RDP interface", and the design, with
 the derivation of its sizes, in "WHIPCORD-RDP specification".
 
-The block is signed off at both levels by run 18 (one ``make -j2 signoff``, record 18), with
-every own check passing, and the README gives its figures and the release. Figures below name
-the run that made them.
+The block is not signed off: run 19's clean build passes sign-off in the partition and misses
+two items at the top by small amounts (README and record 19). The views below were last built
+by ``make handoff`` from run 18's databases, and the abstract's correction was measured on run
+19's first clean build (19a). Figures below name the run that made them.
 
 Views
 -----
@@ -40,40 +41,42 @@ The views are written from the routed databases by ``make handoff``.
 
 ``make handoff HANDOFF_RUN=18`` built the views from run 18's databases and read each back
 once (record 18). The LEF and GDS load together in KLayout with every pin on its metal, and the
-netlist, SPEF and SDC of each mode give the same slack as the session that wrote them. The
-Liberty abstract of ``rdp_top`` is optimistic against flat timing of the same netlists, because
-``write_timing_model`` leaves the derates out of its arcs:
+netlist, SPEF and SDC of each mode give the same slack as the session that wrote them.
+
+The Liberty abstract of ``rdp_top`` is written by ``write_timing_model`` in a flat session of
+both netlists, which builds the model without the SDC's 5% derates. A session that reads the
+abstract derates its clock-to-output arcs like any cell arc, but no setup or hold arc, so every
+setup and hold value is raised by what the derates add to the required time at its port in the
+flat session, as in the partition's views. Read back against flat timing of the same netlists,
+on the routed databases of the clean build of commit 4e9dbee (run 19a), the abstract then
+matches the flat slack within 0.01 ps at every input with a clocked budget, at SS, TT and FF.
+Without that correction the inputs were optimistic by 20.8 to 35.3 ps at SS, 15.0 to 26.0 ps at
+TT and 11.8 to 20.8 ps at FF, which is what run 18's abstract carries. The outputs keep a
+difference:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Inputs, setup
-     - Inputs, hold
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - +21.5 to +39.1 ps
-     - +23.1 to +34.2 ps
-     - -16.2 to -1.7 ps
-     - +30.6 to +59.1 ps
+     - -16.4 to -1.6 ps
+     - +31.6 to +64.1 ps
    * - TT
-     - +15.8 to +28.4 ps
-     - +16.8 to +24.8 ps
-     - -10.5 to -1.2 ps
-     - +19.9 to +41.1 ps
+     - -10.3 to -1.2 ps
+     - +20.0 to +43.8 ps
    * - FF
-     - +12.4 to +22.5 ps
-     - +13.3 to +19.5 ps
-     - -7.4 to -1.0 ps
-     - +14.2 to +30.3 ps
+     - -7.3 to -0.9 ps
+     - +14.4 to +31.9 ps
 
 The figures are the abstract's slack less the flat slack at each port with a clocked budget, so
-a positive one is optimistic. Integration should take that much margin at the block's ports, or
-time the block from its netlist and SPEF. Ports bounded only by a maximum delay that ignores
-clock latency (the register port, the resets and the partitions' scan ports) are timed from
-the netlist. Figures that rest on the kit's SRAM model are estimates, as listed under
-`Estimates`_.
+a positive one is optimistic. Each output keeps the delay of its slowest path, and hold needs the
+fastest, so hold at the outputs is optimistic through the abstract. Integration should take the
+hold figure of the table as margin at the block's outputs, or time the block from its netlist
+and SPEF. Ports bounded only by a maximum delay that ignores clock latency (the register port,
+the resets and the partitions' scan ports) are timed from the netlist. Figures that rest on the
+kit's SRAM model are estimates, as listed under `Estimates`_.
 
 Partition timing views
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -929,8 +929,11 @@ between two ways of timing the block cannot take a level below zero. Release 1.0
 at +5.1 ps of setup at SS and +3.2 ps of hold at FF (record 18). A clean build of the same design
 read -0.65 ps and +0.90 ps, and three pins came out 2.9 ps over the 320 ps slew limit that record
 18 had kept 0.6 ps under. Record 18's stages had been built on earlier commits, so that
-difference of 5.7 ps of setup and 2.3 ps of hold bounds what a rebuild can move, and it is
-measured again by two builds of one commit (record 19). Paths from a partition add a second
+difference of 5.7 ps of setup and 2.3 ps of hold bounds what a rebuild moved. Its cause was top
+synthesis, which wrote its netlist in an order that changed from run to run; with the netlist
+in a canonical order, two builds of one commit agree byte for byte through global route
+(record 19). The margins below are kept all the same, since a new tool version or machine can
+move a build as much. Paths from a partition add a second
 difference. The partitions' Liberty views read them up to 32 ps more optimistic than flat timing
 on record 17's routed top, where the port budgets' reference register also differs by up to
 2.2 ps between the two.
@@ -956,6 +959,10 @@ From these the top closes to the following, and sign-off and flat timing are rea
    * - setup at SS inside the partition
      - 10 ps
      - the partition's repair at 10 ps; its builds repeat exactly (record 19)
+
+Run 19 reached the partition's margins (setup +14.7 ps, hold +5.7 ps) and the slew margin at
+the top (worst 285.4 ps), but not the top's setup and hold margins (+7.4 ps and -0.015 ps at
+sign-off, -2.7 ps of setup in flat timing).
 
 Cells on paths with under 60 ps of setup slack at SS, and drivers of nets whose slew at SS is
 over 240 ps, are never slowed for hold, so that hold repair cannot eat the setup or slew margin.
@@ -1070,7 +1077,11 @@ FIFO's 32-entry head multiplexer in the strip, and those paths missed setup by 5
 routed block of record 16. The head is now registered in the slot FIFO (review case H1), so a
 write still lands in the cycle of its burst. The RTL gives each SRAM its own copy of the head
 slot, but synthesis merges the four copies of a bank (review case H3), so in the netlist the
-head register's slot bits drive a bank's four SRAMs.
+head register's slot bits drive a bank's four SRAMs. We keep it so rather than force the copies
+apart: copies would load the head's next-state path, the block's worst in flat timing, and the
+shared bits leave 262.6 ps of setup at SS and 27.3 ps of hold at FF at the ``waddr_in`` pins on
+run 19's routed block. The write enable, likewise, comes through a few gates rather than from a
+register beside each SRAM (review case H5), with 181.3 ps of setup and 85.0 ps of hold there.
 
 The rck trees and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~

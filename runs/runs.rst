@@ -165,3 +165,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - DRC and LVS pass, 0 router violations
      - 54,247 cells, 51.7%, SLVT 9.9%
+   * - `19 <19_rdp_top_clean_build.rst>`_
+     - rdp_pc, rdp_top from an empty build folder (``make -j2 signoff`` of 8e4ca23); canonical
+       top netlist, closure margins, derated partition views, tag-error count from the decision
+       registers
+     - GDS, whole sign-off at both levels: rdp_pc PASS (27 checks), rdp_top FAIL (27 of 29:
+       shift hold at FF, port-register skew); flat timing fails
+     - +7.4 func SS (flat -2.7); -43.6 before the Vt-swap ECO
+     - 0
+     - -0.015 shift FF, +0.7 func FF
+     - 0 on M2 to M7
+     - DRC and LVS pass, 0 router violations
+     - 54,636 cells, 51.6%, SLVT 9.4%

@@ -6,26 +6,26 @@ rdp_pc,core_area_um2,4731.85
 rdp_pc,die_area_um2,5049.35
 rdp_pc,excepted_endpoints,886
 rdp_pc,exceptions,10
-rdp_pc,hold_slack_ns,0.002217
+rdp_pc,hold_slack_ns,0.005695
 rdp_pc,max_delays_ns,1.4
 rdp_pc,period_ns,0.9412
-rdp_pc,power_mw,10.0992
-rdp_pc,setup_slack_ns,0.01207
+rdp_pc,power_mw,10.0482
+rdp_pc,setup_slack_ns,0.014652
 rdp_pc,synth_cells,13014
 rdp_pc,timed_endpoints,16576
 rdp_pc,wire_length_um,85004.7
 rdp_top,bench_cycles,3629
 rdp_top,bench_return_gbps,1024.1
-rdp_top,cell_area_um2,7845.48
+rdp_top,cell_area_um2,7834.32
 rdp_top,core_area_um2,44005.9
 rdp_top,die_area_um2,44494.9
 rdp_top,excepted_endpoints,376
 rdp_top,exceptions,14
-rdp_top,hold_slack_ns,0.003173
+rdp_top,hold_slack_ns,-1.5e-05
 rdp_top,max_delays_ns,10.9412
 rdp_top,period_ns,0.9412
-rdp_top,power_mw,204.716
-rdp_top,setup_slack_ns,0.00506
-rdp_top,synth_cells,46819
-rdp_top,timed_endpoints,42124
-rdp_top,wire_length_um,636115
+rdp_top,power_mw,203.519
+rdp_top,setup_slack_ns,0.007383
+rdp_top,synth_cells,47266
+rdp_top,timed_endpoints,42112
+rdp_top,wire_length_um,633376

@@ -931,7 +931,7 @@ read -0.65 ps and +0.90 ps, and three pins came out 2.9 ps over the 320 ps slew 
 18 had kept 0.6 ps under. Record 18's stages had been built on earlier commits, so that
 difference of 5.7 ps of setup and 2.3 ps of hold bounds what a rebuild moved. Its cause was top
 synthesis, which wrote its netlist in an order that changed from run to run; with the netlist
-in a canonical order, two builds of one commit agree byte for byte through global route
+in a canonical order, two builds of one commit agree byte for byte in their final databases
 (record 19). The margins below are kept all the same, since a new tool version or machine can
 move a build as much. Paths from a partition add a second
 difference. The partitions' Liberty views read them up to 32 ps more optimistic than flat timing

@@ -19,7 +19,7 @@ top), each in an empty build folder of its own (builds 19a to 19e).
    19a    4e9dbee   make -j2 signoff                   SIGNOFF PASS rdp_pc, FAIL rdp_top (clocks)
    19b    4e9dbee   make signoff-top-built (nice 19)   top global route, then stopped
    19d    8e4ca23   make -j2 signoff                   SIGNOFF PASS rdp_pc, FAIL rdp_top (slack, clocks)
-   19e    8e4ca23   make -j2 signoff-top-built         top global route (detailed route not finished)
+   19e    8e4ca23   make -j2 signoff-top-built (nice)  top 6_final and GDS
 
 Two builds of one commit
 ------------------------
@@ -45,14 +45,14 @@ order and the placer starts elsewhere. ``flow/rdp_top/netlist_order.py`` now wri
 with its cells sorted by name, the generated names handed out in the order of type and
 connections, and no source attributes. The netlists of 19a and 19b then agree byte for byte.
 
-With that change (commit 8e4ca23), 19d and 19e agree at every stage compared: synthesis,
-``2_1_floorplan`` to ``4_1_cts``, ``4_3_shift_hold`` and ``5_1_global_route`` are byte-identical.
-``4_2_repair.odb`` differs in one cell's orientation
-(``clock_delay_0_2_g_queue_1_u_order_queue_g_entry_22_u_payload_gate_u_cell``, FN against N,
-from ``optimize_mirroring``), with identical timing lines, and ``4_3_shift_hold`` legalises it
-back, so its database and every later one compared are equal. 19e was stopped in detailed route,
-so ``5_2`` and later were not compared between two builds of 8e4ca23. ``make -j2 signoff`` also
-runs the top's synthesis beside the partition's flow now.
+With that change (commit 8e4ca23), 19d and 19e agree at every stage: the partition, top
+synthesis, and every top database from ``2_1_floorplan`` to ``6_final`` (odb, DEF, netlist and
+the ECO stages' SPEF) are byte-identical, but one. ``4_2_repair.odb`` differs in one cell's
+orientation (``clock_delay_0_2_g_queue_1_u_order_queue_g_entry_22_u_payload_gate_u_cell``, FN
+against N, from ``optimize_mirroring``), with identical timing lines, and ``4_3_shift_hold``
+legalises it back. ``scripts/compare_builds.py`` still reports that stage, so it prints REPEAT
+FAIL for the pair; the GDS files, which hold their write date, were not compared. ``make -j2
+signoff`` also runs the top's synthesis beside the partition's flow now.
 
 Changes for closure
 -------------------
@@ -157,4 +157,5 @@ Not done
 - The closure margins of the specification were not reached: setup +7.4 ps at SS (flat -2.7 ps)
   against 15 ps, hold -0.015 ps against 5 ps. The partition reached them (setup +14.7 ps, hold
   +5.7 ps against 10 and 5 ps).
-- The detailed route was not compared between two builds of 8e4ca23.
+- ``optimize_mirroring`` in ``4_2_repair`` turned one cell differently in the two builds; the
+  next stage hid it, and its cause was not looked into.

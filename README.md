@@ -6,7 +6,8 @@ from an empty build folder (run 19, runs/19_rdp_top_clean_build.rst) gave SIGNOF
 (27 checks, setup +14.7 ps, hold +5.7 ps) and SIGNOFF FAIL rdp_top, 27 of 29 checks: hold in
 shift at FF -0.015 ps on one tag input, and port-register clock skew 54.6 ps against 47.06 ps on
 two settings registers. The top now builds the same way twice: a second clean build of the same
-commit gave byte-identical databases at every stage compared, through global route. The misses,
+commit gave byte-identical databases at every stage to the final one (one cell's orientation
+differs in 4_2 and is legalised back in 4_3). The misses,
 their causes and the fixes made or planned stand in signoff/pending. Figures below are run 19's
 unless a row names another run, and come from commit `8e4ca23` (design) and later commits that
 change only documents, hand-off scripts, probes and the 4_3 stage named under Open.
@@ -47,7 +48,7 @@ since make skips them once a level fails.
 | rdp_top sign-off, every check | **SIGNOFF FAIL**, 27 of 29 checks (runs/excerpts/19_rdp_top_signoff.txt): `hold/shift/FF` -0.015 ps (1 endpoint), `port_skew/func/SS/core_clk` 54.6 ps against 47.06 ps (2 registers) | 19 |
 | rdp_top timing at sign-off | setup +7.4 ps at SS, hold +0.7 ps at FF in func and -0.015 ps in shift | 19 |
 | closure margins (specification, Closure margins): setup 15 ps at SS in sign-off and flat timing, hold 5 ps at FF, slew 32 ps under its limit | top: **not met**, setup +7.4 ps (flat -2.7 ps), hold -0.015 ps; slew met (worst 285.4 ps at SS). Partition: met (setup +14.7 ps against its 10 ps, hold +5.7 ps) | 19 |
-| repeatable build | partition: every stage byte-identical in three builds; top: byte-identical through global route in two clean builds of `8e4ca23` (one cell's orientation differs in 4_2 and is legalised back in 4_3); detailed route not yet compared | 19 |
+| repeatable build | partition: every stage byte-identical in three builds; top: every stage to `6_final` byte-identical in two clean builds of `8e4ca23` (`scripts/compare_builds.py`), but for one cell's orientation in 4_2, which 4_3 legalises back | 19 |
 | outline: rdp_pc at most 5,050 um2, rdp_top at most 44,500 um2 | 5,049.3 um2; 44,494.9 um2 (226.368 x 196.560 um) | 19 |
 | partition utilization at most 56% | 55.7% | 19 |
 | top utilization at most 52% | 51.6% (7,939 um2 of cells and taps over 15,386 um2 of rows) | 19 |

@@ -11,9 +11,9 @@ their protocols are specified in the document "WHIPCORD-RDP interface", and the 
 the derivation of its sizes, in "WHIPCORD-RDP specification".
 
 The block is not signed off: run 19's clean build passes sign-off in the partition and misses
-two items at the top by small amounts (README and record 19). The views below were last built
-by ``make handoff`` from run 18's databases, and the abstract's correction was measured on run
-19's first clean build (19a). Figures below name the run that made them.
+two items at the top by small amounts (README and record 19). The views below were built by
+``make handoff HANDOFF_RUN=19`` from that build's databases, as views of a block that is not
+signed off. Figures below name the run that made them.
 
 Views
 -----
@@ -39,8 +39,8 @@ The views are written from the routed databases by ``make handoff``.
    * - SDC
      - ``flow/sdc/rdp_top.sdc``, one constraint set per mode (``func`` and ``shift``)
 
-``make handoff HANDOFF_RUN=18`` built the views from run 18's databases and read each back
-once (record 18). The LEF and GDS load together in KLayout with every pin on its metal, and the
+``make handoff HANDOFF_RUN=19`` built the views from run 19's databases and read each back
+once (HANDOFF PASS). The LEF and GDS load together in KLayout with every pin on its metal, and the
 netlist, SPEF and SDC of each mode give the same slack as the session that wrote them.
 
 The Liberty abstract of ``rdp_top`` is written by ``write_timing_model`` in a flat session of
@@ -48,10 +48,10 @@ both netlists, which builds the model without the SDC's 5% derates. A session th
 abstract derates its clock-to-output arcs like any cell arc, but no setup or hold arc, so every
 setup and hold value is raised by what the derates add to the required time at its port in the
 flat session, as in the partition's views. Read back against flat timing of the same netlists,
-on the routed databases of the clean build of commit 4e9dbee (run 19a), the abstract then
-matches the flat slack within 0.01 ps at every input with a clocked budget, at SS, TT and FF.
-Without that correction the inputs were optimistic by 20.8 to 35.3 ps at SS, 15.0 to 26.0 ps at
-TT and 11.8 to 20.8 ps at FF, which is what run 18's abstract carries. The outputs keep a
+on run 19's routed databases, the abstract then matches the flat slack within 0.01 ps at every
+input with a clocked budget, at SS, TT and FF. Without that correction the inputs were
+optimistic by 20.8 to 35.3 ps at SS, 15.0 to 26.0 ps at TT and 11.8 to 20.8 ps at FF (measured
+on the first clean build, 19a), which is what run 18's abstract carries. The outputs keep a
 difference:
 
 .. list-table::
@@ -61,14 +61,14 @@ difference:
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - -16.4 to -1.6 ps
-     - +31.6 to +64.1 ps
+     - -15.9 to -1.6 ps
+     - +32.9 to +64.2 ps
    * - TT
      - -10.3 to -1.2 ps
-     - +20.0 to +43.8 ps
+     - +21.1 to +44.6 ps
    * - FF
      - -7.3 to -0.9 ps
-     - +14.4 to +31.9 ps
+     - +14.5 to +32.6 ps
 
 The figures are the abstract's slack less the flat slack at each port with a clocked budget, so
 a positive one is optimistic. Each output keeps the delay of its slowest path, and hold needs the

@@ -152,8 +152,11 @@ Causes of the misses
 Not done
 --------
 
-- No build of the top has passed sign-off from an empty folder; release 1.1 was not made, so
-  ``signoff run --release``, ``make handoff`` and ``make arrival-table`` were not run on 19d.
+- No build of the top has passed sign-off from an empty folder; release 1.1 was not made, and
+  ``signoff run --release`` was not run. ``make handoff HANDOFF_RUN=19`` on 19d's databases
+  (scripts of 3a6f31c) gave HANDOFF PASS, with the abstract's inputs within 0.01 ps of flat
+  timing at SS, TT and FF and output hold +32.9 to +64.2 ps optimistic at SS; ``make
+  arrival-table`` gave 13.2 to 13.6 ps at SS and 9.2 to 11.2 ps at FF in every copy.
 - The closure margins of the specification were not reached: setup +7.4 ps at SS (flat -2.7 ps)
   against 15 ps, hold -0.015 ps against 5 ps. The partition reached them (setup +14.7 ps, hold
   +5.7 ps against 10 and 5 ps).

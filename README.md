@@ -57,7 +57,7 @@ since make skips them once a level fails.
 | DRC, LVS, routing | partition and top DRC and LVS pass (top: the deck ran on 92 of 460 windows; 75,562 markers in 18 rules that stock blocks break are not judged; LVS traces metal to pins, as the kit has no LVS deck); top detailed route 0 violations (1,987 s) | 19 |
 | channels between partitions at most 12 um | 5.94 to 6.37 um; between SRAMs 2.01 to 9.78 um | 19 |
 | SLVT at most 35% of cells | 6.2% partition, 9.4% top, 7.7% block | 19 |
-| lane arrival spread at most 40 ps (doc/arrival_spread.rst, run 18) | 13.4 ps at SS, 11.1 ps at FF in the partition | 19 |
+| lane arrival spread at most 40 ps (doc/arrival_spread.rst) | 13.2 to 13.6 ps at SS, 9.2 to 11.2 ps at FF in every copy | 19 |
 | rck skew at most 80 ps, insertion at most 350 ps | 31.9 ps, insertion 250.4 ps at SS | 19 |
 | core_clk skew 100 ps across the block, insertion at most 590 ps | block 95.7 ps SS, 65.0 ps FF; insertion 532.8 ps SS | 19 |
 | flat timing across the levels (`make check-own-block`) | **fail**: func SS setup -2.7 ps (1 endpoint), shift FF hold -1.7 ps (3 endpoints); func FF hold +0.7 ps | 19 |
@@ -76,7 +76,8 @@ to GDS under make; the partition signed off by a clean build; a repeatable top b
 writes a canonical netlist); the tag-error count summed from the decision registers (review H10,
 with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew repaired with
 margin; partition views and the top's hand-off abstract whose setup and hold values carry the
-derates (integration notes); CI in four lanes.
+derates (integration notes; HANDOFF PASS on run 19, inputs within 0.01 ps of flat timing); CI in
+four lanes.
 
 Open:
 - rdp_top sign-off: hold in shift at FF (-0.015 ps) and port-register skew (54.6 ps against
@@ -85,8 +86,9 @@ Open:
   the stage alone and no build has routed it. The clock-delay rule of `4_1_cts` that causes the
   skew miss is not changed yet.
 - The closure margins of the specification are not reached at the top.
-- Release 1.1: not made. `signoff run --release`, `make handoff` and `make arrival-table` were not
-  run on run 19; doc/arrival_spread.rst is still run 18's.
+- Release 1.1: not made, and `signoff run --release` was not run. `make handoff HANDOFF_RUN=19`
+  (HANDOFF PASS) and `make arrival-table` ran on run 19's databases, as views of a block that is
+  not signed off.
 - Two mutants survive at the top, within the limit of 85%: the rck mux output of one
   partition inverted, and an SRAM read clock inverted at another SRAM's write-clock pin. Each
   moves a clock edge by half a cycle, which the zero-delay bench does not see.

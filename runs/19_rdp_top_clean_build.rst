@@ -145,7 +145,12 @@ Causes of the misses
   ``g_settings[2].u_settings.g_slip[3]`` (two in its first round, one in the second, since a gate
   12 ps ahead still gets one buffer). Routed, they take 76 ps at SS, and the gate's registers land
   54.6 ps after the mean of the port registers. The same branch makes the block's skew 95.7 ps.
-  Not changed yet: the insertion rule needs a trial at placement.
+  A trial that asked a gate to lie a whole buffer (25 ps) ahead after the first round, run from
+  19e's placed database to global route with the 4_3 change above, delayed 24 gates in the
+  second round instead of 204, but left ``g_settings[2]``'s registers as late as before at
+  global-route parasitics (latest +51.5 ps over the flops' mean, against +51.4 ps in 19d) and
+  took 755 hold buffers in 4_2 against 414. It was not kept; the late branch is not the third
+  buffer alone, and its cause is still open.
 - *Flat setup at SS.* The func SS ECO left 11 paths under their margin; the worst, from
   ``u_pc3``'s ``burst_valid``, reads +7.4 ps through the view and -2.7 ps flat.
 

@@ -356,7 +356,12 @@ puts "cts: $dead buffers without loads removed"
 
 # Tree nets to hang pins on, with the arrival at each net's driver and its
 # place. Only nets with no clock gate above them serve, since an SRAM or a
-# partition must never stop with some register group's enable.
+# partition must never stop with some register group's enable. Nor do the
+# nets of the delay strings in front of the gates: one of them took an SRAM's
+# read-clock buffer 60 um away (record 19), whose wire gave the string's last
+# BUFx4f 73.5 ps of slew and the ICGx1 behind it 50 ps of delay, and so put
+# the settings registers behind that gate 54.6 ps after the port registers'
+# mean at SS (limit 47.06).
 proc ungated_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -377,7 +382,7 @@ proc tree_taps {root_net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[regexp {^clock_(rclk|wclk|core_clk)_} [$driver getName]]} continue
+      if {[regexp {^clock_(rclk|wclk|core_clk|delay|early)_} [$driver getName]]} continue
       set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
       lassign [$driver getLocation] x y
       lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

@@ -23,9 +23,17 @@ report_worst_slack -min
 # Slew and capacitance keep a margin, since at extraction long nets behind
 # small drivers came out up to 60 ps over the 320 ps limit (record 13), and
 # at 20% three pins still came out at 322.9 ps in a clean build.
+# Paths from the partitions are repaired against 8% late derate on the
+# partitions' arcs in place of the sign-off's 5%. The views read such paths
+# about 10 ps better than flat timing does (record 19: u_pc3 burst_valid to
+# g_intake[3].u_slot_fifo.head[8], +7.4 ps through the view, -2.7 ps flat),
+# and 3% of the 430 ps from the partition's clock pin to that output is 13 ps.
+# Only the setup repair sees it: the sign-off's 5% is set back after it.
+set_timing_derate -late -cell_delay 1.08 [get_cells {u_pc0 u_pc1 u_pc2 u_pc3}]
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 25 -verbose
+set_timing_derate -late -cell_delay 1.05 [get_cells {u_pc0 u_pc1 u_pc2 u_pc3}]
 # Hold buffers: the platform bars the HB delay cells (*xp*), so hold repair took
 # 2,539 BUFx2 (185 um2, 1.2% of the rows, record 17), most on scan hops. A
 # delay cell gives more delay for less area, as in 4_3_shift_hold. The tag

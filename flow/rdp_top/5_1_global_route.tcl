@@ -90,9 +90,17 @@ report_tns
 # Buffers stay: removing two on an SRAM write-address net took the worst
 # slack from -149 to -540 ps, and the repair never won it back.
 global_route -start_incremental
+# Paths from the partitions are repaired against 8% late derate on the
+# partitions' arcs in place of the sign-off's 5%. The views read such paths
+# about 10 ps better than flat timing does (record 19: u_pc3 burst_valid to
+# g_intake[3].u_slot_fifo.head[8], +7.4 ps through the view, -2.7 ps flat),
+# and 3% of the 430 ps from the partition's clock pin to that output is 13 ps.
+# Only the setup repair sees it: the sign-off's 5% is set back after it.
+set_timing_derate -late -cell_delay 1.08 [get_cells {u_pc0 u_pc1 u_pc2 u_pc3}]
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
+set_timing_derate -late -cell_delay 1.05 [get_cells {u_pc0 u_pc1 u_pc2 u_pc3}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair.rpt

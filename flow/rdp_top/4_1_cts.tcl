@@ -356,12 +356,13 @@ puts "cts: $dead buffers without loads removed"
 
 # Tree nets to hang pins on, with the arrival at each net's driver and its
 # place. Only nets with no clock gate above them serve, since an SRAM or a
-# partition must never stop with some register group's enable. Nor do the
-# nets of the delay strings in front of the gates: one of them took an SRAM's
-# read-clock buffer 60 um away (record 19), whose wire gave the string's last
-# BUFx4f 73.5 ps of slew and the ICGx1 behind it 50 ps of delay, and so put
-# the settings registers behind that gate 54.6 ps after the port registers'
-# mean at SS (limit 47.06).
+# partition must never stop with some register group's enable. The nets of
+# the delay strings in front of the gates serve only pins within 20 um: one
+# of them took an SRAM's read-clock buffer 80 um away (record 19), whose wire
+# gave the string's last BUFx4f 73.5 ps of slew and the ICGx1 behind it 50 ps
+# of delay, and so put the settings registers behind that gate 54.6 ps after
+# the port registers' mean at SS (limit 47.06). Barred altogether, they left
+# 352 taps of 1,516, and SRAM read clocks landed up to 80 ps late.
 proc ungated_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -382,10 +383,11 @@ proc tree_taps {root_net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[regexp {^clock_(rclk|wclk|core_clk|delay|early)_} [$driver getName]]} continue
+      if {[regexp {^clock_(rclk|wclk|core_clk|early)_} [$driver getName]]} continue
+      set reach [expr {[string match clock_delay_* [$driver getName]] ? 20.0 : 250.0}]
       set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
       lassign [$driver getLocation] x y
-      lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $reach]
     }
   }
   return $taps
@@ -396,9 +398,9 @@ puts "cts: [llength $taps] ungated tree nets"
 # Net whose driver's arrival plus the buffer's delay best meets the target.
 # The wire from the driver adds about 0.002 ps per um squared on top of the
 # buffer's own delay (M5 wire behind a BUFx12f), and each um also costs 0.1 ps,
-# so that of two nets equally close in time the nearer wins. Nets up to 250 um
-# away serve: the partitions need arrivals that only the trunk near the clock
-# mux has, 170 um from the west partition's pin.
+# so that of two nets equally close in time the nearer wins. Tree nets up to
+# 250 um away serve: the partitions need arrivals that only the trunk near the
+# clock mux has, 170 um from the west partition's pin.
 proc wire_delay {distance} {
   return [expr {0.002 * $distance * $distance}]
 }
@@ -406,9 +408,9 @@ proc pick_tap {taps target own_delay x y} {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
+    lassign $tap net arrival tap_x tap_y reach
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > 250.0} continue
+    if {$distance > $reach} continue
     set cost [expr {abs($arrival + $own_delay + [wire_delay $distance] - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost

@@ -101,7 +101,11 @@ set_max_fanout 24 [current_design]
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 set_timing_derate -late -cell_delay 1.05 [get_cells {u_pc0 u_pc1 u_pc2 u_pc3}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+# Hold is repaired to 12 ps here: a scan hop repaired to 8 ps came out at
+# +0.7 ps at FF after detailed routing (record 19, order-queue window[22] to
+# a read-port skid register's SI), and the routed Vt ECO had nothing left to
+# slow on 18 such endpoints under its 7 ps.
+repair_timing -hold -hold_margin 12 -max_buffer_percent 2 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion_repair.rpt
 

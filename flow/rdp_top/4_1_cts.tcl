@@ -356,13 +356,7 @@ puts "cts: $dead buffers without loads removed"
 
 # Tree nets to hang pins on, with the arrival at each net's driver and its
 # place. Only nets with no clock gate above them serve, since an SRAM or a
-# partition must never stop with some register group's enable. The nets of
-# the delay strings in front of the gates serve only pins within 20 um: one
-# of them took an SRAM's read-clock buffer 80 um away (record 19), whose wire
-# gave the string's last BUFx4f 73.5 ps of slew and the ICGx1 behind it 50 ps
-# of delay, and so put the settings registers behind that gate 54.6 ps after
-# the port registers' mean at SS (limit 47.06). Barred altogether, they left
-# 352 taps of 1,516, and SRAM read clocks landed up to 80 ps late.
+# partition must never stop with some register group's enable.
 proc ungated_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -383,11 +377,10 @@ proc tree_taps {root_net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver [$iterm getInst]
-      if {[regexp {^clock_(rclk|wclk|core_clk|early)_} [$driver getName]]} continue
-      set reach [expr {[string match clock_delay_* [$driver getName]] ? 20.0 : 250.0}]
+      if {[regexp {^clock_(rclk|wclk|core_clk)_} [$driver getName]]} continue
       set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
       lassign [$driver getLocation] x y
-      lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $reach]
+      lappend taps [list $net $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
   return $taps
@@ -398,9 +391,9 @@ puts "cts: [llength $taps] ungated tree nets"
 # Net whose driver's arrival plus the buffer's delay best meets the target.
 # The wire from the driver adds about 0.002 ps per um squared on top of the
 # buffer's own delay (M5 wire behind a BUFx12f), and each um also costs 0.1 ps,
-# so that of two nets equally close in time the nearer wins. Tree nets up to
-# 250 um away serve: the partitions need arrivals that only the trunk near the
-# clock mux has, 170 um from the west partition's pin.
+# so that of two nets equally close in time the nearer wins. Nets up to 250 um
+# away serve: the partitions need arrivals that only the trunk near the clock
+# mux has, 170 um from the west partition's pin.
 proc wire_delay {distance} {
   return [expr {0.002 * $distance * $distance}]
 }
@@ -408,9 +401,9 @@ proc pick_tap {taps target own_delay x y} {
   set best ""
   set best_cost 1e9
   foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y reach
+    lassign $tap net arrival tap_x tap_y
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance > $reach} continue
+    if {$distance > 250.0} continue
     set cost [expr {abs($arrival + $own_delay + [wire_delay $distance] - $target) + 0.1 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -497,6 +490,50 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   puts "cts: pass $pass, $moved hung clock buffers moved to another net"
   if {$moved == 0} break
+  estimate_parasitics -placement
+}
+
+# Gates made late by hung pins
+# A hung buffer on a net of a gate's delay string loads that string after it
+# was sized: an SRAM read-clock buffer 80 um from the string in front of a
+# settings gate gave the string's last BUFx4f 73.5 ps of slew and the ICGx1
+# behind it 50 ps of delay, and so put the registers behind that gate 54.6 ps
+# after the port registers' mean at SS (record 19; limit 47.06). Barring those
+# nets as taps altogether left 352 of 1,516 and moved many other pins. So a
+# gate whose flops land more than 20 ps after the ungated flops' mean sends
+# the hung buffers on its string back to the tree net that feeds the string,
+# and the rounds below delay them to their targets from there.
+set ungated_mean [mean_arrival $ungated]
+set relieved 0
+dict for {name flops} $gate_flops {
+  if {[llength $flops] == 0} continue
+  set late [expr {[mean_arrival $flops] - $ungated_mean}]
+  if {$late <= 20.0} continue
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  set riders {}
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[regexp {^clock_(rclk|wclk|core_clk)_} [[$iterm getInst] getName]]} {
+        lappend riders $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clock_delay_* [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach iterm $riders {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {[llength $riders]} {
+    puts [format "cts: gate %s %.1f ps late, %d hung buffers moved to %s" $name $late [llength $riders] [$net getName]]
+    incr relieved [llength $riders]
+  }
+}
+puts "cts: $relieved hung buffers moved off late gates' delay strings"
+if {$relieved} {
   estimate_parasitics -placement
 }
 

@@ -54,4 +54,29 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Nets on paths with under 50 ps of setup at SS, for 4_3_shift_hold. That
+# session times the shift mode, whose setup budgets are wide, so its hold
+# buffers on the tag inputs' paths took tag0_ready from +4 to -34 ps of
+# functional setup at placement and -5.5 ps after the repair at global route
+# (trial of commit c41539c). These nets get no hold buffer there.
+# The pins are gathered first, since a later query frees the paths.
+set setup_pins {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {
+  foreach point [get_property $path points] {
+    lappend setup_pins [get_property $point pin]
+  }
+}
+set setup_nets {}
+foreach pin $setup_pins {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    if {$net ne "NULL"} {
+      dict set setup_nets [get_full_name $net] 1
+    }
+  }
+}
+set stream [open $::env(TOP_BUILD)/4_2_setup_nets.txt w]
+puts $stream [join [lsort [dict keys $setup_nets]] "\n"]
+close $stream
+puts "repair: [dict size $setup_nets] nets on paths with under 50 ps of setup at SS"
+
 write_db $::env(TOP_OUTPUT)

@@ -25,8 +25,17 @@ set_false_path -hold -from [all_registers -clock_pins] -to $data_pins
 set_false_path -hold -through [get_pins -of_objects [get_cells -filter "ref_name == rdp_pc || ref_name == fakeregfile_128x64"] -filter "direction == output"] -to $data_pins
 puts "shift hold: [llength $data_pins] data pins left to the functional repair"
 
+# No hold buffer goes on a net of a functional path with under 50 ps of setup
+# at SS, as 4_2_repair found them: this session cannot see that setup.
+set stream [open $::env(TOP_BUILD)/4_2_setup_nets.txt]
+set setup_nets [get_nets [split [string trim [read $stream]] "\n"]]
+close $stream
+set_dont_touch $setup_nets
+puts "shift hold: [llength $setup_nets] nets of setup-critical functional paths left alone"
+
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 5 -verbose
+unset_dont_touch $setup_nets
 
 detailed_placement
 check_placement -verbose

@@ -56,22 +56,16 @@ report_tns
 
 # Nets on paths with under 50 ps of setup at SS, for 4_3_shift_hold. That
 # session times the shift mode, whose setup budgets are wide, so its hold
-# buffers on the tag inputs' paths took tag0_ready from +4 to -34 ps of
-# functional setup at placement and -5.5 ps after the repair at global route
-# (trial of commit c41539c). These nets get no hold buffer there.
-# The pins are gathered first, since a later query frees the paths.
-set setup_pins {}
-foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 50] {
-  foreach point [get_property $path points] {
-    lappend setup_pins [get_property $point pin]
-  }
-}
+# buffers on the tag inputs took tag0_ready from +4 to -34 ps of functional
+# setup at placement (an HB1xp67 between tag0_valid[1] and its port buffer)
+# and to -5.5 ps after the repair at global route (trial of commit c41539c).
+# A net is listed when any of its load pins has under 50 ps of setup slack.
 set setup_nets {}
-foreach pin $setup_pins {
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack eq "" || $slack >= 50.0} continue
   foreach net [get_nets -quiet -of_objects $pin] {
-    if {$net ne "NULL"} {
-      dict set setup_nets [get_full_name $net] 1
-    }
+    dict set setup_nets [get_full_name $net] 1
   }
 }
 set stream [open $::env(TOP_BUILD)/4_2_setup_nets.txt w]

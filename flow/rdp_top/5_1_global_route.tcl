@@ -173,6 +173,13 @@ foreach gate $gates {
   incr removed_delays $removed
 }
 puts [format "global route: flops' mean clock arrival %.1f ps, %d delay buffers removed" $flop_mean $removed_delays]
+# The changed clock nets are routed again before the repair reads parasitics
+# (the repair stops on EST-0104 with the destroyed nets in its estimate)
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
 
 # Paths from the partitions are repaired against 8% late derate on the
 # partitions' arcs in place of the sign-off's 5%. The views read such paths

@@ -81,15 +81,6 @@ global_route -verbose -congestion_iterations 30 \
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Repair at global-route parasitics
-# Only the nets that the repair or the legalizer changed are routed again.
-# Buffers stay: removing two on an SRAM write-address net took the worst
-# slack from -149 to -540 ps, and the repair never won it back.
-global_route -start_incremental
 
 # Late gated branches
 # 4_1_cts sizes the delay strings in front of the clock gates with placement
@@ -173,12 +164,23 @@ foreach gate $gates {
   incr removed_delays $removed
 }
 puts [format "global route: flops' mean clock arrival %.1f ps, %d delay buffers removed" $flop_mean $removed_delays]
-# The changed clock nets are routed again before the repair reads parasitics
-# (the repair stops on EST-0104 with the destroyed nets in its estimate)
-global_route -end_incremental
-estimate_parasitics -global_routing
+# The whole route is run again after the change: within an incremental route
+# the estimate kept the destroyed nets and the repair stopped on EST-0104.
+if {$removed_delays} {
+  set start [clock seconds]
+  global_route -verbose -congestion_iterations 30 \
+    -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion.rpt
+  puts "global route, again: [expr {[clock seconds] - $start}] s"
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+
+# Repair at global-route parasitics
+# Only the nets that the repair or the legalizer changed are routed again.
+# Buffers stay: removing two on an SRAM write-address net took the worst
+# slack from -149 to -540 ps, and the repair never won it back.
 global_route -start_incremental
 
 # Paths from the partitions are repaired against 8% late derate on the

@@ -537,6 +537,56 @@ if {$relieved} {
   estimate_parasitics -placement
 }
 
+# Late gates
+# The rounds above round each string to whole buffers, and some overshoot.
+# At global-route parasitics a gated branch also reads about 9 ps later
+# against the flops' mean than here: the registers behind g_settings[2]'s
+# control gate, with six BUFx4f in front, read +36.4 ps here and +45.7 ps
+# there (trial of commit 33dee2d), and in run 19 a settings branch +51.4 ps
+# at global route came out 54.6 ps after the port registers' mean at sign-off
+# (limit 47.06). Trimming the strings there, on the routed estimate, broke the
+# parasitic estimate (EST-0104), so it is done here: a gate whose flops land
+# more than 20 ps after the ungated flops' mean loses one BUFx4f of its
+# string, nearest the gate, for each 19 ps beyond that.
+set trimmed 0
+dict for {name flops} $gate_flops {
+  if {[llength $flops] == 0} continue
+  set late [expr {[mean_arrival $flops] - $ungated_mean}]
+  if {$late <= 20.0} continue
+  set gate [$block findInst $name]
+  set count [expr {int(ceil(($late - 20.0) / 19.0))}]
+  set removed 0
+  while {$removed < $count} {
+    set net [[$gate findITerm CLK] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} break
+    # Every load of the buffer, the gate and any hung clock buffer, moves to its input net
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  if {$removed} {
+    puts [format "cts: gate %s %.1f ps late, %d delay buffers removed" $name $late $removed]
+    incr trimmed $removed
+  }
+}
+puts "cts: $trimmed delay buffers removed from late gates' strings"
+if {$trimmed} {
+  estimate_parasitics -placement
+}
+
 # Hung pins that land early
 # The nets near an SRAM offer few arrivals, so a hung buffer on the best of
 # them still landed up to 50 ps ahead of its target: write clocks came 54 to

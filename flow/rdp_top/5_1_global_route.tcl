@@ -81,98 +81,6 @@ global_route -verbose -congestion_iterations 30 \
 puts "global route: [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
-
-# Late gated branches
-# 4_1_cts sizes the delay strings in front of the clock gates with placement
-# parasitics. At global-route parasitics some of them overshoot: the
-# registers behind g_settings[2]'s control gate, with six BUFx4f in front,
-# read 45.7 ps after the flops' mean (trial of commit 33dee2d), and in run 19
-# a settings branch 51.4 ps late here came out 54.6 ps after the port
-# registers' mean at sign-off (limit 47.06). A gate whose flops land more
-# than 30 ps after the flops' mean loses one BUFx4f of its string for each
-# 19 ps beyond that, nearest the gate first.
-proc gated_flops {net} {
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDFH|DFF)} $master]} {
-      lappend flops "[$inst getName]/CLK"
-    } elseif {[string match BUF* $master]} {
-      set next [[$inst findITerm Y] getNet]
-      if {$next ne "NULL"} {
-        lappend flops {*}[gated_flops $next]
-      }
-    }
-  }
-  return $flops
-}
-proc mean_clock_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-set all_flops {}
-set gates {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(SDFH|DFF)} $master]} {
-    lappend all_flops "[$inst getName]/CLK"
-  } elseif {[string match ICG* $master]} {
-    lappend gates $inst
-  }
-}
-set flop_mean [mean_clock_arrival $all_flops]
-set removed_delays 0
-foreach gate $gates {
-  set flops [gated_flops [[$gate findITerm GCLK] getNet]]
-  if {[llength $flops] == 0} continue
-  set late [expr {[mean_clock_arrival $flops] - $flop_mean}]
-  if {$late <= 30.0} continue
-  set count [expr {int(ceil(($late - 30.0) / 19.0))}]
-  set removed 0
-  while {$removed < $count} {
-    set net [[$gate findITerm CLK] getNet]
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match clock_delay_* [[$iterm getInst] getName]]} {
-        set buffer [$iterm getInst]
-      }
-    }
-    if {$buffer eq ""} break
-    # Every load of the buffer, the gate and any hung clock buffer, moves to its input net
-    set input [[$buffer findITerm A] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set load [$iterm getInst]
-      set held [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input
-      $load setDoNotTouch $held
-    }
-    $buffer setDoNotTouch 0
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    incr removed
-  }
-  puts [format "global route: gate %s %.1f ps late, %d of %d delay buffers removed" \
-    [$gate getName] $late $removed $count]
-  incr removed_delays $removed
-}
-puts [format "global route: flops' mean clock arrival %.1f ps, %d delay buffers removed" $flop_mean $removed_delays]
-# The whole route is run again after the change: within an incremental route
-# the estimate kept the destroyed nets and the repair stopped on EST-0104.
-if {$removed_delays} {
-  set start [clock seconds]
-  global_route -verbose -congestion_iterations 30 \
-    -congestion_report_file $::env(TOP_BUILD)/reports/5_1_congestion.rpt
-  puts "global route, again: [expr {[clock seconds] - $start}] s"
-  estimate_parasitics -global_routing
-}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -182,7 +90,6 @@ report_tns
 # Buffers stay: removing two on an SRAM write-address net took the worst
 # slack from -149 to -540 ps, and the repair never won it back.
 global_route -start_incremental
-
 # Paths from the partitions are repaired against 8% late derate on the
 # partitions' arcs in place of the sign-off's 5%. The views read such paths
 # about 10 ps better than flat timing does (record 19: u_pc3 burst_valid to

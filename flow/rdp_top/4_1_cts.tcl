@@ -545,16 +545,25 @@ if {$relieved} {
 # there (trial of commit 33dee2d), and in run 19 a settings branch +51.4 ps
 # at global route came out 54.6 ps after the port registers' mean at sign-off
 # (limit 47.06). Trimming the strings there, on the routed estimate, broke the
-# parasitic estimate (EST-0104), so it is done here: a gate whose flops land
-# more than 20 ps after the ungated flops' mean loses one BUFx4f of its
-# string, nearest the gate, for each 19 ps beyond that.
+# parasitic estimate (EST-0104), so it is done here: a gate whose latest flop
+# lands more than 25 ps after the ungated flops' mean loses one BUFx4f of its
+# string, nearest the gate, for each 19 ps beyond that. The latest flop
+# counts, since the port-register skew is judged on each register.
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $latest
+}
+set ungated_mean [mean_arrival $ungated]
 set trimmed 0
 dict for {name flops} $gate_flops {
   if {[llength $flops] == 0} continue
-  set late [expr {[mean_arrival $flops] - $ungated_mean}]
-  if {$late <= 20.0} continue
+  set late [expr {[latest_arrival $flops] - $ungated_mean}]
+  if {$late <= 25.0} continue
   set gate [$block findInst $name]
-  set count [expr {int(ceil(($late - 20.0) / 19.0))}]
+  set count [expr {int(ceil(($late - 25.0) / 19.0))}]
   set removed 0
   while {$removed < $count} {
     set net [[$gate findITerm CLK] getNet]
@@ -578,11 +587,11 @@ dict for {name flops} $gate_flops {
     incr removed
   }
   if {$removed} {
-    puts [format "cts: gate %s %.1f ps late, %d delay buffers removed" $name $late $removed]
+    puts [format "cts: gate %s, latest flop %.1f ps late, %d delay buffers removed" $name $late $removed]
     incr trimmed $removed
   }
 }
-puts "cts: $trimmed delay buffers removed from late gates' strings"
+puts [format "cts: ungated flops' mean %.1f ps, %d delay buffers removed from late gates' strings" $ungated_mean $trimmed]
 if {$trimmed} {
   estimate_parasitics -placement
 }

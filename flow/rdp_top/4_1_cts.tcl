@@ -546,9 +546,11 @@ if {$relieved} {
 # at global route came out 54.6 ps after the port registers' mean at sign-off
 # (limit 47.06). Trimming the strings there, on the routed estimate, broke the
 # parasitic estimate (EST-0104), so it is done here: a gate whose latest flop
-# lands more than 25 ps after the ungated flops' mean loses one BUFx4f of its
+# lands more than 25 ps after the mean of all flops loses one BUFx4f of its
 # string, nearest the gate, for each 19 ps beyond that. The latest flop
-# counts, since the port-register skew is judged on each register.
+# counts, since the port-register skew is judged on each register against
+# the mean of them all, gated or not. (Once the SRAM and partition pins hang
+# on the tree, the ungated flops' mean lies 12 ps after that of all flops.)
 proc latest_arrival {pins} {
   set latest -1e9
   foreach pin $pins {
@@ -556,11 +558,11 @@ proc latest_arrival {pins} {
   }
   return $latest
 }
-set ungated_mean [mean_arrival $ungated]
+set flop_mean [mean_arrival $all_flops]
 set trimmed 0
 dict for {name flops} $gate_flops {
   if {[llength $flops] == 0} continue
-  set late [expr {[latest_arrival $flops] - $ungated_mean}]
+  set late [expr {[latest_arrival $flops] - $flop_mean}]
   if {$late <= 25.0} continue
   set gate [$block findInst $name]
   set count [expr {int(ceil(($late - 25.0) / 19.0))}]
@@ -591,7 +593,7 @@ dict for {name flops} $gate_flops {
     incr trimmed $removed
   }
 }
-puts [format "cts: ungated flops' mean %.1f ps, %d delay buffers removed from late gates' strings" $ungated_mean $trimmed]
+puts [format "cts: flops' mean %.1f ps, %d delay buffers removed from late gates' strings" $flop_mean $trimmed]
 if {$trimmed} {
   estimate_parasitics -placement
 }

@@ -949,10 +949,13 @@ From these the top closes to the following, and sign-off and flat timing are rea
      - Stage that aims at it
    * - setup at SS, in sign-off and in flat timing, both modes
      - 15 ps
-     - func SS Vt ECO: 47 ps on paths from a partition (15 + 32), 20 ps on the rest (15 + 5)
+     - func SS Vt ECO: 47 ps on paths from a partition (15 + 32), 20 ps on the rest (15 + 5);
+       setup repair before and at global route with the partitions' arcs derated 8% late (5% +
+       3% for the views' 10 ps optimism on their outputs)
    * - hold at FF, in sign-off and in flat timing, both modes
      - 5 ps
-     - placed repair at 10 ps, shift hold at 12 ps, Vt ECOs at 7 ps in every mode and corner
+     - placed repair at 10 ps, shift hold at 12 ps (none on nets of functional paths with under
+       50 ps of setup), repair at global route at 12 ps, Vt ECOs at 7 ps in every mode and corner
    * - slew at SS on a routed pin
      - 32 ps (10% of 320 ps)
      - repair at 30% before and after global route, routed slew ECO on pins within 20 ps

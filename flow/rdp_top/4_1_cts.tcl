@@ -551,21 +551,24 @@ if {$relieved} {
 # counts, since the port-register skew is judged on each register against
 # the mean of them all, gated or not. (Once the SRAM and partition pins hang
 # on the tree, the ungated flops' mean lies 12 ps after that of all flops.)
-proc latest_arrival {pins} {
-  set latest -1e9
-  foreach pin $pins {
-    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
-  }
-  return $latest
+# A gate whose flops spread wide keeps its string where trimming would take
+# its earliest flop more than 25 ps ahead of the mean: trimmed on its latest
+# flop alone, the read port's gate put 512 port registers 51.7 ps ahead at
+# global route (trial of commit 4b7b501).
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 set flop_mean [mean_arrival $all_flops]
 set trimmed 0
 dict for {name flops} $gate_flops {
   if {[llength $flops] == 0} continue
-  set late [expr {[latest_arrival $flops] - $flop_mean}]
+  lassign [arrival_range $flops] earliest latest
+  set late [expr {$latest - $flop_mean}]
+  set early [expr {$flop_mean - $earliest}]
   if {$late <= 25.0} continue
   set gate [$block findInst $name]
-  set count [expr {int(ceil(($late - 25.0) / 19.0))}]
+  set count [expr {min(int(ceil(($late - 25.0) / 19.0)), int(floor((25.0 - $early) / 19.0)))}]
   set removed 0
   while {$removed < $count} {
     set net [[$gate findITerm CLK] getNet]

@@ -35,6 +35,14 @@ puts "shift hold: [llength $setup_nets] nets of setup-critical functional paths 
 
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 5 -verbose
+
+# Paths from input ports, a second pass to 25 ps. Repaired to 12 ps here,
+# the read port's status registers behind rd1_ready came out at -3.4 ps at FF
+# in shift after routing (rd_poison[0], rd_valid[1]; trial of commit
+# f00d073), with 229 ps of functional setup at SS on the same paths.
+set_false_path -hold -from [all_registers -clock_pins]
+set_false_path -hold -through [get_pins -of_objects [get_cells -filter "ref_name == rdp_pc || ref_name == fakeregfile_128x64"] -filter "direction == output"]
+repair_timing -hold -hold_margin 25 -max_buffer_percent 2 -verbose
 unset_dont_touch $setup_nets
 
 detailed_placement

@@ -16,16 +16,16 @@ rdp_pc,timed_endpoints,16576
 rdp_pc,wire_length_um,85004.7
 rdp_top,bench_cycles,3629
 rdp_top,bench_return_gbps,1024.1
-rdp_top,cell_area_um2,7834.32
+rdp_top,cell_area_um2,7848.84
 rdp_top,core_area_um2,44005.9
 rdp_top,die_area_um2,44494.9
 rdp_top,excepted_endpoints,376
 rdp_top,exceptions,14
-rdp_top,hold_slack_ns,-1.5e-05
+rdp_top,hold_slack_ns,0.00585
 rdp_top,max_delays_ns,10.9412
 rdp_top,period_ns,0.9412
-rdp_top,power_mw,203.519
-rdp_top,setup_slack_ns,0.007383
+rdp_top,power_mw,203.489
+rdp_top,setup_slack_ns,0.015951
 rdp_top,synth_cells,47266
 rdp_top,timed_endpoints,42112
-rdp_top,wire_length_um,633376
+rdp_top,wire_length_um,633026

@@ -965,7 +965,9 @@ From these the top closes to the following, and sign-off and flat timing are rea
 
 Run 19 reached the partition's margins (setup +14.7 ps, hold +5.7 ps) and the slew margin at
 the top (worst 285.4 ps), but not the top's setup and hold margins (+7.4 ps and -0.015 ps at
-sign-off, -2.7 ps of setup in flat timing).
+sign-off, -2.7 ps of setup in flat timing). Run 20, the clean build of release 1.1, reached them
+all: setup +15.95 ps at sign-off and +19.7 ps in flat timing at SS, hold +5.85 ps at sign-off
+and +7.0 ps in flat timing at FF, worst slew 264.1 ps.
 
 Cells on paths with under 60 ps of setup slack at SS, and drivers of nets whose slew at SS is
 over 240 ps, are never slowed for hold, so that hold repair cannot eat the setup or slew margin.

@@ -106,3 +106,75 @@ placement, and routing took 14 ps of it; the routed shift ECO found no cell ther
 second pass in ``4_3`` (commit a58896f) repairs paths from input ports to 25 ps, on the nets that
 carry no setup-critical path. A first build of a58896f's predecessor, f00d073, was started from
 an empty folder and stopped in detailed route once 20h had shown that miss.
+
+The clean run (20r)
+-------------------
+
+``make -j2 signoff`` in a git worktree at commit a58896f with ``build/`` linked to an empty
+folder, started 01:12:17 UTC. Before the top's sign-off began, the worktree was moved to
+a46976e, which differs from a58896f only in signoff/pending (the two rows that this run was to
+close) and in this record; no flow stage reads either file, and every stage ran on the content
+of a58896f. The partition's sign-off passed at 00:49 in the build of f00d073 and again here with
+the same figures; the top's sign-off printed its verdict at 02:53 (1 h 41 min). Stage times and
+figures of the top (placement parasitics to ``4_3``, global-route parasitics in ``5_1``, the
+ECOs' own extraction after)::
+
+   3_2_place          360 s  setup -128.1 ps, hold +9.3 ps
+   4_1_cts            126 s  3 hung buffers moved off late gates' strings, 6 strings trimmed
+   4_2_repair         150 s  setup +4.1 ps, hold +4.9 ps (414 + 88 hold buffers); 1,327 nets listed
+   4_3_shift_hold      63 s  279 + 108 hold buffers; input paths +22.6 ps in shift
+   5_1_global_route   268 s  0 overflow, 742,952 um; setup -18.9 -> +5.15 ps, hold -6.9 -> +11.7 ps
+   5_2_detail_route  2095 s  31,670 / 8,310 / 7,529 / 481 / 60 / 4 / 3 / 3 / 0 violations
+   5_4_eco_func_ss     88 s  -18.6 -> +15.95 ps, 709 cells to SLVT; 11 paths left under their margin
+   5_5_eco_func_ff     76 s  hold +3.7 -> +7.1 ps, 10 cells to RVT
+   5_6_eco_shift_ff    74 s  hold +2.8 -> +5.85 ps, 3 cells to RVT
+   5_7_eco_shift_ss    77 s  hold +10.7 ps, nothing to do
+   5_8_eco_slew        74 s  no pin within 20 ps of 320 ps
+
+The sign-off lines (excerpts in runs/excerpts/20_rdp_pc_signoff.txt and 20_rdp_top_signoff.txt)::
+
+   SIGNOFF PASS rdp_pc: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=2610 wire_length_um=85005 power_mw=10.048 ... setup_slack_ns=0.014652 hold_slack_ns=0.005695 ...
+   pass port_skew/func/SS/core_clk: 0.030672 ns (at most 0.04706), u_tag_pipeline.input_index[31]$_DFF_P_/CLK at 0.4681, mean 0.4374; 0 of 1175 port registers over
+   pass hold/shift/FF: 0.00585 ns (at least 0), scan_in[36] to g_settings[1].u_settings.cfg_slip[53]$_DFF_P_/SI
+   figures: ... cell_area_um2=7848.8 wire_length_um=6.3303e+05 power_mw=203.49 ... setup_slack_ns=0.015951 hold_slack_ns=0.00585 ...
+   SIGNOFF PASS rdp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup at SS is an output budget (``u_pc2``'s scan_out[3] to the port scan_out[19],
++15.95 ps); register paths have +21.9 ps (an order-queue window register). Hold at FF is +7.1 ps
+in func and +5.85 ps in shift; the worst routed slew is 264.1 ps at SS; IR drop VDD 0.80%, VSS
+1.34%; mutants 28 of 30 and 20 of 20, with the same two clock-inversion survivors. The same
+command then ran the own checks, scan shift and the four-state run:
+
+.. code-block:: text
+
+   top utilization           pass 51.7% (7,953 um2 over 15,386 um2)
+   SLVT                      6.2% partition, 9.4% top, 7.7% block
+   core_clk block skew       71.9 ps SS, 66.2 ps FF (limit 100), insertion 514.2 ps (590)
+   rck skew                  31.9 ps, insertion 250.4 ps at SS
+   capture spread            pass at both levels
+   flat timing               FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps
+                             (core_clk) and +7.0 ps (rck), shift SS hold +24.0 ps, shift FF
+                             hold +7.0 ps
+   owncheck cases            each check fails on its bad inputs
+   scan shift                rdp_top 44 chains of 864 bits, 0 wrong (745 s); rdp_pc 8 chains, 0 wrong
+   four-state                FOUR-STATE PASS
+
+The command ended at 03:08:53 UTC with status 0: 1 h 56 min 35 s in all, 25.5 GB peak.
+
+Release
+-------
+
+runs/signoff.csv, as the two ``--record`` runs wrote it, was committed (df0f599), the worktree
+was moved to that commit, and on the same databases:
+
+.. code-block:: text
+
+   signoff run signoff/rdp_pc.toml --release -j 3 --out build/release/rdp_pc
+   SIGNOFF PASS rdp_pc: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/rdp_top.toml --release -j 8 --out build/release/rdp_top
+   SIGNOFF PASS rdp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both report.json files say ``"release": true``, with the record check passing against the
+figures that the whole runs had written. signoff/pending is removed, since nothing fails under
+its last row (flat timing, which passes).

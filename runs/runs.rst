@@ -177,3 +177,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - DRC and LVS pass, 0 router violations
      - 54,636 cells, 51.6%, SLVT 9.4%
+   * - `20 <20_rdp_top_release.rst>`_
+     - release 1.1: rdp_pc, rdp_top from an empty build folder (``make -j2 signoff`` of
+       a46976e); late clock-gate branches, shift hold on input paths, derated partition arcs in
+       the setup repair
+     - GDS, whole sign-off at both levels: PASS (rdp_pc 27 checks, rdp_top 29), ``--release``
+       PASS at both; every own check, scan shift and four-state run passes
+     - +15.95 func SS (flat +19.7); -18.6 before the Vt-swap ECO
+     - 0
+     - +5.85 shift FF, +7.1 func FF
+     - 0 on M2 to M7
+     - DRC and LVS pass, 0 router violations
+     - 54,845 cells, 51.7%, SLVT 9.4%

@@ -1,16 +1,12 @@
 # WHIPCORD-RDP
 
-**Status: not signed off. rdp_pc passes sign-off from a clean build; rdp_top misses two sign-off
-items by small amounts, and no release 1.1 was made.** One `make -j2 signoff` of commit `8e4ca23`
-from an empty build folder (run 19, runs/19_rdp_top_clean_build.rst) gave SIGNOFF PASS rdp_pc
-(27 checks, setup +14.7 ps, hold +5.7 ps) and SIGNOFF FAIL rdp_top, 27 of 29 checks: hold in
-shift at FF -0.015 ps on one tag input, and port-register clock skew 54.6 ps against 47.06 ps on
-two settings registers. The top now builds the same way twice: a second clean build of the same
-commit gave byte-identical databases at every stage to the final one (one cell's orientation
-differs in 4_2 and is legalised back in 4_3). The misses,
-their causes and the fixes made or planned stand in signoff/pending. Figures below are run 19's
-unless a row names another run, and come from commit `8e4ca23` (design) and later commits that
-change only documents, hand-off scripts, probes and the 4_3 stage named under Open.
+**Status: release 1.1 — both levels signed off by one clean build.** One `make -j2 signoff` of
+commit `a46976e` from an empty build folder (run 20, runs/20_rdp_top_release.rst; 1 h 57 min on 15 cores, own
+checks, scan shift and four-state run included) gave SIGNOFF PASS rdp_pc (27 checks, setup +14.7 ps, hold
++5.7 ps) and SIGNOFF PASS rdp_top (29 checks, setup +15.95 ps at SS, hold +5.85 ps at FF), and
+`signoff run --release` passed at both levels on the same databases. Figures below are run 20's
+unless a row names another run; they come from commit `a46976e` (design and flow), and later
+commits change only records, documents and runs/signoff.csv.
 
 Release 1.0 (commit `1407870`, run 18) did not reproduce from a clean checkout: its top stages
 had been built on earlier commits and reused by their stamps, and top synthesis wrote its
@@ -26,80 +22,75 @@ with four (72,64) SEC-DED codes. The top `rdp_top` writes each burst into the re
 the memory controller named in a tag and returns slots in request order on two 512-bit read ports,
 through 16 two-port SRAMs. The block is four hardened copies of `rdp_pc` under `rdp_top`.
 
-![rdp_top routed, run 19](runs/images/19_rdp_top_clean.png)
+![rdp_top routed, run 20](runs/images/20_rdp_top_release.png)
 
-*The routed block of run 19's clean build (226.4 x 196.6 um): four partitions (dark grey) along the PHY edge in
+*The routed block of run 20's clean build, release 1.1 (226.4 x 196.6 um): four partitions (dark grey) along the PHY edge in
 the south above a thin strip of port buffers, the strip with the write-slot FIFOs (purple) and
 settings registers (brown), the SRAM row in mirrored pairs, and the order queues (green) and
-read-port registers (red) under the north edge. Run 18's block is runs/images/18_rdp_top_final.png,
+read-port registers (red) under the north edge. Run 19's block is runs/images/19_rdp_top_clean.png,
 and the routed partition is runs/images/12_rdp_pc_final.png.*
 
 ## Targets and measured results
 
 "Sign-off" figures are from `signoff run` on the routed levels (extracted parasitics, every mode
-and corner, 5% derates), run by `make -j2 signoff` of commit `8e4ca23` from an empty build folder
-(run 19). The own checks, scan shift and four-state run were run on the same databases after it,
-since make skips them once a level fails.
+and corner, 5% derates), run by `make -j2 signoff` of commit `a46976e` from an empty build folder
+(run 20), which also ran the own checks, scan shift and four-state run on the same databases.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | 19 (`test=workload`) |
-| rdp_pc sign-off, every check | SIGNOFF PASS, 27 checks (runs/excerpts/19_rdp_pc_signoff.txt); setup +14.7 ps SS, hold +5.7 ps | 19 |
-| rdp_top sign-off, every check | **SIGNOFF FAIL**, 27 of 29 checks (runs/excerpts/19_rdp_top_signoff.txt): `hold/shift/FF` -0.015 ps (1 endpoint), `port_skew/func/SS/core_clk` 54.6 ps against 47.06 ps (2 registers) | 19 |
-| rdp_top timing at sign-off | setup +7.4 ps at SS, hold +0.7 ps at FF in func and -0.015 ps in shift | 19 |
-| closure margins (specification, Closure margins): setup 15 ps at SS in sign-off and flat timing, hold 5 ps at FF, slew 32 ps under its limit | top: **not met**, setup +7.4 ps (flat -2.7 ps), hold -0.015 ps; slew met (worst 285.4 ps at SS). Partition: met (setup +14.7 ps against its 10 ps, hold +5.7 ps) | 19 |
-| repeatable build | partition: every stage byte-identical in three builds; top: every stage to `6_final` byte-identical in two clean builds of `8e4ca23` (`scripts/compare_builds.py`), but for one cell's orientation in 4_2, which 4_3 legalises back | 19 |
-| outline: rdp_pc at most 5,050 um2, rdp_top at most 44,500 um2 | 5,049.3 um2; 44,494.9 um2 (226.368 x 196.560 um) | 19 |
-| partition utilization at most 56% | 55.7% | 19 |
-| top utilization at most 52% | 51.6% (7,939 um2 of cells and taps over 15,386 um2 of rows) | 19 |
-| about 97,000 placed cells | 99,275 before trees (run 04); routed 116,852 (4 x 15,554 + 54,636), 20% over, with trees, hold cells and port buffers | 04, 19 |
-| static IR drop, 0.3% in a partition, 1.7% at the top | partition 0.212% VDD (run 12); top VDD 0.80% (5.6 mV), VSS 1.34% (9.4 mV), with the 30 um bump map of the integration notes | 12, 19 |
-| DRC, LVS, routing | partition and top DRC and LVS pass (top: the deck ran on 92 of 460 windows; 75,562 markers in 18 rules that stock blocks break are not judged; LVS traces metal to pins, as the kit has no LVS deck); top detailed route 0 violations (1,987 s) | 19 |
-| channels between partitions at most 12 um | 5.94 to 6.37 um; between SRAMs 2.01 to 9.78 um | 19 |
-| SLVT at most 35% of cells | 6.2% partition, 9.4% top, 7.7% block | 19 |
+| sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | 20 (`test=workload`) |
+| rdp_pc sign-off, every check | SIGNOFF PASS, 27 checks (runs/excerpts/20_rdp_pc_signoff.txt); setup +14.7 ps SS, hold +5.7 ps; `--release` PASS, 28 checks | 20 |
+| rdp_top sign-off, every check | SIGNOFF PASS, 29 checks (runs/excerpts/20_rdp_top_signoff.txt); `--release` PASS, 30 checks | 20 |
+| rdp_top timing at sign-off | setup +15.95 ps at SS (an output budget; register paths +21.9 ps), hold +7.1 ps at FF in func and +5.85 ps in shift; port-register skew 30.7 ps SS (limit 47.06) | 20 |
+| closure margins (specification, Closure margins): setup 15 ps at SS in sign-off and flat timing, hold 5 ps at FF, slew 32 ps under its limit | met: sign-off setup +15.95 ps, flat +19.7 ps; hold +5.85 ps (sign-off), +7.0 ps (flat); worst slew 264.1 ps at SS. Partition: setup +14.7 ps against its 10 ps, hold +5.7 ps | 20 |
+| repeatable build | partition: every stage byte-identical in every build since run 19; top: every stage to `6_final` byte-identical in two clean builds of `8e4ca23` but one cell's orientation in 4_2 (run 19); in run 20, two builds of `f00d073` (a trial and a clean build that was stopped in detailed route) agree from `2_1_floorplan` to `5_1_global_route` but `4_2_repair.odb`, whose timing lines are identical (`scripts/compare_builds.py`) | 19, 20 |
+| outline: rdp_pc at most 5,050 um2, rdp_top at most 44,500 um2 | 5,049.3 um2; 44,494.9 um2 (226.368 x 196.560 um) | 20 |
+| partition utilization at most 56% | 55.7% | 20 |
+| top utilization at most 52% | 51.7% (7,953 um2 of cells and taps over 15,386 um2 of rows) | 20 |
+| about 97,000 placed cells | 99,275 before trees (run 04); routed 117,061 (4 x 15,554 + 54,845), 21% over, with trees, hold cells and port buffers | 04, 20 |
+| static IR drop, 0.3% in a partition, 1.7% at the top | partition 0.212% VDD (run 12); top VDD 0.80% (5.6 mV), VSS 1.34% (9.4 mV), with the 30 um bump map of the integration notes | 12, 20 |
+| DRC, LVS, routing | partition and top DRC and LVS pass (top: the deck ran on 92 of 460 windows; 74,047 markers in 18 rules that stock blocks break are not judged; LVS traces metal to pins, as the kit has no LVS deck); top detailed route 0 violations (2,095 s) | 20 |
+| channels between partitions at most 12 um | 5.94 to 6.37 um; between SRAMs 2.01 to 9.78 um | 20 |
+| SLVT at most 35% of cells | 6.2% partition, 9.4% top, 7.7% block | 20 |
 | lane arrival spread at most 40 ps (doc/arrival_spread.rst) | 13.2 to 13.6 ps at SS, 9.2 to 11.2 ps at FF in every copy | 19 |
-| rck skew at most 80 ps, insertion at most 350 ps | 31.9 ps, insertion 250.4 ps at SS | 19 |
-| core_clk skew 100 ps across the block, insertion at most 590 ps | block 95.7 ps SS, 65.0 ps FF; insertion 532.8 ps SS | 19 |
-| flat timing across the levels (`make check-own-block`) | **fail**: func SS setup -2.7 ps (1 endpoint), shift FF hold -1.7 ps (3 endpoints); func FF hold +0.7 ps | 19 |
-| coverage, 90% of lines and branches | rdp_top 100% / 100%; rdp_pc 100% / 100% | 19 |
-| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 20/20; rdp_pc 29/30, 18/20 | 19 |
+| rck skew at most 80 ps, insertion at most 350 ps | 31.9 ps, insertion 250.4 ps at SS | 20 |
+| core_clk skew 100 ps across the block, insertion at most 590 ps | block 71.9 ps SS, 66.2 ps FF; insertion 514.2 ps SS | 20 |
+| flat timing across the levels (`make check-own-block`) | FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps (core_clk) and +7.0 ps (rck), shift FF hold +7.0 ps, shift SS hold +24.0 ps | 20 |
+| coverage, 90% of lines and branches | rdp_top 100% / 100%; rdp_pc 100% / 100% | 20 |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 20/20; rdp_pc 29/30, 18/20 | 20 |
 | order-queue head to read port in at most 4 core cycles; capture to FIFO write in at most 4 rck cycles | at most 1 core cycle between returns with `rd_ready` high (`test=reorder`); the registered head keeps every cycle of the old design (review H1) | 17 |
-| no control output unknown after reset (four-state Icarus run) | FOUR-STATE PASS | 19 |
-| scan shift through every chain | rdp_top: 44 chains, 864 bits each, 0 wrong (681 s); rdp_pc: 8 chains, 0 wrong | 19 |
-| power of the workload | 203.5 mW at TT (estimate: the SRAMs' power rests on their typical-only view) | 19 |
+| no control output unknown after reset (four-state Icarus run) | FOUR-STATE PASS | 20 |
+| scan shift through every chain | rdp_top: 44 chains, 864 bits each, 0 wrong (745 s); rdp_pc: 8 chains, 0 wrong | 20 |
+| power of the workload | 203.5 mW at TT (estimate: the SRAMs' power rests on their typical-only view) | 20 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, design review and integration notes (doc/); the reference
 model and the Murphi models; the RTL of both levels; the testbench with twelve runs; both levels
-to GDS under make; the partition signed off by a clean build; a repeatable top build (synthesis
-writes a canonical netlist); the tag-error count summed from the decision registers (review H10,
-with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew repaired with
-margin; partition views and the top's hand-off abstract whose setup and hold values carry the
-derates (integration notes; HANDOFF PASS on run 19, inputs within 0.01 ps of flat timing); CI in
-four lanes.
+to GDS under make; both levels signed off by one clean build (release 1.1, run 20) with the
+closure margins of the specification met in sign-off and in flat timing; a repeatable top build
+(synthesis writes a canonical netlist); the tag-error count summed from the decision registers
+(review H10, with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew
+repaired with margin; partition views and the top's hand-off abstract whose setup and hold values
+carry the derates (integration notes); CI in four lanes.
 
 Open:
-- rdp_top sign-off: hold in shift at FF (-0.015 ps) and port-register skew (54.6 ps against
-  47.06 ps), and flat timing at SS (-2.7 ps) and in shift at FF (-1.7 ps), as listed in
-  signoff/pending. Commit `c507410` changes `4_3_shift_hold` for the hold miss; it was tried on
-  the stage alone and no build has routed it. The clock-delay rule of `4_1_cts` that causes the
-  skew miss is not changed yet.
-- The closure margins of the specification are not reached at the top.
-- Release 1.1: not made, and `signoff run --release` was not run. `make handoff HANDOFF_RUN=19`
-  (HANDOFF PASS) and `make arrival-table` ran on run 19's databases, as views of a block that is
-  not signed off.
 - Two mutants survive at the top, within the limit of 85%: the rck mux output of one
   partition inverted, and an SRAM read clock inverted at another SRAM's write-clock pin. Each
   moves a clock edge by half a cycle, which the zero-delay bench does not see.
-- The bench's twelve runs take about 50 to 65 s together against the 40 s that sign-off advises,
+- The bench's twelve runs take about 47 to 65 s together against the 40 s that sign-off advises,
   since the `cfg` run needs 66 us of traffic to take a counter past 65,535 events.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
   Liberty arc keeps only the slowest path (integration notes give the figures and the correction).
 - Review H3 (the write-address copies are merged by synthesis) and H5 (the write enable is not
   registered) are answered in the review table by figures, not by an RTL change.
-- A buffer ECO for hold on the routed database is not part of the flow.
-- The block is 20% above the 97,000-cell target once routed.
+- A buffer ECO for hold on the routed database is not part of the flow; hold margin is made
+  before routing (4_3 and the repair at global route) and by Vt swaps after it.
+- The port-register skew rests on two placement-time rules of `4_1_cts` (hung clock buffers off
+  late gates' delay strings, and strings trimmed for gates whose latest flop lands over 25 ps
+  after the flops' mean); it read 44.1 ps against 47.06 ps in run 20's trial build of `f00d073`
+  and 30.7 ps in the clean build, so its margin depends on the build.
+- The block is 21% above the 97,000-cell target once routed.
 
 ## Use
 
@@ -112,7 +103,7 @@ Open:
 | `make top-power-sources` | the feed points of the sign-off configuration's `[power]` table for the bump map |
 | `make check-own` | own checks on the final databases: capture spread, clock skew and insertion, utilization, SLVT share, channels, flat timing across the levels |
 | `make handoff`, `make arrival-table` | the hand-off views of both levels into build/handoff, each read back once, and the lane arrival table doc/arrival_spread.rst (`HANDOFF_RUN` names the run) |
-| `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each (the partition's beside the top's last stages), then the own checks, scan shift and four-state runs side by side, at 8 threads for the partition and 12 for the top; about 2 hours from nothing on 15 cores (run 19: 1 h 51 min), 1 hour once routed |
+| `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each (the partition's beside the top's last stages), then the own checks, scan shift and four-state runs side by side, at 8 threads for the partition and 12 for the top; about 2 hours from nothing on 15 cores (run 20: 1 h 57 min), 1 hour once routed |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars at one level, after `make signoff` |
 
 A stage reruns when the content of its inputs changes. The project needs the `signoff` command
@@ -129,7 +120,7 @@ Yices, KLayout, Python 3 with pytest, GNU make 4.4 or later, and rumur for `make
 | model | reference model, H-matrix and vector generators, Murphi models |
 | doc | specification, interface, design review, integration notes, arrival-spread table |
 | flow | SDC and ORFS settings, our own OpenROAD stages for each level, the hand-off scripts |
-| signoff | sign-off configurations, the specification's locked limits and the pending misses |
+| signoff | sign-off configurations and the specification's locked limits (a file `pending` lists misses when there are any; none at release 1.1) |
 | scripts | own checks, the floorplan checks and the layout picture |
 | runs | run table and records |
 | tests/cases | vectors and bad inputs for the project's own checks |

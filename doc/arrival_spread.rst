@@ -17,8 +17,8 @@ offset is the mean of its eight bits minus the mean of all 336 lane bits of the 
 spread of a copy is its latest bit minus its earliest bit over the 42 lanes. The valid bit is
 listed under each copy for reference and is not part of the spread.
 
-The figures come from the routed databases of run 19 (build/topflow/6_final.odb and build/pcflow/6_final.odb),
-timed flat with extracted parasitics and the scripts and constraints of commit 3a6f31c,
+The figures come from the routed databases of run 20 (build/topflow/6_final.odb and build/pcflow/6_final.odb),
+timed flat with extracted parasitics and the scripts and constraints of commit df0f599,
 in one sta session for each corner.
 
 Summary
@@ -82,9 +82,9 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 24     DQ24       481.0     488.9          0.9       85.7       94.1           0.5
 25     DQ25       480.6     488.8          0.8       86.0       94.7           0.9
 26     DQ26       478.6     485.3         -0.2       84.3       90.9          -0.4
-27     DQ27       479.3     487.1          1.5       84.7       92.9           1.5
-28     DQ28       477.1     486.5         -2.0       82.7       91.6          -1.9
-29     DQ29       483.2     487.7          2.4       88.2       93.8           2.4
+27     DQ27       479.3     487.2          1.5       84.7       92.9           1.5
+28     DQ28       477.1     486.4         -2.0       82.7       91.5          -1.9
+29     DQ29       483.2     487.8          2.5       88.2       93.9           2.5
 30     DQ30       478.0     487.5         -1.3       83.5       92.6          -1.1
 31     DQ31       483.8     490.3          3.4       88.7       95.6           3.1
 32     DBI0       478.8     487.7         -0.9       84.0       93.2          -0.8
@@ -108,7 +108,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 =====  ======  ========  ========  ===========  =========  =========  ============
 0      DQ0        478.8     484.0         -1.5       83.7       89.9          -1.2
 1      DQ1        480.6     485.9         -0.5       85.7       92.2          -0.3
-2      DQ2        478.0     485.9         -0.8       82.9       91.8          -0.7
+2      DQ2        478.0     485.7         -0.9       82.9       91.6          -0.7
 3      DQ3        481.0     486.7          0.1       85.9       92.9           0.3
 4      DQ4        478.3     485.1         -1.3       83.0       90.8          -1.3
 5      DQ5        481.8     487.0          0.8       86.8       92.9           0.6
@@ -121,7 +121,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 12     DQ12       477.6     485.4         -1.9       83.1       91.1          -1.8
 13     DQ13       480.6     485.4         -0.3       85.3       91.2          -0.3
 14     DQ14       478.2     483.4         -3.0       82.9       89.3          -2.7
-15     DQ15       479.9     487.6          0.8       85.3       93.0           0.7
+15     DQ15       479.9     487.5          0.8       85.3       92.9           0.7
 16     DQ16       478.0     483.3         -2.6       82.8       89.7          -2.3
 17     DQ17       480.1     486.6         -0.1       85.4       92.4          -0.1
 18     DQ18       478.0     483.6         -1.9       82.8       89.7          -1.7
@@ -134,19 +134,19 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 25     DQ25       480.7     488.8          0.8       86.1       94.6           0.9
 26     DQ26       478.7     485.3         -0.2       84.4       90.9          -0.4
 27     DQ27       479.5     487.4          1.5       84.9       93.0           1.5
-28     DQ28       477.0     486.5         -1.8       82.5       91.6          -1.7
+28     DQ28       477.0     486.5         -1.9       82.5       91.6          -1.7
 29     DQ29       483.1     487.8          2.3       88.5       93.9           2.3
 30     DQ30       477.9     487.6         -1.2       83.4       92.8          -1.1
 31     DQ31       483.7     490.4          3.4       88.7       95.7           3.1
 32     DBI0       479.1     487.8         -0.9       84.3       93.3          -0.8
-33     DBI1       483.9     489.3          3.4       88.4       95.0           3.1
+33     DBI1       484.0     489.4          3.4       88.4       95.1           3.1
 34     DBI2       479.7     483.7         -1.2       85.1       89.8          -1.1
 35     DBI3       483.2     489.5          2.9       87.7       94.8           2.5
 36     ECC0       480.1     485.6         -0.6       85.1       91.8          -0.4
 37     ECC1       482.8     488.6          1.8       87.3       94.6           1.8
 38     ECC2       480.0     484.6         -0.6       84.9       90.2          -0.5
 39     ECC3       481.5     486.0          1.1       86.6       91.9           1.2
-40     parity     477.4     485.2          0.7       82.5       91.4           0.5
+40     parity     477.4     485.3          0.7       82.5       91.4           0.5
 41     spare      486.4     488.4          4.5       90.9       92.7           3.5
 valid             483.4     483.4          0.4       89.0       89.0           0.7
 =====  ======  ========  ========  ===========  =========  =========  ============
@@ -158,10 +158,10 @@ u_pc2 at SS
 lane   signal  late min  late max  late offset  early min  early max  early offset
 =====  ======  ========  ========  ===========  =========  =========  ============
 0      DQ0        478.5     483.6         -1.3       83.4       89.6          -0.9
-1      DQ1        480.2     485.3         -0.5       85.2       91.6          -0.4
+1      DQ1        480.2     485.3         -0.5       85.2       91.6          -0.3
 2      DQ2        477.5     485.3         -1.0       82.4       91.2          -0.9
 3      DQ3        480.5     485.9          0.1       85.4       92.1           0.2
-4      DQ4        478.0     484.6         -1.2       82.8       90.3          -1.3
+4      DQ4        477.8     484.6         -1.3       82.7       90.3          -1.4
 5      DQ5        481.3     486.8          0.9       86.2       92.8           0.7
 6      DQ6        477.9     483.1         -2.1       82.6       89.2          -2.2
 7      DQ7        477.6     486.1         -0.5       83.2       91.6          -0.5
@@ -169,13 +169,13 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 9      DQ9        479.5     486.0         -0.3       84.6       92.0          -0.3
 10     DQ10       479.4     484.9         -0.7       83.9       90.2          -1.1
 11     DQ11       479.1     484.0         -1.0       84.1       90.0          -0.9
-12     DQ12       476.9     485.1         -1.9       82.5       90.9          -1.9
-13     DQ13       480.0     485.5         -0.2       84.7       91.4          -0.2
-14     DQ14       477.8     483.0         -3.0       82.6       89.0          -2.6
+12     DQ12       477.0     485.1         -1.9       82.5       90.9          -1.9
+13     DQ13       480.0     484.9         -0.3       84.7       90.8          -0.3
+14     DQ14       477.8     483.0         -2.9       82.6       89.0          -2.6
 15     DQ15       479.8     487.1          0.8       85.3       92.6           0.6
-16     DQ16       477.6     482.7         -2.5       82.5       89.1          -2.2
+16     DQ16       477.7     482.7         -2.5       82.5       89.1          -2.2
 17     DQ17       479.8     485.9         -0.1       85.2       91.7          -0.1
-18     DQ18       477.6     483.6         -1.8       82.4       90.0          -1.5
+18     DQ18       477.6     483.6         -1.7       82.4       90.0          -1.5
 19     DQ19       480.0     484.9         -0.5       85.2       90.6          -0.4
 20     DQ20       478.4     482.6         -1.0       83.3       88.6          -0.6
 21     DQ21       483.8     486.5          2.8       89.8       92.5           3.3
@@ -183,15 +183,15 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 23     DQ23       480.7     487.0          0.5       85.9       92.8           0.6
 24     DQ24       480.8     488.4          0.9       85.5       93.6           0.5
 25     DQ25       480.3     488.2          0.8       85.8       94.1           0.8
-26     DQ26       478.3     485.0         -0.2       84.1       90.7          -0.3
+26     DQ26       478.3     485.0         -0.1       84.1       90.7          -0.3
 27     DQ27       479.0     486.7          1.5       84.4       92.9           1.5
 28     DQ28       476.6     486.1         -1.9       82.2       91.2          -1.7
-29     DQ29       482.6     487.5          2.3       88.2       93.7           2.3
+29     DQ29       482.6     487.5          2.4       88.2       93.7           2.3
 30     DQ30       477.5     487.1         -1.3       83.1       92.2          -1.1
 31     DQ31       483.5     490.1          3.5       88.5       95.5           3.2
 32     DBI0       478.7     487.4         -0.9       83.9       93.0          -0.8
 33     DBI1       483.5     488.5          3.2       88.1       94.3           2.9
-34     DBI2       479.3     483.4         -1.1       84.8       89.3          -1.0
+34     DBI2       479.3     483.2         -1.2       84.6       89.3          -1.1
 35     DBI3       482.8     488.8          2.8       87.3       94.1           2.4
 36     ECC0       479.8     485.5         -0.6       84.6       91.8          -0.4
 37     ECC1       482.2     488.3          1.8       86.7       94.3           1.7
@@ -243,9 +243,9 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 32     DBI0       479.4     488.4         -0.8       84.6       93.9          -0.7
 33     DBI1       484.1     489.3          3.1       88.6       94.9           2.8
 34     DBI2       480.1     484.0         -1.1       85.5       90.1          -1.0
-35     DBI3       483.5     489.5          2.8       87.9       94.7           2.5
+35     DBI3       483.5     489.5          2.9       87.9       94.7           2.5
 36     ECC0       480.2     485.8         -0.7       84.9       92.0          -0.5
-37     ECC1       483.1     489.0          1.9       87.6       95.0           1.9
+37     ECC1       483.1     489.0          2.0       87.6       95.0           1.9
 38     ECC2       480.4     484.7         -0.7       85.3       90.3          -0.7
 39     ECC3       481.9     486.2          1.2       87.0       92.0           1.3
 40     parity     477.8     485.5          0.6       82.9       91.2           0.4
@@ -287,8 +287,8 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 25     DQ25       406.9     412.2          0.7       64.4       69.2           0.6
 26     DQ26       403.6     409.7         -0.4       61.9       67.0          -0.3
 27     DQ27       406.1     411.7          1.2       63.6       68.6           1.1
-28     DQ28       402.9     411.6         -2.1       61.3       68.4          -1.6
-29     DQ29       408.2     411.9          1.9       65.8       68.7           1.6
+28     DQ28       402.9     411.6         -2.1       61.3       68.3          -1.6
+29     DQ29       408.2     411.9          1.9       65.8       68.7           1.7
 30     DQ30       403.5     412.2         -1.7       61.7       68.9          -1.3
 31     DQ31       409.3     413.9          2.8       66.4       70.5           2.4
 32     DBI0       404.6     412.0         -1.4       62.6       68.8          -1.0
@@ -312,7 +312,7 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 =====  ======  ========  ========  ===========  =========  =========  ============
 0      DQ0        405.8     408.9         -1.2       63.2       66.2          -0.8
 1      DQ1        407.2     410.0         -0.3       64.5       67.3          -0.3
-2      DQ2        405.5     410.1         -0.6       62.9       67.2          -0.5
+2      DQ2        405.5     410.0         -0.6       62.9       67.1          -0.5
 3      DQ3        407.6     410.7          0.2       64.7       67.8           0.1
 4      DQ4        405.7     410.1         -0.6       63.1       67.1          -0.6
 5      DQ5        408.3     411.3          1.1       65.4       68.3           0.8
@@ -343,13 +343,13 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 30     DQ30       403.5     412.3         -1.7       61.7       69.0          -1.2
 31     DQ31       409.3     414.0          2.8       66.4       70.5           2.4
 32     DBI0       404.8     412.0         -1.4       62.8       68.9          -1.0
-33     DBI1       410.1     412.7          2.8       67.0       69.6           2.4
+33     DBI1       410.1     412.8          2.8       67.0       69.6           2.4
 34     DBI2       405.4     408.8         -1.5       63.4       66.0          -1.1
 35     DBI3       409.5     413.5          2.6       66.5       70.1           2.2
 36     ECC0       406.0     408.9         -1.2       63.8       66.5          -0.8
 37     ECC1       408.4     411.9          1.3       66.1       69.0           1.2
 38     ECC2       405.9     409.2         -0.9       63.6       66.6          -0.7
-39     ECC3       407.1     410.5          0.5       64.7       67.6           0.6
+39     ECC3       407.1     410.5          0.6       64.7       67.6           0.6
 40     parity     404.5     409.8         -0.4       62.3       66.8          -0.2
 41     spare      410.7     412.2          3.0       67.6       68.9           2.6
 valid             409.4     409.4          0.9       66.4       66.4           0.6
@@ -365,16 +365,16 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 1      DQ1        406.9     409.7         -0.3       64.2       67.0          -0.3
 2      DQ2        405.2     409.8         -0.7       62.7       67.0          -0.5
 3      DQ3        407.3     410.2          0.2       64.5       67.4           0.1
-4      DQ4        405.5     409.8         -0.6       63.0       66.9          -0.6
+4      DQ4        405.5     409.8         -0.6       62.9       66.9          -0.6
 5      DQ5        408.0     411.2          1.2       65.1       68.2           0.8
 6      DQ6        405.7     408.4         -1.2       63.0       65.7          -1.2
 7      DQ7        404.9     411.7          0.0       62.6       68.2          -0.1
 8      DQ8        406.0     409.8         -0.7       63.4       66.8          -0.8
 9      DQ9        406.4     410.7          0.1       63.8       67.7           0.0
-10     DQ10       406.5     410.8          0.3       63.8       67.5           0.0
+10     DQ10       406.5     410.8          0.4       63.8       67.5           0.0
 11     DQ11       406.5     409.4         -0.3       63.8       66.5          -0.4
 12     DQ12       403.9     410.0         -1.2       61.8       67.0          -1.2
-13     DQ13       407.3     410.4          0.2       64.4       67.4           0.1
+13     DQ13       407.3     410.1          0.2       64.4       67.1           0.0
 14     DQ14       404.5     408.2         -2.4       62.3       65.6          -2.1
 15     DQ15       406.4     412.0          1.0       63.9       68.6           0.7
 16     DQ16       405.1     407.5         -2.1       62.7       65.1          -1.8
@@ -388,14 +388,14 @@ lane   signal  late min  late max  late offset  early min  early max  early offs
 24     DQ24       407.2     412.6          0.8       64.6       69.3           0.7
 25     DQ25       406.8     411.9          0.6       64.3       68.9           0.6
 26     DQ26       403.5     409.6         -0.3       61.8       66.9          -0.2
-27     DQ27       406.0     411.5          1.2       63.5       68.4           1.1
+27     DQ27       406.0     411.5          1.3       63.5       68.4           1.1
 28     DQ28       402.7     411.5         -2.0       61.0       68.2          -1.6
 29     DQ29       407.8     411.7          1.8       65.4       68.4           1.6
 30     DQ30       403.3     412.0         -1.7       61.5       68.7          -1.3
 31     DQ31       409.1     413.9          2.9       66.3       70.4           2.4
 32     DBI0       404.5     411.9         -1.4       62.5       68.7          -1.0
 33     DBI1       409.9     412.3          2.6       66.8       69.2           2.3
-34     DBI2       405.3     408.6         -1.4       63.2       65.9          -1.0
+34     DBI2       405.2     408.6         -1.5       63.1       65.9          -1.1
 35     DBI3       409.3     413.2          2.5       66.3       69.8           2.1
 36     ECC0       405.9     408.9         -1.2       63.7       66.5          -0.8
 37     ECC1       408.2     411.7          1.3       65.9       68.8           1.2

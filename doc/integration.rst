@@ -10,10 +10,10 @@ the die above feeds its supplies through a bump array over the whole outline. Th
 their protocols are specified in the document "WHIPCORD-RDP interface", and the design, with
 the derivation of its sizes, in "WHIPCORD-RDP specification".
 
-The block is not signed off: run 19's clean build passes sign-off in the partition and misses
-two items at the top by small amounts (README and record 19). The views below were built by
-``make handoff HANDOFF_RUN=19`` from that build's databases, as views of a block that is not
-signed off. Figures below name the run that made them.
+The block is signed off as release 1.1: run 20's clean build passes sign-off and
+``signoff run --release`` at both levels (README and record 20). The views below were built by
+``make handoff HANDOFF_RUN=20`` from that build's databases. Figures below name the run that
+made them.
 
 Views
 -----
@@ -39,7 +39,7 @@ The views are written from the routed databases by ``make handoff``.
    * - SDC
      - ``flow/sdc/rdp_top.sdc``, one constraint set per mode (``func`` and ``shift``)
 
-``make handoff HANDOFF_RUN=19`` built the views from run 19's databases and read each back
+``make handoff HANDOFF_RUN=20`` built the views from run 20's databases and read each back
 once (HANDOFF PASS). The LEF and GDS load together in KLayout with every pin on its metal, and the
 netlist, SPEF and SDC of each mode give the same slack as the session that wrote them.
 
@@ -48,7 +48,7 @@ both netlists, which builds the model without the SDC's 5% derates. A session th
 abstract derates its clock-to-output arcs like any cell arc, but no setup or hold arc, so every
 setup and hold value is raised by what the derates add to the required time at its port in the
 flat session, as in the partition's views. Read back against flat timing of the same netlists,
-on run 19's routed databases, the abstract then matches the flat slack within 0.01 ps at every
+on run 20's routed databases, the abstract then matches the flat slack within 0.01 ps at every
 input with a clocked budget, at SS, TT and FF. Without that correction the inputs were
 optimistic by 20.8 to 35.3 ps at SS, 15.0 to 26.0 ps at TT and 11.8 to 20.8 ps at FF (measured
 on the first clean build, 19a), which is what run 18's abstract carries. The outputs keep a
@@ -61,14 +61,14 @@ difference:
      - Outputs, setup
      - Outputs, hold
    * - SS
-     - -15.9 to -1.6 ps
-     - +32.9 to +64.2 ps
+     - -15.8 to -1.6 ps
+     - +32.8 to +64.0 ps
    * - TT
-     - -10.3 to -1.2 ps
-     - +21.1 to +44.6 ps
+     - -10.2 to -1.2 ps
+     - +20.8 to +44.6 ps
    * - FF
      - -7.3 to -0.9 ps
-     - +14.5 to +32.6 ps
+     - +14.4 to +32.5 ps
 
 The figures are the abstract's slack less the flat slack at each port with a clocked budget, so
 a positive one is optimistic. Each output keeps the delay of its slowest path, and hold needs the
@@ -118,7 +118,10 @@ partitions' outputs, or set the early derate of the table on the four instances 
 views also assume an ideal edge at the partition's pins, so flat timing includes the effect of
 the transitions that the top delivers there: 40 ps at ``core_clk`` adds about 10 ps to every
 clock-to-output at SS. That, and not the derates, is why the top's flow keeps 32 ps of extra
-setup margin on paths from a partition (specification, Closure margins).
+setup margin on paths from a partition (specification, Closure margins), and why the top's setup
+repair before and at global route derates the partitions' arcs 8% late instead of 5%: in run 19
+the path from ``u_pc3``'s ``burst_valid`` to a slot FIFO head read +7.4 ps through the view and
+-2.7 ps flat, and in run 20 the worst such path read +21.5 ps flat.
 
 Placement in the chip
 ---------------------

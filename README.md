@@ -52,7 +52,7 @@ and corner, 5% derates), run by `make -j2 signoff` of commit `a46976e` from an e
 | DRC, LVS, routing | partition and top DRC and LVS pass (top: the deck ran on 92 of 460 windows; 74,047 markers in 18 rules that stock blocks break are not judged; LVS traces metal to pins, as the kit has no LVS deck); top detailed route 0 violations (2,095 s) | 20 |
 | channels between partitions at most 12 um | 5.94 to 6.37 um; between SRAMs 2.01 to 9.78 um | 20 |
 | SLVT at most 35% of cells | 6.2% partition, 9.4% top, 7.7% block | 20 |
-| lane arrival spread at most 40 ps (doc/arrival_spread.rst) | 13.2 to 13.6 ps at SS, 9.2 to 11.2 ps at FF in every copy | 19 |
+| lane arrival spread at most 40 ps (doc/arrival_spread.rst) | 13.2 to 13.6 ps at SS, 9.2 to 11.2 ps at FF in every copy | 20 |
 | rck skew at most 80 ps, insertion at most 350 ps | 31.9 ps, insertion 250.4 ps at SS | 20 |
 | core_clk skew 100 ps across the block, insertion at most 590 ps | block 71.9 ps SS, 66.2 ps FF; insertion 514.2 ps SS | 20 |
 | flat timing across the levels (`make check-own-block`) | FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps (core_clk) and +7.0 ps (rck), shift FF hold +7.0 ps, shift SS hold +24.0 ps | 20 |
@@ -72,7 +72,7 @@ closure margins of the specification met in sign-off and in flat timing; a repea
 (synthesis writes a canonical netlist); the tag-error count summed from the decision registers
 (review H10, with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew
 repaired with margin; partition views and the top's hand-off abstract whose setup and hold values
-carry the derates (integration notes); CI in four lanes.
+carry the derates (integration notes; HANDOFF PASS on run 20, inputs within 0.01 ps of flat timing); CI in four lanes.
 
 Open:
 - Two mutants survive at the top, within the limit of 85%: the rck mux output of one

@@ -178,3 +178,33 @@ was moved to that commit, and on the same databases:
 Both report.json files say ``"release": true``, with the record check passing against the
 figures that the whole runs had written. signoff/pending is removed, since nothing fails under
 its last row (flat timing, which passes).
+
+``make handoff HANDOFF_RUN=20`` gave HANDOFF PASS: the abstract's inputs within 0.01 ps of flat
+timing at SS, TT and FF, outputs -15.8 to -1.6 ps on setup and +32.8 to +64.0 ps on hold at SS
+(integration notes). ``make arrival-table HANDOFF_RUN=20`` rewrote doc/arrival_spread.rst: 13.2
+to 13.6 ps at SS and 9.2 to 11.2 ps at FF in every copy.
+
+Flat timing of the path that missed in run 19, ``u_pc3``'s ``burst_valid`` to
+``g_intake[3].u_slot_fifo.head[8]``, now reads +21.5 ps at SS (run 19: -2.7 ps).
+
+Two builds
+----------
+
+``scripts/compare_builds.py`` on the trial build of f00d073 (20h) and the clean build of the same
+commit that was stopped in detailed route: every top stage from ``2_1_floorplan`` to
+``5_1_global_route`` is byte-identical, but ``4_2_repair.odb``, whose timing lines agree (as in
+run 19, where one cell's orientation differed there); ``4_3_shift_hold`` differs only because
+20h's was rebuilt with a58896f's script. The partition's databases and figures were the same in
+every build. The clean build of a46976e was not built a second time.
+
+Still open
+----------
+
+- The port-register skew rests on placement-time rules in ``4_1_cts``. It read 44.1 ps
+  (limit 47.06) on the routed 20h, whose ``4_3`` had one pass, and 30.7 ps on 20r; the 13 ps
+  between them come from a stage downstream of the tree, so the margin depends on the build.
+- Trimming delay strings at global-route parasitics, where the lateness shows, stopped the
+  repair on EST-0104 (20f); it is done at placement instead, with a lower threshold.
+- Hold margin after routing comes from repair before it and from Vt swaps; there is still no
+  routed buffer ECO for hold.
+- The two clock-inversion mutants at the top still survive, within the limit.

@@ -201,8 +201,9 @@ Still open
 ----------
 
 - The port-register skew rests on placement-time rules in ``4_1_cts``. It read 44.1 ps
-  (limit 47.06) on the routed 20h, whose ``4_3`` had one pass, and 30.7 ps on 20r; the 13 ps
-  between them come from a stage downstream of the tree, so the margin depends on the build.
+  (limit 47.06) on the routed 20h, whose ``4_3`` had one pass, and 30.7 ps on 20r, whose tree
+  from ``4_1`` is the same. Where the 13 ps between them come from was not read; the margin
+  depends on the stages after the tree.
 - Trimming delay strings at global-route parasitics, where the lateness shows, stopped the
   repair on EST-0104 (20f); it is done at placement instead, with a lower threshold.
 - Hold margin after routing comes from repair before it and from Vt swaps; there is still no

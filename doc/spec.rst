@@ -414,6 +414,10 @@ The kit has no usable simulation model for this SRAM, since its Verilog is singl
 write into the word. We use our own two-port model, written from the Liberty pins, in which a
 write replaces the masked bits and ``rdata_out`` changes only after a read. A read and a write
 of one address in one cycle return the old word. The design never does this for a live slot.
+The model also checks that its two clocks rise on one edge, and fails the run with an assertion
+otherwise. A write port clocked on the other edge of ``core_clk`` writes the same word half a
+cycle early, which the returned data of a zero-delay run do not show; the check is seen to fail
+on such a fault in ``tests/cases/bench`` (``sram_write_edge``).
 
 .. list-table::
    :header-rows: 1

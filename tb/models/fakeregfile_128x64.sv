@@ -27,4 +27,20 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Both ports of every SRAM in this block run on core_clk and take the same rising edge
+  // (specification, Reorder banks). A write port clocked on another edge writes the same word
+  // half a cycle early, which the returned data of a zero-delay run do not show, so the model
+  // checks the edges: at each fall of the read clock, the two clocks' last rises must coincide.
+  realtime read_rise = -1.0;
+  realtime write_rise = -1.0;
+
+  always @(posedge rclk) read_rise = $realtime;
+  always @(posedge wclk) write_rise = $realtime;
+
+  always @(negedge rclk) begin
+    assert (write_rise == read_rise)
+      else $error("fakeregfile_128x64: the write clock last rose at %0t and the read clock at %0t, not on one edge",
+                  write_rise, read_rise);
+  end
+
 endmodule

@@ -7,7 +7,7 @@ cases=$(dirname "$0")
 work=$(pwd)/build/benchcases
 jobs=${NUM_CORES:-2}
 declare -A run_of=([counter_wraps]=cfg [room_for_29]=lead [outer_live_ignored]=rck_reset
-  [counter_saturates_low]=cfg [dropped_saturates_low]=cfg)
+  [counter_saturates_low]=cfg [dropped_saturates_low]=cfg [sram_write_edge]=conflict)
 names=("$@")
 [ ${#names[@]} -eq 0 ] && names=("${!run_of[@]}")
 status=0
@@ -43,11 +43,13 @@ for name in "${names[@]}"; do
   fi
 
   "$dir/obj/bench" +test="$run" +period_ns=0.9412 > "$dir/run.log" 2>&1
-  if grep -q "^BENCH PASS" "$dir/run.log" || ! grep -q "^BENCH FAIL" "$dir/run.log"; then
+  # A run fails as sign-off's bench check judges it: BENCH FAIL, or an $error or failed assertion
+  # (Verilator prints those as %Error), and no BENCH PASS
+  if grep -q "^BENCH PASS" "$dir/run.log" || ! grep -q "^BENCH FAIL\|%Error" "$dir/run.log"; then
     echo "FAIL $name: run $run passed on the bad input"
     status=1
   else
-    echo "pass $name: run $run: $(grep -m1 "^ERROR" "$dir/run.log")"
+    echo "pass $name: run $run: $(grep -m1 "^ERROR\|%Error" "$dir/run.log")"
   fi
 done
 

@@ -189,3 +189,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - DRC and LVS pass, 0 router violations
      - 54,845 cells, 51.7%, SLVT 9.4%
+   * - `21 <21_rdp_top_rebuild.rst>`_
+     - release 1.1 built a second time: ``make -j2 signoff`` of a46976e from an empty build
+       folder; cause of the port-register skew difference between 20h and 20r
+     - every top stage byte-identical to run 20's, partition stages too but two flops'
+       orientation in 4_2; sign-off items and figures identical at both levels (PASS, 27 and 29
+       checks), own checks' logs identical
+     - +15.95 func SS (as run 20)
+     - 0
+     - +5.85 shift FF, +7.1 func FF
+     - 0 on M2 to M7
+     - DRC and LVS pass, 0 router violations
+     - 54,845 cells, 51.7%, SLVT 9.4%

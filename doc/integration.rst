@@ -10,10 +10,12 @@ the die above feeds its supplies through a bump array over the whole outline. Th
 their protocols are specified in the document "WHIPCORD-RDP interface", and the design, with
 the derivation of its sizes, in "WHIPCORD-RDP specification".
 
-The block is signed off as release 1.1: run 20's clean build passes sign-off and
-``signoff run --release`` at both levels (README and record 20). The views below were built by
-``make handoff HANDOFF_RUN=20`` from that build's databases. Figures below name the run that
-made them.
+The block is signed off as release 1.2: run 22's clean build passes sign-off and
+``signoff run --release`` at both levels (README and record 22). The views below were built by
+``make handoff HANDOFF_RUN=22`` from that build's databases. Release 1.2 changes only the
+bench's SRAM model against release 1.1, and every view it hands off (but the write dates in the
+GDS and SPEF files) is byte-identical to run 20's, so the figures of run 20 below hold for it. Figures
+below name the run that made them.
 
 Views
 -----
@@ -39,8 +41,8 @@ The views are written from the routed databases by ``make handoff``.
    * - SDC
      - ``flow/sdc/rdp_top.sdc``, one constraint set per mode (``func`` and ``shift``)
 
-``make handoff HANDOFF_RUN=20`` built the views from run 20's databases and read each back
-once (HANDOFF PASS). The LEF and GDS load together in KLayout with every pin on its metal, and the
+``make handoff HANDOFF_RUN=22`` built the views from run 22's databases and read each back
+once (HANDOFF PASS), as ``make handoff HANDOFF_RUN=20`` did for run 20. The LEF and GDS load together in KLayout with every pin on its metal, and the
 netlist, SPEF and SDC of each mode give the same slack as the session that wrote them.
 
 The Liberty abstract of ``rdp_top`` is written by ``write_timing_model`` in a flat session of

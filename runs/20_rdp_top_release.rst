@@ -150,7 +150,8 @@ command then ran the own checks, scan shift and the four-state run:
 
    top utilization           pass 51.7% (7,953 um2 over 15,386 um2)
    SLVT                      6.2% partition, 9.4% top, 7.7% block
-   core_clk block skew       71.9 ps SS, 66.2 ps FF (limit 100), insertion 514.2 ps (590)
+   core_clk block skew       71.9 ps SS, 62.9 ps FF (limit 100), insertion 514.2 ps (590)
+                             (corrected in record 22: 66.2 ps had been given for FF)
    rck skew                  31.9 ps, insertion 250.4 ps at SS
    capture spread            pass at both levels
    flat timing               FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps

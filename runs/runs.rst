@@ -201,3 +201,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - DRC and LVS pass, 0 router violations
      - 54,845 cells, 51.7%, SLVT 9.4%
+   * - `22 <22_rdp_top_release.rst>`_
+     - release 1.2: rdp_pc, rdp_top from an empty build folder (``make -j2 signoff`` of
+       5d92706); the SRAM model checks that both clocks of each SRAM rise on one edge
+     - every stage byte-identical to run 20 (REPEAT PASS); whole sign-off at both levels: PASS
+       (rdp_pc 27 checks, rdp_top 29), ``--release`` PASS at both; mutants 29 of 30 at the top;
+       every own check, scan shift and four-state run passes; HANDOFF PASS
+     - +15.95 func SS (flat +19.7)
+     - 0
+     - +5.85 shift FF, +7.1 func FF
+     - 0 on M2 to M7
+     - DRC and LVS pass, 0 router violations
+     - 54,845 cells, 51.7%, SLVT 9.4%

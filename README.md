@@ -1,12 +1,19 @@
 # WHIPCORD-RDP
 
-**Status: release 1.1 — both levels signed off by one clean build.** One `make -j2 signoff` of
-commit `a46976e` from an empty build folder (run 20, runs/20_rdp_top_release.rst; 1 h 57 min on 15 cores, own
-checks, scan shift and four-state run included) gave SIGNOFF PASS rdp_pc (27 checks, setup +14.7 ps, hold
+**Status: release 1.2 — both levels signed off by one clean build.** One `make -j2 signoff` of
+commit `5d92706` from an empty build folder (run 22, runs/22_rdp_top_release.rst; own checks,
+scan shift and four-state run included) gave SIGNOFF PASS rdp_pc (27 checks, setup +14.7 ps, hold
 +5.7 ps) and SIGNOFF PASS rdp_top (29 checks, setup +15.95 ps at SS, hold +5.85 ps at FF), and
-`signoff run --release` passed at both levels on the same databases. Figures below are run 20's
-unless a row names another run; they come from commit `a46976e` (design and flow), and later
-commits change only records, documents and runs/signoff.csv.
+`signoff run --release` passed at both levels on the same databases. The figures below come from
+commit `5d92706` (design, bench and flow), and later commits change only records, documents and
+runs/signoff.csv.
+
+Release 1.2 differs from release 1.1 (commit `a46976e`, runs 20 and 21) only in the bench's SRAM
+model, which now checks that both clocks of each SRAM rise on one edge. Its every stage is
+byte-identical to release 1.1's, and so is every sign-off figure but the mutants (top 29 of 30,
+was 28), so a row that names run 20 holds for run 22 as well. Release 1.1 was built twice from
+an empty folder (runs 20 and 21) with byte-identical top stages and identical sign-off at both
+levels.
 
 Release 1.0 (commit `1407870`, run 18) did not reproduce from a clean checkout: its top stages
 had been built on earlier commits and reused by their stamps, and top synthesis wrote its
@@ -22,9 +29,9 @@ with four (72,64) SEC-DED codes. The top `rdp_top` writes each burst into the re
 the memory controller named in a tag and returns slots in request order on two 512-bit read ports,
 through 16 two-port SRAMs. The block is four hardened copies of `rdp_pc` under `rdp_top`.
 
-![rdp_top routed, run 20](runs/images/20_rdp_top_release.png)
+![rdp_top routed, run 22](runs/images/22_rdp_top_release.png)
 
-*The routed block of run 20's clean build, release 1.1 (226.4 x 196.6 um): four partitions (dark grey) along the PHY edge in
+*The routed block of run 22's clean build, release 1.2 (226.4 x 196.6 um; the picture is byte-identical to run 20's): four partitions (dark grey) along the PHY edge in
 the south above a thin strip of port buffers, the strip with the write-slot FIFOs (purple) and
 settings registers (brown), the SRAM row in mirrored pairs, and the order queues (green) and
 read-port registers (red) under the north edge. Run 19's block is runs/images/19_rdp_top_clean.png,
@@ -33,17 +40,18 @@ and the routed partition is runs/images/12_rdp_pc_final.png.*
 ## Targets and measured results
 
 "Sign-off" figures are from `signoff run` on the routed levels (extracted parasitics, every mode
-and corner, 5% derates), run by `make -j2 signoff` of commit `a46976e` from an empty build folder
-(run 20), which also ran the own checks, scan shift and four-state run on the same databases.
+and corner, 5% derates), run by `make -j2 signoff` of commit `5d92706` from an empty build folder
+(run 22), which also ran the own checks, scan shift and four-state run on the same databases.
+Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | 20 (`test=workload`) |
-| rdp_pc sign-off, every check | SIGNOFF PASS, 27 checks (runs/excerpts/20_rdp_pc_signoff.txt); setup +14.7 ps SS, hold +5.7 ps; `--release` PASS, 28 checks | 20 |
-| rdp_top sign-off, every check | SIGNOFF PASS, 29 checks (runs/excerpts/20_rdp_top_signoff.txt); `--release` PASS, 30 checks | 20 |
+| rdp_pc sign-off, every check | SIGNOFF PASS, 27 checks (runs/excerpts/22_rdp_pc_signoff.txt); setup +14.7 ps SS, hold +5.7 ps; `--release` PASS, 28 checks | 22 |
+| rdp_top sign-off, every check | SIGNOFF PASS, 29 checks (runs/excerpts/22_rdp_top_signoff.txt); `--release` PASS, 30 checks | 22 |
 | rdp_top timing at sign-off | setup +15.95 ps at SS (an output budget; register paths +21.9 ps), hold +7.1 ps at FF in func and +5.85 ps in shift; port-register skew 30.7 ps SS (limit 47.06) | 20 |
 | closure margins (specification, Closure margins): setup 15 ps at SS in sign-off and flat timing, hold 5 ps at FF, slew 32 ps under its limit | met: sign-off setup +15.95 ps, flat +19.7 ps; hold +5.85 ps (sign-off), +7.0 ps (flat); worst slew 264.1 ps at SS. Partition: setup +14.7 ps against its 10 ps, hold +5.7 ps | 20 |
-| repeatable build | partition: every stage byte-identical in every build since run 19; top: every stage to `6_final` byte-identical in two clean builds of `8e4ca23` but one cell's orientation in 4_2 (run 19); in run 20, two builds of `f00d073` (a trial and a clean build that was stopped in detailed route) agree from `2_1_floorplan` to `5_1_global_route` but `4_2_repair.odb`, whose timing lines are identical (`scripts/compare_builds.py`) | 19, 20 |
+| repeatable build | release 1.1 (`a46976e`) built twice from an empty folder (runs 20 and 21): every top stage byte-identical, every partition stage too but two flops' orientation in `4_2_repair.odb` (set again by `4_3`, later stages identical); sign-off items and figures identical at both levels. Release 1.2 (`5d92706`, run 22) against run 20: REPEAT PASS, every stage of both levels byte-identical (`scripts/compare_builds.py`; runs/excerpts/21_compare_builds.txt and 22_compare_builds.txt) | 20, 21, 22 |
 | outline: rdp_pc at most 5,050 um2, rdp_top at most 44,500 um2 | 5,049.3 um2; 44,494.9 um2 (226.368 x 196.560 um) | 20 |
 | partition utilization at most 56% | 55.7% | 20 |
 | top utilization at most 52% | 51.7% (7,953 um2 of cells and taps over 15,386 um2 of rows) | 20 |
@@ -54,10 +62,10 @@ and corner, 5% derates), run by `make -j2 signoff` of commit `a46976e` from an e
 | SLVT at most 35% of cells | 6.2% partition, 9.4% top, 7.7% block | 20 |
 | lane arrival spread at most 40 ps (doc/arrival_spread.rst) | 13.2 to 13.6 ps at SS, 9.2 to 11.2 ps at FF in every copy | 20 |
 | rck skew at most 80 ps, insertion at most 350 ps | 31.9 ps, insertion 250.4 ps at SS | 20 |
-| core_clk skew 100 ps across the block, insertion at most 590 ps | block 71.9 ps SS, 66.2 ps FF; insertion 514.2 ps SS | 20 |
+| core_clk skew 100 ps across the block, insertion at most 590 ps | block 71.9 ps SS, 62.9 ps FF (66.2 ps was given here for FF until run 22: that is the early-arrival skew at SS); insertion 514.2 ps SS | 20, 22 |
 | flat timing across the levels (`make check-own-block`) | FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps (core_clk) and +7.0 ps (rck), shift FF hold +7.0 ps, shift SS hold +24.0 ps | 20 |
 | coverage, 90% of lines and branches | rdp_top 100% / 100%; rdp_pc 100% / 100% | 20 |
-| mutants (85% of 30, 70% of 20 in control) | rdp_top 28/30, 20/20; rdp_pc 29/30, 18/20 | 20 |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 29/30, 20/20 (run 20: 28/30); rdp_pc 29/30, 18/20 | 22 |
 | order-queue head to read port in at most 4 core cycles; capture to FIFO write in at most 4 rck cycles | at most 1 core cycle between returns with `rd_ready` high (`test=reorder`); the registered head keeps every cycle of the old design (review H1) | 17 |
 | no control output unknown after reset (four-state Icarus run) | FOUR-STATE PASS | 20 |
 | scan shift through every chain | rdp_top: 44 chains, 864 bits each, 0 wrong (745 s); rdp_pc: 8 chains, 0 wrong | 20 |
@@ -67,17 +75,18 @@ and corner, 5% derates), run by `make -j2 signoff` of commit `a46976e` from an e
 
 Closed: the specification, interface, design review and integration notes (doc/); the reference
 model and the Murphi models; the RTL of both levels; the testbench with twelve runs; both levels
-to GDS under make; both levels signed off by one clean build (release 1.1, run 20) with the
+to GDS under make; both levels signed off by one clean build (release 1.2, run 22) with the
 closure margins of the specification met in sign-off and in flat timing; a repeatable top build
 (synthesis writes a canonical netlist); the tag-error count summed from the decision registers
 (review H10, with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew
 repaired with margin; partition views and the top's hand-off abstract whose setup and hold values
-carry the derates (integration notes; HANDOFF PASS on run 20, inputs within 0.01 ps of flat timing); CI in four lanes.
+carry the derates (integration notes; HANDOFF PASS on runs 20 and 22, inputs within 0.01 ps of flat timing); CI in four lanes.
 
 Open:
-- Two mutants survive at the top, within the limit of 85%: the rck mux output of one
-  partition inverted, and an SRAM read clock inverted at another SRAM's write-clock pin. Each
-  moves a clock edge by half a cycle, which the zero-delay bench does not see.
+- One mutant survives at the top, within the limit of 85%: the rck mux output of one partition
+  inverted. It moves that partition's whole rck side by half a cycle; the PHY word is already
+  valid at the falling edge, so no zero-delay run sees it. (The other survivor of release 1.1,
+  an SRAM write clock inverted, is caught since release 1.2 by the SRAM model's edge check.)
 - The bench's twelve runs take about 47 to 65 s together against the 40 s that sign-off advises,
   since the `cfg` run needs 66 us of traffic to take a counter past 65,535 events.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
@@ -88,8 +97,10 @@ Open:
   before routing (4_3 and the repair at global route) and by Vt swaps after it.
 - The port-register skew rests on two placement-time rules of `4_1_cts` (hung clock buffers off
   late gates' delay strings, and strings trimmed for gates whose latest flop lands over 25 ps
-  after the flops' mean); it read 44.1 ps against 47.06 ps in run 20's trial build of `f00d073`
-  and 30.7 ps in the clean build, so its margin depends on the build.
+  after the flops' mean). It read 44.1 ps against 47.06 ps in run 20's trial build of `f00d073`
+  and 30.7 ps in the clean builds: record 21 traces the 13 ps to one routed core-tree net that
+  reached a sink through another branch (1,724 against 623 ohm), after a change of `4_3`. The
+  routing of long clock nets is not held, so the margin depends on what is routed around them.
 - The block is 21% above the 97,000-cell target once routed.
 
 ## Use
@@ -120,7 +131,7 @@ Yices, KLayout, Python 3 with pytest, GNU make 4.4 or later, and rumur for `make
 | model | reference model, H-matrix and vector generators, Murphi models |
 | doc | specification, interface, design review, integration notes, arrival-spread table |
 | flow | SDC and ORFS settings, our own OpenROAD stages for each level, the hand-off scripts |
-| signoff | sign-off configurations and the specification's locked limits (a file `pending` lists misses when there are any; none at release 1.1) |
+| signoff | sign-off configurations and the specification's locked limits (a file `pending` lists misses when there are any; none at release 1.2) |
 | scripts | own checks, the floorplan checks and the layout picture |
 | runs | run table and records |
 | tests/cases | vectors and bad inputs for the project's own checks |

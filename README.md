@@ -101,6 +101,9 @@ Open:
   and 30.7 ps in the clean builds: record 21 traces the 13 ps to one routed core-tree net that
   reached a sink through another branch (1,724 against 623 ohm), after a change of `4_3`. The
   routing of long clock nets is not held, so the margin depends on what is routed around them.
+- The partition's `4_2_repair.odb` came out with two flops mirrored the other way in one of
+  three builds (run 21). `4_3` sets them again and every later stage and figure was identical,
+  but the stage is not strictly repeatable and the mirroring step that flips them was not found.
 - The block is 21% above the 97,000-cell target once routed.
 
 ## Use

@@ -29,9 +29,16 @@ module rdp_phy_model (
   int unsigned launched;
   realtime last_valid_time;
 
+  // rck rise that sent the last word of each burst, and that clock's period then
+  realtime last_word_time [DEPTH];
+  realtime last_word_period [DEPTH];
+  realtime previous_edge;
+
   // words being built, index = word number mod 4
   logic [335:0] future_data [4];
   logic future_valid [4];
+  bit future_ends_burst [4];
+  int unsigned future_burst [4];
   longint unsigned word_number;
 
   initial begin
@@ -45,10 +52,13 @@ module rdp_phy_model (
     raw_tail = 0;
     launched = 0;
     last_valid_time = 0.0;
+    previous_edge = 0.0;
     word_number = 0;
     for (int i = 0; i < 4; i++) begin
       future_data[i] = random_word();
       future_valid[i] = 0;
+      future_ends_burst[i] = 0;
+      future_burst[i] = 0;
     end
     phy_data = '0;
     phy_valid = 0;
@@ -119,12 +129,19 @@ module rdp_phy_model (
     logic [335:0] word;
     logic valid;
     real delay;
+    realtime period;
+
+    period = $realtime - previous_edge;
+    previous_edge = $realtime;
 
     future_data[(word_number + 2) % 4] = random_word();
     future_valid[(word_number + 2) % 4] = 0;
+    future_ends_burst[(word_number + 2) % 4] = 0;
     if (burst_head != burst_tail && burst_ready[burst_head % DEPTH] <= $realtime + 2.0) begin
       place(burst_lanes[burst_head % DEPTH], word_number + 2);
       launch_time[burst_head % DEPTH] = $realtime + 2.0;
+      future_ends_burst[(word_number + 2) % 4] = 1;
+      future_burst[(word_number + 2) % 4] = burst_head;
       burst_head++;
     end
 
@@ -135,8 +152,13 @@ module rdp_phy_model (
     end else begin
       word = future_data[word_number % 4];
       valid = future_valid[word_number % 4];
+      if (future_ends_burst[word_number % 4]) begin
+        last_word_time[future_burst[word_number % 4] % DEPTH] = $realtime;
+        last_word_period[future_burst[word_number % 4] % DEPTH] = period;
+      end
     end
     future_valid[word_number % 4] = 0;
+    future_ends_burst[word_number % 4] = 0;
     if (valid) begin
       launched++;
       last_valid_time = $realtime;

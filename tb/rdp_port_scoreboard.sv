@@ -24,6 +24,7 @@ module rdp_port_scoreboard #(
   int           expect_mode [64];
   bit           expect_owns [64];
   int unsigned  expect_burst_number [64];
+  bit           expect_sent [64];
 
   int unsigned  head;
   int unsigned  outstanding;
@@ -36,6 +37,8 @@ module rdp_port_scoreboard #(
   logic [8:0]   log_id [1024];
   bit           log_owns [1024];
   realtime      log_time [1024];
+  int unsigned  log_burst_number [1024];
+  bit           log_carried_burst [1024];
   int unsigned  log_count;
 
   // previous cycle, for the hold rule while not ready
@@ -69,7 +72,7 @@ module rdp_port_scoreboard #(
   endtask
 
   task automatic add(input int unsigned pos, input logic [8:0] id, input logic [255:0] data,
-                     input int mode, input bit owns, input int unsigned burst_number);
+                     input int mode, input bit owns, input int unsigned burst_number, input bit sent);
     if (expect_valid[pos])
       fail($sformatf("bench: position %0d added twice", pos));
     expect_valid[pos] = 1;
@@ -78,6 +81,7 @@ module rdp_port_scoreboard #(
     expect_mode[pos] = mode;
     expect_owns[pos] = owns;
     expect_burst_number[pos] = burst_number;
+    expect_sent[pos] = sent;
     outstanding++;
   endtask
 
@@ -126,9 +130,14 @@ module rdp_port_scoreboard #(
     if (poison === 1'b1)
       returned_poison++;
 
+    // A return carries its own burst only when the data match, clean or as expected poisoned data.
+    // A flushed position is poisoned with whatever the slot held.
     log_id[log_count % 1024] = id;
     log_owns[log_count % 1024] = expect_owns[pos];
     log_time[log_count % 1024] = $realtime;
+    log_burst_number[log_count % 1024] = expect_burst_number[pos];
+    log_carried_burst[log_count % 1024] = expect_sent[pos] && id === expect_id[pos] && data === expect_data[pos]
+                                          && (poison === 1'b0 || expect_mode[pos] == POISON_DATA);
     log_count++;
     expect_valid[pos] = 0;
     head = (pos + 1) % 64;

@@ -303,6 +303,10 @@ module rdp_top_tb;
   endfunction
 
   task automatic finish_run();
+    $display("latency: %0d returns timed, least margin %0.3f ns over %0d rck and %0d core periods (core %0.4f ns)",
+             latency_returns, latency_margin_least, WRITE_RCK_EDGES, PORT_CORE_EDGES, core_period_least);
+    if (latency_returns == 0)
+      fail("no return was timed against the launch of its burst");
     $display("FIGURE cycles %0d", core_cycles);
     if (total_errors() != 0)
       $display("BENCH FAIL: %s, %0d errors", test_name, total_errors());
@@ -391,11 +395,33 @@ module rdp_top_tb;
 
   task automatic board_add(input int unsigned port, input int unsigned pos, input logic [8:0] id,
                            input logic [255:0] data, input int mode, input bit owns,
-                           input int unsigned burst_number);
+                           input int unsigned burst_number, input bit sent);
     if (port == 0)
-      u_board0.add(pos, id, data, mode, owns, burst_number);
+      u_board0.add(pos, id, data, mode, owns, burst_number, sent);
     else
-      u_board1.add(pos, id, data, mode, owns, burst_number);
+      u_board1.add(pos, id, data, mode, owns, burst_number, sent);
+  endtask
+
+  task automatic phy_last_word(input int unsigned pc, input int unsigned burst_number, output realtime sent_at,
+                               output realtime period);
+    case (pc)
+      0: begin
+        sent_at = u_phy0.last_word_time[burst_number % 4096];
+        period = u_phy0.last_word_period[burst_number % 4096];
+      end
+      1: begin
+        sent_at = u_phy1.last_word_time[burst_number % 4096];
+        period = u_phy1.last_word_period[burst_number % 4096];
+      end
+      2: begin
+        sent_at = u_phy2.last_word_time[burst_number % 4096];
+        period = u_phy2.last_word_period[burst_number % 4096];
+      end
+      default: begin
+        sent_at = u_phy3.last_word_time[burst_number % 4096];
+        period = u_phy3.last_word_period[burst_number % 4096];
+      end
+    endcase
   endtask
 
   function automatic bit board_busy(int unsigned port, int unsigned pos);
@@ -663,8 +689,10 @@ module rdp_top_tb;
   task automatic accept(input int unsigned port, input request_t request);
     logic [8:0] id;
     int unsigned burst_number;
+    bit sent;
     id = {2'(request.pc), 7'(request.slot)};
     burst_number = burst_sequence[request.pc];
+    sent = request.deliver && !seen_blocked[request.pc];
     accepted_count[request.pc]++;
     if (tag_hold[request.pc])
       fail($sformatf("bench: tag sent for pseudo-channel %0d while the controller holds it", request.pc));
@@ -675,21 +703,22 @@ module rdp_top_tb;
       slot_allocated[request.pc][request.slot] = slot_owned[request.pc][request.slot];
     end else if (blocked_model[request.pc]) begin
       // a busy slot of a blocked pc is not a tag error
-      board_add(port, request.pos, id, request.data, POISON, !slot_owned[request.pc][request.slot], burst_number);
+      board_add(port, request.pos, id, request.data, POISON, !slot_owned[request.pc][request.slot], burst_number,
+                sent);
       slot_owned[request.pc][request.slot] = 1;
     end else if (slot_owned[request.pc][request.slot]) begin
-      board_add(port, request.pos, id, request.data, POISON, 0, burst_number);
+      board_add(port, request.pos, id, request.data, POISON, 0, burst_number, sent);
       expect_tag_errors++;
       expect_irq |= IRQ_TAG_BUSY;
     end else begin
       slot_owned[request.pc][request.slot] = 1;
       slot_last_data[request.pc][request.slot] = request.data;
-      board_add(port, request.pos, id, request.data, request.mode, 1, burst_number);
+      board_add(port, request.pos, id, request.data, request.mode, 1, burst_number, sent);
     end
 
     // The controller issues the read only after the handshake, and never for a pc that it
     // has seen blocked. A tag accepted before it looked still gets its read.
-    if (request.deliver && !seen_blocked[request.pc]) begin
+    if (sent) begin
       phy_push(request.pc, request.lanes, $realtime + real'(request.lead_ps) / 1000.0);
       if (count_flags[request.pc]) begin
         if (request.flags[FLAG_PARITY]) begin
@@ -708,6 +737,54 @@ module rdp_top_tb;
     end
   endtask
 
+  // Least latency. A burst is written to the clock-crossing FIFO four rck edges after the rise
+  // that launched its last word, and the read port hands it over no sooner than eight core edges
+  // after the first core edge at or after that write. Queueing only adds to this, so any return
+  // sooner than the sum was captured early.
+  localparam int WRITE_RCK_EDGES = 4;
+  localparam int PORT_CORE_EDGES = 8;
+
+  realtime core_rise;
+  realtime core_period_least;
+  int unsigned latency_returns;
+  real latency_margin_least;
+
+  always @(posedge core_clk) begin
+    if (core_rise > 0.0 && $realtime - core_rise < core_period_least)
+      core_period_least = $realtime - core_rise;
+    core_rise = $realtime;
+  end
+
+  task automatic check_latency(input int unsigned port, input int unsigned index);
+    logic [8:0] id;
+    int unsigned burst_number;
+    realtime returned_at;
+    realtime sent_at;
+    realtime period;
+    real least;
+    real margin;
+
+    id = (port == 0) ? u_board0.log_id[index % 1024] : u_board1.log_id[index % 1024];
+    burst_number = (port == 0) ? u_board0.log_burst_number[index % 1024] : u_board1.log_burst_number[index % 1024];
+    returned_at = (port == 0) ? u_board0.log_time[index % 1024] : u_board1.log_time[index % 1024];
+    phy_last_word(id[8:7], burst_number, sent_at, period);
+    if (burst_number >= phy_bursts_placed(id[8:7]) || sent_at <= 0.0 || sent_at > returned_at) begin
+      fail($sformatf("bench: id %03h returned on port %0d with no launch of its burst %0d on record", id, port,
+                     burst_number));
+      return;
+    end
+
+    // whole picoseconds, so that an edge that meets the write exactly gives 0
+    least = real'(WRITE_RCK_EDGES) * period + real'(PORT_CORE_EDGES) * core_period_least;
+    margin = $floor((returned_at - sent_at - least) * 1000.0 + 0.5) / 1000.0;
+    latency_returns++;
+    if (margin < latency_margin_least)
+      latency_margin_least = margin;
+    if (margin < 0.0)
+      fail($sformatf("id %03h on port %0d came %0.3f ns after its last word left the PHY at %0.3f ns, under %0.3f ns",
+                     id, port, returned_at - sent_at, sent_at, least));
+  endtask
+
   // returned slots free their owners and their positions
   task automatic collect_returns();
     for (int port = 0; port < 2; port++) begin
@@ -718,6 +795,9 @@ module rdp_top_tb;
         bit owns;
         id = (port == 0) ? u_board0.log_id[log_seen[port] % 1024] : u_board1.log_id[log_seen[port] % 1024];
         owns = (port == 0) ? u_board0.log_owns[log_seen[port] % 1024] : u_board1.log_owns[log_seen[port] % 1024];
+        if ((port == 0) ? u_board0.log_carried_burst[log_seen[port] % 1024]
+                        : u_board1.log_carried_burst[log_seen[port] % 1024])
+          check_latency(port, log_seen[port]);
         if (owns) begin
           slot_owned[id[8:7]][id[6:0]] = 0;
           slot_allocated[id[8:7]][id[6:0]] = 0;
@@ -2833,6 +2913,10 @@ module rdp_top_tb;
     build_code();
     errors = 0;
     core_cycles = 0;
+    core_rise = 0.0;
+    core_period_least = 1.0e9;
+    latency_returns = 0;
+    latency_margin_least = 1.0e9;
     deskew_ui = 8;
     credit_cap = 2;
     stop_traffic = 0;

@@ -7,7 +7,8 @@ cases=$(dirname "$0")
 work=$(pwd)/build/benchcases
 jobs=${NUM_CORES:-2}
 declare -A run_of=([counter_wraps]=cfg [room_for_29]=lead [outer_live_ignored]=rck_reset
-  [counter_saturates_low]=cfg [dropped_saturates_low]=cfg [sram_write_edge]=conflict)
+  [counter_saturates_low]=cfg [dropped_saturates_low]=cfg [sram_write_edge]=conflict
+  [rck_capture_edge]=workload)
 names=("$@")
 [ ${#names[@]} -eq 0 ] && names=("${!run_of[@]}")
 status=0

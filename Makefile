@@ -9,6 +9,7 @@ export NUM_CORES
 -include flow/rdp_pc.mk
 -include flow/rdp_top.mk
 -include flow/handoff.mk
+-include flow/rdp_top_eco1.mk
 
 .PHONY: test test-partition test-top test-signoff-first test-signoff-second \
   check-function check-function-pc check-function-top check-mutants check-mutants-top check-mutants-pc \
@@ -27,8 +28,9 @@ test:
 # Lanes
 test-partition: check-early-pc check-floorplan
 test-top: check-early-top
-test-signoff-first: check-mutants-top .WAIT check-function-pc
-test-signoff-second: check-function-top .WAIT check-mutants-pc .WAIT check-four-state check-model
+test-signoff-first: check-mutants-top .WAIT check-function-pc .WAIT check-mutants-eco1
+test-signoff-second: check-function-top .WAIT check-mutants-pc .WAIT check-function-eco1 .WAIT check-four-state \
+  check-four-state-eco1 check-model
 
 check-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -42,13 +44,24 @@ check-function-pc:
 check-function-top:
 	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/rdp_top.function
 
-check-mutants: check-mutants-top check-mutants-pc
+check-mutants: check-mutants-top check-mutants-pc check-mutants-eco1
 
 check-mutants-top:
 	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/rdp_top.mutants
 
 check-mutants-pc:
 	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/rdp_pc.mutants
+
+# ECO 1: the patched sources against the same bars
+.PHONY: check-function-eco1 check-mutants-eco1 check-four-state-eco1
+check-function-eco1: eco1-src
+	$(SIGNOFF) run signoff/rdp_top_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/rdp_top_eco1.function
+
+check-mutants-eco1: eco1-src
+	$(SIGNOFF) run signoff/rdp_top_eco1.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/rdp_top_eco1.mutants
+
+check-four-state-eco1:
+	$(PYTHON) scripts/check_four_state.py --patch eco/eco1_rtl.patch --out build/fourstate/eco1
 
 check-early: check-early-pc check-early-top
 
@@ -149,7 +162,8 @@ SIGNOFF_TOP_THREADS ?= 12
 # beside each other; the top's sign-off starts once the partition's has ended.
 .PHONY: signoff signoff-rdp_pc signoff-rdp_top signoff-pc-built signoff-top-synth signoff-top-built \
   signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
-signoff: signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
+signoff: signoff-own signoff-scan-pc signoff-scan-top signoff-four-state \
+  signoff-own-eco1 signoff-scan-eco1 signoff-four-state-eco1
 
 signoff-pc-built:
 	$(MAKE) pc-final pc-views PC_THREADS=$(SIGNOFF_PC_THREADS)
@@ -179,3 +193,22 @@ signoff-scan-top: signoff-rdp_top
 
 signoff-four-state: signoff-rdp_top
 	$(PYTHON) scripts/check_four_state.py
+
+# ECO 1 on release 1.2's routed top, after the release's own sign-off: its stages, its sign-off
+# configuration, and the own checks, scan shift and four-state run on the ECO's database and RTL
+.PHONY: signoff-eco1-built signoff-rdp_top_eco1 signoff-own-eco1 signoff-scan-eco1 signoff-four-state-eco1
+signoff-eco1-built: signoff-rdp_top
+	$(MAKE) eco1-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
+
+signoff-rdp_top_eco1: signoff-eco1-built
+	$(SIGNOFF) run signoff/rdp_top_eco1.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top_eco1 --record
+
+signoff-own-eco1: signoff-rdp_top_eco1 signoff-own
+	$(MAKE) check-own-block check-own-cases CHECKS_BUILD=build/checks/eco1 CHECKS_TOP_ODB=$(ECO1_FLOW)/6_final.odb
+
+signoff-scan-eco1: signoff-rdp_top_eco1
+	$(PYTHON) scripts/check_scan_shift.py rdp_top $(ECO1_FLOW)/6_final.odb --partition $(PC_BUILD)/6_final.odb \
+	  --work build/scanshift/eco1
+
+signoff-four-state-eco1: signoff-rdp_top_eco1
+	$(PYTHON) scripts/check_four_state.py --patch eco/eco1_rtl.patch --out build/fourstate/eco1

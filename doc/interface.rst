@@ -8,6 +8,12 @@ read on a tag port, and reads the data back in request order on a read port. A r
 carries the lane settings, the status and the counters. How the block works inside is in the
 specification, and where the pins are, with the port budgets, in the integration notes.
 
+Two versions of the block are specified here. Release 1.2 reads version 0x01 in ``INFO``. The
+ECO 1 block reads version 0x02 and adds one interrupt, ``counter_saturated``, which is raised
+when an event counter saturates. The ECO 1 block is the one to integrate. Its ports, partitions
+and every other register behave as in release 1.2, and a statement that holds for one version
+only names that version.
+
 Ports of rdp_top
 ----------------
 
@@ -430,17 +436,18 @@ ignored. Bits that a table does not name read 0. ``p`` is the pseudo-channel, 0 
      - ``INFO``
      - RO
      - see fields
-     - ``[4:0]`` ``DESKEW_UI``, ``[15:8]`` version 0x01, so 0x00000104 at the block's window of 4
+     - ``[4:0]`` ``DESKEW_UI``, ``[15:8]`` version. At the block's window of 4 the ECO 1 block
+       (version 0x02) reads 0x00000204 and release 1.2 (version 0x01) reads 0x00000104
    * - 0x001
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - event bits, below
+     - event bits ``[8:0]``, below (``[7:0]`` in release 1.2)
    * - 0x002
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - one enable per ``IRQ_STATUS`` bit
+     - one enable per ``IRQ_STATUS`` bit, ``[8:0]`` (``[7:0]`` in release 1.2)
    * - 0x003
      - ``PC_STATUS``
      - RO
@@ -544,16 +551,78 @@ unchanged.
    * - 7
      - ``corrected``
      - a data beat with ``stat_corrected``
+   * - 8
+     - ``counter_saturated``
+     - ECO 1 block only: a counter that moves to 0xFFFF from a lower value (see `Counter
+       saturation`_). In release 1.2 bit 8 reads 0 in both registers and writes to it are
+       ignored
 
 A beat's events are counted and set their bits at the end of the cycle in which the beat is
-shown on ``burst_valid``, and a tag's errors at the end of its decision cycle. ``irq`` is a
-register. It is 1 in the cycle after any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, so
-an enabled event in cycle ``t`` raises ``irq`` in ``t + 2``.
+shown on ``burst_valid``, and a tag's errors at the end of its decision cycle.
+``counter_saturated`` is set at the same edge as the count that takes its counter to 0xFFFF.
+``irq`` is a register. It is 1 in the cycle after any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``, so an enabled event in cycle ``t`` raises ``irq`` in ``t + 2``. This holds for
+bit 8 as for bits 0 to 7. For example, in the ECO 1 block with ``CNT_DROPPED_1`` at 0xFFFE and
+only bit 8 enabled, a beat shown by blocked pseudo-channel 1 in cycle ``t`` is dropped and
+counted. At the end of ``t`` the counter becomes 0xFFFF and bit 8 is set, so a read in ``t + 1``
+sees both, and ``irq`` is 1 from ``t + 2``.
 
 A block event of pseudo-channel ``p`` sets bit ``p`` of ``PC_EVENT``. It is either a blocked flag
 going from 0 to 1 (after a beat with no tag or a fall of ``stat_live``) or a fall of ``stat_live``
 of ``p`` while ``p`` is already blocked. A core reset blocks every pseudo-channel but is not an
 event. Each event also cancels a pending resume of ``p``.
+
+Counter saturation
+~~~~~~~~~~~~~~~~~~
+
+This applies to the ECO 1 block. Bit 8 of ``IRQ_STATUS``, ``counter_saturated``, is set at the
+end of every cycle in which one of the 17 counters (``CNT_PARITY_p``, ``CNT_CORRECTED_p``,
+``CNT_UNCORRECTABLE_p`` and ``CNT_DROPPED_p`` for each ``p``, and ``CNT_TAG_ERRORS``) moves to
+0xFFFF from a lower value. The bit does not say which counter it was, so software clears the
+bit and then reads the counters and clears the ones at 0xFFFF. Clearing the bit first means that
+a counter which saturates while the others are being read sets it again.
+
+A pseudo-channel counter counts at most one event a cycle. It sets the bit when it holds 0xFFFE
+and counts an event in a cycle in which it is not written. ``CNT_TAG_ERRORS`` counts up to four
+errors a cycle and can step past 0xFFFF. It stops at 0xFFFF, and a step past counts as reaching
+it.
+
+.. list-table:: ``CNT_TAG_ERRORS`` near saturation
+   :header-rows: 1
+
+   * - Count at the start of the cycle
+     - In the cycle
+     - Count after it
+     - Bit 8 set
+   * - 0xFFFA
+     - four errors
+     - 0xFFFE
+     - no
+   * - 0xFFFB
+     - four errors
+     - 0xFFFF
+     - yes
+   * - 0xFFFD
+     - three errors
+     - 0xFFFF
+     - yes
+   * - 0xFFFE
+     - one error
+     - 0xFFFF
+     - yes
+   * - 0xFFFF
+     - four errors
+     - 0xFFFF
+     - no
+   * - 0xFFFE
+     - four errors and a write to ``CNT_TAG_ERRORS``
+     - 0x0004
+     - no
+
+A counter that stays at 0xFFFF sets the bit only once, so it can set it again only after it has
+been cleared and has counted back up. How a saturation meets a counter write, a W1C write or a
+reset is listed under `Events that meet in one cycle`_ and `Resets`_. In release 1.2 the counters
+saturate in the same way and nothing is reported.
 
 Rules for the memory controller
 -------------------------------
@@ -777,15 +846,26 @@ Registers
      - Outcome
    * - a counter increments in the cycle in which it is written
      - the counter takes that cycle's increment (up to four for ``CNT_TAG_ERRORS``), so no
-       event is lost
+       event is lost. In the ECO 1 block this never sets ``counter_saturated``, also when the
+       counter held 0xFFFE or 0xFFFF
    * - a counter at 0xFFFF increments
-     - it stays at 0xFFFF
+     - it stays at 0xFFFF. In the ECO 1 block it does not set ``counter_saturated`` again,
+       whether or not the bit has been cleared since the counter reached 0xFFFF
+   * - ``CNT_TAG_ERRORS`` steps past 0xFFFF (ECO 1 block)
+     - the counter stops at 0xFFFF and ``counter_saturated`` is set, as for a step onto 0xFFFF
+   * - several counters reach 0xFFFF in one cycle (ECO 1 block)
+     - ``counter_saturated`` is set once
    * - an ``IRQ_STATUS`` bit is set in the cycle in which a 1 is written to it
-     - set wins, the bit stays 1
+     - set wins, the bit stays 1. In the ECO 1 block this holds for ``counter_saturated`` too,
+       so a counter that reaches 0xFFFF in the cycle of a W1C write of bit 8 leaves the bit at 1
+   * - a 1 is written to ``counter_saturated`` while a counter stays at 0xFFFF (ECO 1 block)
+     - the bit clears and stays 0 until a counter moves to 0xFFFF again
    * - a bit of ``PC_EVENT`` is set in the cycle in which a 1 is written to it
      - set wins, the bit stays 1
    * - a register is read in a cycle in which it changes
-     - the read returns the value at the start of the cycle
+     - the read returns the value at the start of the cycle. For example, a counter read in
+       the cycle in which it reaches 0xFFFF reads 0xFFFE (or lower for ``CNT_TAG_ERRORS``), and
+       ``IRQ_STATUS`` read then still shows bit 8 as it was
    * - a write to ``IRQ_ENABLE`` and a status bit set in one cycle
      - both take place, and ``irq`` rises one cycle after both registers show the bit
    * - a write to ``SLIP_p_n`` or ``LANE_CTRL_p`` while a settings transfer of ``p`` is pending
@@ -830,6 +910,10 @@ below are from that internal release.
    * - ``irq``, ``PC_EVENT``
      - 0
      - bit K of ``PC_EVENT`` set, ``irq`` raised if ``pc_blocked`` is enabled
+   * - counters, ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - 0, bit 8 included in the ECO 1 block
+     - kept. K's counters go on counting, and in the ECO 1 block one that reaches 0xFFFF sets
+       ``counter_saturated`` as usual
    * - ``PC_STATUS``
      - 0x0F, and each live bit rises once its partition is out of reset and has reloaded its
        settings, about 10 ns after both its resets have ended
@@ -856,6 +940,10 @@ The events of a reset meet other requests as follows.
        reset has blocked, before the controller has drained them
    * - ``core_rst_n`` falls at a tag handshake or with tags in the pipeline
      - those tags are discarded with everything else in the top
+   * - ``core_rst_n`` is asserted in a cycle in which a counter would reach 0xFFFF (ECO 1
+       block)
+     - the reset wins. The counter, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are 0 after it, bit 8
+       included, and the reset itself never sets ``counter_saturated``
    * - ``core_rst_n`` and ``rckK_rst_n`` asserted together
      - as a core reset, and partition K's rck side restarts only after both are released
    * - an access in the first cycle after a reset ends

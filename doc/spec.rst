@@ -13,7 +13,10 @@ The block is built in ASAP7 for 1.0625 GHz. It consists of four copies of one ha
 partition, ``rdp_pc`` (instances ``u_pc0`` to ``u_pc3``), under one top, ``rdp_top``, which also
 holds the 16 SRAM macros of the reorder banks. Every port, register and rule that the memory
 controller must follow is in the interface specification. This document
-explains how the block works and why its sizes are what they are.
+explains how the block works and why its sizes are what they are. It describes release 1.2,
+which reads version 0x01 in ``INFO``, and the change that ECO 1 makes to it, after which the
+block reads version 0x02. The ECO 1 block is the one to integrate (see `ECO 1: counter
+saturation interrupt`_).
 
 Levels and clocks
 -----------------
@@ -645,6 +648,10 @@ raised on ``irq`` through ``IRQ_STATUS`` and ``IRQ_ENABLE``. ``IRQ_STATUS`` has 
 pseudo-channel in ``PC_EVENT``. The register map and the outcome of events that meet in one
 cycle are in the interface specification.
 
+Every counter stops at 0xFFFF. In the ECO 1 block a counter that moves to 0xFFFF also sets
+``counter_saturated``, bit 8 of ``IRQ_STATUS``, so that software learns of the stop when it
+happens. Release 1.2 has no bit 8.
+
 Sizes and margins
 -----------------
 
@@ -769,6 +776,30 @@ pipeline. From the capture edge to ``burst_*`` a word takes about 3 ns plus five
 7.7 ns at most, or about 9 ns from its launch by the PHY, and the top writes it one cycle later.
 A slot that is at the head of its queue, with the port ready, appears at the port about 11 ns
 after its word was captured.
+
+The same pipeline sets a floor that no burst can beat. The PHY launches the last word of a burst
+at an rck rise, the partition captures it at the next rise (R0) and writes it to the FIFO at R3,
+so the write comes exactly four rck periods after the launch. The first core edge at or after the
+write samples the pointer and counts as the first of the three edges to C0, and two more bring the
+burst to ``burst_*`` at the fifth. At the sixth edge the bank is written and the order-queue entry
+is marked full, the pick is registered at the seventh and ``rdP_valid`` rises at the eighth. The
+port takes the beat at the ninth edge, eight core periods after the sampling edge. Queueing,
+backpressure and in-order return can only add to this, so every burst must be taken at its read
+port no sooner than
+
+.. code-block:: text
+
+   T_min = 4 x T_rck + 8 x T_core = 4 x 1.0 ns + 8 x 0.9412 ns = 11.53 ns
+
+after the rck rise that launched its last word. The bound is exact. The clocks are asynchronous,
+so a core edge can meet the FIFO write at any phase, and a burst that finds its position at the
+head with the port ready can come arbitrarily close to ``T_min``. The testbench checks the rule on
+every burst that returns its own data, in every run, and prints the least margin of each run. In
+capture mode the rck side runs on core_clk, so ``T_rck`` is then the core_clk period.
+
+We rely on this rule to catch a capture edge that is wrong but still gives the right data. A
+partition whose rck side runs on the falling edge of rck takes every word half an rck cycle early,
+and a burst then beats ``T_min`` whenever a core edge falls into that half cycle.
 
 Deskew window
 ~~~~~~~~~~~~~
@@ -1514,3 +1545,85 @@ Writing the models needed these decisions, which this specification now states.
   issued (rule M2 makes this part of the controller's rules).
 * Every poisoned return carries the ``{pc, slot}`` of its tag, also when the entry does not own
   the slot.
+
+ECO 1: counter saturation interrupt
+-----------------------------------
+
+Software that polls the counters cannot tell a counter that has stopped at 0xFFFF from one that
+saw exactly 65,535 events, and it learns of the stop only at its next poll. ECO 1, the first
+change after release 1.2, reports the stop as an interrupt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - In the ECO 1 block
+   * - ``IRQ_STATUS`` bit 8, ``counter_saturated``
+     - set at the end of a cycle in which any of the 17 counters moves to 0xFFFF from a lower
+       value, W1C like bits 0 to 7
+   * - ``IRQ_ENABLE`` bit 8
+     - enables bit 8 onto ``irq``, with the timing of bits 0 to 7
+   * - ``INFO`` ``[15:8]``
+     - version 0x02 in place of 0x01, so ``INFO`` reads 0x00000204 at the block's window of 4
+
+The ports, the partitions and every other register keep the behaviour of release 1.2. The
+interface specification gives the bit's cycle and its outcome where it meets a counter write, a
+W1C write, a step of ``CNT_TAG_ERRORS`` past 0xFFFF, a counter held at 0xFFFF or a reset.
+
+Making the change
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is frozen. Its RTL, testbench and scripts stay as they are, so ``make`` still builds
+it exactly. ECO 1 is made as a base-layer ECO on the routed top of release 1.2, so it adds new
+cells rather than rewiring spare ones. The layout has no spare cells, because both levels sit at
+their utilization limits. The partitions are not touched.
+
+The RTL change is the patch ``eco/eco1_rtl.patch`` and the reference model's is
+``eco/eco1_model.patch``. Neither is applied to the released files.
+``python3 scripts/eco_source.py eco1 build/eco1/src`` copies the released RTL, testbench and
+model, applies every ``eco/eco1_*.patch`` to the copy, and writes a ``design.json`` beside it
+that names the copied files, so that synthesis and sign-off of the ECO read the patched design.
+The RTL patch changes three modules:
+
+* ``rdp_event_counter`` gets an output ``reaches_full``, the detector below
+* ``rdp_status_registers`` widens ``IRQ_STATUS``, ``IRQ_ENABLE`` and their write data to nine
+  bits, sets bit 8 from the OR of the 17 detectors and reads back version 0x02
+* ``rdp_top`` passes bit 8 of the register write data to the status registers
+
+The detector
+~~~~~~~~~~~~
+
+The obvious detector compares the counter's next value with 0xFFFF. That needs the counter's
+sum, and repeating the 17 adders next to the status registers would take more area than the
+top's rows have left. Each counter therefore flags the cycle from its registered count and its
+increment, which are nets that already exist::
+
+    reaches_full = !clear && (&count[15:3]) && count[2:0] + increment >= 7 && count != 16'hffff
+
+The increment is at most 7, so a count whose bits ``[15:3]`` are not all ones (0xFFF7 or less)
+cannot reach 0xFFFF in one cycle. When they are all ones, the count reaches 0xFFFF exactly when
+its low three bits plus the increment reach 7. The last term leaves out a counter that already
+holds 0xFFFF, and the first one a counter that is being cleared, since a clear keeps only the
+cycle's increment of at most 4. For a pseudo-channel counter, whose increment is one bit, the
+detector is true when the count is 0xFFFE and its event comes without a clear. For
+``CNT_TAG_ERRORS`` it is true when a count below 0xFFFF plus up to four errors reaches or passes
+0xFFFF. For example, 0xFFFD with three errors saturates, and 0xFFFA with four gives 0xFFFE and
+does not.
+
+With the one-bit increment folded in, the detector is about six gates a counter, and
+``CNT_TAG_ERRORS`` needs a few more for its three-bit sum. The OR of the 17 detectors, the two
+new flops and their next-state logic come on top.
+
+The reference model
+~~~~~~~~~~~~~~~~~~~
+
+With ``eco/eco1_model.patch`` the model reads version 0x02 and keeps bit 8 in ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It counts one event at a time, so a step of four tag errors is four single steps,
+and the step from 0xFFFE to 0xFFFF sets the bit. A register write is applied before the events
+of its cycle, which gives both rules of the interface specification: a cleared counter keeps the
+cycle's increment, and a set in the cycle of a W1C write wins. The patch's tests cover each of
+the 16 pseudo-channel counters reaching 0xFFFF, ``CNT_TAG_ERRORS`` from 0xFFF8 to 0xFFFF with
+zero to four errors, a clear, a W1C write and a core reset meeting a saturation, a counter held
+at 0xFFFF, and ``irq``. They also check the detector's equation above against the model for every
+count, with increments 0 to 4 for ``CNT_TAG_ERRORS`` and 0 and 1 for a pseudo-channel counter.

@@ -428,3 +428,82 @@ The script passes only when the design passes both and each of five planted faul
        reset) each fail both. The top's testbench passes on the changed RTL (``signoff run
        --only lock,design,bench``, 19 of 19 items).
      - ``tests/cases/tag_error_count/run.sh``
+
+Review of ECO 1
+---------------
+
+ECO 1 adds ``IRQ_STATUS`` bit 8, ``counter_saturated``, as a change on the routed top of release
+1.2 (specification, ECO 1: counter saturation interrupt). Its plan was reviewed from the
+requirements and the plan alone, which gave E1 to E4. The RTL patch was then reviewed by working
+cases through it in simulation and by proof, which gave E5 and E6. The function held in every
+case that was worked: saturation by one event and by a ``CNT_TAG_ERRORS`` step of 1 to 4 from
+every count 0xFFF8 to 0xFFFE, a counter write or a W1C write meeting an event, a counter held at
+0xFFFF, reset of the gated ``IRQ_ENABLE`` register, read-back (``INFO`` reads 0x00000204 and no
+settings register drives bit 8 or 9 below address 0x100) and ``irq`` at t + 2. The detector was
+proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any increment from
+0 to 7 and any clear (k-induction with yices), and three planted faults each failed the proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A new flop stitched into the chain nearest by place takes a hop from another clock
+       branch, 50 to 90 ps apart in this tree, and the routed Vt stages cannot slow a direct
+       QN to SI hop, so shift hold at FF fails. "Nearest" can also fall behind a synchronizer's
+       first stage.
+     - high
+     - Each new flop hangs on a clock net of its neighbours and goes between two flops of that
+       net whose hop is direct, never behind a synchronizer's first stage, and a new hop under
+       12 ps of hold at FF in shift gets a hold buffer before the route
+       (``flow/rdp_top_eco1/e1_1_patch.tcl``).
+     - shift hold at FF and SS and the crossings check in the ECO's sign-off, and scan shift
+       through every chain of the ECO database (record 23)
+   * - E2
+     - Copying the changed registers' fan-in cones duplicates shared logic, and a detector on
+       the counters' next value copies 17 adders, against about 47 um2 left under the top's
+       52% utilization.
+     - medium
+     - The detector works from the registered count and its increment. The patch's inputs are
+       found among the release's nets by their function (``scripts/eco1_plan.py``) and only
+       the logic between them is added: 169 gates and 2 registers, 16.7 um2.
+     - the planner's comparison with the patched RTL's netlist, the ECO's area goal and the
+       top utilization check on the ECO database (record 23)
+   * - E3
+     - The incremental route of touched nets on a routed database crashed the router early in
+       the project, and its recovery has moved slack by up to 7 ps elsewhere.
+     - medium
+     - The route step was tried on the release database first. It stopped there too, each
+       time on a pin of an untouched net without an access point (DRT-1231). The script
+       unroutes the named nets and routes again once, and then routes every net again in a
+       session of its own (``flow/rdp_top_eco1/e1_2_route.tcl``). The routed timing, hold and
+       slew stages of the release then run on the result.
+     - the trial route on release 1.2's database and the ECO's sign-off with the release's
+       margins as goals (record 23)
+   * - E4
+     - Every top scan flop has only a QN output, so an inserted flop lengthens its chain by
+       one and inverts every bit shifted through it after it.
+     - low
+     - The integration notes state each changed chain's length and polarity.
+     - scan shift through every chain of the ECO database (record 23)
+   * - E5
+     - The release's testbench run on the ECO's RTL fails the cfg and ecc runs: it expects
+       ``INFO`` version 0x01, ``IRQ_ENABLE`` eight bits wide and no bit 8 after the counters
+       saturate.
+     - high
+     - The ECO's bench patch ``eco/eco1_bench.patch`` checks version 0x02, bit 8 and its
+       meetings, and the release's bench stays as it is for release 1.2.
+     - ``test=cfg`` of the ECO's bench, and ``tests/cases/eco1/run.sh`` (five bad inputs)
+   * - E6
+     - A driver written for release 1.2 writes all ones to ``IRQ_ENABLE`` and clears
+       ``IRQ_STATUS`` with the eight bits it knows (0xFF). After a counter saturates, bit 8
+       stays set and enabled, so ``irq`` stays high.
+     - low
+     - The interface and integration notes say that bits a version does not name must be
+       written 0, and that a driver reads the ``INFO`` version before enabling bit 8.
+     - document only

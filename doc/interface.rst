@@ -582,6 +582,11 @@ end of every cycle in which one of the 17 counters (``CNT_PARITY_p``, ``CNT_CORR
 bit and then reads the counters and clears the ones at 0xFFFF. Clearing the bit first means that
 a counter which saturates while the others are being read sets it again.
 
+A driver must write 0 to every bit that its version of the block does not name, and should read
+the ``INFO`` version before it enables bit 8. A driver written for release 1.2 that writes all
+ones to ``IRQ_ENABLE`` and clears ``IRQ_STATUS`` with 0xFF would enable bit 8 without ever
+clearing it, and after the first saturation ``irq`` would stay high.
+
 A pseudo-channel counter counts at most one event a cycle. It sets the bit when it holds 0xFFFE
 and counts an event in a cycle in which it is not written. ``CNT_TAG_ERRORS`` counts up to four
 errors a cycle and can step past 0xFFFF. It stops at 0xFFFF, and a step past counts as reaching

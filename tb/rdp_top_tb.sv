@@ -1384,24 +1384,25 @@ module rdp_top_tb;
     run_vectors("deskew", 1);
     run_vectors("plain", 3);
 
-    // random slip, repair and DBI on every pseudo-channel. The first four rounds give every
-    // pc repair lanes 0, 4, 20 and 37, which shift every lane and set bits 2, 4 and 5.
-    for (int round = 0; round < 5; round++) begin
-      int repair_sweep [4] = '{0, 20, 37, 4};
+    // random slip, repair and DBI on every pseudo-channel. The first six rounds give every
+    // pc repair lanes 0, 4, 20, 31, 32 and 37. A flip of bit 4 or 5 of the repair lane then
+    // moves the steering of every lane but lane 31, where no repair lane can show a bit 4 flip.
+    for (int round = 0; round < 7; round++) begin
+      int repair_sweep [6] = '{0, 20, 37, 4, 31, 32};
       wait_phy_idle(4'hf);
       for (int pc = 0; pc < pseudo_channels; pc++) begin
         random_lanes(pc);
-        if (round < 4) begin
+        if (round < 6) begin
           lane_repair[pc] = 1;
-          lane_repair_lane[pc] = repair_sweep[(round + pc) % 4];
+          lane_repair_lane[pc] = repair_sweep[(round + pc) % 6];
         end
         write_lanes(pc);
       end
       repeat (40) @(posedge core_clk);
       start = $realtime;
       fork
-        send_traffic(0, PATTERN_RANDOM, 4'b1111, start + ((round < 4) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
-        send_traffic(1, PATTERN_RANDOM, 4'b1111, start + ((round < 4) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
+        send_traffic(0, PATTERN_RANDOM, 4'b1111, start + ((round < 6) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
+        send_traffic(1, PATTERN_RANDOM, 4'b1111, start + ((round < 6) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
       join
       drain(1000.0);
     end

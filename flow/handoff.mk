@@ -42,3 +42,9 @@ arrival-table:
 arrival-table-cases:
 	@$(HANDOFF_ENV) flow/handoff/build.sh netlists
 	ARRIVAL_CASES=$(HANDOFF_BUILD)/cases/arrival tests/cases/arrival/run.sh $(HANDOFF_BUILD)/work
+
+# Views of the ECO 1 top, beside release 1.2's, from the ECO's final database
+.PHONY: handoff-eco1
+handoff-eco1:
+	$(MAKE) handoff HANDOFF_BUILD=$(HANDOFF_BUILD)/eco1 HANDOFF_TOP_ODB=$(ECO1_FLOW)/6_final.odb \
+	  HANDOFF_TOP_GDS=$(ECO1_FLOW)/6_final.gds

@@ -67,6 +67,8 @@ ECO1_STAGES = e1_1_patch e1_2_route 5_3_eco_hold_list 5_4_eco_func_ss 5_5_eco_fu
   5_7_eco_shift_ss 5_8_eco_slew 6_1_fill 6_final
 ECO1_SCRIPT_e1_1_patch = flow/rdp_top_eco1/e1_1_patch.tcl
 ECO1_SCRIPT_e1_2_route = flow/rdp_top_eco1/e1_2_route.tcl
+ECO1_RUN_e1_2_route = flow/rdp_top_eco1/e1_2_route.sh $(TOP_THREADS) $(ECO1_LOG)/e1_2_route.log
+ECO1_STAGE_INPUTS_e1_2_route = flow/rdp_top_eco1/e1_2_route.sh flow/rdp_top_eco1/e1_2_full_route.tcl
 ECO1_STAGE_INPUTS_e1_1_patch = $(ECO1_PLAN)/patch.tcl flow/common/kit_ungated.tcl
 
 define eco1_stage
@@ -79,8 +81,8 @@ $(ECO1_FLOW)/$(1).odb: $(ECO1_STAMP)/$(1) | $(3)
 	@start=$$$$(date +%s); \
 	REPO_ROOT=$(TOP_ROOT) TOP_BUILD=$(ECO1_OUT)/flow TOP_INPUT=$(abspath $(3)) TOP_OUTPUT=$(ECO1_OUT)/flow/$(1).odb \
 	  ECO1_PATCH=$(ECO1_OUT)/plan/patch.tcl ECO1_THREADS=$(TOP_THREADS) ECO1_LOG=$(ECO1_OUT)/flow/logs/$(1).out $(ECO1_VIEWS) \
-	  $(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(ECO1_LOG)/$(1).log \
-	  $$(or $$(ECO1_SCRIPT_$(1)),flow/rdp_top/$(1).tcl) > $(ECO1_LOG)/$(1).out \
+	  $$(or $$(ECO1_RUN_$(1)),$(OPENROAD) -exit -no_init -threads $(TOP_THREADS) -log $(ECO1_LOG)/$(1).log \
+	  $$(or $$(ECO1_SCRIPT_$(1)),flow/rdp_top/$(1).tcl)) > $(ECO1_LOG)/$(1).out \
 	  && echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(ECO1_LOG)/run_times.txt
 endef
 

@@ -36,6 +36,7 @@ FIXED_CELL = (235, 235, 235)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 PIN = (0, 0, 0)
+HIGHLIGHT = (230, 0, 0)
 
 
 def read_def(path, sizes):
@@ -113,10 +114,16 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", action="append", required=True, help="LEF files with every master")
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in um")
+    parser.add_argument("--highlight", action="append", default=[],
+                        help="name prefix of cells drawn in red, over everything else")
     args = parser.parse_args()
 
     sizes, macro_class = read_sizes(args.lef)
     die, cells, pins = read_def(args.def_file, sizes)
+    if args.window:
+        die = list(args.window)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     scale = (args.width - 20) / die_width
     width = args.width
@@ -124,6 +131,8 @@ def main():
     pixels = bytearray(BACKGROUND * (width * height))
 
     def fill(x0, y0, x1, y1, colour):
+        if x1 < die[0] or x0 > die[2] or y1 < die[1] or y0 > die[3]:
+            return
         left = max(0, int(10 + (x0 - die[0]) * scale))
         right = min(width, max(left + 1, int(10 + (x1 - die[0]) * scale)))
         top = max(0, int(height - 10 - (y1 - die[1]) * scale))
@@ -136,6 +145,13 @@ def main():
     # Cells, largest first so that small ones stay visible
     for name, master, status, x, y, cell_width, cell_height in sorted(cells, key=lambda c: -c[5] * c[6]):
         fill(x, y, x + cell_width, y + cell_height, colour_of(name, master, status, macro_class))
+    highlighted = 0
+    for name, master, status, x, y, cell_width, cell_height in cells:
+        if any(name.startswith(prefix) for prefix in args.highlight):
+            fill(x, y, x + cell_width, y + cell_height, HIGHLIGHT)
+            highlighted += 1
+    if args.highlight:
+        print(f"layout_picture: {highlighted} cells highlighted")
 
     # Outline and pins
     line = 1 / scale
@@ -144,7 +160,8 @@ def main():
     fill(die[0], die[1], die[0] + line, die[3], OUTLINE)
     fill(die[2] - line, die[1], die[2], die[3], OUTLINE)
     for x, y in pins:
-        fill(x - line, y - line, x + line, y + line, PIN)
+        if die[0] <= x <= die[2] and die[1] <= y <= die[3]:
+            fill(x - line, y - line, x + line, y + line, PIN)
 
     write_png(args.png_file, width, height, pixels)
     print(f"layout_picture: {len(cells)} cells, {len(pins)} pins, {width} x {height} pixels, {args.png_file}")

@@ -4,8 +4,8 @@
 # The detailed router then routes what has no wires. Should it stop on a pin without an access
 # point (DRT-1231, seen on nets that the patch did not touch), the nets it names lose their
 # wires too and the route runs again, once. On the release database each such run stopped at
-# another untouched pin, so a second stop hands the route to e1_2_full_route.tcl, which routes
-# every net again in a session of its own.
+# another untouched pin, so a second stop ends this session with exit code 3, and e1_2_route.sh
+# then routes every net again in a session of its own (e1_2_full_route.tcl).
 
 set ::clock_tree_built 1
 set ::env(PC_CORNERS) {SS FF}
@@ -85,9 +85,7 @@ while 1 {
   puts "eco1 route: detailed route stopped ($message) at pins of [llength $names] nets: $names"
   if {$attempts > 1 || [llength $names] == 0} {
     puts "eco1 route: incremental route given up after $attempts stops; every net is routed again"
-    exec openroad -exit -no_init -threads $::env(ECO1_THREADS) -log [file rootname $::env(TOP_OUTPUT)]_full.log \
-      $::env(REPO_ROOT)/flow/rdp_top_eco1/e1_2_full_route.tcl > [file rootname $::env(TOP_OUTPUT)]_full.out 2>@1
-    exit
+    exit 3
   }
   puts "eco1 route: [eco1_unroute $names] more nets unrouted"
 }

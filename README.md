@@ -119,6 +119,8 @@ Open:
 | `make handoff`, `make arrival-table` | the hand-off views of both levels into build/handoff, each read back once, and the lane arrival table doc/arrival_spread.rst (`HANDOFF_RUN` names the run) |
 | `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each (the partition's beside the top's last stages), then the own checks, scan shift and four-state runs side by side, at 8 threads for the partition and 12 for the top; about 2 hours from nothing on 15 cores (run 20: 1 h 57 min), 1 hour once routed |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars at one level, after `make signoff` |
+| `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-final` | ECO 1 on release 1.2's routed top: the patched copy of RTL, bench and model (build/eco1/src), its synthesis, the planner's patch and its check against the patched RTL's netlist, then the patch placed, stitched and routed, the release's routed ECO stages, fill and GDS (build/eco1/flow) |
+| `make handoff-eco1` | the hand-off views of the ECO 1 top into build/handoff/eco1 |
 
 A stage reruns when the content of its inputs changes. The project needs the `signoff` command
 (the project's sign-off; only its SIGNOFF PASS signs a level off), OpenROAD-flow-scripts with
@@ -131,6 +133,7 @@ Yices, KLayout, Python 3 with pytest, GNU make 4.4 or later, and rumur for `make
 |---|---|
 | rtl/lib, rtl/pc, rtl/top | wrappers, partition RTL, top RTL |
 | tb | testbench and the SRAM model |
+| eco | ECO 1's patches to the RTL, the testbench and the reference model, applied to a copy |
 | model | reference model, H-matrix and vector generators, Murphi models |
 | doc | specification, interface, design review, integration notes, arrival-spread table |
 | flow | SDC and ORFS settings, our own OpenROAD stages for each level, the hand-off scripts |

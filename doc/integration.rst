@@ -17,6 +17,24 @@ bench's SRAM model against release 1.1, and every view it hands off (but the wri
 GDS and SPEF files) is byte-identical to run 20's, so the figures of run 20 below hold for it. Figures
 below name the run that made them.
 
+ECO 1
+-----
+
+ECO 1 adds an interrupt when an event counter saturates and reads version 0x02 in ``INFO``
+(specification, ECO 1: counter saturation interrupt). It is made as a base-layer ECO on the
+routed top of release 1.2: both levels sit at their utilization limits, so the layout holds no
+spare cells, and the ECO's 169 gates and 2 registers go into free sites next to the status
+registers. The partitions, the ports, the outline and the placement of every other cell stay as
+in release 1.2. ECO 1 is not signed off yet (record 23 misses setup at SS on the ECO's own paths
+and hold at FF on one scan hop), so release 1.2 is the block to integrate, and no view of the
+ECO 1 top is handed off.
+
+Each of the two new registers goes into a top chain, so that chain grows by one flop and every
+bit shifted through it after the new flop comes out inverted. In record 23's database
+``IRQ_STATUS`` bit 8 sits between ``irq_status[2]`` and ``pc_event[3]``, and ``IRQ_ENABLE``
+bit 8 between ``irq_enable[5]`` and ``irq_enable[6]``. The chain numbers, lengths and
+polarities will be stated here from the scan shift simulation of the signed-off ECO database.
+
 Views
 -----
 

@@ -10,7 +10,7 @@ specification, and where the pins are, with the port budgets, in the integration
 
 Two versions of the block are specified here. Release 1.2 reads version 0x01 in ``INFO``. The
 ECO 1 block reads version 0x02 and adds one interrupt, ``counter_saturated``, which is raised
-when an event counter saturates. The ECO 1 block is the one to integrate. Its ports, partitions
+when an event counter saturates. The ECO 1 block is the one to integrate once it is signed off; until then it is release 1.2 (see the integration notes). Its ports, partitions
 and every other register behave as in release 1.2, and a statement that holds for one version
 only names that version.
 

@@ -15,7 +15,7 @@ holds the 16 SRAM macros of the reorder banks. Every port, register and rule tha
 controller must follow is in the interface specification. This document
 explains how the block works and why its sizes are what they are. It describes release 1.2,
 which reads version 0x01 in ``INFO``, and the change that ECO 1 makes to it, after which the
-block reads version 0x02. The ECO 1 block is the one to integrate (see `ECO 1: counter
+block reads version 0x02. The ECO 1 block is the one to integrate once it is signed off (see `ECO 1: counter
 saturation interrupt`_).
 
 Levels and clocks

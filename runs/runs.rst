@@ -213,3 +213,14 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 on M2 to M7
      - DRC and LVS pass, 0 router violations
      - 54,845 cells, 51.7%, SLVT 9.4%
+   * - `23 <23_rdp_top_eco1.rst>`_
+     - ECO 1 on release 1.2's routed top (run 22's databases), ``make eco1-final`` of f743478 to
+       527a1a9; 169 gates and 2 registers (16.7 um2) placed, stitched and routed; the
+       incremental route stopped on untouched pins (DRT-1231), so every net was routed again
+     - routed, filled, GDS; not signed off (``signoff run`` not run)
+     - -35.7 core_clk at SS (the ECO's own paths to ``irq`` and ``irq_status[8]``)
+     - -103.6
+     - -1.9 func FF (a read-port scan hop moved by the full route)
+     - 0 (global route of every net)
+     - 0 router violations
+     - 171 cells added

@@ -36,7 +36,7 @@ FIXED_CELL = (235, 235, 235)
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 PIN = (0, 0, 0)
-HIGHLIGHT = (230, 0, 0)
+HIGHLIGHT = (0, 0, 0)
 
 
 def read_def(path, sizes):
@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="draw only this part of the die, in um")
     parser.add_argument("--highlight", action="append", default=[],
-                        help="name prefix of cells drawn in red, over everything else")
+                        help="name prefix of cells drawn in black, over everything else")
     args = parser.parse_args()
 
     sizes, macro_class = read_sizes(args.lef)

@@ -5,8 +5,19 @@ commit `5d92706` from an empty build folder (run 22, runs/22_rdp_top_release.rst
 scan shift and four-state run included) gave SIGNOFF PASS rdp_pc (27 checks, setup +14.7 ps, hold
 +5.7 ps) and SIGNOFF PASS rdp_top (29 checks, setup +15.95 ps at SS, hold +5.85 ps at FF), and
 `signoff run --release` passed at both levels on the same databases. The figures below come from
-commit `5d92706` (design, bench and flow), and later commits change only records, documents and
-runs/signoff.csv.
+commit `5d92706` (design, bench and flow). Later commits leave the design and flow of release
+1.2 as they are: they add checks to the bench (`4e567b2`, `a8f4a09`), ECO 1 (from `f743478`),
+records and documents.
+
+**ECO 1 (counter saturation interrupt, version 0x02) is in progress and not signed off.** Its
+RTL, bench and model patches (eco/), its synthesis, a planner that holds the patched netlist to
+the patched RTL's, and stages that patch release 1.2's routed top are in place and run under
+`make eco1-final`. The first pass (record 23, commits `f743478` to `527a1a9`) placed and routed
+169 gates and 2 registers (16.7 um2), but misses setup at SS by 35.7 ps on the ECO's own paths
+and hold at FF by 1.9 ps, and `signoff run signoff/rdp_top_eco1.toml` has not been run. Release
+1.2 stays the block to integrate until then. The bench now also checks every burst against the
+least latency of the pipeline, which catches the last surviving mutant of release 1.2 (top
+mutants 30 of 30).
 
 Release 1.2 differs from release 1.1 (commit `a46976e`, runs 20 and 21) only in the bench's SRAM
 model, which now checks that both clocks of each SRAM rise on one edge. Its every stage is
@@ -65,7 +76,7 @@ Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 | core_clk skew 100 ps across the block, insertion at most 590 ps | block 71.9 ps SS, 62.9 ps FF (66.2 ps was given here for FF until run 22: that is the early-arrival skew at SS); insertion 514.2 ps SS | 20, 22 |
 | flat timing across the levels (`make check-own-block`) | FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps (core_clk) and +7.0 ps (rck), shift FF hold +7.0 ps, shift SS hold +24.0 ps | 20 |
 | coverage, 90% of lines and branches | rdp_top 100% / 100%; rdp_pc 100% / 100% | 20 |
-| mutants (85% of 30, 70% of 20 in control) | rdp_top 29/30, 20/20 (run 20: 28/30); rdp_pc 29/30, 18/20 | 22 |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 30/30, 20/20 with the bench of `a8f4a09` (least-latency check and wider repair sweep; run 22: 29/30); rdp_pc 29/30, 18/20 | 22, `a8f4a09` |
 | order-queue head to read port in at most 4 core cycles; capture to FIFO write in at most 4 rck cycles | at most 1 core cycle between returns with `rd_ready` high (`test=reorder`); the registered head keeps every cycle of the old design (review H1) | 17 |
 | no control output unknown after reset (four-state Icarus run) | FOUR-STATE PASS | 20 |
 | scan shift through every chain | rdp_top: 44 chains, 864 bits each, 0 wrong (745 s); rdp_pc: 8 chains, 0 wrong | 20 |
@@ -83,11 +94,23 @@ repaired with margin; partition views and the top's hand-off abstract whose setu
 carry the derates (integration notes; HANDOFF PASS on runs 20 and 22, inputs within 0.01 ps of flat timing); CI in four lanes.
 
 Open:
-- One mutant survives at the top, within the limit of 85%: the rck mux output of one partition
-  inverted. It moves that partition's whole rck side by half a cycle; the PHY word is already
-  valid at the falling edge, so no zero-delay run sees it. (The other survivor of release 1.1,
-  an SRAM write clock inverted, is caught since release 1.2 by the SRAM model's edge check.)
-- The bench's twelve runs take about 47 to 65 s together against the 40 s that sign-off advises,
+- ECO 1 is not signed off (record 23). The patch was mapped for area and placed without timing,
+  so its paths to `irq` and `irq_status[8]` miss setup at SS by up to 35.7 ps. The incremental
+  route stopped on pins of untouched nets without access points (DRT-1231), on the release
+  database as on the patched one, so the stage routes every net again, and that moved a direct
+  read-port scan hop to -1.9 ps of hold at FF. `signoff run signoff/rdp_top_eco1.toml`, its
+  `[frozen]` table and goals, the own checks, scan shift and four-state run on the ECO database,
+  the ECO's hand-off views (`make handoff-eco1`) and release 1.3 from an empty build folder have
+  not been run. `make signoff` now builds the ECO after the release levels and fails at its
+  sign-off until this is closed. The integration notes do not yet state the changed chains.
+- Survivor of release 1.2 now caught: mutant 4 (one partition's rck mux output inverted) fails
+  the bench's least-latency check on every returned burst (`tests/cases/bench/rck_capture_edge`
+  shows it failing). The check's margin on the real design is 2 ps in zero-delay simulation,
+  which is exact by design, and two runs (`backpressure`, `cfg`) never reach the bound on
+  partition 0. The repair sweep of `test=deskew` still leaves most flips of bits 0 to 3 of the
+  repair lane unseen on some lanes; only bits 4 and 5 are covered for every lane (but lane 31,
+  where no value can show bit 4).
+- The bench's twelve runs take about 46 to 53 s together against the 40 s that sign-off advises,
   since the `cfg` run needs 66 us of traffic to take a counter past 65,535 events.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
   Liberty arc keeps only the slowest path (integration notes give the figures and the correction).
@@ -110,7 +133,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks in four lanes side by side within `NUM_CORES`: model tests, lock, design, bench and coverage at both levels, mutants at both levels, the four-state run, the partition flow through placement with its floorplan check, `signoff run --early` at both levels |
+| `make test` | the CI checks in four lanes side by side within `NUM_CORES`: model tests, lock, design, bench and coverage at both levels, mutants at both levels, lock, design, bench and mutants of ECO 1's patched sources, the four-state run of the release and of ECO 1, the partition flow through placement with its floorplan check, `signoff run --early` at both levels |
 | `make model` | the Murphi models of the slot, tag and return protocol (Debian package `rumur`) |
 | `make pc-place`, `make pc-cts`, `make pc-route`, `make pc-final`, `make pc-views` | the partition from RTL to GDS, and its LEF and Liberty (one corner a session, without the SDC's driving cell) |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top to placement, tree and repair (with the shift hold stage), routing, the Vt-swap and slew ECO stages, fill and GDS with the partition merged |

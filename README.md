@@ -99,7 +99,7 @@ Open:
   route stopped on pins of untouched nets without access points (DRT-1231), on the release
   database as on the patched one, so the stage routes every net again, and that moved a direct
   read-port scan hop to -1.9 ps of hold at FF. `signoff run signoff/rdp_top_eco1.toml`, its
-  `[frozen]` table and goals, the own checks, scan shift and four-state run on the ECO database,
+  `[frozen]` table and goals (signoff/pending lists its slack and goal misses from the flow's reports), the own checks, scan shift and four-state run on the ECO database,
   the ECO's hand-off views (`make handoff-eco1`) and release 1.3 from an empty build folder have
   not been run. `make signoff` now builds the ECO after the release levels and fails at its
   sign-off until this is closed. The integration notes do not yet state the changed chains.
@@ -160,7 +160,7 @@ Yices, KLayout, Python 3 with pytest, GNU make 4.4 or later, and rumur for `make
 | model | reference model, H-matrix and vector generators, Murphi models |
 | doc | specification, interface, design review, integration notes, arrival-spread table |
 | flow | SDC and ORFS settings, our own OpenROAD stages for each level, the hand-off scripts |
-| signoff | sign-off configurations and the specification's locked limits (a file `pending` lists misses when there are any; none at release 1.2) |
+| signoff | sign-off configurations and the specification's locked limits; `pending` lists the misses (none at release 1.2; ECO 1's timing misses of record 23) |
 | scripts | own checks, the floorplan checks and the layout picture |
 | runs | run table and records |
 | tests/cases | vectors and bad inputs for the project's own checks |

@@ -205,6 +205,7 @@ signoff-rdp_top_eco1: signoff-eco1-built
 
 signoff-own-eco1: signoff-rdp_top_eco1 signoff-own
 	$(MAKE) check-own-block check-own-cases CHECKS_BUILD=build/checks/eco1 CHECKS_TOP_ODB=$(ECO1_FLOW)/6_final.odb
+	tests/cases/eco1_plan/run.sh
 
 signoff-scan-eco1: signoff-rdp_top_eco1
 	$(PYTHON) scripts/check_scan_shift.py rdp_top $(ECO1_FLOW)/6_final.odb --partition $(PC_BUILD)/6_final.odb \

@@ -435,7 +435,8 @@ Review of ECO 1
 ECO 1 adds ``IRQ_STATUS`` bit 8, ``counter_saturated``, as a change on the routed top of release
 1.2 (specification, ECO 1: counter saturation interrupt). Its plan was reviewed from the
 requirements and the plan alone, which gave E1 to E4. The RTL patch was then reviewed by working
-cases through it in simulation and by proof, which gave E5 and E6. The function held in every
+cases through it in simulation and by proof, which gave E5 and E6. E7 was found in the
+first pass's layout, by reading its worst setup path back to the net it came from. The function held in every
 case that was worked: saturation by one event and by a ``CNT_TAG_ERRORS`` step of 1 to 4 from
 every count 0xFFF8 to 0xFFFE, a counter write or a W1C write meeting an event, a counter held at
 0xFFFF, reset of the gated ``IRQ_ENABLE`` register, read-back (``INFO`` reads 0x00000204 and no
@@ -461,9 +462,12 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
      - Each new flop hangs on a clock net of its neighbours and goes between two flops of that
        net whose hop is direct, never behind a synchronizer's first stage, and a new hop under
        12 ps of hold at FF in shift gets a hold buffer before the route
-       (``flow/rdp_top_eco1/e1_1_patch.tcl``).
+       (``flow/rdp_top_eco1/e1_1_patch.tcl``). Since the route moves every wire (E3), the
+       route stage also gives each register input under 12 ps of hold at FF on the global
+       route a delay cell before the detailed route (at most 50, worst first), where setup
+       at SS spares 60 ps (``flow/rdp_top_eco1/e1_2_full_route.tcl``).
      - shift hold at FF and SS and the crossings check in the ECO's sign-off, and scan shift
-       through every chain of the ECO database (record 23)
+       through every chain of the ECO database (records 23 and 24)
    * - E2
      - Copying the changed registers' fan-in cones duplicates shared logic, and a detector on
        the counters' next value copies 17 adders, against about 47 um2 left under the top's
@@ -471,17 +475,20 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
      - medium
      - The detector works from the registered count and its increment. The patch's inputs are
        found among the release's nets by their function (``scripts/eco1_plan.py``) and only
-       the logic between them is added: 169 gates and 2 registers, 16.7 um2.
-     - the planner's comparison with the patched RTL's netlist, the ECO's area goal and the
-       top utilization check on the ECO database (record 23)
+       the logic between them is added, mapped for delay: 180 gates and 2 registers, 17.3 um2
+       at synthesis (record 24).
+     - the planner's proofs and comparison against the patched RTL's netlist, sign-off's
+       equiv and rtl checks, the ECO's area goal and the top utilization check on the ECO
+       database (records 23 and 24)
    * - E3
      - The incremental route of touched nets on a routed database crashed the router early in
        the project, and its recovery has moved slack by up to 7 ps elsewhere.
      - medium
      - The route step was tried on the release database first. It stopped there too, each
-       time on a pin of an untouched net without an access point (DRT-1231). The script
-       unroutes the named nets and routes again once, and then routes every net again in a
-       session of its own (``flow/rdp_top_eco1/e1_2_route.tcl``). The routed timing, hold and
+       time on a pin of an untouched net without an access point (DRT-1231), three times on
+       three pins. The stage therefore routes every net again (``e1_2_full_route.tcl``; the
+       incremental try stays in ``e1_2_route.tcl``, run with ``ECO1_ROUTE=incremental``), with
+       the hold margin of E1 given before the detailed route. The routed timing, hold and
        slew stages of the release then run on the result.
      - the trial route on release 1.2's database and the ECO's sign-off with the release's
        margins as goals (record 23)
@@ -507,3 +514,18 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
      - The interface and integration notes say that bits a version does not name must be
        written 0, and that a driver reads the ``INFO`` version before enabling bit 8.
      - document only
+   * - E7
+     - The planner of the first pass (record 23) took the patch's reset from net ``_24022_``,
+       which equals the reset in every random vector but is also cleared when both tag lanes
+       of every pseudo-channel arrive at once with all ``tag*_pc`` bits set (a condition that
+       random vectors reach about once in 30,000). With it, ``IRQ_ENABLE`` bit 8 is cleared
+       and ``irq`` held low in that cycle; it also put the partitions' tag inputs on the
+       ECO's worst setup path. Random simulation of 13,759 points did not see it.
+     - high
+     - A net found by simulation is only a candidate. The planner takes it once Yosys's SAT
+       solver proves it equal to its function for every input (an increment under the
+       conditions at which it is read, and reading no address, access or counter register),
+       and it proves the next state of every register that the patch drives or adds equal to
+       the synthesized patched RTL's (``scripts/eco1_plan.py``, ``scripts/eco_netlist.py``).
+     - ``tests/cases/eco1_plan/run.sh``: the reset forced to ``_24022_`` fails the proof of
+       ``irq_status[8]``'s next state while the random comparison passes (record 24)

@@ -10,7 +10,9 @@ written as a small module (OUT/patch_source.v), mapped by Yosys and ABC onto the
 and added to the netlist. The patched netlist is then simulated against the synthesized patched
 RTL (PATCHED.v): every register's next state, every macro input and every output must agree on
 every vector, in general random runs and in runs that hold the counters next to saturation and
-the address on the status registers. OUT/patch.json lists the cells and connections for the
+the address on the status registers. Simulation only nominates a net of the release: each one is
+taken once Yosys's SAT solver proves it equal to its function for every input, and the next state
+of every register that the patch drives or adds is proved equal to the patched RTL's. OUT/patch.json lists the cells and connections for the
 database; OUT/plan.log gives what was found and the comparison.
 """
 
@@ -24,7 +26,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from eco_netlist import Library, Netlist, Simulator, Sources, db_name  # noqa: E402
+from eco_netlist import Cone, Library, Netlist, Simulator, Sources, db_name, prove  # noqa: E402
 
 WIDTH = 2048
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
@@ -33,6 +35,13 @@ ADDRESS_INFO, ADDRESS_IRQ_STATUS, ADDRESS_IRQ_ENABLE = 0x000, 0x001, 0x002
 ADDRESS_TAG_ERRORS = 0x020
 NEW_STATUS = "u_status_registers.irq_status[8]$_SDFF_PN0_"
 NEW_ENABLE = "u_status_registers.irq_enable[8]$_SDFF_PN0_"
+FIXED = {"port:scan_en": 0, "port:test_mode": 0}
+PROOF_TRIES = 12
+# A decode deeper than this is built again from the address registers, whose decode takes 3 to 4
+# levels: reusing the release's deeper nets (up to 9 levels) put the patch's paths past the margin.
+MAX_LEVELS = 4
+# Mapping for delay: ABC's target for the patch's own logic, in ps at the slow corner
+ABC_DELAY_PS = int(os.environ.get("ECO1_ABC_DELAY_PS", "150"))
 DONT_USE = ["*x1p*", "*xp*", "SDF*", "DFF*", "ICG*", "DHL*", "DLL*", "HB*", "TIE*"]
 
 log_lines = []
@@ -145,22 +154,51 @@ def signature_index(simulator, nets):
     return index
 
 
-def find(indexes, references, loads, exclude=()):
-    """A net with the reference signature in every pass, or its complement: (net, polarity)."""
+def candidates(indexes, references, loads, depth, exclude=()):
+    """Nets with the reference signature in every pass, or its complement, as (net, polarity),
+    the shallowest first (levels of logic from a register or port), then true polarity, then
+    fewest loads. A signature only nominates a net: it is taken once a proof shows it equal."""
     mask = (1 << WIDTH) - 1
-    best = None
+    found_all = []
     for polarity, flip in ((1, 0), (-1, mask)):
-        candidates = None
+        found = None
         for index, reference in zip(indexes, references):
-            found = set(index.get(reference ^ flip, []))
-            candidates = found if candidates is None else candidates & found
-        for net in sorted(candidates or []):
+            nets = set(index.get(reference ^ flip, []))
+            found = nets if found is None else found & nets
+        for net in sorted(found or []):
             if net in exclude or net.startswith("const:"):
                 continue
-            key = (polarity != 1, loads.get(net, 0), net)
-            if best is None or key < best[0]:
-                best = (key, net, polarity)
-    return (best[1], best[2]) if best else (None, None)
+            found_all.append(((depth(net), polarity != 1, loads.get(net, 0), net), net, polarity))
+    return [(net, polarity) for _, net, polarity in sorted(found_all)]
+
+
+def logic_depth(simulator):
+    """Levels of logic from a free source (register, port or macro pin) to a net."""
+    memo = {}
+
+    def depth(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            entry = simulator.driver.get(current)
+            if current.startswith("const:") or current in simulator.sources or entry is None or entry[0] == "flop":
+                memo[current] = 0
+                stack.pop()
+                continue
+            _, name, pin = entry
+            cell, pins = simulator.netlist.instances[name]
+            inputs = [pins[token] for token in simulator._inputs(cell, pin) if pins.get(token)]
+            missing = [item for item in inputs if item not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = 1 + max([memo[item] for item in inputs] or [0])
+            stack.pop()
+        return memo[net]
+    return depth
 
 
 def main():
@@ -194,12 +232,48 @@ def main():
     def reference(function):
         return {mode: function(sources) & ((1 << WIDTH) - 1) for mode, sources in passes.items()}
 
-    def search(name, function, modes=("general", "near", "step"), exclude=()):
+    depth = logic_depth(release_simulator)
+    proof_dir = out / "proofs"
+    proof_dir.mkdir(exist_ok=True)
+
+    def proved_equal(name, net, polarity, reference_cone, allowed=None):
+        """Proves net (with polarity) equal to reference_cone(variables) for every input."""
+        variables = {}
+        cone = Cone(release_simulator, "c", variables, FIXED)
+        wire = cone.wire(net)
+        cones, right = reference_cone(variables)
+        if allowed is not None and not cone.sources <= allowed:
+            return False, "depends on " + ", ".join(sorted(cone.sources - allowed)[:4])
+        goal = f"{wire} == ({right})" if polarity == 1 else f"{wire} == ~({right})"
+        ok, _ = prove([cone] + cones, [goal], variables, proof_dir / f"{name}.v")
+        return ok, "proved" if ok else "differs"
+
+    def expression_cone(verilog):
+        """A reference written as a Verilog expression over free sources."""
+        def make(variables):
+            cone = Cone(release_simulator, "r", variables, FIXED)
+            return [cone], verilog(cone._source)
+        return make
+
+    def search(name, function, verilog, modes=("general", "near", "step"), exclude=(), max_levels=MAX_LEVELS):
         values = reference(function)
-        net, polarity = find([indexes[mode] for mode in modes], [values[mode] for mode in modes], loads, exclude)
-        log(f"  {name}: " + (f"{net} ({'true' if polarity == 1 else 'inverted'}, {loads.get(net, 0)} loads)"
-                             if net else "not in the release"))
-        return net, polarity
+        tried = 0
+        for net, polarity in candidates([indexes[mode] for mode in modes], [values[mode] for mode in modes],
+                                        loads, depth, exclude):
+            if tried == PROOF_TRIES:
+                break
+            tried += 1
+            if depth(net) > max_levels:
+                log(f"  {name}: {net} agrees in simulation but lies {depth(net)} levels deep: not used")
+                break
+            ok, why = proved_equal(name, net, polarity, expression_cone(verilog))
+            if ok:
+                log(f"  {name}: {net} ({'true' if polarity == 1 else 'inverted'}, {loads.get(net, 0)} loads, "
+                    f"{depth(net)} levels; equal by proof)")
+                return net, polarity
+            log(f"  {name}: {net} agrees in simulation but {why} by proof: not used")
+        log(f"  {name}: not in the release")
+        return None, None
 
     address = [flop_named(flops, f"u_config_port.access_address[{bit}]") for bit in range(10)]
     valid = flop_named(flops, "u_config_port.access_valid")
@@ -214,12 +288,28 @@ def main():
             result &= bits if value >> bit & 1 else ~bits
         return result
 
+    def address_is_v(v, value):
+        return " & ".join(v(f"flop:{name}") if value >> bit & 1 else f"~{v(f'flop:{name}')}"
+                          for bit, name in enumerate(address))
+
     # Existing nets
     log("nets of the release used by the patch:")
     inputs = {}
 
-    def use(name, function, **options):
-        net, polarity = search(name, function, **options)
+    # ECO1_FORCE="name=net:polarity,..." takes a net without search or proof: a bad input for the
+    # planner's own test (tests/cases/eco1_plan), which the final proof must then reject
+    forced = {}
+    for item in filter(None, os.environ.get("ECO1_FORCE", "").split(",")):
+        name, value = item.split("=")
+        net, polarity = value.rsplit(":", 1)
+        forced[name] = (net, int(polarity))
+
+    def use(name, function, verilog, **options):
+        if name in forced:
+            net, polarity = forced[name]
+            log(f"  {name}: {net} (forced by ECO1_FORCE, not proved)")
+        else:
+            net, polarity = search(name, function, verilog, **options)
         if net:
             inputs[name] = (net, polarity)
         return net
@@ -228,14 +318,17 @@ def main():
         qn = release.instances[flop][1]["QN"]
         inputs[name] = (qn, -1)
 
-    use("reset", lambda s: state(s, reset))
-    use("read", lambda s: ~state(s, write))
+    use("reset", lambda s: state(s, reset), lambda v: v(f"flop:{reset}"))
+    use("read", lambda s: ~state(s, write), lambda v: f"~{v(f'flop:{write}')}")
     derived = {}
     for name, value in (("info", ADDRESS_INFO), ("status", ADDRESS_IRQ_STATUS), ("enable", ADDRESS_IRQ_ENABLE)):
-        if not use(f"at_{name}", lambda s, value=value: address_is(s, value)):
+        if not use(f"at_{name}", lambda s, value=value: address_is(s, value),
+                   lambda v, value=value: address_is_v(v, value)):
             derived[f"at_{name}"] = f"(address == 10'h{value:03x})"
 
-    use("clear_status", lambda s: state(s, valid) & state(s, write) & address_is(s, ADDRESS_IRQ_STATUS))
+    if not use("clear_status", lambda s: state(s, valid) & state(s, write) & address_is(s, ADDRESS_IRQ_STATUS),
+               lambda v: f"{v(f'flop:{valid}')} & {v(f'flop:{write}')} & {address_is_v(v, ADDRESS_IRQ_STATUS)}"):
+        derived["clear_status"] = f"valid & write & (address == 10'h{ADDRESS_IRQ_STATUS:03x})"
     register_output("data8", data8)
 
     counter_fanout = set()
@@ -244,25 +337,55 @@ def main():
             counter_fanout.add(release.instances[flop_named(flops, f"{prefix}[{bit}]")][1]["QN"])
     counter_fanout.add(release.instances[valid][1]["QN"])
     counter_fanout = fanout_nets(release, release_simulator, counter_fanout)
+    barred = {f"flop:{name}" for name in address + [valid, write, reset]}
+    for _, prefix, _ in counters():
+        barred |= {f"flop:{flop_named(flops, f'{prefix}[{bit}]')}" for bit in range(16)}
+    increment_sources = set(release_simulator.sources.values()) | {f"flop:{name}" for name in flops}
+    increment_sources -= barred
 
     for counter, prefix, register in counters():
         for bit in range(16):
             register_output(f"{counter}_count{bit}", flop_named(flops, f"{prefix}[{bit}]"))
         clear = use(f"{counter}_clear", lambda s, register=register:
-                    state(s, valid) & state(s, write) & address_is(s, register))
+                    state(s, valid) & state(s, write) & address_is(s, register),
+                    lambda v, register=register:
+                    f"{v(f'flop:{valid}')} & {v(f'flop:{write}')} & {address_is_v(v, register)}")
         if not clear:
             derived[f"{counter}_clear"] = f"valid & write & (address == 10'h{register:03x})"
         # The increment, read at the D inputs of the low count bits while no access is made and
         # the low bits are 0, from a net outside the counters' fan-out
+        # A candidate is proved equal to that D input with the access off, the reset released and
+        # bits 0 to 3 and 15 of the count at 0, and may not read the address, access or counters.
         widths = 3 if counter == "tag" else 1
+        conditions = dict(FIXED)
+        conditions[f"flop:{valid}"] = 0
+        conditions[f"flop:{reset}"] = 1
+        for bit in (0, 1, 2, 3, 15):
+            conditions[f"flop:{flop_named(flops, f'{prefix}[{bit}]')}"] = 0
         for bit in range(widths):
             d_net = release.instances[flop_named(flops, f"{prefix}[{bit}]")][1]["D"]
             values = simulators["step"].net(d_net)
-            net, polarity = find([indexes["step"]], [values], loads, exclude=counter_fanout)
-            if not net:
+
+            def d_cone(variables, d_net=d_net):
+                cone = Cone(release_simulator, "d", variables, conditions)
+                return [cone], cone.wire(d_net)
+            chosen = None
+            tried = 0
+            for net, polarity in candidates([indexes["step"]], [values], loads, depth, exclude=counter_fanout):
+                if tried == PROOF_TRIES:
+                    break
+                tried += 1
+                ok, why = proved_equal(f"{counter}_increment{bit}", net, polarity, d_cone, allowed=increment_sources)
+                if ok:
+                    chosen = (net, polarity)
+                    break
+                log(f"  {counter}_increment{bit}: {net} agrees in simulation but {why}: not used")
+            if not chosen:
                 raise SystemExit(f"eco1_plan: no net of the release carries the increment of {counter}")
+            net, polarity = chosen
             inputs[f"{counter}_increment{bit}"] = (net, polarity)
-            log(f"  {counter}_increment{bit}: {net} ({'true' if polarity == 1 else 'inverted'})")
+            log(f"  {counter}_increment{bit}: {net} ({'true' if polarity == 1 else 'inverted'}, "
+                f"{depth(net)} levels; equal by proof)")
 
     for name, flop in (("irq", "u_status_registers.irq"), ("rdata8", "u_config_port.cfg_rdata[8]"),
                        ("rdata9", "u_config_port.cfg_rdata[9]")):
@@ -275,7 +398,7 @@ def main():
         register_output("write", write)
 
     # Patch module
-    lines = ["// ECO 1 patch logic, written by scripts/eco1_plan.py", "module eco1_patch ("]
+    lines = ["// ECO 1 patch logic, written by scripts/eco1_plan.py", "`default_nettype none", "module eco1_patch ("]
     ports = []
     for name, (_, polarity) in sorted(inputs.items()):
         ports.append(f"  input  logic {name}{'_n' if polarity == -1 else ''}")
@@ -321,7 +444,7 @@ def main():
     liberty_options = " ".join(f"-liberty {path}" for path in slow)
     dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
     script = (f"read_verilog -sv {out / 'patch_source.v'}; synth -flatten -top eco1_patch; "
-              f"abc {liberty_options} {dont_use}; opt_clean -purge; "
+              f"abc -D {ABC_DELAY_PS} {liberty_options} {dont_use}; opt_clean -purge; "
               f"write_verilog -noattr -noexpr {out / 'patch_mapped.v'}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     (out / "yosys.log").write_text(result.stdout + result.stderr)
@@ -403,6 +526,23 @@ def main():
         log(f"comparison, {mode} pass: {len(points)} points, {len(mismatched)} differ"
             + (": " + ", ".join(mismatched[:12]) if mismatched else ""))
     del patched_simulator
+
+    # Proof: the next state of each register that the patch drives or adds equals the patched RTL's
+    left_simulator = Simulator(release, WIDTH)
+    right_simulator = Simulator(patched, WIDTH)
+    for flop in sorted(list(rewired) + [NEW_STATUS, NEW_ENABLE]):
+        variables = {}
+        left = Cone(left_simulator, "l", variables, FIXED)
+        right = Cone(right_simulator, "r", variables, FIXED)
+        if flop not in patched.instances:
+            failures += 1
+            log(f"proof, {flop}: not in the patched RTL's netlist")
+            continue
+        goal = f"{left.wire(release.instances[flop][1]['D'])} == {right.wire(patched.instances[flop][1]['D'])}"
+        ok, _ = prove([left, right], [goal], variables, proof_dir / f"next_{re.sub(r'[^A-Za-z0-9]+', '_', flop)}.v")
+        log(f"proof, next state of {flop}: {'equal' if ok else 'DIFFERS'} ({len(variables)} free sources, "
+            f"{len(left.assigns)} and {len(right.assigns)} gates)")
+        failures += 0 if ok else 1
 
     area = 0.0
     for cell in cells:

@@ -324,3 +324,123 @@ class Sources:
             value = generator.getrandbits(self.width)
             self.cache[key] = value
         return value
+
+
+# Proof
+
+class Cone:
+    """Nets' logic back to the free sources, written as Verilog for a proof by Yosys's SAT solver.
+
+    Free sources carry the same names as in Simulator (port:, flop:, pin:, net:), shared through
+    `variables` by every cone of one proof, so that cones of two netlists meet at equal sources.
+    A source in `fixed` becomes a constant.
+    """
+
+    def __init__(self, simulator, tag, variables, fixed=None):
+        self.simulator = simulator
+        self.tag = tag
+        self.variables = variables
+        self.fixed = fixed or {}
+        self.wires = {}
+        self.assigns = []
+        self.sources = set()
+
+    def _source(self, key):
+        if key in self.fixed:
+            return "1'b1" if self.fixed[key] else "1'b0"
+        self.sources.add(key)
+        if key not in self.variables:
+            self.variables[key] = f"s_{len(self.variables)}"
+        return self.variables[key]
+
+    def _new(self, expression):
+        name = f"{self.tag}_{len(self.assigns)}"
+        self.assigns.append(f"  wire {name} = {expression};")
+        return name
+
+    def wire(self, net):
+        if net.startswith("const:"):
+            return "1'b1" if net.endswith("1") else "1'b0"
+        stack = [net]
+        simulator = self.simulator
+        while stack:
+            current = stack[-1]
+            if current in self.wires:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                self.wires[current] = "1'b1" if current.endswith("1") else "1'b0"
+                stack.pop()
+                continue
+            if current in simulator.sources:
+                self.wires[current] = self._source(simulator.sources[current])
+                stack.pop()
+                continue
+            entry = simulator.driver.get(current)
+            if entry is None:
+                self.wires[current] = self._source(f"net:{current}")
+                stack.pop()
+                continue
+            kind, name, pin = entry
+            cell, pins = simulator.netlist.instances[name]
+            library_cell = simulator.library.cells[cell]
+            if kind == "flop":
+                data = self._source(f"flop:{name}")
+                tokens = set(re.findall(r"[A-Za-z_]\w*", library_cell["next"]))
+                state = re.sub(r"[A-Za-z_]\w*", lambda m: data if m.group(0) == "D" else "1'b0",
+                               library_cell["next"])
+                first, second = library_cell["state"]
+                state_wire = self._new(state)
+                function = library_cell["pins"][pin][1]
+                expression = re.sub(r"[A-Za-z_]\w*", lambda m: {first: state_wire, second: f"(~{state_wire})"}
+                                    .get(m.group(0), "1'b0"), function)
+                del tokens
+                self.wires[current] = self._new(expression)
+                stack.pop()
+                continue
+            function = library_cell["pins"][pin][1]
+            inputs = [pins[token] for token in re.findall(r"[A-Za-z_]\w*", function) if pins.get(token) is not None]
+            missing = [item for item in inputs if item not in self.wires and not item.startswith("const:")]
+            if missing:
+                stack.extend(missing)
+                continue
+            if function in ("0", "1"):
+                expression = f"1'b{function}"
+            else:
+                expression = re.sub(r"[A-Za-z_]\w*",
+                                    lambda m: self.wire(pins[m.group(0)]) if pins.get(m.group(0)) is not None
+                                    else "1'b0", function)
+            self.wires[current] = self._new(expression)
+            stack.pop()
+        return self.wires[net]
+
+
+def prove(cones, goals, variables, path, assumption="1'b1"):
+    """Proves with Yosys's SAT solver that each goal (a Verilog condition over the cones' wires)
+    holds for every value of the free sources under which `assumption` holds. Writes the miter
+    to path and the solver's log beside it; returns (True, log) or (False, log)."""
+    import subprocess
+    lines = ["// Miter written by scripts/eco_netlist.py", "module miter ("]
+    ports = [f"  input wire {name}" for name in sorted(set(variables.values()), key=lambda n: int(n[2:]))]
+    ports.append("  output wire ok")
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    for cone in cones:
+        lines.extend(cone.assigns)
+    lines.append(f"  wire assumption = {assumption};")
+    lines.append("  assign ok = ~assumption | (" + " & ".join(f"({goal})" for goal in goals) + ");")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    script = f"read_verilog {path}; hierarchy -top miter; proc; opt_clean; sat -prove ok 1 -verify -show-inputs"
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=900)
+    except subprocess.TimeoutExpired:
+        with open(str(path) + ".log", "w") as handle:
+            handle.write("timed out after 900 s: not proved\n")
+        return False, "timed out"
+    text = result.stdout + result.stderr
+    with open(str(path) + ".log", "w") as handle:
+        handle.write(text)
+    proved = result.returncode == 0 and "ERROR" not in text
+    return proved, text

@@ -2,10 +2,12 @@
 # sites next to their nets with every other cell locked, the two new registers stitched into
 # scan, hold buffers on their scan hops, and the dead logic swept. Routing follows in e1_2.
 
+# The session times func with scan_en free (flow/sdc/rdp_top.sdc), so that both the patch's
+# paths at SS and the new scan hops at FF are timed; the hops are timed on core_clk, whose tree
+# below the root mux is the scan clock's.
 set ::clock_tree_built 1
 set ::env(PC_CORNERS) {SS FF}
-set ::env(SIGNOFF_MODE) shift
-set ::env(KIT_UNGATED_DIR) [file join [file dirname $::env(TOP_OUTPUT)] kit_ungated]
+set ::env(SIGNOFF_MODE) func
 source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
 set_wire_rc -clock -layer M5
 source $::env(ECO1_PATCH)
@@ -215,15 +217,93 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Hold on the new scan hops, in shift at FF, before the route
+# Setup of the patch at SS with placement parasitics. repair_timing sizes and buffers the
+# patch's own cells and nets; every other cell and net is dont_touch, so that the release's
+# cells keep their masters and places. Cells that it adds are renamed eco1_rt_*. The margin
+# covers the sign-off goal (15 ps) and what the route takes from placement's estimate.
+set eco1_setup_margin_ps 60
 estimate_parasitics -placement
+set patch_names {}
+foreach inst $new_insts {
+  lappend patch_names [$inst getName]
+}
+proc eco1_patch_slack {} {
+  set worst 1.0
+  foreach name $::patch_names {
+    set inst [$::block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [sta::find_pin $name/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL"} continue
+      set path [find_timing_paths -through $pin -path_delay max -corner SS]
+      if {$path eq ""} continue
+      set slack [sta::time_ui_sta [get_property $path slack]]
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+puts [format "eco1 patch: worst setup at SS through the patch, placed: %.1f ps" [expr {[eco1_patch_slack] * 1e12}]]
+set insts_before {}
+foreach inst [$block getInsts] {
+  lappend insts_before [$inst getName]
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $patch_names]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets eco1_*]
+set masters_before {}
+foreach inst $new_insts {
+  lappend masters_before [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $eco1_setup_margin_ps -sequence "sizeup,vt_swap,buffer" -skip_last_gasp \
+  -max_passes 20
+set known {}
+foreach name $insts_before {
+  dict set known $name 1
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    $inst rename eco1_rt_$added
+    lappend new_insts $inst
+    lappend patch_names [$inst getName]
+    incr added
+  }
+}
+set resized 0
+foreach inst [lrange $new_insts 0 [expr {[llength $masters_before] - 1}]] master $masters_before {
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+puts [format "eco1 patch: repair_timing resized %d patch cells and added %d; worst setup at SS through the patch %.1f ps" \
+  $resized $added [expr {[eco1_patch_slack] * 1e12}]]
+
+# Hold on the new scan hops at FF, before the route
 set hold_buffers 0
 foreach hop_end [list $new_status [[lindex $status_hop 1] getName] $new_enable [[lindex $enable_hop 1] getName]] {
   set pin [sta::find_pin $hop_end/SI]
   for {set attempt 0} {$attempt < 3} {incr attempt} {
     set path [find_timing_paths -to $pin -path_delay min -corner FF]
     set slack [sta::time_ui_sta [get_property $path slack]]
-    puts [format "eco1 patch: shift hold at FF into %s/SI %.1f ps" $hop_end [expr {$slack * 1e12}]]
+    puts [format "eco1 patch: hold at FF into %s/SI %.1f ps" $hop_end [expr {$slack * 1e12}]]
     if {$slack >= 12e-12} break
     set inst [$block findInst $hop_end]
     lassign [$inst getLocation] x y

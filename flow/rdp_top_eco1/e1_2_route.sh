@@ -1,13 +1,21 @@
 #!/bin/bash
-# Route of the ECO: the incremental route first (e1_2_route.tcl), and when it gives up, every net
-# again in a new session (e1_2_full_route.tcl), so that the first session's memory is freed.
+# Route of the ECO. The detailed router works again over every region that holds a changed net,
+# and on release 1.2's routed top it stopped three times on untouched pins without an access
+# point (DRT-1231), each time on another pin, also on the release database itself. The stage
+# therefore routes every net again (e1_2_full_route.tcl), with hold margin given before the
+# detailed route. ECO1_ROUTE=incremental first tries the incremental route (e1_2_route.tcl), which
+# ends with exit code 3 when it gives up, and then routes every net in a new session, so that the
+# first session's memory is freed.
 # Usage: e1_2_route.sh THREADS LOG   (with the stage's environment)
 set -uo pipefail
 threads=$1
 log=$2
 
-openroad -exit -no_init -threads "$threads" -log "$log" "$REPO_ROOT/flow/rdp_top_eco1/e1_2_route.tcl"
-status=$?
+status=3
+if [ "${ECO1_ROUTE:-full}" = incremental ]; then
+  openroad -exit -no_init -threads "$threads" -log "$log" "$REPO_ROOT/flow/rdp_top_eco1/e1_2_route.tcl"
+  status=$?
+fi
 if [ $status -eq 3 ]; then
   openroad -exit -no_init -threads "$threads" -log "${log%.log}_full.log" "$REPO_ROOT/flow/rdp_top_eco1/e1_2_full_route.tcl"
   status=$?

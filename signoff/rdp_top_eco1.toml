@@ -13,13 +13,14 @@ odb = "$top_build/6_final.odb"
 gds = "$top_build/6_final.gds"
 
 # The ECO's start is release 1.2's routed top, built by the same make from the frozen RTL and
-# scripts. Only the ECO's own cells may be new or placed anew: its patch gates (eco1_*), its two
-# registers and any hold buffer on their scan hops; fill is taken out around them and put back.
+# scripts. The ECO adds its patch gates, two registers and hold delay cells (all named eco1_* but
+# the registers) in free sites with every other cell locked, and swaps Vt in the release's routed
+# stages; no cell of the release moves or goes, so nothing is excepted (the check fails on an
+# exception that matches no change).
 [frozen]
 start = "build/topflow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco1_*", "u_status_registers.irq_status[8]$_SDFF_PN0_", "u_status_registers.irq_enable[8]$_SDFF_PN0_", "FILLER*"]
-reason = "the ECO adds its patch gates, two registers and their hold buffers in free sites, with every other cell locked; fill is removed before the patch and inserted again after its route"
+reason = "an ECO on the released layout: its ports, pins, outline and every placed cell of the release stay where they are"
 
 # The ECO's own targets: the release's closure margins, and its size against the 52% of the rows
 # (release 1.2: 7,848.8 um2 of cells, about 47 um2 below the limit; the ECO is held to about 20)

@@ -467,7 +467,7 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
        route a delay cell before the detailed route (at most 50, worst first), where setup
        at SS spares 60 ps (``flow/rdp_top_eco1/e1_2_full_route.tcl``).
      - shift hold at FF and SS and the crossings check in the ECO's sign-off, and scan shift
-       through every chain of the ECO database (records 23 and 24)
+       through every chain of the ECO database (record 24)
    * - E2
      - Copying the changed registers' fan-in cones duplicates shared logic, and a detector on
        the counters' next value copies 17 adders, against about 47 um2 left under the top's
@@ -479,7 +479,7 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
        at synthesis (record 24).
      - the planner's proofs and comparison against the patched RTL's netlist, sign-off's
        equiv and rtl checks, the ECO's area goal and the top utilization check on the ECO
-       database (records 23 and 24)
+       database (record 24)
    * - E3
      - The incremental route of touched nets on a routed database crashed the router early in
        the project, and its recovery has moved slack by up to 7 ps elsewhere.
@@ -491,13 +491,13 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
        the hold margin of E1 given before the detailed route. The routed timing, hold and
        slew stages of the release then run on the result.
      - the trial route on release 1.2's database and the ECO's sign-off with the release's
-       margins as goals (record 23)
+       margins as goals (record 23 for the trial, record 24 for the sign-off, which ends with the hold goal open)
    * - E4
      - Every top scan flop has only a QN output, so an inserted flop lengthens its chain by
        one and inverts every bit shifted through it after it.
      - low
      - The integration notes state each changed chain's length and polarity.
-     - scan shift through every chain of the ECO database (record 23)
+     - scan shift through every chain of the ECO database (record 24: SCAN-SHIFT PASS, chain 38 at 717 flops)
    * - E5
      - The release's testbench run on the ECO's RTL fails the cfg and ecc runs: it expects
        ``INFO`` version 0x01, ``IRQ_ENABLE`` eight bits wide and no bit 8 after the counters

@@ -23,17 +23,25 @@ ECO 1
 ECO 1 adds an interrupt when an event counter saturates and reads version 0x02 in ``INFO``
 (specification, ECO 1: counter saturation interrupt). It is made as a base-layer ECO on the
 routed top of release 1.2: both levels sit at their utilization limits, so the layout holds no
-spare cells, and the ECO's 169 gates and 2 registers go into free sites next to the status
-registers. The partitions, the ports, the outline and the placement of every other cell stay as
-in release 1.2. ECO 1 is not signed off yet (record 23 misses setup at SS on the ECO's own paths
-and hold at FF on one scan hop), so release 1.2 is the block to integrate, and no view of the
-ECO 1 top is handed off.
+spare cells, and the ECO's 180 gates and 2 registers go into free sites next to the status
+registers, with 50 hold delay cells beside register inputs across the top. The partitions, the
+ports, the outline and the place of every cell of release 1.2 stay as they were (sign-off's
+``frozen`` check, record 24); 120 cells of the release changed Vt in the routed stages, and
+every net was routed again. ECO 1 is not signed off yet: record 24 ends SIGNOFF OPEN, with the
+ECO's hold goal of 5 ps missed by one scan-in hop at +4.0 ps in shift at FF. Release 1.2 is
+therefore the block to integrate, and no view of the ECO 1 top is handed off; ``make
+handoff-eco1`` writes them into ``build/handoff/eco1`` for trial only.
 
-Each of the two new registers goes into a top chain, so that chain grows by one flop and every
-bit shifted through it after the new flop comes out inverted. In record 23's database
-``IRQ_STATUS`` bit 8 sits between ``irq_status[2]`` and ``pc_event[3]``, and ``IRQ_ENABLE``
-bit 8 between ``irq_enable[5]`` and ``irq_enable[6]``. The chain numbers, lengths and
-polarities will be stated here from the scan shift simulation of the signed-off ECO database.
+Both new registers hang on top chain 38 (``scan_in[38]`` to ``scan_out[38]``, on ``core_clk``
+in shift through ``scan_clk``). ``IRQ_STATUS`` bit 8 sits between ``irq_status[2]`` and
+``pc_event[3]``, and ``IRQ_ENABLE`` bit 8 between ``irq_enable[5]`` and ``irq_enable[6]``. Each
+top scan flop has only a QN output, so each new flop inverts what passes it. Chain 38 grows from
+715 to 717 flops and keeps its polarity (1: a bit comes out inverted, since each of the 717
+flops inverts, as each of the 715 did). A bit that passes only one of the two new flops comes
+out inverted against release 1.2's pattern, so test patterns for chain 38 must be generated
+again. Every
+other chain keeps its length and polarity (scan shift simulation of record 24's database, 44
+chains).
 
 Views
 -----

@@ -224,3 +224,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 (global route of every net)
      - 0 router violations
      - 171 cells added
+   * - `24 <24_rdp_top_eco1.rst>`_
+     - ECO 1 on release 1.2's routed top (run 22's databases), ``make eco1-final`` of 9fe96eb;
+       180 gates and 2 registers (17.3 um2) with every net of the release proved, sized at SS,
+       every net routed again with 50 hold delay cells; ``signoff run`` SIGNOFF OPEN (29 checks
+       pass, the hold goal open)
+     - routed, filled, GDS, sign-off (open)
+     - +20.7 core_clk at SS (sign-off)
+     - 0
+     - +4.0 shift FF (``scan_in[40]`` hop; goal +5, pending)
+     - 0 (global route of every net)
+     - 0 (sign-off drc, routing, lvs)
+     - 7,869.0 um2, 232 cells added, 0 removed

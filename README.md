@@ -9,15 +9,21 @@ commit `5d92706` (design, bench and flow). Later commits leave the design and fl
 1.2 as they are: they add checks to the bench (`4e567b2`, `a8f4a09`), ECO 1 (from `f743478`),
 records and documents.
 
-**ECO 1 (counter saturation interrupt, version 0x02) is in progress and not signed off.** Its
-RTL, bench and model patches (eco/), its synthesis, a planner that holds the patched netlist to
-the patched RTL's, and stages that patch release 1.2's routed top are in place and run under
-`make eco1-final`. The first pass (record 23, commits `f743478` to `527a1a9`) placed and routed
-169 gates and 2 registers (16.7 um2), but misses setup at SS by 35.7 ps on the ECO's own paths
-and hold at FF by 1.9 ps, and `signoff run signoff/rdp_top_eco1.toml` has not been run. Release
-1.2 stays the block to integrate until then. The bench now also checks every burst against the
-least latency of the pipeline, which catches the last surviving mutant of release 1.2 (top
-mutants 30 of 30).
+**ECO 1 (counter saturation interrupt, version 0x02) is built and not yet signed off.** Its
+RTL, bench and model patches (eco/), its synthesis, a planner whose every borrowed net and every
+patched next state is proved against the patched RTL, and stages that patch release 1.2's routed
+top run under `make eco1-final`. The second pass (record 24, runs/24_rdp_top_eco1.rst, commit
+`9fe96eb`; figures from `signoff run signoff/rdp_top_eco1.toml` on that build) adds 180 gates,
+2 registers and 50 hold delay cells (232 cells, +20.2 um2, no release cell moved or removed) and
+gives SIGNOFF OPEN: 29 checks pass, among them `[frozen]`, slack, equiv, rtl, gatesim, routing,
+LVS and DRC, with setup +20.7 ps at SS (release 1.2: +15.95). The one open item is the ECO's own
+hold goal of 5 ps: one scan-in hop reads +4.0 ps at FF in shift (signoff/pending gives the cause
+and the three attempts). Scan shift through all 44 chains and the four-state run pass on the ECO.
+Release 1.2 stays the block to integrate, and release 1.3 (a clean `make -j2 signoff` and
+`--release` of all three configurations) has not been made. The first pass (record 23) had taken
+a net for the reset that equals it only in random vectors; the planner's proofs now catch that
+(design review E7). The bench also checks every burst against the pipeline's least latency,
+which catches the last surviving mutant of release 1.2 (top mutants 30 of 30).
 
 Release 1.2 differs from release 1.1 (commit `a46976e`, runs 20 and 21) only in the bench's SRAM
 model, which now checks that both clocks of each SRAM rise on one edge. Its every stage is
@@ -94,15 +100,16 @@ repaired with margin; partition views and the top's hand-off abstract whose setu
 carry the derates (integration notes; HANDOFF PASS on runs 20 and 22, inputs within 0.01 ps of flat timing); CI in four lanes.
 
 Open:
-- ECO 1 is not signed off (record 23). The patch was mapped for area and placed without timing,
-  so its paths to `irq` and `irq_status[8]` miss setup at SS by up to 35.7 ps. The incremental
-  route stopped on pins of untouched nets without access points (DRT-1231), on the release
-  database as on the patched one, so the stage routes every net again, and that moved a direct
-  read-port scan hop to -1.9 ps of hold at FF. `signoff run signoff/rdp_top_eco1.toml`, its
-  `[frozen]` table and goals (signoff/pending lists its slack and goal misses from the flow's reports), the own checks, scan shift and four-state run on the ECO database,
-  the ECO's hand-off views (`make handoff-eco1`) and release 1.3 from an empty build folder have
-  not been run. `make signoff` now builds the ECO after the release levels and fails at its
-  sign-off until this is closed. The integration notes do not yet state the changed chains.
+- ECO 1 is not signed off (record 24: SIGNOFF OPEN). Hold at FF in shift is +4.0 ps against the
+  ECO's 5 ps goal on the hop from `scan_in[40]` to the first flop of chain 40 (+11.8 ps in
+  release 1.2). Every net was routed again, because the incremental route stopped on pins of
+  untouched nets without access points (DRT-1231, on the release database as well), and that
+  moved the clock wires. Delay cells placed from global-route parasitics did not reach this
+  hop, and an RVT swap of its hold cell breaks the 320 ps slew limit at SS. Still not run on
+  the ECO: release 1.3 from an empty build folder and `signoff run --release`. `make signoff`
+  builds the ECO after the release levels and ends SIGNOFF OPEN at `rdp_top_eco1` while the
+  pending row stands. The ECO's cell area is 7,869.0 against its 7,870 um2 goal, which leaves
+  1 um2 for more hold cells.
 - Survivor of release 1.2 now caught: mutant 4 (one partition's rck mux output inverted) fails
   the bench's least-latency check on every returned burst (`tests/cases/bench/rck_capture_edge`
   shows it failing). The check's margin on the real design is 2 ps in zero-delay simulation,
@@ -117,7 +124,8 @@ Open:
 - Review H3 (the write-address copies are merged by synthesis) and H5 (the write enable is not
   registered) are answered in the review table by figures, not by an RTL change.
 - A buffer ECO for hold on the routed database is not part of the flow; hold margin is made
-  before routing (4_3 and the repair at global route) and by Vt swaps after it.
+  before routing (4_3, the repair at global route, and ECO 1's delay cells on the global route)
+  and by Vt swaps after it.
 - The port-register skew rests on two placement-time rules of `4_1_cts` (hung clock buffers off
   late gates' delay strings, and strings trimmed for gates whose latest flop lands over 25 ps
   after the flops' mean). It read 44.1 ps against 47.06 ps in run 20's trial build of `f00d073`
@@ -142,7 +150,7 @@ Open:
 | `make handoff`, `make arrival-table` | the hand-off views of both levels into build/handoff, each read back once, and the lane arrival table doc/arrival_spread.rst (`HANDOFF_RUN` names the run) |
 | `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each (the partition's beside the top's last stages), then the own checks, scan shift and four-state runs side by side, at 8 threads for the partition and 12 for the top; about 2 hours from nothing on 15 cores (run 20: 1 h 57 min), 1 hour once routed |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars at one level, after `make signoff` |
-| `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-final` | ECO 1 on release 1.2's routed top: the patched copy of RTL, bench and model (build/eco1/src), its synthesis, the planner's patch and its check against the patched RTL's netlist, then the patch placed, stitched and routed, the release's routed ECO stages, fill and GDS (build/eco1/flow) |
+| `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-final` | ECO 1 on release 1.2's routed top: the patched copy of RTL, bench and model (build/eco1/src), its synthesis, the planner's patch with its proofs and comparison against the patched RTL's netlist, then the patch placed, sized at SS and stitched, every net routed again with hold delay cells from the global route, the release's routed ECO stages, a last RVT hold stage (e1_3), fill and GDS (build/eco1/flow) |
 | `make handoff-eco1` | the hand-off views of the ECO 1 top into build/handoff/eco1 |
 
 A stage reruns when the content of its inputs changes. The project needs the `signoff` command
@@ -160,7 +168,7 @@ Yices, KLayout, Python 3 with pytest, GNU make 4.4 or later, and rumur for `make
 | model | reference model, H-matrix and vector generators, Murphi models |
 | doc | specification, interface, design review, integration notes, arrival-spread table |
 | flow | SDC and ORFS settings, our own OpenROAD stages for each level, the hand-off scripts |
-| signoff | sign-off configurations and the specification's locked limits; `pending` lists the misses (none at release 1.2; ECO 1's timing misses of record 23) |
+| signoff | sign-off configurations and the specification's locked limits; `pending` lists the misses (none at release 1.2; ECO 1's hold goal, record 24) |
 | scripts | own checks, the floorplan checks and the layout picture |
 | runs | run table and records |
 | tests/cases | vectors and bad inputs for the project's own checks |

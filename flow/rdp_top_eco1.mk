@@ -68,10 +68,12 @@ ECO1_STAGES = e1_1_patch e1_2_route 5_3_eco_hold_list 5_4_eco_func_ss 5_5_eco_fu
 ECO1_SCRIPT_e1_1_patch = flow/rdp_top_eco1/e1_1_patch.tcl
 ECO1_SCRIPT_e1_2_route = flow/rdp_top_eco1/e1_2_route.tcl
 ECO1_RUN_e1_2_route = flow/rdp_top_eco1/e1_2_route.sh $(TOP_THREADS) $(ECO1_LOG)/e1_2_route.log
-ECO1_STAGE_INPUTS_e1_2_route = flow/rdp_top_eco1/e1_2_route.sh flow/rdp_top_eco1/e1_2_full_route.tcl
+ECO1_STAGE_INPUTS_e1_2_route = flow/rdp_top_eco1/e1_2_route.sh flow/rdp_top_eco1/e1_2_full_route.tcl \
+  flow/rdp_top_eco1/e1_2_global_route.tcl flow/rdp_top_eco1/e1_2_shift_hold.tcl flow/common/kit_ungated.tcl
 ECO1_SCRIPT_e1_3_hold = flow/rdp_top_eco1/e1_3_hold_pick.tcl
 ECO1_RUN_e1_3_hold = flow/rdp_top_eco1/e1_3_hold.sh $(TOP_THREADS) $(ECO1_LOG)/e1_3_hold.log
 ECO1_STAGE_INPUTS_e1_3_hold = flow/rdp_top_eco1/e1_3_hold.sh flow/rdp_top_eco1/e1_3_hold_check.tcl \
+  flow/rdp_top_eco1/e1_3_hold_ff.tcl \
   flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
 ECO1_STAGE_INPUTS_e1_1_patch = $(ECO1_PLAN)/patch.tcl flow/common/kit_ungated.tcl
 

@@ -5,29 +5,7 @@ set ::env(PC_CORNERS) {SS FF}
 source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
 set block [ord::get_db_block]
 
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco1 full route: wires of $destroyed nets removed"
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
-
-set start [clock seconds]
-global_route -verbose -congestion_iterations 30 \
-  -congestion_report_file $::env(TOP_BUILD)/reports/e1_2_full_congestion.rpt
-puts "eco1 full route: global route [expr {[clock seconds] - $start}] s"
+source $::env(REPO_ROOT)/flow/rdp_top_eco1/e1_2_global_route.tcl
 
 # Hold at FF from the global route's parasitics, before the detailed route. Rerouting every net
 # moves the clock tree's wires too, and with them the offset between gated branches: the first
@@ -36,10 +14,12 @@ puts "eco1 full route: global route [expr {[clock seconds] - $start}] s"
 # the margin whose setup at SS can spare a delay cell gets one at its pin, placed next to it with
 # every other cell locked, and its nets join the global route incrementally. The session times
 # func with scan_en free, so shift hops are timed too (on core_clk, whose tree below the root mux
-# is the scan clock's).
+# is the scan clock's). The scan-in hops, which shift reads lower than func, come timed in shift
+# from the session before (e1_2_shift_hold.tcl) and get a cell each under their own cap.
 set hold_margin_ps 12.0
 set setup_spare_ps 60.0
 set hold_cap 50
+set shift_hold_cap 8
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
@@ -64,14 +44,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -start_incremental
+# One delay cell at a register's input, placed at the register; returns 1 if it was added
 set hold_buffers 0
 set skipped 0
-foreach entry $endpoints {
-  lassign $entry slack pin_name
-  if {$hold_buffers == $hold_cap} {
-    incr skipped
-    continue
-  }
+set held_pins {}
+proc eco1_hold_cell {slack pin_name} {
+  global block dbu setup_spare_ps hold_buffers skipped held_pins
   set pin [sta::find_pin $pin_name]
   set inst "NULL"
   if {$pin ne "NULL" && $pin ne ""} {
@@ -81,13 +59,13 @@ foreach entry $endpoints {
   if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![string match SDF* [[$inst getMaster] getName]]} {
     puts "eco1 full route: hold [format %.1f $slack] ps at $pin_name, not a register's input: left"
     incr skipped
-    continue
+    return 0
   }
   set setup [find_timing_paths -to $pin -path_delay max -corner SS]
   if {$setup ne "" && [get_property $setup slack] < $setup_spare_ps} {
     puts "eco1 full route: hold [format %.1f $slack] ps at $pin_name, setup [format %.1f [get_property $setup slack]] ps: left"
     incr skipped
-    continue
+    return 0
   }
   lassign [$inst getLocation] x y
   set name eco1_hold_route_$hold_buffers
@@ -95,7 +73,38 @@ foreach entry $endpoints {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts "eco1 full route: hold [format %.1f $slack] ps at $pin_name: $name"
   incr hold_buffers
+  dict set held_pins $pin_name $name
+  return 1
 }
+foreach entry $endpoints {
+  lassign $entry slack pin_name
+  if {$hold_buffers == $hold_cap} {
+    incr skipped
+    continue
+  }
+  eco1_hold_cell $slack $pin_name
+}
+# The scan-in hops that the shift session found under its margin (e1_2_shift_hold.tcl), timed
+# there in shift; those that got a cell above are not given a second
+set func_buffers $hold_buffers
+set stream [open [file rootname $::env(TOP_OUTPUT)]_shift_hold.txt]
+foreach line [split [read $stream] "\n"] {
+  if {[string trim $line] eq ""} continue
+  lassign $line slack pin_name start
+  if {[dict exists $held_pins $pin_name]} {
+    puts "eco1 full route: shift hold [format %.1f $slack] ps at $pin_name from $start: has [dict get $held_pins $pin_name]"
+    continue
+  }
+  if {$hold_buffers - $func_buffers == $shift_hold_cap} {
+    puts "eco1 full route: shift hold [format %.1f $slack] ps at $pin_name from $start: over the cap, left"
+    incr skipped
+    continue
+  }
+  puts "eco1 full route: shift hold [format %.1f $slack] ps at $pin_name from $start"
+  eco1_hold_cell $slack $pin_name
+}
+close $stream
+puts "eco1 full route: [expr {$hold_buffers - $func_buffers}] delay cells on scan-in hops in shift"
 if {$hold_buffers > 0} {
   set locked {}
   foreach inst [$block getInsts] {

@@ -1,7 +1,8 @@
 # ECO 1, last hold stage, second session: func at SS, extracted. Each candidate of the first
 # session is swapped to RVT and kept only if the slew at every pin of its output net stays under
 # 290 ps (the limit is 320) and the setup slack through its output stays at 25 ps or more (the
-# ECO's goal is 15 ps); otherwise it goes back. The kept swaps are written for vt_eco_apply.tcl.
+# ECO's goal is 15 ps); otherwise it goes back. A register's swap must also leave 25 ps of setup
+# at each of its inputs. The kept swaps go to the FF session (e1_3_hold_ff.tcl).
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -31,6 +32,14 @@ proc eco1_worst_slew {pin} {
   }
   return $worst
 }
+set registers {}
+set stream [open [file rootname $::env(TOP_OUTPUT)].registers]
+foreach line [split [read $stream] "\n"] {
+  if {[string trim $line] ne ""} {
+    dict set registers [lindex $line 0] 1
+  }
+}
+close $stream
 set kept {}
 set stream [open [file rootname $::env(TOP_OUTPUT)].candidates]
 foreach line [split [read $stream] "\n"] {
@@ -44,6 +53,14 @@ foreach line [split [read $stream] "\n"] {
   set setup [get_property $pin slack_max]
   if {$setup eq "" || ![string is double -strict $setup]} {
     set setup 1e6
+  }
+  if {[dict exists $registers $name]} {
+    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      set input_setup [get_property $input slack_max]
+      if {[string is double -strict $input_setup] && $input_setup < $setup} {
+        set setup $input_setup
+      }
+    }
   }
   if {$slew < $slew_limit && $setup >= $setup_floor} {
     dict set kept $name $to

@@ -73,7 +73,7 @@ ECO1_STAGE_INPUTS_e1_2_route = flow/rdp_top_eco1/e1_2_route.sh flow/rdp_top_eco1
 ECO1_SCRIPT_e1_3_hold = flow/rdp_top_eco1/e1_3_hold_pick.tcl
 ECO1_RUN_e1_3_hold = flow/rdp_top_eco1/e1_3_hold.sh $(TOP_THREADS) $(ECO1_LOG)/e1_3_hold.log
 ECO1_STAGE_INPUTS_e1_3_hold = flow/rdp_top_eco1/e1_3_hold.sh flow/rdp_top_eco1/e1_3_hold_check.tcl \
-  flow/rdp_top_eco1/e1_3_hold_ff.tcl \
+  flow/rdp_top_eco1/e1_3_hold_ff.tcl flow/rdp_top_eco1/e1_3_common.tcl \
   flow/rdp_pc/vt_eco_apply.tcl flow/common/kit_ungated.tcl
 ECO1_STAGE_INPUTS_e1_1_patch = $(ECO1_PLAN)/patch.tcl flow/common/kit_ungated.tcl
 

@@ -1,8 +1,10 @@
-# ECO 1, last hold stage, second session: func at SS, extracted. Each candidate of the first
-# session is swapped to RVT and kept only if the slew at every pin of its output net stays under
-# 290 ps (the limit is 320) and the setup slack through its output stays at 25 ps or more (the
-# ECO's goal is 15 ps); otherwise it goes back. A register's swap must also leave 25 ps of setup
-# at each of its inputs. The kept swaps go to the FF session (e1_3_hold_ff.tcl).
+# ECO 1, last hold stage, second session: func at SS, extracted. The candidates of the first
+# session (e1_3_hold_pick.tcl) are tried in its order, each swapped to RVT and kept only if the
+# slew at every pin of its output net stays under 290 ps (the limit is 320) and the setup slack
+# through its output, and for a register at each of its inputs, stays at 25 ps or more (the
+# ECO's goal is 15 ps); otherwise it goes back and the endpoint's next candidate is tried. An
+# endpoint takes one candidate at most. The kept swaps go to the hold sessions after it
+# (e1_3_hold_ff.tcl).
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -16,6 +18,7 @@ set spef [file rootname $::env(TOP_OUTPUT)]_check.spef
 write_spef $spef
 read_spef $spef
 read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_top.sdc
+source $::env(REPO_ROOT)/flow/rdp_top_eco1/e1_3_common.tcl
 
 set slew_limit 290.0
 set setup_floor 25.0
@@ -32,19 +35,13 @@ proc eco1_worst_slew {pin} {
   }
   return $worst
 }
-set registers {}
-set stream [open [file rootname $::env(TOP_OUTPUT)].registers]
-foreach line [split [read $stream] "\n"] {
-  if {[string trim $line] ne ""} {
-    dict set registers [lindex $line 0] 1
-  }
-}
-close $stream
 set kept {}
-set stream [open [file rootname $::env(TOP_OUTPUT)].candidates]
-foreach line [split [read $stream] "\n"] {
-  if {[string trim $line] eq ""} continue
-  lassign $line name to
+set served {}
+foreach line [eco1_read_lines [file rootname $::env(TOP_OUTPUT)].candidates] {
+  lassign $line end kind name to
+  if {[dict exists $served $end]} {
+    continue
+  }
   set cell [get_cells $name]
   set from [get_property $cell ref_name]
   replace_cell $cell $to
@@ -54,7 +51,7 @@ foreach line [split [read $stream] "\n"] {
   if {$setup eq "" || ![string is double -strict $setup]} {
     set setup 1e6
   }
-  if {[dict exists $registers $name]} {
+  if {$kind eq "register"} {
     foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
       set input_setup [get_property $input slack_max]
       if {[string is double -strict $input_setup] && $input_setup < $setup} {
@@ -63,19 +60,19 @@ foreach line [split [read $stream] "\n"] {
     }
   }
   if {$slew < $slew_limit && $setup >= $setup_floor} {
-    dict set kept $name $to
-    puts [format "e1_3 check: %s to %s kept (slew %.1f ps, setup %.1f ps at SS)" $name $to $slew $setup]
+    lappend kept [list $name $to $kind]
+    dict set served $end 1
+    puts [format "e1_3 check: %s %s to %s kept for %s (slew %.1f ps, setup %.1f ps at SS)" $kind $name $to $end $slew $setup]
   } else {
     replace_cell $cell $from
-    puts [format "e1_3 check: %s back to %s (slew %.1f ps, setup %.1f ps at SS)" $name $from $slew $setup]
+    puts [format "e1_3 check: %s %s back to %s (slew %.1f ps, setup %.1f ps at SS)" $kind $name $from $slew $setup]
   }
 }
-close $stream
 sta::find_requireds
 report_worst_slack -max
 set file [open [file rootname $::env(TOP_OUTPUT)].swaps w]
-dict for {name master} $kept {
-  puts $file "$name $master"
+foreach entry $kept {
+  puts $file $entry
 }
 close $file
-puts "e1_3 check: [dict size $kept] swaps kept"
+puts "e1_3 check: [llength $kept] swaps kept"

@@ -1,48 +1,35 @@
-# ECO 1, last hold stage, third session: func at FF, extracted. Each register that the first two
-# sessions kept for RVT (e1_3_hold_pick.tcl) is swapped here again and kept only if the hold at
+# ECO 1, last hold stage, hold sessions after the check (E1_3_MODE at E1_3_CORNER, extracted):
+# func at FF, then shift at SS. Each register that the earlier sessions kept for RVT
+# (e1_3_hold_pick.tcl, e1_3_hold_check.tcl) is swapped here again and kept only if the hold at
 # each of its inputs stays at the 7 ps margin or, if it was lower, where it was before the swap;
-# the slower clock-to-output only adds hold after it. Logic cells pass as they are, since a slower
-# cell takes no hold from its inputs. The kept swaps are written for vt_eco_apply.tcl.
+# a slower clock-to-output only adds hold after it. Logic cells pass as they are, since a slower
+# cell takes no hold from its inputs. The list of swaps is written again; the last session's is
+# the one that vt_eco_apply.tcl applies.
 
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-set ::env(PC_CORNER) FF
+set ::env(SIGNOFF_MODE) $::env(E1_3_MODE)
+set ::env(PC_CORNER) $::env(E1_3_CORNER)
+if {$::env(E1_3_MODE) eq "shift"} {
+  set ::env(KIT_UNGATED_DIR) [file join [file dirname $::env(TOP_OUTPUT)] kit_ungated]
+}
 source $::env(REPO_ROOT)/flow/rdp_top/setup.tcl
 set ::scan_enable_free 0
 read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_top.sdc
 unset_dont_use [get_lib_cells */*_ASAP7_75t_R]
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-set spef [file rootname $::env(TOP_OUTPUT)]_ff.spef
+set tag [string tolower $::env(E1_3_MODE)_$::env(E1_3_CORNER)]
+set spef [file rootname $::env(TOP_OUTPUT)]_$tag.spef
 write_spef $spef
 read_spef $spef
 read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_top.sdc
+source $::env(REPO_ROOT)/flow/rdp_top_eco1/e1_3_common.tcl
 
 set hold_margin 7.0
-proc eco1_input_holds {name} {
-  set holds {}
-  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < 1e5} {
-      dict set holds [get_full_name $pin] $slack
-    }
-  }
-  return $holds
-}
-set registers {}
-set stream [open [file rootname $::env(TOP_OUTPUT)].registers]
-foreach line [split [read $stream] "\n"] {
-  if {[string trim $line] ne ""} {
-    dict set registers [lindex $line 0] 1
-  }
-}
-close $stream
 set kept {}
-set stream [open [file rootname $::env(TOP_OUTPUT)].swaps]
-foreach line [split [read $stream] "\n"] {
-  if {[string trim $line] eq ""} continue
-  lassign $line name to
-  if {![dict exists $registers $name]} {
-    dict set kept $name $to
+foreach line [eco1_read_lines [file rootname $::env(TOP_OUTPUT)].swaps] {
+  lassign $line name to kind
+  if {$kind ne "register"} {
+    lappend kept $line
     continue
   }
   set cell [get_cells $name]
@@ -52,24 +39,24 @@ foreach line [split [read $stream] "\n"] {
   set after [eco1_input_holds $name]
   set fit 1
   dict for {pin was} $before {
-    if {[dict exists $after $pin] && [dict get $after $pin] < min($was, $hold_margin)} {
+    set now [expr {[dict exists $after $pin] ? [dict get $after $pin] : 1e6}]
+    puts [format "e1_3 %s: %s: hold at %s %.1f ps, was %.1f" $tag $name $pin $now $was]
+    if {$now < min($was, $hold_margin)} {
       set fit 0
-      puts [format "e1_3 ff: %s: hold at %s %.1f ps (was %.1f)" $name $pin [dict get $after $pin] $was]
     }
   }
   if {$fit} {
-    dict set kept $name $to
-    puts "e1_3 ff: register $name to $to kept"
+    lappend kept $line
+    puts "e1_3 $tag: register $name to $to kept"
   } else {
     replace_cell $cell $from
-    puts "e1_3 ff: register $name back to $from"
+    puts "e1_3 $tag: register $name back to $from"
   }
 }
-close $stream
 report_worst_slack -min
 set file [open [file rootname $::env(TOP_OUTPUT)].swaps w]
-dict for {name master} $kept {
-  puts $file "$name $master"
+foreach entry $kept {
+  puts $file $entry
 }
 close $file
-puts "e1_3 ff: [dict size $kept] swaps kept"
+puts "e1_3 $tag: [llength $kept] swaps kept"

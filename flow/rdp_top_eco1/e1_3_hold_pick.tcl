@@ -1,18 +1,20 @@
 # ECO 1, last hold stage, first session: the shift mode at FF on the routed and Vt-swapped ECO
 # database, extracted as in the release's Vt stages (flow/rdp_top/vt_eco.tcl). For each endpoint
-# under the release's hold margin of 7 ps, the first cell of its path, from the launch on, that is
-# an LVT logic cell with an RVT twin and no pin on a clock net is a candidate for RVT. Unlike the
-# release's stages, a candidate is not barred for its output slew at SS: the second session
-# (e1_3_hold_check.tcl) swaps it in func at SS and keeps it only if its slew and setup stay inside
-# their margins. This mends the scan-in hop of chain 40 (a hold cell on scan_in[40], 4.0 ps at FF
-# in shift in the first routed pass of the current flow), which the release's stages leave for its
-# output slew.
-# A path with no such cell (a direct hop between two registers) may instead get its launching
-# register swapped to RVT, which makes its clock-to-output slower: such a candidate is swapped
-# here and kept only if the endpoint gains and the hold at each of the register's own inputs
-# stays at the margin or where it was; the later sessions check it in func at SS (setup at its
-# inputs and output, slew) and at FF (hold at its inputs). Synchronizer registers are never
-# swapped.
+# under the release's hold margin of 7 ps this session lists up to two candidates for RVT, in
+# the order in which the later sessions try them:
+# - logic: the first cell of the path, from the launch on, that is an LVT logic cell with an RVT
+#   twin and no pin on a clock net. Unlike the release's stages, it is not barred here for its
+#   output slew at SS: the second session (e1_3_hold_check.tcl) swaps it in func at SS and keeps
+#   it only if its slew and setup stay inside their margins.
+# - register: the launching register, whose clock-to-output gets slower, or else the capturing
+#   one, whose hold time at the endpoint gets shorter (record 24's worst hop, scan_in[40] through
+#   the release's hold cell hold9857 to the first flop of chain 40, had no logic candidate that
+#   kept the slew, and an RVT capturing flop gives it 4.4 ps at FF in shift on the release's
+#   wires). A register is listed only if the swap, made here, gains at least 1 ps at the endpoint
+#   and leaves the hold at each of the register's inputs at the margin or where it was; the later
+#   sessions check its setup and slew at SS and its inputs' hold in func at FF and in shift at SS.
+#   Synchronizer registers are never swapped.
+# A cell already listed for another endpoint is not listed again.
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) shift
@@ -27,6 +29,7 @@ set spef [file rootname $::env(TOP_OUTPUT)]_pick.spef
 write_spef $spef
 read_spef $spef
 read_sdc $::env(REPO_ROOT)/flow/sdc/rdp_top.sdc
+source $::env(REPO_ROOT)/flow/rdp_top_eco1/e1_3_common.tcl
 
 set hold_margin 7.0
 set block [ord::get_db_block]
@@ -50,8 +53,7 @@ proc eco1_twin {name} {
   }
   return ${base}_ASAP7_75t_R
 }
-
-# An LVT register of the launch with an RVT twin, not on a synchronizer
+# An LVT register with an RVT twin, not on a synchronizer
 proc eco1_flop_twin {name} {
   if {[string match *_sync* $name]} {
     return ""
@@ -69,22 +71,14 @@ proc eco1_flop_twin {name} {
   }
   return ${base}_ASAP7_75t_R
 }
-proc eco1_input_holds {name} {
-  set holds {}
-  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < 1e5} {
-      dict set holds [get_full_name $pin] $slack
-    }
-  }
-  return $holds
-}
 
 report_worst_slack -min
-set picks {}
-set flop_picks {}
+set listed {}
+set lines {}
+set registers {}
+# The paths are read out first: a swap below frees the timer's path objects
+set ends {}
 foreach end [find_timing_paths -path_delay min -group_path_count 3000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set slack [get_property $end slack]
   set names {}
   foreach pin [[$end path] pins] {
     if {![$pin is_top_level_port]} {
@@ -94,57 +88,69 @@ foreach end [find_timing_paths -path_delay min -group_path_count 3000 -endpoint_
       }
     }
   }
-  set picked ""
-  foreach name $names {
+  lappend ends [list [get_property $end slack] [get_full_name [get_property $end endpoint]] $names \
+    [[lindex [[$end path] pins] 0] is_top_level_port] [[get_property $end endpoint] is_top_level_port]]
+}
+foreach entry $ends {
+  lassign $entry slack end_name names from_port to_port
+  set found {}
+  foreach name [lrange $names 0 end-1] {
     set to [eco1_twin $name]
-    if {$to ne "" && ![dict exists $picks $name]} {
-      dict set picks $name $to
-      set picked $name
+    if {$to ne "" && ![dict exists $listed $name]} {
+      dict set listed $name 1
+      lappend lines [list $end_name logic $name $to]
+      lappend found "$name to $to"
       break
     }
   }
-  set end_pin [get_property $end endpoint]
-  set end_name [get_full_name $end_pin]
-  if {$picked eq "" && [llength $names] > 1} {
-    set launch [lindex $names 0]
-    set to [eco1_flop_twin $launch]
-    if {$to ne "" && ![dict exists $picks $launch]} {
-      set cell [get_cells $launch]
-      set from [get_property $cell ref_name]
-      set before [eco1_input_holds $launch]
-      replace_cell $cell $to
-      set after [eco1_input_holds $launch]
-      set gained [expr {[get_property $end_pin slack_min] - $slack}]
-      replace_cell $cell $from
-      set fit [expr {$gained >= 1.0}]
-      dict for {pin was} $before {
-        if {[dict exists $after $pin] && [dict get $after $pin] < min($was, $hold_margin)} {
-          set fit 0
-          puts [format "e1_3 pick: register %s to %s: hold at %s %.1f ps (was %.1f)" $launch $to $pin \
-            [dict get $after $pin] $was]
-        }
+  # The launching register, if the path starts at one, then the capturing one, if it ends at one
+  set registers_tried {}
+  if {[llength $names] > 1 && !$from_port} {
+    lappend registers_tried [lindex $names 0]
+  }
+  if {!$to_port} {
+    lappend registers_tried [lindex $names end]
+  }
+  foreach name $registers_tried {
+    set to [eco1_flop_twin $name]
+    if {$to eq "" || [dict exists $listed $name]} {
+      continue
+    }
+    set cell [get_cells $name]
+    set from [get_property $cell ref_name]
+    set before [eco1_input_holds $name]
+    replace_cell $cell $to
+    set after [eco1_input_holds $name]
+    set gained [expr {[get_property [get_pins $end_name] slack_min] - $slack}]
+    replace_cell $cell $from
+    set fit [expr {$gained >= 1.0}]
+    dict for {pin was} $before {
+      if {[dict exists $after $pin] && [dict get $after $pin] < min($was, $hold_margin)} {
+        set fit 0
       }
-      if {$fit} {
-        dict set picks $launch $to
-        dict set flop_picks $launch $before
-        set picked $launch
-      } else {
-        puts [format "e1_3 pick: register %s to %s gains %.1f ps at %s: left" $launch $to $gained $end_name]
-      }
+    }
+    puts [format "e1_3 pick: register %s to %s gains %.1f ps at %s%s" $name $to $gained $end_name \
+      [expr {$fit ? "" : ": left"}]]
+    if {$fit} {
+      dict set listed $name 1
+      dict set registers $name $before
+      lappend lines [list $end_name register $name $to]
+      lappend found "$name to $to"
+      break
     }
   }
   puts [format "e1_3 pick: hold %.1f ps at %s: %s" $slack $end_name \
-    [expr {$picked eq "" ? "no candidate" : "$picked to [dict get $picks $picked]"}]]
+    [expr {[llength $found] ? [join $found ", then "] : "no candidate"}]]
 }
 set file [open [file rootname $::env(TOP_OUTPUT)].candidates w]
-dict for {name master} $picks {
-  puts $file "$name $master"
+foreach line $lines {
+  puts $file $line
 }
 close $file
-# The registers among them, with the hold at each input before the swap, for the FF session
+# The registers among them, with the hold at each input before the swap
 set file [open [file rootname $::env(TOP_OUTPUT)].registers w]
-dict for {name holds} $flop_picks {
+dict for {name holds} $registers {
   puts $file [list $name $holds]
 }
 close $file
-puts "e1_3 pick: [dict size $picks] candidates"
+puts "e1_3 pick: [llength $lines] candidates, [dict size $registers] of them registers"

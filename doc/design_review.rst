@@ -465,9 +465,17 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
        (``flow/rdp_top_eco1/e1_1_patch.tcl``). Since the route moves every wire (E3), the
        route stage also gives each register input under 12 ps of hold at FF on the global
        route a delay cell before the detailed route (at most 50, worst first), where setup
-       at SS spares 60 ps (``flow/rdp_top_eco1/e1_2_full_route.tcl``).
+       at SS spares 60 ps (``flow/rdp_top_eco1/e1_2_full_route.tcl``). The scan-in hops
+       are timed in shift on the same global route, and each under 16 ps gets one too (at
+       most 8; ``e1_2_shift_hold.tcl``). The global route misjudged the routed hold of the
+       ``scan_in[40]`` hop by more than 15 ps (record 25), so the last stage (``e1_3``) also
+       swaps a hop's capturing register to RVT where no logic cell can be slowed. The swap
+       is checked at its inputs in both modes at FF and in shift at SS, and for setup at
+       SS. The launching register was meant to be tried too; the script reads the timer's
+       path from the wrong end and never tries it (record 25, open).
      - shift hold at FF and SS and the crossings check in the ECO's sign-off, and scan shift
-       through every chain of the ECO database (record 24)
+       through every chain of the ECO database (record 24: hold +4.0 ps, goal missed;
+       record 25: hold +5.42 ps, goal met, SCAN-SHIFT PASS)
    * - E2
      - Copying the changed registers' fan-in cones duplicates shared logic, and a detector on
        the counters' next value copies 17 adders, against about 47 um2 left under the top's
@@ -476,10 +484,10 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
      - The detector works from the registered count and its increment. The patch's inputs are
        found among the release's nets by their function (``scripts/eco1_plan.py``) and only
        the logic between them is added, mapped for delay: 180 gates and 2 registers, 17.3 um2
-       at synthesis (record 24).
+       at synthesis (records 24 and 25).
      - the planner's proofs and comparison against the patched RTL's netlist, sign-off's
        equiv and rtl checks, the ECO's area goal and the top utilization check on the ECO
-       database (record 24)
+       database (record 25: 7,869.09 um2 against 7,870, 51.8% against 52%)
    * - E3
      - The incremental route of touched nets on a routed database crashed the router early in
        the project, and its recovery has moved slack by up to 7 ps elsewhere.
@@ -491,13 +499,14 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
        the hold margin of E1 given before the detailed route. The routed timing, hold and
        slew stages of the release then run on the result.
      - the trial route on release 1.2's database and the ECO's sign-off with the release's
-       margins as goals (record 23 for the trial, record 24 for the sign-off, which ends with the hold goal open)
+       margins as goals (record 23 for the trial; record 24's sign-off ended with the hold goal
+       open, record 25's passes every goal)
    * - E4
      - Every top scan flop has only a QN output, so an inserted flop lengthens its chain by
        one and inverts every bit shifted through it after it.
      - low
      - The integration notes state each changed chain's length and polarity.
-     - scan shift through every chain of the ECO database (record 24: SCAN-SHIFT PASS, chain 38 at 717 flops)
+     - scan shift through every chain of the ECO database (records 24 and 25: SCAN-SHIFT PASS, chain 38 at 717 flops)
    * - E5
      - The release's testbench run on the ECO's RTL fails the cfg and ecc runs: it expects
        ``INFO`` version 0x01, ``IRQ_ENABLE`` eight bits wide and no bit 8 after the counters

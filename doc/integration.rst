@@ -10,27 +10,33 @@ the die above feeds its supplies through a bump array over the whole outline. Th
 their protocols are specified in the document "WHIPCORD-RDP interface", and the design, with
 the derivation of its sizes, in "WHIPCORD-RDP specification".
 
-The block is signed off as release 1.2: run 22's clean build passes sign-off and
-``signoff run --release`` at both levels (README and record 22). The views below were built by
-``make handoff HANDOFF_RUN=22`` from that build's databases. Release 1.2 changes only the
-bench's SRAM model against release 1.1, and every view it hands off (but the write dates in the
-GDS and SPEF files) is byte-identical to run 20's, so the figures of run 20 below hold for it. Figures
+The block to integrate is release 1.3: ECO 1 (below) on release 1.2's routed top, with release
+1.2's partition unchanged. Run 25 built both release levels and the ECO from an empty build
+folder and passed sign-off and ``signoff run --release`` at ``rdp_pc``, ``rdp_top`` and
+``rdp_top_eco1`` (README and record 25). ``make handoff HANDOFF_RUN=25`` wrote release 1.2's
+views into ``build/handoff`` and the ECO top's views beside them into ``build/handoff/eco1``;
+the partition's views are release 1.2's in both. Release 1.2 itself was signed off by run 22,
+and run 25 repeated every one of its sign-off figures. Release 1.2 changes only the bench's
+SRAM model against release 1.1, and every view it hands off (but the write dates in the GDS and
+SPEF files) is byte-identical to run 20's, so the figures of run 20 below hold for it. Figures
 below name the run that made them.
 
 ECO 1
 -----
 
 ECO 1 adds an interrupt when an event counter saturates and reads version 0x02 in ``INFO``
-(specification, ECO 1: counter saturation interrupt). It is made as a base-layer ECO on the
-routed top of release 1.2: both levels sit at their utilization limits, so the layout holds no
-spare cells, and the ECO's 180 gates and 2 registers go into free sites next to the status
-registers, with 50 hold delay cells beside register inputs across the top. The partitions, the
-ports, the outline and the place of every cell of release 1.2 stay as they were (sign-off's
-``frozen`` check, record 24); 120 cells of the release changed Vt in the routed stages, and
-every net was routed again. ECO 1 is not signed off yet: record 24 ends SIGNOFF OPEN, with the
-ECO's hold goal of 5 ps missed by one scan-in hop at +4.0 ps in shift at FF. Release 1.2 is
-therefore the block to integrate, and no view of the ECO 1 top is handed off; ``make
-handoff-eco1`` writes them into ``build/handoff/eco1`` for trial only.
+(specification, ECO 1: counter saturation interrupt). A driver reads the version before it
+enables ``IRQ_ENABLE`` bit 8, and writes 0 to bits that its version does not name (design
+review E6). The ECO is made as a base-layer ECO on the routed top of release 1.2. Both levels
+sit at their utilization limits, so the layout holds no spare cells. The ECO's 180 gates and 2
+registers go into free sites next to the status registers, and 51 hold delay cells go beside
+register inputs across the top. The partitions, the ports, the outline and the place of every
+cell of release 1.2 stay as they were (sign-off's ``frozen`` check, record 25). 142 cells of
+the release changed Vt in the routed stages: 139 in the release's own Vt stages, and three
+capturing flops to RVT for hold in the ECO's last stage. Every net was routed again, so the
+top's SPEF, its timing abstract and its hold figures are the ECO's own and replace release
+1.2's: setup +20.5 ps at SS, hold +5.42 ps at FF (record 25). The interface's ports and
+protocols do not change.
 
 Both new registers hang on top chain 38 (``scan_in[38]`` to ``scan_out[38]``, on ``core_clk``
 in shift through ``scan_clk``). ``IRQ_STATUS`` bit 8 sits between ``irq_status[2]`` and
@@ -39,9 +45,8 @@ top scan flop has only a QN output, so each new flop inverts what passes it. Cha
 715 to 717 flops and keeps its polarity (1: a bit comes out inverted, since each of the 717
 flops inverts, as each of the 715 did). A bit that passes only one of the two new flops comes
 out inverted against release 1.2's pattern, so test patterns for chain 38 must be generated
-again. Every
-other chain keeps its length and polarity (scan shift simulation of record 24's database, 44
-chains).
+again. Every other chain keeps its length and polarity (scan shift simulation of record 25's
+database, 44 chains, against release 1.2's in the same run).
 
 Views
 -----
@@ -293,7 +298,8 @@ Bit ``8*l + u`` is UI ``u`` of physical lane ``l``. Lanes 0 to 31 are DQ, 32 to 
 ECC, 40 parity and 41 the spare. The PHY trains each lane at its own boundary and assumes that
 the block adds no lane-to-lane offset. The block's data-to-clock arrival spread across the 42
 lanes is 13.0 to 13.6 ps at SS and 9.1 to 11.2 ps at FF for every copy under the routed top
-(record 16, limit 40 ps).
+(record 16, limit 40 ps), and 13.1 to 13.6 ps at SS and 9.1 to 11.3 ps at FF under the ECO 1
+top (record 25, from the ECO database).
 
 Clocks
 ------

@@ -236,3 +236,16 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 (global route of every net)
      - 0 (sign-off drc, routing, lvs)
      - 7,869.0 um2, 232 cells added, 0 removed
+   * - `25 <25_release_1_3.rst>`_
+     - release 1.3: rdp_pc, rdp_top (release 1.2) and rdp_top_eco1 from an empty build folder on
+       a new machine; ECO 1 with scan-in hops timed in shift before the route and RVT register
+       swaps after it
+     - whole sign-off PASS at all three (27, 29 and 30 checks), ``--release`` PASS at all
+       three; release 1.2's figures as run 22's; every own check, scan shift and four-state run
+       passes on both tops
+     - +20.5 func SS (flat +15.3); release +15.95
+     - 0
+     - +5.42 shift FF, +5.45 func FF (goal +5); release +5.85
+     - 0 (global route of every net)
+     - 0 (sign-off drc, routing, lvs)
+     - 7,869.09 um2, 233 cells added, 0 removed, 0 moved

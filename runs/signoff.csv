@@ -31,16 +31,16 @@ rdp_top,timed_endpoints,42112
 rdp_top,wire_length_um,633026
 rdp_top_eco1,bench_cycles,3647
 rdp_top_eco1,bench_return_gbps,1024.1
-rdp_top_eco1,cell_area_um2,7869.03
+rdp_top_eco1,cell_area_um2,7869.09
 rdp_top_eco1,core_area_um2,44005.9
 rdp_top_eco1,die_area_um2,44494.9
 rdp_top_eco1,excepted_endpoints,376
 rdp_top_eco1,exceptions,14
-rdp_top_eco1,hold_slack_ns,0.00401
+rdp_top_eco1,hold_slack_ns,0.005417
 rdp_top_eco1,max_delays_ns,10.9412
 rdp_top_eco1,period_ns,0.9412
-rdp_top_eco1,power_mw,203.486
-rdp_top_eco1,setup_slack_ns,0.020709
+rdp_top_eco1,power_mw,203.487
+rdp_top_eco1,setup_slack_ns,0.020511
 rdp_top_eco1,synth_cells,47583
 rdp_top_eco1,timed_endpoints,42120
-rdp_top_eco1,wire_length_um,637206
+rdp_top_eco1,wire_length_um,637138

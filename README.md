@@ -109,7 +109,7 @@ own checks on the ECO database, layout in runs/images/25_rdp_top_eco1.png).
 Closed: the specification, interface, design review and integration notes (doc/); the reference
 model and the Murphi models; the RTL of both levels; the testbench with twelve runs; both levels
 to GDS under make; both levels signed off by one clean build (release 1.2, run 22) with the
-closure margins of the specification met in sign-off and in flat timing; a repeatable top build
+closure margins of the specification met in sign-off and in flat timing; ECO 1 (release 1.3) signed off on release 1.2's routed top with `[frozen]` passing and its goals met, `--release` passing at all three configurations and the hand-off views of both tops (run 25, commit `56e98a3` for the ECO's sign-off, `1da0bdc` for the record); a repeatable top build
 (synthesis writes a canonical netlist); the tag-error count summed from the decision registers
 (review H10, with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew
 repaired with margin; partition views and the top's hand-off abstract whose setup and hold values

@@ -60,7 +60,7 @@ been made yet are marked as planned.
        4.9%, far above the top's share.
      - high
      - Feed points are spread along the M9 straps under each bump. The 2% limit is split as
-       0.4% in a partition and 1.6% at the top, and the top grid is sized to meet it.
+       0.3% in a partition and 1.7% at the top, and the top grid is sized to meet it.
      - planned: ``signoff`` IR check on the first placed top and the first placed partition
    * - R5
      - The capture hold budget left out OCV and the flop's hold time. With the delay string

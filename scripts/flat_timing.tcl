@@ -98,6 +98,11 @@ if {$mode eq "func"} {
     set_max_delay 900 -ignore_clock_latency -from [get_clocks rck$k] -to [get_clocks core_clk]
     # The same bound from core_clk to the word clock
     set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rck$k]
+    # Each FIFO pointer to the other side's first synchronizer flop, 400 ps of the loop's budget
+    set_max_delay 400 -ignore_clock_latency -from [get_cells "u_pc$k/u_fifo_write.write_code*"] \
+      -to [get_cells "u_pc$k/u_fifo_read.u_write_code_sync.stage1*"]
+    set_max_delay 400 -ignore_clock_latency -from [get_cells "u_pc$k/u_fifo_read.read_code*"] \
+      -to [get_cells "u_pc$k/u_fifo_write.u_read_code_sync.stage1*"]
     # The synchronizers take care of hold in both directions
     set_false_path -hold -from [get_clocks rck$k] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rck$k]
@@ -197,6 +202,33 @@ foreach side {max min} {
     foreach row [lsort -real -index 0 $rows] {
       lassign $row slack from to start end
       puts [format "%-6s %9.1f  %-8s %-8s %s -> %s" $copy $slack $from $to $start $end]
+    }
+  }
+}
+
+# FIFO pointer paths
+# Delay from the pointer flop's clock pin to the first synchronizer flop, setup and uncertainty
+# included and clock latency ignored, as the bound counts it
+if {$mode eq "func"} {
+  puts ""
+  puts "FIFO pointer paths, worst bit of each"
+  puts [format "%-6s %-14s %10s %10s %9s  %s" copy pointer "delay (ps)" "bound (ps)" slack \
+    "startpoint -> endpoint"]
+  foreach copy $copies {
+    foreach {pointer from to} {
+      write u_fifo_write.write_code* u_fifo_read.u_write_code_sync.stage1*
+      read u_fifo_read.read_code* u_fifo_write.u_read_code_sync.stage1*
+    } {
+      set ends [find_timing_paths -from [get_cells "$copy/$from"] -to [get_cells "$copy/$to"] \
+        -path_delay max]
+      if {![llength $ends]} {
+        lappend problems "no $pointer pointer path in $copy"
+        continue
+      }
+      set end [lindex $ends 0]
+      set slack [sta::time_sta_ui [$end slack]]
+      puts [format "%-6s %-14s %10.1f %10.1f %9.1f  %s -> %s" $copy $pointer [expr {400.0 - $slack}] \
+        400.0 $slack [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
     }
   }
 }

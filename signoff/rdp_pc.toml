@@ -83,7 +83,7 @@ reason = "each side's synchronized reset, seen by the other side as a level"
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo_storage.*"]
-reason = "FIFO entries are written one rck cycle before the write pointer moves and are read only after the synchronized pointer shows them"
+reason = "each FIFO entry is written on the rck edge that moves the write pointer, and the core side reads it at the third core edge after the first synchronizer flop can see that pointer, while the entry's path is bounded to 900 ps"
 
 [[crossing]]
 scheme = "qualified"

@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal)
-# The partition's share of the static drop is only 0.4%, so the straps are at half the
+# The partition's share of the static drop is limited to 0.3%, so the straps are at half the
 # platform's 5.4 um pitch. The top reaches the M6 straps through M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

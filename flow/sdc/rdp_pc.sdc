@@ -133,6 +133,14 @@ if {$mode eq "func"} {
   # The same bound from core_clk to rck
   set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rck]
 
+  # The FIFO loop leaves 1,176 ps for both pointer paths together, with their setup, sampling
+  # windows and skew (the specification's clock-crossing FIFO section). Each pointer path gets
+  # 400 ps of it, from the pointer flop to the first flop of the other side's synchronizer.
+  set_max_delay 400 -ignore_clock_latency -from [get_cells {u_fifo_write.write_code*}] \
+    -to [get_cells {u_fifo_read.u_write_code_sync.stage1*}]
+  set_max_delay 400 -ignore_clock_latency -from [get_cells {u_fifo_read.read_code*}] \
+    -to [get_cells {u_fifo_write.u_read_code_sync.stage1*}]
+
   # The synchronizers take care of hold from rck to core_clk
   set_false_path -hold -from [get_clocks rck] -to [get_clocks core_clk]
   # The synchronizers take care of hold from core_clk to rck

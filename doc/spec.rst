@@ -338,17 +338,29 @@ ahead. Each pointer crosses through two synchronizer flops (``rdp_sync2``). The 
 its full test combinationally from the second rck synchronizer flop. The read side reads an
 entry at the first core edge after the second core synchronizer flop shows it.
 
-Six entries are enough, with no spare, because this loop is fixed. Follow one entry. It is
-written at rck edge ``t0``. The first core edge after ``t0`` samples the new write pointer, the
-second edge moves it to the second flop and the third edge reads the entry, so the read pointer
-moves at most three core cycles after ``t0``. The first rck edge after that samples the read
-pointer, the second moves it to the second flop, and the third edge can write the entry again.
-The round trip is at most 3 x 0.9412 + 3 x 1.000 = 5.82 ns. At one burst per rck cycle the
-writer comes back to the same entry 6.00 ns after ``t0``. The 176 ps between the two must cover
-the sampling window of the first synchronizer flop on each side. A registered full flag, a later
-read or a third synchronizer flop would each add a whole cycle, and the FIFO would then fill and
-drop about one burst in every 16 rck cycles. The core side is never held up by the top, so at
-the 16:17 ratio the FIFO does not fill in normal operation.
+Six entries are enough, with no spare, because this loop is fixed, as long as the two pointer
+paths are short. Follow one entry, with a burst arriving in every rck cycle. The entry is written
+at rck edge ``t0``, and the writer needs it again for the write at ``t0`` + 6,000 ps. Full comes
+from the second read-pointer synchronizer flop, so the new read pointer must be in the first one
+at the rck edge at ``t0`` + 4,000 ps. On the core side, the write pointer reaches its first
+synchronizer flop after the path delay ``d_w``. The first core edge after that samples it, the
+second moves it to the second flop and the third reads the entry. The read pointer therefore
+moves at most ``d_w`` + 3 x 941.2 = ``d_w`` + 2,823.6 ps after ``t0``, and then needs the path
+delay ``d_r`` to reach the first rck synchronizer flop. The loop closes when::
+
+   d_w + d_r + windows + skew <= 4,000 - 2,823.6 = 1,176.4 ps
+
+Here the windows are the sampling windows of the two first synchronizer flops. The skew is that
+of rck between the write-pointer flops and the read-pointer synchronizer, plus that of
+``core_clk`` between the write-pointer synchronizer and the read-pointer flops. The constraints
+bound each pointer path to 400 ps, counted from the pointer flop's clock pin to the setup time of
+the first synchronizer flop with clock latency left out. That leaves 376 ps for the two windows
+and the two skews.
+
+A registered full flag, a later read or a third synchronizer flop would each add a whole cycle,
+and the FIFO would then fill and drop about one burst in every 16 rck cycles. The core side is
+never held up by the top, so with both pointer paths inside their bound the FIFO does not fill
+in normal operation at the 16:17 ratio.
 
 If the FIFO is full anyway, the burst is dropped and the rck side adds one to its lost count,
 which saturates at 63. The count travels in the next entry written. When no burst is present,
@@ -722,7 +734,7 @@ FIFO and queue depths
      - Set by
    * - clock-crossing FIFO
      - 6
-     - round trip of 5.82 ns against 6 ns at one burst per rck cycle
+     - three core cycles and both pointer paths within four rck cycles, at one burst per rck cycle
    * - write-slot FIFO
      - 32
      - a lead of 28 ns at one burst per ns, plus room for 4 tags in a cycle

@@ -619,7 +619,9 @@ with its reason, in the interface document, section "Rules for the memory contro
    return is accepted.
 #. Name only free slots.
 #. Keep the tag lead below 28 ns from the tag handshake to the burst leaving its partition.
-#. Change the settings of a pseudo-channel only while it has no read outstanding.
+#. Change the settings of a pseudo-channel only while it has no read outstanding, and let the
+   word of its next read leave the PHY no sooner than 20 ns after ``cfg_ack`` of the last
+   settings write.
 #. Never have more reads outstanding to one pseudo-channel than its bank has slots (128).
 #. Answer every block event in ``PC_EVENT``, with a drain and a new ``PC_RESUME`` whenever
    ``PC_STATUS`` shows the pseudo-channel blocked.

@@ -304,10 +304,11 @@ The partition's south edge faces the PHY and its north edge the SRAM band.
 Every ``burst_*`` and ``stat_*`` output comes from a register and is valid about 250 ps after
 the mean clock arrival at the partition. When ``burst_valid`` is 0, ``burst_lost``,
 ``burst_poison`` and ``stat_*`` are 0 and ``burst_data`` holds the last data beat, because its
-register is clocked for data beats only. The partition has no ready input, and the top takes
-every beat in the cycle in which it is shown. A lost beat has ``burst_poison`` at 1, ``stat_*`` at
-0 and ``burst_data`` unchanged. The ``cfg_*`` inputs may change at any time, since the partition
-keeps its own held copy for the transfer.
+register is clocked for data beats only. At the edge at which a reset clears C0 to C2,
+``burst_data`` may load the beat that was cleared. The partition has no ready input, and the top
+takes every beat in the cycle in which it is shown. A lost beat has ``burst_poison`` at 1,
+``stat_*`` at 0 and ``burst_data`` unchanged. The ``cfg_*`` inputs may change at any time, since
+the partition keeps its own held copy for the transfer.
 
 PHY read word
 -------------
@@ -538,19 +539,19 @@ unchanged.
    * - 3
      - ``burst_lost``
      - a lost beat while its pseudo-channel was not blocked, also one that pops a discard entry
-       or finds the FIFO empty (beats dropped while blocked are only counted)
+       or finds the FIFO empty (lost beats while blocked are only counted)
    * - 4
      - ``pc_blocked``
      - a block event of any pseudo-channel, on the same cycles as ``PC_EVENT``
    * - 5
      - ``parity``
-     - a data beat with ``stat_parity``
+     - a data beat with ``stat_parity``, kept or dropped
    * - 6
      - ``uncorrectable``
-     - a data beat with ``stat_uncorrectable``
+     - a data beat with ``stat_uncorrectable``, kept or dropped
    * - 7
      - ``corrected``
-     - a data beat with ``stat_corrected``
+     - a data beat with ``stat_corrected``, kept or dropped
    * - 8
      - ``counter_saturated``
      - ECO 1 block only: a counter that moves to 0xFFFF from a lower value (see `Counter
@@ -647,7 +648,8 @@ The block keeps tags and bursts paired only if the controller keeps these rules.
    so this is a lead of about 19 ns from the tag handshake to the launch of the burst's word at
    the PHY pins.
 #. It changes the settings of a pseudo-channel only while that pseudo-channel has no read
-   outstanding.
+   outstanding, and lets the word of its next read leave the PHY no sooner than 20 ns after
+   ``cfg_ack`` of the last settings write.
 #. It never has more reads outstanding to one pseudo-channel than the pseudo-channel's bank has
    slots, which is 128. This is met by rule 3, since the two ports together hold at most
    2 x 64 = 128 requests. Without it, tags sent out of position order can fill a bank while an
@@ -681,12 +683,13 @@ leaves the pseudo-channel blocked and cancels any earlier resume. The event was 
 that resume, and dropping reads at that point would be wrong, because their tags hold live
 write-slot FIFO entries.
 
-The flag clears at the earliest 32 core cycles after the resume write, once ``stat_live`` of
-``p`` is 1, its write-slot FIFO is empty and no beat from ``p`` has arrived for 32 cycles.
-Settings written before the resume are in force by then. A new event before the clear cancels
-the resume, so the flag stays set until the next resume. A resume write for a pseudo-channel
-that is not blocked is ignored. Every position that was outstanding on ``p`` returns, poisoned
-where its burst was lost or its read was dropped, so position numbering carries on as before.
+The flag clears at the end of cycle ``r + 33`` at the earliest, where ``r`` is the access cycle
+of the resume write, once ``stat_live`` of ``p`` is 1, its write-slot FIFO is empty and ``p`` has
+shown no beat in the last 33 cycles, the clearing cycle included. Settings written before the
+resume are in force by then. A new event before the clear cancels the resume, so the flag stays
+set until the next resume. A resume write for a pseudo-channel that is not blocked is ignored.
+Every position that was outstanding on ``p`` returns, poisoned where its burst was lost or its
+read was dropped, so position numbering carries on as before.
 
 The event bit must be cleared before the drain, not after the resume. A clear written after the
 resume could remove an event that arrived in between, and the controller would then wait for a
@@ -790,7 +793,7 @@ Order queues, picks and SRAM reads
      - picks use the registered window, so the entry is picked from the next cycle on
    * - a slot is written by a beat in cycle ``t`` and picked in ``t + 1``
      - the pick returns that beat's data
-   * - the first picks of both ports want one bank
+   * - the first picks of both ports want one bank (a port that may not pick wants no bank)
      - the port named by the bank's turn bit reads, and the bit flips to the other port
    * - the first pick of one port and the second pick of the other want one bank
      - the first pick reads and the second is denied, turn bit unchanged
@@ -833,8 +836,10 @@ Blocking and resume
      - ignored. A block in that cycle is an event, which the controller answers
    * - a resume write while the pseudo-channel is blocked and its FIFO not yet empty or
        ``stat_live`` still 0
-     - it is armed, and the flag clears once the FIFO is empty, ``stat_live`` is 1 and 32 quiet
-       cycles have passed, unless an event comes first
+     - it is armed. Unless an event comes first, the flag clears at the end of cycle ``r + 33``
+       at the earliest, where ``r`` is the access cycle of the resume write, once ``stat_live``
+       of ``p`` is 1, its write-slot FIFO is empty and ``p`` has shown no beat in the last 33
+       cycles, the clearing cycle included
    * - a second resume write while the pseudo-channel is armed
      - it stays armed, and the quiet counter starts again
    * - ``stat_live`` falls while the pseudo-channel is blocked and armed
@@ -875,11 +880,12 @@ Registers
      - both take place, and ``irq`` rises one cycle after both registers show the bit
    * - a write to ``SLIP_p_n`` or ``LANE_CTRL_p`` while a settings transfer of ``p`` is pending
      - the register takes the value at once and reads it back. The value goes to the rck side
-       with the next transfer, within about 15 core cycles, and ``cfg_ack`` does not wait
+       with the next transfer, and ``cfg_ack`` does not wait. Every word that the PHY launches
+       20 ns or more after ``cfg_ack`` is decoded with the new value
    * - a write to ``SLIP_p_n`` or ``LANE_CTRL_p`` while ``rckp_rst_n`` is asserted
      - the register takes the value, and the rck side loads it after the reset ends
    * - a settings write while the pseudo-channel has reads outstanding
-     - the new settings take effect between two words, and a burst in flight may be misaligned.
+     - the new settings take effect at one rck edge, and a burst in flight may be misaligned.
        Its slot pairing holds, but its data and poison are not specified. Rule 6 prevents this
 
 Resets

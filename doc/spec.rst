@@ -404,13 +404,18 @@ write made while a transfer is pending sets the dirty flag again and goes with t
 so the register port never waits on the rck domain.
 
 A transfer takes about five rck cycles and five core cycles, roughly 10 ns, and the shadows load
-about 4 ns after it starts. Even behind a pending transfer, a settings write is in force on the
-rck side within about 15 core cycles. ``stat_live`` is the core side's synchronized copy of
-"rck side out of reset and settings loaded". It stays high through later transfers.
+about 4 ns after it starts. A settings write that comes just after a transfer has started waits
+for that transfer (3 rck, 3 core, 3 rck and 3 core cycles) and loads the shadows 3 rck cycles
+after its own transfer starts, which at 1.000 ns rck and 0.9412 ns ``core_clk`` is
+9 x 1.000 + 6 x 0.9412 = 14.65 ns after ``cfg_ack`` plus five crossing delays of at most 900 ps
+each, so the 20 ns of rule 6 of the interface specification leaves margin. ``stat_live`` is the
+core side's synchronized copy of "rck side out of reset and settings loaded". It stays high
+through later transfers.
 
-The shadows change between two words, and every word uses one set of settings. Settings should
-be changed only while the pseudo-channel has no read outstanding, because a burst that passes
-while a new slip takes effect is misaligned.
+The shadows load at one rck edge. The word that R1 takes at that edge is slipped with the old
+settings and repaired and decoded with the new ones, and rule 6 keeps bursts away from it.
+Settings should be changed only while the pseudo-channel has no read outstanding, because a burst
+that passes while a new slip takes effect is misaligned.
 
 The top
 -------
@@ -547,7 +552,7 @@ writes and retirements.
 
 Picks are made from the registered window and the registered port occupancy.
 
-* Port ``P`` asks for window entry 0 if it is valid and full.
+* Port ``P`` asks for window entry 0 if it may pick and the entry is valid and full.
 * It also asks for entry 1 if it asks for entry 0, entry 1 is valid and full, and the two
   entries are in different banks (different pseudo-channels).
 * Each bank serves one read per cycle.
@@ -602,9 +607,10 @@ blocked:
 The controller resumes a pseudo-channel by writing 1 to its bit of ``PC_RESUME``, once every read
 it issued to that pseudo-channel has delivered its word at the PHY pins. The write arms the
 pseudo-channel and restarts its quiet counter, which also restarts on every beat from it. The
-flag clears in the first cycle in which the pseudo-channel is armed, ``stat_live`` is 1, its
-write-slot FIFO is empty, the quiet counter has reached 32 core cycles and no beat arrives. A
-resume write for a pseudo-channel that is not blocked is ignored.
+flag clears at the end of cycle ``r + 33`` at the earliest, where ``r`` is the access cycle of the
+resume write, once ``stat_live`` of ``p`` is 1, its write-slot FIFO is empty and ``p`` has shown
+no beat in the last 33 cycles, the clearing cycle included. A resume write for a pseudo-channel
+that is not blocked is ignored.
 
 Every block event is reported per pseudo-channel, in ``PC_EVENT`` and in the ``pc_blocked`` bit of
 ``IRQ_STATUS``. An event is a pseudo-channel going from unblocked to blocked, or a fall of
@@ -625,16 +631,16 @@ As an example, ``rck2_rst_n`` pulses in mid-traffic. Pseudo-channel 2 becomes bl
 of ``PC_EVENT``, stops tags for 2 and finds 2 blocked in ``PC_STATUS``. It drops the reads to 2
 that it had tagged but not yet issued, waits until the words of the reads it had issued to 2 have
 left the PHY and writes bit 2 of ``PC_RESUME``. Meanwhile FIFO 2 is flushed, and every position
-waiting on 2 returns poisoned. The flag clears at the earliest 32 cycles after the resume write,
-once the partition has reloaded its settings and ``stat_live`` is 1. If the reset pulses again
-before that, bit 2 of ``PC_EVENT`` is set again, the arming is gone, and the controller repeats
-the drain and the resume.
+waiting on 2 returns poisoned. The flag clears at the earliest at the end of the 33rd cycle after
+the access cycle of the resume write, once the partition has reloaded its settings and
+``stat_live`` is 1. If the reset pulses again before that, bit 2 of ``PC_EVENT`` is set again,
+the arming is gone, and the controller repeats the drain and the resume.
 
-The 32 cycles cover the words still inside the partition when the controller writes the resume.
+The 33 cycles cover the words still inside the partition when the controller writes the resume.
 A word takes about 9 ns from its launch by the PHY to ``burst_*``, and beats leave the partition
 back to back, so no gap inside the partition is longer than about ten core cycles. Counting
 from the resume write also lets settings written before the resume reach the rck side first
-(about 15 core cycles, see `Settings crossing`_).
+(within 20 ns of ``cfg_ack``, see `Settings crossing`_).
 
 These rules close four cases from the design review (S1 to S4 in the design review table), in
 which an earlier version of the design could mispair tags and bursts, and the five cases that the
@@ -782,9 +788,9 @@ Latency
      - 2 core edges
      -
 
-The three core-cycle figures of the top (burst to pickable, pick to ``rdP_valid`` and head to
-port) were measured in a simulation of the RTL with the port ready. The others follow from the
-pipeline. From the capture edge to ``burst_*`` a word takes about 3 ns plus five core cycles,
+Every figure in the table follows from the RTL's pipeline, with the port ready. No simulation
+measures them one by one, and the bench checks every return against the floor below, which the
+same pipeline sets. From the capture edge to ``burst_*`` a word takes about 3 ns plus five core cycles,
 7.7 ns at most, or about 9 ns from its launch by the PHY, and the top writes it one cycle later.
 A slot that is at the head of its queue, with the port ready, appears at the port about 11 ns
 after its word was captured.
@@ -807,7 +813,9 @@ after the rck rise that launched its last word. The bound is exact. The clocks a
 so a core edge can meet the FIFO write at any phase, and a burst that finds its position at the
 head with the port ready can come arbitrarily close to ``T_min``. The testbench checks the rule on
 every burst that returns its own data, in every run, and prints the least margin of each run. In
-capture mode the rck side runs on core_clk, so ``T_rck`` is then the core_clk period.
+capture mode the rck side runs on core_clk, so ``T_rck`` is then the core_clk period, and every
+burst takes at least one period more than ``T_min``, since the pointer is sampled one edge after
+its write.
 
 We rely on this rule to catch a capture edge that is wrong but still gives the right data. A
 partition whose rck side runs on the falling edge of rck takes every word half an rck cycle early,
@@ -1049,7 +1057,8 @@ it is in reset.
      - held empty in every partition
      - held empty in partition K, entries not yet read are lost
    * - C0 to C2, ``burst_*``
-     - cleared
+     - C0 to C2, ``burst_valid``, ``burst_lost``, ``burst_poison`` and ``stat_*`` cleared,
+       ``burst_data`` not reset
      - beats shown before ``stat_live`` falls, about three core edges after the pin, are taken
        as usual. The stages are cleared at that edge, and the flush retires the slots of the
        bursts still inside

@@ -81,7 +81,7 @@ Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 | flat timing across the levels (`make check-own-block`) | FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps (core_clk) and +7.0 ps (rck), shift FF hold +7.0 ps, shift SS hold +24.0 ps | 20 |
 | coverage, 90% of lines and branches | rdp_top 100% / 100%; rdp_pc 100% / 100% | 20 |
 | mutants (85% of 30, 70% of 20 in control) | rdp_top 30/30, 20/20 with the bench of `a8f4a09` (least-latency check and wider repair sweep; run 22: 29/30); rdp_pc 29/30, 18/20 | 22, `a8f4a09` |
-| order-queue head to read port in at most 4 core cycles; capture to FIFO write in at most 4 rck cycles | at most 1 core cycle between returns with `rd_ready` high (`test=reorder`); the registered head keeps every cycle of the old design (review H1) | 17 |
+| order-queue head to read port in at most 4 core cycles; capture to FIFO write in at most 4 rck cycles | head to port in 2 core cycles, 3 after a lost bank turn, and the FIFO write at the third rck edge after the capture edge, as the specification's Latency table derives them from the pipeline; no simulation measures either figure alone | none |
 | no control output unknown after reset (four-state Icarus run) | FOUR-STATE PASS | 20 |
 | scan shift through every chain | rdp_top: 44 chains, 864 bits each, 0 wrong (745 s); rdp_pc: 8 chains, 0 wrong | 20 |
 | power of the workload | 203.5 mW at TT (estimate: the SRAMs' power rests on their typical-only view) | 20 |

@@ -4,10 +4,10 @@ rdp_pc,bench_return_gbps,1024.1
 rdp_pc,cell_area_um2,2609.98
 rdp_pc,core_area_um2,4731.85
 rdp_pc,die_area_um2,5049.35
-rdp_pc,excepted_endpoints,886
-rdp_pc,exceptions,10
+rdp_pc,excepted_endpoints,894
+rdp_pc,exceptions,12
 rdp_pc,hold_slack_ns,0.005695
-rdp_pc,max_delays_ns,1.4
+rdp_pc,max_delays_ns,1.8
 rdp_pc,period_ns,0.9412
 rdp_pc,power_mw,10.0482
 rdp_pc,setup_slack_ns,0.014652

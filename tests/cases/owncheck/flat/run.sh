@@ -62,17 +62,17 @@ else
   echo "pass slow_path: $row"
 fi
 
-# The write pointer's bit 0 reaches its first core synchronizer flop through 10 delay cells, about
-# 550 ps more at SS: over the 400 ps pointer bound, yet under the 900 ps of the other crossings
+# The write pointer's bit 0 reaches its first core synchronizer flop through 5 delay cells, about
+# 400 ps more at SS: over the 400 ps pointer bound, yet under the 900 ps of the other crossings
 awk '
   index($0, "u_fifo_read.u_write_code_sync.stage1[0]$") && $0 !~ /^ *\./ { in_sync = 1 }
   in_sync && match($0, /\.D\([^)]*\)/) {
     pointer = substr($0, RSTART + 3, RLENGTH - 4)
-    $0 = substr($0, 1, RSTART - 1) ".D(pointer_path_10)" substr($0, RSTART + RLENGTH)
+    $0 = substr($0, 1, RSTART - 1) ".D(pointer_path_5)" substr($0, RSTART + RLENGTH)
   }
   in_sync && /\);/ { in_sync = 0 }
   /^endmodule/ && pointer != "" {
-    for (stage = 1; stage <= 10; stage++) {
+    for (stage = 1; stage <= 5; stage++) {
       printf " wire pointer_path_%d;\n", stage
       printf " HB4xp67_ASAP7_75t_L pointer_path_cell_%d (.A(%s), .Y(pointer_path_%d));\n", stage,
         stage == 1 ? pointer : "pointer_path_" stage - 1, stage
@@ -81,11 +81,11 @@ awk '
   { print }
 ' "$source_dir/rdp_pc.v" > "$work/pointer_path.v"
 cp "$source_dir/rdp_pc.spef" "$work/pointer_path.spef"
-if ! grep -q '\.D(pointer_path_10)' "$work/pointer_path.v"; then
+if ! grep -q '\.D(pointer_path_5)' "$work/pointer_path.v"; then
   echo "FAIL pointer_path: no D pin found on the write pointer's first synchronizer flop"
   status=1
 fi
-expect_failure pointer_path "^problem: .*setup WNS" FLAT_PC="$work/pointer_path"
+expect_failure pointer_path "^problem: path delay setup WNS" FLAT_PC="$work/pointer_path"
 row=$(grep -E '^u_pc0 +write +[0-9.]+ +400\.0 +-[0-9.]+ ' "$work/pointer_path.log" | head -n 1)
 delay=$(echo "$row" | awk '{print $3}')
 if [ -z "$row" ] || ! awk -v d="$delay" 'BEGIN { exit !(d > 400 && d < 900) }'; then

@@ -81,6 +81,13 @@ foreach line [split $text "\n"] {
     }
     continue
   }
+  # A bound between registers of one partition copy (the FIFO pointers) never reaches a port
+  set cells [regexp -all {\[get_cells } $line]
+  set copy_cells [regexp -all {\[get_cells \{u_pc\d/[^\}]*\}\]} $line]
+  if {[string match "set_max_delay *" $line] && $cells > 0 && $cells == $copy_cells
+      && ![regexp {get_pins|get_nets|get_ports|get_clocks} $line]} {
+    continue
+  }
   if {[regexp {get_pins|get_cells|get_nets|get_lib_cells|-reference_pin} $line]} {
     error "abstract_check: no wrapper form for: $line"
   }

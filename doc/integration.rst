@@ -21,6 +21,14 @@ SRAM model against release 1.1, and every view it hands off (but the write dates
 SPEF files) is byte-identical to run 20's, so the figures of run 20 below hold for it. Figures
 below name the run that made them.
 
+The partition's constraints bound each FIFO pointer path to 400 ps (specification, The
+clock-crossing FIFO). Run 26 built every level again with the bound. Its partition and the
+partition's timing views are byte-identical to release 1.3's, its sign-off passed at all three
+configurations, and ``make handoff HANDOFF_RUN=26`` wrote and read back every view again
+(README and record 26). The partition's hand-off SDC of mode ``func`` now holds the two bounds.
+The routed pointer paths take 206.4 ps (write) and 145.8 ps (read) at SS in every copy. They lie
+wholly inside the partition, so the top adds nothing to them.
+
 ECO 1
 -----
 

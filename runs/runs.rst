@@ -249,3 +249,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 (global route of every net)
      - 0 (sign-off drc, routing, lvs)
      - 7,869.09 um2, 233 cells added, 0 removed, 0 moved
+   * - `26 <26_pointer_bound.rst>`_
+     - rdp_pc, rdp_top and rdp_top_eco1 from an empty build folder, with each FIFO pointer path
+       bounded to 400 ps in the partition's constraints and in flat timing
+     - whole sign-off PASS at all three (27, 29 and 30 checks), ``--release`` PASS at all
+       three; the partition byte-identical to release 1.3's at every stage and view; pointer
+       paths 206.4 ps (write) and 145.8 ps (read) at SS; hand-off and arrival tables pass
+     - +20.5 func SS (flat +15.3); release +15.95; pointer paths +193.6
+     - 0
+     - +5.42 shift FF (ECO); release +5.85
+     - 0 (global route of every net)
+     - 0 (sign-off drc, routing, lvs)
+     - as run 25: 7,869.09 um2 (ECO), 7,848.84 um2 (release top), 2,609.98 um2 (partition)

@@ -1,26 +1,37 @@
 # WHIPCORD-RDP
 
-**Status: release 1.3 — ECO 1 on release 1.2, all three configurations signed off.** Release
-1.3 is ECO 1 (counter saturation interrupt, `INFO` version 0x02) made on release 1.2's routed
-top, with release 1.2's levels unchanged. Run 25 (runs/25_release_1_3.rst) built both release
-levels and then the ECO from an empty build folder on a new machine, at commits `a5227bb`
-(release levels), `e7d4ce7` and `264496f` (ECO stages) and `56e98a3` (the ECO's sign-off), in
-separate commands that together run what `make -j2 signoff` runs (the record lists them). It
-gave SIGNOFF PASS at `rdp_pc` (27 checks), `rdp_top` (29 checks) and `rdp_top_eco1`
-(30 checks), and `signoff run --release` passed at all three (28, 30 and
-31 checks). The ECO adds 233 cells (180 gates, 2 scan registers and 51 hold
-delay cells; +20.25 um2, goal 7,870 um2 of cells), removes none and moves none of release
-1.2's cells (`[frozen]` passes with no exception), and gives setup +20.5 ps at SS and hold
-+5.42 ps at FF (goals +15 and +5 ps). Release 1.2's figures in this run are run 22's exactly.
-Own checks, scan shift through all 44 chains and the four-state run pass on both tops.
-`make handoff HANDOFF_RUN=25` passed for both tops (build/handoff and build/handoff/eco1), and
-`make arrival-table` wrote doc/arrival_spread.rst and doc/arrival_spread_eco1.rst (ECO: 13.1 to
-13.6 ps at SS, 9.1 to 11.3 ps at FF, limit 40 ps). Release 1.3's ECO top is the block to integrate (integration notes); release 1.2's figures
-stay below beside the ECO's.
+**Status: release 1.3, signed off again under the FIFO pointer bound (run 26).** The
+partition's constraints now bound each clock-crossing FIFO pointer path to 400 ps, from the
+1,176.4 ps that the six-entry loop leaves for both (specification, The clock-crossing FIFO).
+Run 26 (runs/26_pointer_bound.rst) built every level again from an empty build folder with the
+bound, at commit `4bc5003`. The partition came out byte-identical at every stage, and in its
+views, to release 1.3's partition built at `1da0bdc` in the same run, so the released layout
+meets the bound without a change. The routed pointer paths take 206.4 ps (write) and 145.8 ps
+(read) at SS in every copy, 352.2 ps of the 1,176.4 ps, and 97.0 and 76.2 ps at FF (flat
+timing). Run 26 gave SIGNOFF PASS at `rdp_pc` (27 checks), `rdp_top` (29 checks) and
+`rdp_top_eco1` (30 checks), and `signoff run --release` passed at all three (28, 30 and 31
+checks). Every sign-off figure of `rdp_top` equals run 22's, and every one of `rdp_top_eco1`
+equals run 25's (setup +20.5 ps at SS, hold +5.42 ps at FF). The tops' databases were not
+compared byte for byte with run 25's, which are not on this machine. `make handoff
+HANDOFF_RUN=26` passed for both tops, and `make arrival-table` gave run 25's tables again.
+
+Release 1.3 is ECO 1 (counter saturation interrupt, `INFO` version 0x02) made on release 1.2's
+routed top, with release 1.2's levels unchanged. Run 25 (runs/25_release_1_3.rst) built it from
+an empty build folder and gave SIGNOFF PASS at all three configurations (27, 29 and 30 checks)
+and `--release` PASS (28, 30 and 31 checks). The ECO adds 233 cells (180 gates, 2 scan
+registers and 51 hold delay cells; +20.25 um2, goal 7,870 um2 of cells), removes none and moves
+none of release 1.2's cells (`[frozen]` passes with no exception), and gives setup +20.5 ps at
+SS and hold +5.42 ps at FF (goals +15 and +5 ps). `make handoff HANDOFF_RUN=25` passed for
+both tops (build/handoff and build/handoff/eco1), and `make arrival-table` wrote
+doc/arrival_spread.rst and doc/arrival_spread_eco1.rst (ECO: 13.1 to 13.6 ps at SS, 9.1 to
+11.3 ps at FF, limit 40 ps). Release 1.3's ECO top is the block to integrate (integration
+notes); release 1.2's figures stay below beside the ECO's.
 
 The table below gives release 1.2's figures, from commit `5d92706` (design, bench and flow),
-which run 25 repeated. Later commits leave the design and flow of release 1.2 as they are: they
-add checks to the bench (`4e567b2`, `a8f4a09`), ECO 1 (from `f743478`), records and documents.
+which runs 25 and 26 repeated. Later commits leave the design and layout of release 1.2 as they
+are: they add checks to the bench (`4e567b2`, `a8f4a09`), ECO 1 (from `f743478`), the FIFO
+pointer bound in the partition's constraints (`4bc5003`, which changes no stage's output),
+records and documents.
 ECO 1's figures are in the section "ECO 1 (release 1.3)" after it.
 
 Release 1.2 differs from release 1.1 (commit `a46976e`, runs 20 and 21) only in the bench's SRAM
@@ -62,8 +73,9 @@ Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | sustained return rate of the workload, at least 1,014 Gb/s | 1,024.1 Gb/s | 20 (`test=workload`) |
-| rdp_pc sign-off, every check | SIGNOFF PASS, 27 checks (runs/excerpts/22_rdp_pc_signoff.txt); setup +14.7 ps SS, hold +5.7 ps; `--release` PASS, 28 checks | 22 |
-| rdp_top sign-off, every check | SIGNOFF PASS, 29 checks (runs/excerpts/22_rdp_top_signoff.txt); `--release` PASS, 30 checks | 22 |
+| rdp_pc sign-off, every check | SIGNOFF PASS, 27 checks (runs/excerpts/22_rdp_pc_signoff.txt); setup +14.7 ps SS, hold +5.7 ps; `--release` PASS, 28 checks. Again with the pointer bound: SIGNOFF PASS, 27 checks, `--release` PASS, 28 checks (runs/excerpts/26_pointer_bound.txt) | 22, 26 |
+| FIFO pointer paths within the loop's budget (specification, The clock-crossing FIFO): 400 ps each, 1,176.4 ps for both with sampling windows and skew | write 206.4 ps, read 145.8 ps at SS in every copy (slack +193.6 and +254.2 ps), 97.0 and 76.2 ps at FF; partition skew 31.9 ps rck, 16.2 ps core_clk at SS. Flat timing fails on a write pointer path of 563.4 ps (`tests/cases/owncheck/flat`) | 26 |
+| rdp_top sign-off, every check | SIGNOFF PASS, 29 checks (runs/excerpts/22_rdp_top_signoff.txt); `--release` PASS, 30 checks; the same in run 26, with every figure equal | 22, 26 |
 | rdp_top timing at sign-off | setup +15.95 ps at SS (an output budget; register paths +21.9 ps), hold +7.1 ps at FF in func and +5.85 ps in shift; port-register skew 30.7 ps SS (limit 47.06) | 20 |
 | closure margins (specification, Closure margins): setup 15 ps at SS in sign-off and flat timing, hold 5 ps at FF, slew 32 ps under its limit | met: sign-off setup +15.95 ps, flat +19.7 ps; hold +5.85 ps (sign-off), +7.0 ps (flat); worst slew 264.1 ps at SS. Partition: setup +14.7 ps against its 10 ps, hold +5.7 ps | 20 |
 | repeatable build | release 1.1 (`a46976e`) built twice from an empty folder (runs 20 and 21): every top stage byte-identical, every partition stage too but two flops' orientation in `4_2_repair.odb` (set again by `4_3`, later stages identical); sign-off items and figures identical at both levels. Release 1.2 (`5d92706`, run 22) against run 20: REPEAT PASS, every stage of both levels byte-identical (`scripts/compare_builds.py`; runs/excerpts/21_compare_builds.txt and 22_compare_builds.txt) | 20, 21, 22 |
@@ -89,7 +101,8 @@ Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 ## ECO 1 (release 1.3)
 
 Figures from run 25 (runs/25_release_1_3.rst; sign-off of `rdp_top_eco1` on commit `56e98a3`,
-own checks on the ECO database, layout in runs/images/25_rdp_top_eco1.png).
+own checks on the ECO database, layout in runs/images/25_rdp_top_eco1.png). Run 26 repeated
+every one of them with the pointer bound in force (runs/26_pointer_bound.rst).
 
 | Target | Measured | Run |
 |---|---|---|
@@ -106,7 +119,8 @@ own checks on the ECO database, layout in runs/images/25_rdp_top_eco1.png).
 
 ## What is closed and what is open
 
-Closed: the specification, interface, design review and integration notes (doc/); the reference
+Closed: the FIFO pointer paths bounded to the loop's budget, 400 ps each, met by the released
+layout with no change (run 26); the specification, interface, design review and integration notes (doc/); the reference
 model and the Murphi models; the RTL of both levels; the testbench with twelve runs; both levels
 to GDS under make; both levels signed off by one clean build (release 1.2, run 22) with the
 closure margins of the specification met in sign-off and in flat timing; ECO 1 (release 1.3) signed off on release 1.2's routed top with `[frozen]` passing and its goals met, `--release` passing at all three configurations and the hand-off views of both tops (run 25, commit `56e98a3` for the ECO's sign-off, `1da0bdc` for the record); a repeatable top build
@@ -130,9 +144,13 @@ Open:
   named cell. Record 25 shows the path as printed. The swaps made are sound: each is a
   capturing register that passed every check. Mending the script changes the stage's inputs,
   so it waits for the next build of the ECO.
-- Release 1.3 was built from an empty folder in separate commands, with its ECO stages changed
-  while the release levels built (record 25 lists them). One `make -j2 signoff` of the final
-  commit from an empty folder was not run.
+- Release 1.3 was built from an empty folder in separate commands, twice: in run 25 with its
+  ECO stages changed while the release levels built, and in run 26 by a script that ran the
+  top's sign-off beside the ECO's stages rather than before them (the records list the
+  commands). One `make -j2 signoff` of the final commit from an empty folder was not run.
+- Run 26's tops were not compared byte for byte with run 25's, whose databases are not on this
+  machine. Their equality rests on equal sign-off, flat timing and arrival figures; the
+  partition and its views were compared and are byte-identical.
 - Survivor of release 1.2 now caught: mutant 4 (one partition's rck mux output inverted) fails
   the bench's least-latency check on every returned burst (`tests/cases/bench/rck_capture_edge`
   shows it failing). The check's margin on the real design is 2 ps in zero-delay simulation,

@@ -187,7 +187,9 @@ constraints, port by port. The flat constraints now hold the pointer bounds, whi
 registers inside a partition copy, and the check stops on any object it cannot map to the
 wrapper. Such a bound never reaches a port, so the check now leaves out a ``set_max_delay``
 whose every object is a register of a partition copy (``e0b2297``). The second run passed, with
-the abstract within 0.01 ps of flat timing at the inputs, as before.
+the abstract within 0.01 ps of flat timing at the inputs, as before. ``make handoff-cases``
+then passed on the new views: each of its seven bad inputs fails the read-back as it should,
+the abstract check's among them (an input with no arc in the abstract).
 
 Not run
 -------

@@ -684,12 +684,13 @@ that resume, and dropping reads at that point would be wrong, because their tags
 write-slot FIFO entries.
 
 The flag clears at the end of cycle ``r + 33`` at the earliest, where ``r`` is the access cycle
-of the resume write, once ``stat_live`` of ``p`` is 1, its write-slot FIFO is empty and ``p`` has
-shown no beat in the last 33 cycles, the clearing cycle included. Settings written before the
-resume are in force by then. A new event before the clear cancels the resume, so the flag stays
-set until the next resume. A resume write for a pseudo-channel that is not blocked is ignored.
-Every position that was outstanding on ``p`` returns, poisoned where its burst was lost or its
-read was dropped, so position numbering carries on as before.
+of the last resume write before the clearing cycle, once ``stat_live`` of ``p`` is 1, its
+write-slot FIFO is empty and ``p`` has shown no beat in the last 33 cycles, the clearing cycle
+included. Settings written before the resume are in force by then. A new event before the clear
+cancels the resume, so the flag stays set until the next resume. A resume write for a
+pseudo-channel that is not blocked is ignored. Every position that was outstanding on ``p``
+returns, poisoned where its burst was lost or its read was dropped, so position numbering carries
+on as before.
 
 The event bit must be cleared before the drain, not after the resume. A clear written after the
 resume could remove an event that arrived in between, and the controller would then wait for a
@@ -837,9 +838,9 @@ Blocking and resume
    * - a resume write while the pseudo-channel is blocked and its FIFO not yet empty or
        ``stat_live`` still 0
      - it is armed. Unless an event comes first, the flag clears at the end of cycle ``r + 33``
-       at the earliest, where ``r`` is the access cycle of the resume write, once ``stat_live``
-       of ``p`` is 1, its write-slot FIFO is empty and ``p`` has shown no beat in the last 33
-       cycles, the clearing cycle included
+       at the earliest, where ``r`` is the access cycle of the last resume write before the
+       clearing cycle, once ``stat_live`` of ``p`` is 1, its write-slot FIFO is empty and ``p``
+       has shown no beat in the last 33 cycles, the clearing cycle included
    * - a second resume write while the pseudo-channel is armed
      - it stays armed, and the quiet counter starts again
    * - ``stat_live`` falls while the pseudo-channel is blocked and armed

@@ -608,9 +608,9 @@ The controller resumes a pseudo-channel by writing 1 to its bit of ``PC_RESUME``
 it issued to that pseudo-channel has delivered its word at the PHY pins. The write arms the
 pseudo-channel and restarts its quiet counter, which also restarts on every beat from it. The
 flag clears at the end of cycle ``r + 33`` at the earliest, where ``r`` is the access cycle of the
-resume write, once ``stat_live`` of ``p`` is 1, its write-slot FIFO is empty and ``p`` has shown
-no beat in the last 33 cycles, the clearing cycle included. A resume write for a pseudo-channel
-that is not blocked is ignored.
+last resume write before the clearing cycle, once ``stat_live`` of ``p`` is 1, its write-slot FIFO
+is empty and ``p`` has shown no beat in the last 33 cycles, the clearing cycle included. A resume
+write for a pseudo-channel that is not blocked is ignored.
 
 Every block event is reported per pseudo-channel, in ``PC_EVENT`` and in the ``pc_blocked`` bit of
 ``IRQ_STATUS``. An event is a pseudo-channel going from unblocked to blocked, or a fall of

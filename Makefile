@@ -157,9 +157,12 @@ check-own-cases: $(CHECKS_BUILD)/rdp_pc.spef $(CHECKS_BUILD)/rdp_top.spef
 # hardened first and its views feed the top. About two hours on 15 cores.
 SIGNOFF_PC_THREADS ?= 8
 SIGNOFF_TOP_THREADS ?= 12
+SIGNOFF_TOP_JOBS ?= 6
 
-# With make -j2 the partition's sign-off runs beside the top's last stages, and the own checks
-# beside each other; the top's sign-off starts once the partition's has ended.
+# With make -j2 the partition's sign-off runs beside the top's last stages. Once the top is built,
+# its sign-off (at SIGNOFF_TOP_JOBS, fewer than the flow's threads, since the ECO's detailed route
+# holds most of the memory) runs beside ECO 1's stages, and the top's own checks, scan shift and
+# four-state run follow it one at a time; the ECO's sign-off and checks come last.
 .PHONY: signoff signoff-rdp_pc signoff-rdp_top signoff-pc-built signoff-top-synth signoff-top-built \
   signoff-own signoff-scan-pc signoff-scan-top signoff-four-state
 signoff: signoff-own signoff-scan-pc signoff-scan-top signoff-four-state \
@@ -180,7 +183,7 @@ signoff-rdp_pc: signoff-pc-built
 	$(SIGNOFF) run signoff/rdp_pc.toml -j $(SIGNOFF_PC_THREADS) --out build/signoff/rdp_pc --record
 
 signoff-rdp_top: signoff-rdp_pc signoff-top-built
-	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top --record
+	$(SIGNOFF) run signoff/rdp_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/rdp_top --record
 
 signoff-own: signoff-rdp_top
 	$(MAKE) check-own check-own-cases
@@ -194,13 +197,13 @@ signoff-scan-top: signoff-rdp_top
 signoff-four-state: signoff-rdp_top
 	$(PYTHON) scripts/check_four_state.py
 
-# ECO 1 on release 1.2's routed top, after the release's own sign-off: its stages, its sign-off
+# ECO 1 on release 1.2's routed top, beside the release's own sign-off: its stages, its sign-off
 # configuration, and the own checks, scan shift and four-state run on the ECO's database and RTL
 .PHONY: signoff-eco1-built signoff-rdp_top_eco1 signoff-own-eco1 signoff-scan-eco1 signoff-four-state-eco1
-signoff-eco1-built: signoff-rdp_top
+signoff-eco1-built: signoff-top-built
 	$(MAKE) eco1-final TOP_THREADS=$(SIGNOFF_TOP_THREADS)
 
-signoff-rdp_top_eco1: signoff-eco1-built
+signoff-rdp_top_eco1: signoff-eco1-built signoff-rdp_top
 	$(SIGNOFF) run signoff/rdp_top_eco1.toml -j $(SIGNOFF_TOP_THREADS) --out build/signoff/rdp_top_eco1 --record
 
 signoff-own-eco1: signoff-rdp_top_eco1 signoff-own

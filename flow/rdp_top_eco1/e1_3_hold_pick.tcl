@@ -76,11 +76,26 @@ report_worst_slack -min
 set listed {}
 set lines {}
 set registers {}
-# The paths are read out first: a swap below frees the timer's path objects
+# The paths are read out first: a swap below frees the timer's path objects. The timer gives a
+# path's pins from the endpoint back to the startpoint and on through the launching clock tree, so
+# the list is turned round and starts at the startpoint: the data path from launch to capture.
 set ends {}
 foreach end [find_timing_paths -path_delay min -group_path_count 3000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set start_pin [get_property $end startpoint]
+  set start_name [get_full_name $start_pin]
+  set pins [lreverse [[$end path] pins]]
+  set first -1
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    if {[get_full_name [lindex $pins $index]] eq $start_name} {
+      set first $index
+      break
+    }
+  }
+  if {$first < 0} {
+    error "e1_3 pick: startpoint $start_name is not on its own path"
+  }
   set names {}
-  foreach pin [[$end path] pins] {
+  foreach pin [lrange $pins $first end] {
     if {![$pin is_top_level_port]} {
       set name [get_full_name [$pin instance]]
       if {[lindex $names end] ne $name} {
@@ -89,12 +104,12 @@ foreach end [find_timing_paths -path_delay min -group_path_count 3000 -endpoint_
     }
   }
   lappend ends [list [get_property $end slack] [get_full_name [get_property $end endpoint]] $names \
-    [[lindex [[$end path] pins] 0] is_top_level_port] [[get_property $end endpoint] is_top_level_port]]
+    [$start_pin is_top_level_port] [[get_property $end endpoint] is_top_level_port]]
 }
 foreach entry $ends {
   lassign $entry slack end_name names from_port to_port
   set found {}
-  foreach name [lrange $names 0 end-1] {
+  foreach name $names {
     set to [eco1_twin $name]
     if {$to ne "" && ![dict exists $listed $name]} {
       dict set listed $name 1
@@ -105,10 +120,10 @@ foreach entry $ends {
   }
   # The launching register, if the path starts at one, then the capturing one, if it ends at one
   set registers_tried {}
-  if {[llength $names] > 1 && !$from_port} {
+  if {!$from_port} {
     lappend registers_tried [lindex $names 0]
   }
-  if {!$to_port} {
+  if {!$to_port && [lindex $names end] ni $registers_tried} {
     lappend registers_tried [lindex $names end]
   }
   foreach name $registers_tried {

@@ -1326,7 +1326,12 @@ changes nothing that the ports show.
    * - ``backpressure``
      - random traffic with ``rdP_ready`` low for 1, 2, 3 and 10 cycles
    * - ``deskew``
-     - slip and repair settings
+     - slip and repair settings, and every value of the repair lane field (0 to 63, spread over
+       the four pseudo-channels) with two reads per pseudo-channel after each. Lane ``j`` is
+       shifted when ``j >= r``, and that compare ignores the bits of ``r`` below the lowest zero
+       bit of ``j`` (bit 0 for an odd ``j``). Every other bit of ``r``, inverted in the compare
+       of one lane, steers that lane wrongly for some value of the sweep, and
+       ``tests/cases/bench`` shows four such faults failing the run
    * - ``ecc``
      - single, double and triple bit errors, parity errors and DBI
    * - ``rck_reset``, ``core_reset``

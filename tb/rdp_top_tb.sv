@@ -1384,9 +1384,8 @@ module rdp_top_tb;
     run_vectors("deskew", 1);
     run_vectors("plain", 3);
 
-    // random slip, repair and DBI on every pseudo-channel. The first six rounds give every
-    // pc repair lanes 0, 4, 20, 31, 32 and 37. A flip of bit 4 or 5 of the repair lane then
-    // moves the steering of every lane but lane 31, where no repair lane can show a bit 4 flip.
+    // random slip, repair and DBI on every pseudo-channel, with repair on in the first six
+    // rounds (lanes 0, 4, 20, 31, 32 and 37 on every pc)
     for (int round = 0; round < 7; round++) begin
       int repair_sweep [6] = '{0, 20, 37, 4, 31, 32};
       wait_phy_idle(4'hf);
@@ -1404,6 +1403,28 @@ module rdp_top_tb;
         send_traffic(0, PATTERN_RANDOM, 4'b1111, start + ((round < 6) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
         send_traffic(1, PATTERN_RANDOM, 4'b1111, start + ((round < 6) ? 300.0 : 500.0), LEAD_RULE_NS, 1, 1);
       join
+      drain(1000.0);
+    end
+
+    // Every value of the repair lane field, value 4n + pc in step n, with two reads per pc after
+    // each. Lane j is shifted when j >= r, which ignores the bits of r below the lowest zero of j
+    // (j >= r and j >= r ^ 1 agree for every odd j). Any other bit of r, flipped in the compare
+    // of lane j, steers that lane the wrong way for some value here, and its reads then fail
+    // parity or ECC.
+    for (int step = 0; step < 16; step++) begin
+      for (int pc = 0; pc < pseudo_channels; pc++) begin
+        lane_dbi[pc] = $urandom;
+        lane_repair[pc] = 1;
+        lane_repair_lane[pc] = 4 * step + pc;
+        write_reg(lane_ctrl_address(pc), {10'h0, 6'(lane_repair_lane[pc]), 7'h0, 1'b1, 7'h0, lane_dbi[pc]});
+        phy_apply_lanes(pc);
+      end
+      wait_ns(20.0);
+      for (int pc = 0; pc < pseudo_channels; pc++)
+        for (int port = 0; port < ports; port++) begin
+          bit made;
+          new_request(port, pc, LEAD_RULE_NS, 0, made);
+        end
       drain(1000.0);
     end
 

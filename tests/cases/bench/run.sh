@@ -8,7 +8,8 @@ work=$(pwd)/build/benchcases
 jobs=${NUM_CORES:-2}
 declare -A run_of=([counter_wraps]=cfg [room_for_29]=lead [outer_live_ignored]=rck_reset
   [counter_saturates_low]=cfg [dropped_saturates_low]=cfg [sram_write_edge]=conflict
-  [rck_capture_edge]=workload)
+  [rck_capture_edge]=workload [repair_lane8_bit0]=deskew [repair_lane10_bit1]=deskew
+  [repair_lane24_bit2]=deskew [repair_lane12_bit3]=deskew)
 names=("$@")
 [ ${#names[@]} -eq 0 ] && names=("${!run_of[@]}")
 status=0

@@ -155,9 +155,11 @@ Open:
   the bench's least-latency check on every returned burst (`tests/cases/bench/rck_capture_edge`
   shows it failing). The check's margin on the real design is 2 ps in zero-delay simulation,
   which is exact by design, and two runs (`backpressure`, `cfg`) never reach the bound on
-  partition 0. The repair sweep of `test=deskew` still leaves most flips of bits 0 to 3 of the
-  repair lane unseen on some lanes; only bits 4 and 5 are covered for every lane (but lane 31,
-  where no value can show bit 4).
+  partition 0.
+- `test=deskew` takes the repair lane through every value of its field, spread over the four
+  pseudo-channels, so a bit of the repair lane inverted in one lane's compare is seen wherever it
+  can change that lane's steering (`tests/cases/bench/repair_lane*`). A fault in one partition
+  copy alone is seen only for the values that fall on that copy.
 - The bench's twelve runs take about 46 to 53 s together against the 40 s that sign-off advises,
   since the `cfg` run needs 66 us of traffic to take a counter past 65,535 events.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a

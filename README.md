@@ -160,8 +160,10 @@ Open:
   pseudo-channels, so a bit of the repair lane inverted in one lane's compare is seen wherever it
   can change that lane's steering (`tests/cases/bench/repair_lane*`). A fault in one partition
   copy alone is seen only for the values that fall on that copy.
-- The bench's twelve runs take about 46 to 53 s together against the 40 s that sign-off advises,
-  since the `cfg` run needs 66 us of traffic to take a counter past 65,535 events.
+- The `cfg` run saturates the counters in capture mode with the word clocks stopped and the PHY
+  models at one tCO, since 65,534 beats are needed and the functional mode made that run take
+  most of the bench's time. The counters see the same events, but their saturation is not
+  simulated with the partitions on their own word clocks.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
   Liberty arc keeps only the slowest path (integration notes give the figures and the correction).
 - Review H3 (the write-address copies are merged by synthesis) and H5 (the write enable is not

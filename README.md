@@ -164,6 +164,11 @@ Open:
   models at one tCO, since 65,534 beats are needed and the functional mode made that run take
   most of the bench's time. The counters see the same events, but their saturation is not
   simulated with the partitions on their own word clocks.
+- The bench's twelve runs still take about 43 s together in sign-off's bench check on a loaded
+  machine (56 s before the change above, on a similar load), against the 40 s that sign-off
+  advises. Sign-off compiles every bench process longer than 200 kB of C++ without optimisation,
+  and the per-cycle work of the PHY models, the tag lanes and the traffic sources falls in such
+  processes. Built with optimisation throughout, the same runs take about 11 s.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
   Liberty arc keeps only the slowest path (integration notes give the figures and the correction).
 - Review H3 (the write-address copies are merged by synthesis) and H5 (the write enable is not

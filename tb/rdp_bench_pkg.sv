@@ -8,6 +8,10 @@ package rdp_bench_pkg;
   localparam int ECC_LANE = 36;
   localparam int PARITY_LANE = 40;
 
+  // loop bounds kept in variables, so that Verilator does not unroll the coding loops
+  int unsigned beats = 8;
+  int unsigned codes = 4;
+
   // result flags of one decoded burst
   localparam int FLAG_POISON = 0;
   localparam int FLAG_CORRECTED = 1;
@@ -78,7 +82,7 @@ package rdp_bench_pkg;
     lanes = '0;
     stored = data ^ data_errors;
 
-    for (int u = 0; u < 8; u++) begin
+    for (int u = 0; u < beats; u++) begin
       beat = stored[32*u +: 32];
       dbi = 4'($urandom);
       for (int b = 0; b < 4; b++) begin
@@ -96,7 +100,7 @@ package rdp_bench_pkg;
       lanes[8*PARITY_LANE + u] = parity;
     end
 
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < codes; c++) begin
       check = check_bits(data[64*c +: 64]) ^ check_errors[8*c +: 8];
       for (int k = 0; k < 8; k++)
         lanes[8*(ECC_LANE + k % 4) + 2*c + k / 4] = check[k];
@@ -116,7 +120,7 @@ package rdp_bench_pkg;
     bit found;
 
     flags = '0;
-    for (int u = 0; u < 8; u++) begin
+    for (int u = 0; u < beats; u++) begin
       for (int j = 0; j < 32; j++)
         beat[j] = lanes[8*j + u];
       for (int b = 0; b < 4; b++)
@@ -131,7 +135,7 @@ package rdp_bench_pkg;
     end
 
     data = raw;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < codes; c++) begin
       word = raw[64*c +: 64];
       for (int k = 0; k < 8; k++)
         check[k] = lanes[8*(ECC_LANE + k % 4) + 2*c + k / 4];

@@ -16,6 +16,13 @@ module rdp_phy_model (
   // every word at the largest tCO, for runs in which all four models share one clock
   bit fixed_tco;
 
+  // Loop bounds kept in variables, so that Verilator keeps these loops as loops and the
+  // model's process stays short enough to be compiled with optimisation
+  int unsigned physical_lanes = 42;
+  int unsigned logical_lanes = 41;
+  int unsigned beats = 8;
+  int unsigned word_chunks = 11;
+
   // bursts waiting for the DRAM, in tag order
   logic [327:0] burst_lanes [DEPTH];
   realtime burst_ready [DEPTH];
@@ -70,7 +77,7 @@ module rdp_phy_model (
 
   function automatic logic [335:0] random_word();
     logic [335:0] word;
-    for (int i = 0; i < 11; i++)
+    for (int i = 0; i < word_chunks; i++)
       word[32*i +: 32] = $urandom;
     word[335:320] = 16'($urandom);
     return word;
@@ -116,15 +123,15 @@ module rdp_phy_model (
     int offset;
     longint unsigned target;
 
-    for (int l = 0; l < 42; l++)
+    for (int l = 0; l < physical_lanes; l++)
       physical[l] = 8'($urandom);
-    for (int j = 0; j < 41; j++) begin
+    for (int j = 0; j < logical_lanes; j++) begin
       lane = (repair_enable && j >= repair_lane) ? j + 1 : j;
       physical[lane] = lanes[8*j +: 8];
     end
 
-    for (int l = 0; l < 42; l++)
-      for (int u = 0; u < 8; u++) begin
+    for (int l = 0; l < physical_lanes; l++)
+      for (int u = 0; u < beats; u++) begin
         offset = u - int'(slip[l]);
         target = word - longint'((offset < 0) ? (7 - offset) / 8 : 0);
         future_data[target % 4][8*l + ((offset % 8) + 8) % 8] = physical[l][u];

@@ -233,6 +233,7 @@ module rdp_top_tb;
   int unsigned counters = 4;
   int unsigned slip_registers = 6;
   int unsigned ports = 2;
+  int unsigned tag_lanes = 2;
   int unsigned rck_episodes = 8;
   int unsigned fill_episodes = 5;
   int unsigned fill_cycles = 10;
@@ -805,7 +806,7 @@ module rdp_top_tb;
 
   // returned slots free their owners and their positions
   task automatic collect_returns();
-    for (int port = 0; port < 2; port++) begin
+    for (int port = 0; port < ports; port++) begin
       int unsigned count;
       count = (port == 0) ? u_board0.log_count : u_board1.log_count;
       while (log_seen[port] != count) begin
@@ -830,9 +831,9 @@ module rdp_top_tb;
   // tag lanes: handshake on the edge, new lanes driven 100 ps after it
   always @(posedge core_clk) begin
     core_cycles++;
-    for (int port = 0; port < 2; port++)
+    for (int port = 0; port < ports; port++)
       if (core_rst_n && tag_ready[port] === 1'b1)
-        for (int lane = 0; lane < 2; lane++)
+        for (int lane = 0; lane < tag_lanes; lane++)
           if (tag_valid[port][lane]) begin
             accept(port, pending[port][pending_head[port] % 256]);
             pending_head[port]++;
@@ -845,10 +846,10 @@ module rdp_top_tb;
 
   // lanes stop at the first request for a pc that the controller holds back
   task automatic drive_tags();
-    for (int port = 0; port < 2; port++) begin
+    for (int port = 0; port < ports; port++) begin
       logic [1:0] valid;
       valid = 2'b00;
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < tag_lanes; lane++) begin
         if (tags_enabled && pending_count(port) > lane && (lane == 0 || valid[0])
             && !tag_hold[pending[port][(pending_head[port] + lane) % 256].pc]) begin
           request_t request;

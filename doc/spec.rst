@@ -1341,10 +1341,7 @@ changes nothing that the ports show.
        position errors per cycle, then cleared. Meanwhile the sixteen counters of the
        pseudo-channels saturate on bursts with parity, corrected and uncorrectable errors that
        the blocked pseudo-channels drop, and each is read below 0xFFFF, at it, past it and
-       after a clear. The saturation runs in capture mode with every rck held low and the PHY
-       models at one tCO, so that its 65,534 beats cost the simulator far fewer time steps.
-       Its counters and event sources are the logic of the functional mode, but the saturation
-       is not seen with the rck sides on their own word clocks
+       after a clear
    * - ``protocol``
      - tags to busy slots, bursts with no tag and position collisions
    * - ``conflict``

@@ -13,9 +13,6 @@ module rdp_phy_model (
   bit repair_enable;
   int unsigned repair_lane;
 
-  // every word at the largest tCO, for runs in which all four models share one clock
-  bit fixed_tco;
-
   // Loop bounds kept in variables, so that Verilator keeps these loops as loops and the
   // model's process stays short enough to be compiled with optimisation
   int unsigned physical_lanes = 42;
@@ -56,7 +53,6 @@ module rdp_phy_model (
       slip[l] = 0;
     repair_enable = 0;
     repair_lane = 0;
-    fixed_tco = 0;
     burst_head = 0;
     burst_tail = 0;
     raw_head = 0;
@@ -90,10 +86,6 @@ module rdp_phy_model (
       slip[l] = slips[l];
     repair_enable = repair;
     repair_lane = lane;
-  endtask
-
-  task automatic set_fixed_tco(input bit fixed);
-    fixed_tco = fixed;
   endtask
 
   task automatic push_burst(input logic [327:0] lanes, input realtime ready);
@@ -181,7 +173,7 @@ module rdp_phy_model (
     word_number++;
 
     // tCO at the PHY pins is 60 to 380 ps
-    delay = fixed_tco ? 0.38 : 0.06 + real'($urandom % 321) / 1000.0;
+    delay = 0.06 + real'($urandom % 321) / 1000.0;
     #(delay);
     phy_data = word;
     phy_valid = valid;

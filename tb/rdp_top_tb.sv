@@ -61,7 +61,6 @@ module rdp_top_tb;
   // clocks and resets
   real core_period;
   real core_hold_ns;
-  bit rck_stopped;
   logic core_clk;
   logic test_mode;
   logic rck0;
@@ -227,7 +226,8 @@ module rdp_top_tb;
   int unsigned reset_low_edges;
 
   // Loop bounds kept in variables, so that Verilator keeps these loops as loops instead of
-  // unrolling them at every call site, which made the bench take minutes to build
+  // unrolling them at every call site. Unrolled, they made the bench take minutes to build, and
+  // the per-cycle processes grew past the size that sign-off compiles with optimisation.
   int unsigned positions = 64;
   int unsigned pseudo_channels = 4;
   int unsigned counters = 4;
@@ -243,8 +243,7 @@ module rdp_top_tb;
   int unsigned burst_variants = 8;
 
   // clocks: core_clk from +period_ns, rck at 1 ns with its own phase each. A run can stretch
-  // one low phase of core_clk by core_hold_ns, which stops the core side for that time, and
-  // can hold every rck low with rck_stopped.
+  // one low phase of core_clk by core_hold_ns, which stops the core side for that time.
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.9412;
@@ -263,41 +262,25 @@ module rdp_top_tb;
   initial begin
     rck0 = 0;
     #0.137;
-    forever begin
-      #0.5 rck0 = ~rck0;
-      if (rck_stopped && !rck0)
-        wait (!rck_stopped);
-    end
+    forever #0.5 rck0 = ~rck0;
   end
 
   initial begin
     rck1 = 0;
     #0.291;
-    forever begin
-      #0.5 rck1 = ~rck1;
-      if (rck_stopped && !rck1)
-        wait (!rck_stopped);
-    end
+    forever #0.5 rck1 = ~rck1;
   end
 
   initial begin
     rck2 = 0;
     #0.613;
-    forever begin
-      #0.5 rck2 = ~rck2;
-      if (rck_stopped && !rck2)
-        wait (!rck_stopped);
-    end
+    forever #0.5 rck2 = ~rck2;
   end
 
   initial begin
     rck3 = 0;
     #0.829;
-    forever begin
-      #0.5 rck3 = ~rck3;
-      if (rck_stopped && !rck3)
-        wait (!rck_stopped);
-    end
+    forever #0.5 rck3 = ~rck3;
   end
 
   always @(posedge rck0) if (credit[0] < credit_cap) credit[0]++;
@@ -2057,7 +2040,7 @@ module rdp_top_tb;
       end
   endtask
 
-  // The bursts in feed_left go to the PHY of each blocked pc at one per word, and the task
+  // The bursts in feed_left go to the PHY of each blocked pc at one per rck cycle, and the task
   // returns once the counters have taken them. Each beat is dropped, and its flags are counted too.
   task automatic feed_flagged();
     bit busy;
@@ -2116,23 +2099,6 @@ module rdp_top_tb;
                    $sformatf("counter %0d of pseudo-channel %0d %s", which, pc, when));
   endtask
 
-  // Capture mode with every rck held low, entered and left with core_clk low and no word in
-  // flight. The rck side of each partition and each PHY model then run on core_clk, and the
-  // models launch at one tCO, so a cycle takes the simulator about a third of the time steps.
-  // The counter saturation uses it.
-  task automatic capture_mode(input bit enable);
-    wait_phy_idle(4'hf);
-    @(negedge core_clk);
-    #0.05;
-    test_mode = enable;
-    rck_stopped = enable;
-    u_phy0.set_fixed_tco(enable);
-    u_phy1.set_fixed_tco(enable);
-    u_phy2.set_fixed_tco(enable);
-    u_phy3.set_fixed_tco(enable);
-    repeat (8) @(posedge core_clk);
-  endtask
-
   // CNT_TAG_ERRORS to saturation and past it. Four tag errors per cycle is the fastest event
   // source of any counter, and 0xFFFF of them take about 16,400 cycles. After a core reset every
   // pc stays blocked, so a tag that names a valid position is counted with no other effect.
@@ -2140,9 +2106,9 @@ module rdp_top_tb;
   // so positions 6 and 7 of each port stay valid.
   //
   // The sixteen pc counters saturate meanwhile, from bursts that the blocked pcs drop. Each
-  // counter can rise only once per beat, so this takes 65,534 beats, one per core cycle in
-  // capture mode, about 62 us. The bursts raise different flags, so that the counters of a pc
-  // stand 1 to 4 below 0xFFFF and then reach it one by one.
+  // counter can rise only once per beat, so this takes 65,534 rck cycles, about 66 us. The
+  // bursts raise different flags, so that the counters of a pc stand 1 to 4 below 0xFFFF and
+  // then reach it one by one.
   task automatic counter_saturation();
     int unsigned step_errors [5] = '{65532, 3, 1, 400, 5};
     logic [31:0] step_reading [5] = '{32'h0000fffc, 32'h0000ffff, 32'h0000ffff, 32'h0000ffff, 32'h00000005};
@@ -2174,7 +2140,6 @@ module rdp_top_tb;
       read_reg(PC_STATUS, status);
     if (status !== 32'h000000ff)
       fail($sformatf("PC_STATUS %08h after the core reset, expected every pc live and blocked", status));
-    capture_mode(1);
 
     fork
       // Up to four below saturation, to it, past it by 1 and by 400, then after a clear. Any
@@ -2230,7 +2195,6 @@ module rdp_top_tb;
     end
     feed_flagged();
     check_pc_counters("counting again after the clear");
-    capture_mode(0);
     expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after bursts dropped while blocked");
 
     // the held positions return poisoned, and only the counters moved
@@ -2356,7 +2320,7 @@ module rdp_top_tb;
   logic irq_before;
 
   always @(posedge core_clk) begin
-    #0.1;
+    #0.02;
     if (cfg_ack === 1'b1 && ack_before !== 1'b1)
       ack_rise_cycle = core_cycles;
     if (irq === 1'b1 && irq_before !== 1'b1)
@@ -2982,7 +2946,6 @@ module rdp_top_tb;
     stop_traffic = 0;
     tags_enabled = 0;
     test_mode = 0;
-    rck_stopped = 0;
     cfg_busy = 0;
     cfg_job_pending = 0;
     reset_low_edges = 0;
@@ -3021,7 +2984,7 @@ module rdp_top_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    // the counter saturation in cfg takes about 62 us alone
+    // the counter saturation in cfg takes about 70 us alone
     limit_ns = (test_name == "cfg") ? 120000.0 : 20000.0;
     fork
       begin

@@ -160,15 +160,12 @@ Open:
   pseudo-channels, so a bit of the repair lane inverted in one lane's compare is seen wherever it
   can change that lane's steering (`tests/cases/bench/repair_lane*`). A fault in one partition
   copy alone is seen only for the values that fall on that copy.
-- The `cfg` run saturates the counters in capture mode with the word clocks stopped and the PHY
-  models at one tCO, since 65,534 beats are needed and the functional mode made that run take
-  most of the bench's time. The counters see the same events, but their saturation is not
-  simulated with the partitions on their own word clocks.
-- The bench's twelve runs still take about 43 s together in sign-off's bench check on a loaded
-  machine (56 s before the change above, on a similar load), against the 40 s that sign-off
-  advises. Sign-off compiles every bench process longer than 200 kB of C++ without optimisation,
-  and the per-cycle work of the PHY models, the tag lanes and the traffic sources falls in such
-  processes. Built with optimisation throughout, the same runs take about 11 s.
+- The bench's twelve runs take 14.0 s together (`cfg` 8.5 s, with the counters saturated on the
+  partitions' own word clocks) in `signoff run signoff/rdp_top.toml --only bench`, under the 40 s
+  that sign-off advises. Sign-off compiles a bench process longer than about 200 kB of C++
+  without optimisation, and Verilator unrolls a loop with constant bounds into its process, so
+  the per-cycle loops of the PHY models, the tag lanes and the lane coding take their bounds from
+  variables. With constant bounds there, the same runs took about 56 s.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
   Liberty arc keeps only the slowest path (integration notes give the figures and the correction).
 - Review H3 (the write-address copies are merged by synthesis) and H5 (the write enable is not

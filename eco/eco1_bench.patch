@@ -9,7 +9,7 @@
  
    // Tag lead as the bench counts it, from the tag handshake to the word's launch at the PHY
    // pins. A word needs about 9 ns more to reach the top, and the launch waits for the next
-@@ -210,7 +212,7 @@
+@@ -209,7 +211,7 @@
    // what the registers must show
    int unsigned expect_count [4][4];
    int unsigned expect_tag_errors;
@@ -18,7 +18,7 @@
    bit count_flags [4];
  
    // Bursts that raise a chosen set of event flags, by kind and variant, and the bursts of each
-@@ -236,7 +238,6 @@
+@@ -237,7 +239,6 @@
    int unsigned rck_episodes = 8;
    int unsigned fill_episodes = 5;
    int unsigned fill_cycles = 10;
@@ -26,7 +26,7 @@
    int unsigned held_requests = 16;
    int unsigned burst_kinds = 4;
    int unsigned burst_variants = 8;
-@@ -1025,7 +1026,7 @@
+@@ -1009,7 +1010,7 @@
    endfunction
  
    // counters and interrupt bits against what the run caused
@@ -35,7 +35,7 @@
                                   input bit [3:0] counters_ignore);
      logic [31:0] status;
      for (int pc = 0; pc < pseudo_channels; pc++)
-@@ -1035,11 +1036,11 @@
+@@ -1019,11 +1020,11 @@
                       $sformatf("counter %0d of pseudo-channel %0d", which, pc));
      expect_reg(CNT_TAG_ERRORS, 32'hffffffff, counted(expect_tag_errors), "CNT_TAG_ERRORS");
      read_reg(IRQ_STATUS, status);
@@ -51,7 +51,7 @@
    endtask
  
    task automatic clear_registers();
-@@ -1098,10 +1099,12 @@
+@@ -1082,10 +1083,12 @@
      core_rst_n = 1;
      repeat (3) @(posedge core_clk);
      read_reg(INFO, info);
@@ -66,7 +66,7 @@
      tags_enabled = 1;
    endtask
  
-@@ -2056,6 +2059,13 @@
+@@ -2040,6 +2043,13 @@
        end
    endtask
  
@@ -77,10 +77,10 @@
 +      expect_irq |= IRQ_COUNTER_SATURATED;
 +  endtask
 +
-   // The bursts in feed_left go to the PHY of each blocked pc at one per word, and the task
+   // The bursts in feed_left go to the PHY of each blocked pc at one per rck cycle, and the task
    // returns once the counters have taken them. Each beat is dropped, and its flags are counted too.
    task automatic feed_flagged();
-@@ -2077,17 +2087,17 @@
+@@ -2061,17 +2071,17 @@
            flags = flagged_flags[kind][burst_sequence[pc] % burst_variants];
            phy_push(pc, flagged_lanes[kind][burst_sequence[pc] % burst_variants], $realtime);
            feed_left[pc][kind]--;
@@ -102,7 +102,7 @@
              expect_irq |= IRQ_UNCORRECTABLE;
            end
          end
-@@ -2115,6 +2125,43 @@
+@@ -2099,6 +2109,43 @@
                     $sformatf("counter %0d of pseudo-channel %0d %s", which, pc, when));
    endtask
  
@@ -143,26 +143,27 @@
 +                     handshake_lanes, handshake_cycle, count, ack_rise_cycle));
 +  endtask
 +
-   // Capture mode with every rck held low, entered and left with core_clk low and no word in
-   // flight. The rck side of each partition and each PHY model then run on core_clk, and the
-   // models launch at one tCO, so a cycle takes the simulator about a third of the time steps.
-@@ -2140,11 +2187,10 @@
+   // CNT_TAG_ERRORS to saturation and past it. Four tag errors per cycle is the fastest event
+   // source of any counter, and 0xFFFF of them take about 16,400 cycles. After a core reset every
+   // pc stays blocked, so a tag that names a valid position is counted with no other effect.
+@@ -2106,12 +2153,10 @@
+   // so positions 6 and 7 of each port stay valid.
    //
    // The sixteen pc counters saturate meanwhile, from bursts that the blocked pcs drop. Each
-   // counter can rise only once per beat, so this takes 65,534 beats, one per core cycle in
--  // capture mode, about 62 us. The bursts raise different flags, so that the counters of a pc
--  // stand 1 to 4 below 0xFFFF and then reach it one by one.
-+  // capture mode, about 62 us, in which the tag counter climbs three times. The bursts raise
-+  // different flags, so that the counters of a pc stand 1 to 4 below 0xFFFF and then reach it
-+  // one by one.
+-  // counter can rise only once per beat, so this takes 65,534 rck cycles, about 66 us. The
+-  // bursts raise different flags, so that the counters of a pc stand 1 to 4 below 0xFFFF and
+-  // then reach it one by one.
++  // counter can rise only once per beat, so this takes 65,534 rck cycles, about 66 us, in which
++  // the tag counter climbs three times. The bursts raise different flags, so that the counters
++  // of a pc stand 1 to 4 below 0xFFFF and then reach it one by one.
    task automatic counter_saturation();
 -    int unsigned step_errors [5] = '{65532, 3, 1, 400, 5};
 -    logic [31:0] step_reading [5] = '{32'h0000fffc, 32'h0000ffff, 32'h0000ffff, 32'h0000ffff, 32'h00000005};
      logic [31:0] status;
  
      // a new core reset, asserted clear of a core_clk edge, and eight held positions per port
-@@ -2176,19 +2222,61 @@
-     capture_mode(1);
+@@ -2142,19 +2187,61 @@
+       fail($sformatf("PC_STATUS %08h after the core reset, expected every pc live and blocked", status));
  
      fork
 -      // Up to four below saturation, to it, past it by 1 and by 400, then after a clear. Any
@@ -236,7 +237,7 @@
        end
  
        // uncorrectable, parity, corrected and dropped at 0xFFFB to 0xFFFE
-@@ -2201,9 +2289,19 @@
+@@ -2167,9 +2254,19 @@
                           which, pc, expect_count[pc][which]));
      check_pc_counters("below saturation");
  
@@ -258,7 +259,7 @@
        check_pc_counters($sformatf("after burst %0d of the saturation", step + 1));
      end
      for (int pc = 0; pc < pseudo_channels; pc++)
-@@ -2211,8 +2309,13 @@
+@@ -2177,8 +2274,13 @@
          if (counted(expect_count[pc][which]) !== 32'h0000ffff)
            fail($sformatf("bench: counter %0d of pseudo-channel %0d at %0d, expected saturation",
                           which, pc, expect_count[pc][which]));
@@ -272,8 +273,8 @@
  
      // cleared at saturation, then counting again from 0
      for (int pc = 0; pc < pseudo_channels; pc++)
-@@ -2232,6 +2335,26 @@
-     capture_mode(0);
+@@ -2197,6 +2299,26 @@
+     check_pc_counters("counting again after the clear");
      expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after bursts dropped while blocked");
  
 +    // a W1C write of counter_saturated in the cycle of three errors at 0xFFFC: the set wins
@@ -299,7 +300,7 @@
      // the held positions return poisoned, and only the counters moved
      #0.2;
      rd_ready[0] = 1;
-@@ -2239,6 +2362,13 @@
+@@ -2204,6 +2326,13 @@
      drain(1000.0);
      expect_reg(PC_STATUS, 32'hffffffff, 32'h000000ff, "PC_STATUS after the tag errors and dropped bursts");
      check_registers(8'h00, 4'h0, 4'h0);
@@ -313,7 +314,7 @@
    endtask
  
    task automatic run_cfg();
-@@ -2249,11 +2379,13 @@
+@@ -2214,11 +2343,13 @@
  
      startup();
      expect_reg(IRQ_STATUS, 32'hffffffff, 32'h0, "IRQ_STATUS after reset");
@@ -330,7 +331,7 @@
      expect_reg(PC_STATUS, 32'hffffffff, 32'h000000ff, "PC_STATUS before resume");
      expect_reg(PC_RESUME, 32'hffffffff, 32'h0, "PC_RESUME reads 0");
      expect_reg(PC_EVENT, 32'hffffffff, 32'h0, "PC_EVENT after reset, which sets no event");
-@@ -2284,10 +2416,10 @@
+@@ -2249,10 +2380,10 @@
        write_reg(10'(unknown[i]), 32'hffffffff);
        expect_reg(10'(unknown[i]), 32'hffffffff, 32'h0, "unused address");
      end
@@ -344,7 +345,7 @@
  
      resume(4'hf);
      expect_reg(PC_STATUS, 32'hffffffff, 32'h000000f0, "PC_STATUS after resume");
-@@ -2343,7 +2475,7 @@
+@@ -2308,7 +2439,7 @@
      drain(1000.0);
      check_registers(8'h00, 4'h0, 4'h0);
      event_collisions(0);

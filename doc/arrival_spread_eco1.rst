@@ -17,8 +17,8 @@ offset is the mean of its eight bits minus the mean of all 336 lane bits of the 
 spread of a copy is its latest bit minus its earliest bit over the 42 lanes. The valid bit is
 listed under each copy for reference and is not part of the spread.
 
-The figures come from the routed databases of run 26 (build/eco1/flow/6_final.odb and build/pcflow/6_final.odb),
-timed flat with extracted parasitics and the scripts and constraints of commit 4bc5003,
+The figures come from the routed databases of run 27 (build/eco1/flow/6_final.odb and build/pcflow/6_final.odb),
+timed flat with extracted parasitics and the scripts and constraints of commit e9d279b,
 in one sta session for each corner.
 
 Summary

@@ -469,13 +469,13 @@ proved equal to "the count is 0xFFFF now and was not one cycle earlier" for any 
        are timed in shift on the same global route, and each under 16 ps gets one too (at
        most 8; ``e1_2_shift_hold.tcl``). The global route misjudged the routed hold of the
        ``scan_in[40]`` hop by more than 15 ps (record 25), so the last stage (``e1_3``) also
-       swaps a hop's capturing register to RVT where no logic cell can be slowed. The swap
-       is checked at its inputs in both modes at FF and in shift at SS, and for setup at
-       SS. The launching register was meant to be tried too; the script reads the timer's
-       path from the wrong end and never tries it (record 25, open).
+       swaps a hop's launching register, or else its capturing one, to RVT where no logic
+       cell can be slowed. The swap is checked at its inputs in both modes at FF and in
+       shift at SS, and for setup at SS. Record 27: six launching registers and one
+       capturing register swapped, hold in func at FF +7.03 ps.
      - shift hold at FF and SS and the crossings check in the ECO's sign-off, and scan shift
        through every chain of the ECO database (record 24: hold +4.0 ps, goal missed;
-       record 25: hold +5.42 ps, goal met, SCAN-SHIFT PASS)
+       record 25: hold +5.42 ps, goal met, SCAN-SHIFT PASS; record 27 the same)
    * - E2
      - Copying the changed registers' fan-in cones duplicates shared logic, and a detector on
        the counters' next value copies 17 adders, against about 47 um2 left under the top's

@@ -21,6 +21,14 @@ SRAM model against release 1.1, and every view it hands off (but the write dates
 SPEF files) is byte-identical to run 20's, so the figures of run 20 below hold for it. Figures
 below name the run that made them.
 
+Run 27 built every level again with one ``make -j2 signoff`` from an empty build folder. The
+partition and release 1.2's top came out byte-identical to run 26's, and so did their hand-off
+views but for write dates. ECO 1's last hold stage now slows launching registers too, so the
+ECO top has seven RVT flops where run 26 had three, and its netlist, SPEF and timing views
+(``make handoff HANDOFF_RUN=27``, ``build/handoff/eco1``) replace run 26's. Its hold in func at
+FF rose from +5.45 to +7.03 ps, and every other figure below is unchanged (README and record
+27).
+
 The partition's constraints bound each FIFO pointer path to 400 ps (specification, The
 clock-crossing FIFO). Run 26 built every level again with the bound. Its partition and the
 partition's timing views are byte-identical to release 1.3's, its sign-off passed at all three
@@ -39,11 +47,12 @@ review E6). The ECO is made as a base-layer ECO on the routed top of release 1.2
 sit at their utilization limits, so the layout holds no spare cells. The ECO's 180 gates and 2
 registers go into free sites next to the status registers, and 51 hold delay cells go beside
 register inputs across the top. The partitions, the ports, the outline and the place of every
-cell of release 1.2 stay as they were (sign-off's ``frozen`` check, record 25). 142 cells of
-the release changed Vt in the routed stages: 139 in the release's own Vt stages, and three
-capturing flops to RVT for hold in the ECO's last stage. Every net was routed again, so the
-top's SPEF, its timing abstract and its hold figures are the ECO's own and replace release
-1.2's: setup +20.5 ps at SS, hold +5.42 ps at FF (record 25). The interface's ports and
+cell of release 1.2 stay as they were (sign-off's ``frozen`` check, record 25). 146 cells of
+the release changed Vt in the routed stages: 139 in the release's own Vt stages, and seven
+flops to RVT for hold in the ECO's last stage (six launching and one capturing a short hop).
+Every net was routed again, so the top's SPEF, its timing abstract and its hold figures are
+the ECO's own and replace release 1.2's: setup +20.5 ps at SS, hold +5.42 ps at FF (record
+27). The interface's ports and
 protocols do not change.
 
 Both new registers hang on top chain 38 (``scan_in[38]`` to ``scan_out[38]``, on ``core_clk``

@@ -261,3 +261,15 @@ the table gives the commands, the tool's own lines and what followed.
      - 0 (global route of every net)
      - 0 (sign-off drc, routing, lvs)
      - as run 25: 7,869.09 um2 (ECO), 7,848.84 um2 (release top), 2,609.98 um2 (partition)
+   * - `27 <27_single_build.rst>`_
+     - rdp_pc, rdp_top and rdp_top_eco1 by one ``make -j2 signoff`` from an empty build folder,
+       with ECO 1's ``e1_3`` reading each hold path from its launch
+     - whole sign-off PASS at all three (27, 29 and 30 checks); every stage byte-identical to
+       run 26's up to ``e1_3``, which now swaps six launching registers and one capturing
+       register to RVT (run 26: three capturing); own checks, scan shift and four-state pass
+     - +20.5 func SS (flat +15.3); release +15.95
+     - 0
+     - +5.42 shift FF, +7.03 func FF (ECO; run 26 +5.45); release +5.85
+     - 0 (global route of every net)
+     - 0 (sign-off drc, routing, lvs)
+     - as run 26; ECO 146 cells resized (was 142)

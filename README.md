@@ -1,19 +1,28 @@
 # WHIPCORD-RDP
 
-**Status: release 1.3, signed off again under the FIFO pointer bound (run 26).** The
-partition's constraints now bound each clock-crossing FIFO pointer path to 400 ps, from the
-1,176.4 ps that the six-entry loop leaves for both (specification, The clock-crossing FIFO).
-Run 26 (runs/26_pointer_bound.rst) built every level again from an empty build folder with the
-bound, at commit `4bc5003`. The partition came out byte-identical at every stage, and in its
-views, to release 1.3's partition built at `1da0bdc` in the same run, so the released layout
-meets the bound without a change. The routed pointer paths take 206.4 ps (write) and 145.8 ps
-(read) at SS in every copy, 352.2 ps of the 1,176.4 ps, and 97.0 and 76.2 ps at FF (flat
-timing). Run 26 gave SIGNOFF PASS at `rdp_pc` (27 checks), `rdp_top` (29 checks) and
-`rdp_top_eco1` (30 checks), and `signoff run --release` passed at all three (28, 30 and 31
-checks). Every sign-off figure of `rdp_top` equals run 22's, and every one of `rdp_top_eco1`
-equals run 25's (setup +20.5 ps at SS, hold +5.42 ps at FF). The tops' databases were not
-compared byte for byte with run 25's, which are not on this machine. `make handoff
-HANDOFF_RUN=26` passed for both tops, and `make arrival-table` gave run 25's tables again.
+**Status: release 1.3, built and signed off by one `make -j2 signoff` from an empty build
+folder (run 27, commit `e9d279b`).** Run 27 (runs/27_single_build.rst) took 3 h 39 min on 15
+cores and gave SIGNOFF PASS at `rdp_pc` (27 checks), `rdp_top` (29 checks) and `rdp_top_eco1`
+(30 checks), with every own check, scan shift and four-state run passing on both tops. The
+partition and the release top came out byte-identical to run 26's at every stage, and so did
+ECO 1's stages up to `5_8_eco_slew`. ECO 1's last hold stage (`e1_3`) now reads each path from
+its launch, as it was meant to, and slows six launching registers where run 26 could only try
+capturing ones: hold at FF in func rose from +5.45 to +7.03 ps, and the worst hold, +5.42 ps in
+shift on the `scan_in[40]` hop, setup (+20.5 ps at SS) and every other figure are as before.
+`signoff run --release` of the ECO top passed again (31 checks, every recorded figure as
+committed); the release levels are byte-identical to run 26's, whose `--release` passed. `make
+handoff HANDOFF_RUN=27` passed for both tops, with release 1.2's views equal to run 26's but for
+write dates, and `make arrival-table` gave the same tables. The bench changed after the build
+(commits `c744d3b` to `f375a42`, merged in `cad5ff2`): it now sweeps every repair-lane value, and
+its twelve runs take 14.35 s in place of 42 to 54 s, with mutants 30/30 and coverage 100% at
+both tops. `.ci/run` passed on a clean clone of `cad5ff2` in 534 s with an empty HOME.
+
+Run 26 (runs/26_pointer_bound.rst, commit `4bc5003`) bounded each clock-crossing FIFO pointer
+path to 400 ps in the partition's constraints, from the 1,176.4 ps that the six-entry loop
+leaves for both (specification, The clock-crossing FIFO). The released layout meets the bound
+without a change: the routed pointer paths take 206.4 ps (write) and 145.8 ps (read) at SS in
+every copy, and 97.0 and 76.2 ps at FF (flat timing). Run 26 also passed `signoff run
+--release` at all three configurations (28, 30 and 31 checks).
 
 Release 1.3 is ECO 1 (counter saturation interrupt, `INFO` version 0x02) made on release 1.2's
 routed top, with release 1.2's levels unchanged. Run 25 (runs/25_release_1_3.rst) built it from
@@ -29,7 +38,7 @@ notes); release 1.2's figures stay below beside the ECO's.
 
 The table below gives release 1.2's figures, from commit `5d92706` (design, bench and flow),
 which runs 25 and 26 repeated. Later commits leave the design and layout of release 1.2 as they
-are: they add checks to the bench (`4e567b2`, `a8f4a09`), ECO 1 (from `f743478`), the FIFO
+are: they add checks to the bench (`4e567b2`, `a8f4a09`, the repair sweep `c744d3b`), speed it up (`4ac10d5`), ECO 1 (from `f743478`), the FIFO
 pointer bound in the partition's constraints (`4bc5003`, which changes no stage's output),
 records and documents.
 ECO 1's figures are in the section "ECO 1 (release 1.3)" after it.
@@ -92,7 +101,7 @@ Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 | core_clk skew 100 ps across the block, insertion at most 590 ps | block 71.9 ps SS, 62.9 ps FF (66.2 ps was given here for FF until run 22: that is the early-arrival skew at SS); insertion 514.2 ps SS | 20, 22 |
 | flat timing across the levels (`make check-own-block`) | FLAT TIMING PASS: func SS setup +19.7 ps, func FF hold +7.1 ps (core_clk) and +7.0 ps (rck), shift FF hold +7.0 ps, shift SS hold +24.0 ps | 20 |
 | coverage, 90% of lines and branches | rdp_top 100% / 100%; rdp_pc 100% / 100% | 20 |
-| mutants (85% of 30, 70% of 20 in control) | rdp_top 30/30, 20/20 with the bench of `a8f4a09` (least-latency check and wider repair sweep; run 22: 29/30); rdp_pc 29/30, 18/20 | 22, `a8f4a09` |
+| mutants (85% of 30, 70% of 20 in control) | rdp_top 30/30, 20/20 with the bench of `a8f4a09` (least-latency check and wider repair sweep; run 22: 29/30), and again with the bench of `f375a42` (every repair-lane value, loop bounds in variables); rdp_pc 29/30, 18/20 at both | 22, `a8f4a09`, `f375a42` |
 | order-queue head to read port in at most 4 core cycles; capture to FIFO write in at most 4 rck cycles | head to port in 2 core cycles, 3 after a lost bank turn, and the FIFO write at the third rck edge after the capture edge, as the specification's Latency table derives them from the pipeline; no simulation measures either figure alone | none |
 | no control output unknown after reset (four-state Icarus run) | FOUR-STATE PASS | 20 |
 | scan shift through every chain | rdp_top: 44 chains, 864 bits each, 0 wrong (745 s); rdp_pc: 8 chains, 0 wrong | 20 |
@@ -102,20 +111,23 @@ Rows that name run 20 give figures that runs 21 and 22 repeated exactly.
 
 Figures from run 25 (runs/25_release_1_3.rst; sign-off of `rdp_top_eco1` on commit `56e98a3`,
 own checks on the ECO database, layout in runs/images/25_rdp_top_eco1.png). Run 26 repeated
-every one of them with the pointer bound in force (runs/26_pointer_bound.rst).
+every one of them with the pointer bound in force (runs/26_pointer_bound.rst). Run 27
+(runs/27_single_build.rst, commit `e9d279b`) built them with the mended `e1_3`, which changed
+only the rows that name run 27; its seven RVT registers are drawn in
+runs/images/27_rdp_top_eco1_swaps.png.
 
 | Target | Measured | Run |
 |---|---|---|
-| rdp_top_eco1 sign-off, every check, with `[frozen]` against release 1.2's routed top (ports, pins, pin order, outline, placement; no exception) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks | 25 |
-| ECO goals: setup at least +15 ps, hold at least +5 ps | setup +20.5 ps at SS; hold +5.42 ps at FF in shift, +5.45 ps in func, +13.5 ps at SS in shift | 25 |
-| ECO goals: at most 250 cells added and 50 removed, cell area at most 7,870 um2 | 233 added (180 gates, 2 registers, 51 delay cells), 0 removed, 142 resized (Vt), 0 moved; 7,869.09 um2 (+20.25) | 25 |
-| flat timing across the levels on the ECO database | FLAT TIMING PASS: func SS setup +15.3 ps (closure margin 15 ps), func FF hold +5.4 ps, shift FF hold +7.0 ps | 25 |
+| rdp_top_eco1 sign-off, every check, with `[frozen]` against release 1.2's routed top (ports, pins, pin order, outline, placement; no exception) | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks | 25, 27 |
+| ECO goals: setup at least +15 ps, hold at least +5 ps | setup +20.5 ps at SS; hold +5.42 ps at FF in shift, +7.03 ps in func (run 25: +5.45), +13.5 ps at SS in shift | 27 |
+| ECO goals: at most 250 cells added and 50 removed, cell area at most 7,870 um2 | 233 added (180 gates, 2 registers, 51 delay cells), 0 removed, 146 resized (Vt; run 25: 142), 0 moved; 7,869.09 um2 (+20.25) | 27 |
+| flat timing across the levels on the ECO database | FLAT TIMING PASS: func SS setup +15.3 ps (closure margin 15 ps), func FF hold +7.0 ps (run 25: +5.4), shift FF hold +7.0 ps | 27 |
 | top utilization at most 52%, SLVT at most 35% | 51.8%; SLVT 9.6% top, 7.8% block | 25 |
 | core_clk skew and insertion on the ECO database | block 71.0 ps SS, 68.6 ps FF; insertion 515.9 ps SS | 25 |
 | scan shift through every chain, the changed one included | SCAN-SHIFT PASS, 44 chains; chain 38 717 flops (715 in release 1.2), polarity kept; every other chain as in release 1.2 | 25 |
 | four-state run on the patched RTL | FOUR-STATE PASS | 25 |
 | lane arrival spread at most 40 ps (doc/arrival_spread_eco1.rst) | 13.1 to 13.6 ps at SS, 9.1 to 11.3 ps at FF in every copy | 25 |
-| coverage and mutants on the patched RTL | 100% / 100%; top 30/30, control 20/20 | 25 |
+| coverage and mutants on the patched RTL | 100% / 100%; top 30/30, control 20/20 (again with the bench of `f375a42`) | 25, `f375a42` |
 
 ## What is closed and what is open
 
@@ -127,45 +139,41 @@ closure margins of the specification met in sign-off and in flat timing; ECO 1 (
 (synthesis writes a canonical netlist); the tag-error count summed from the decision registers
 (review H10, with a lockstep bench and a k-induction proof in tests/cases/tag_error_count); slew
 repaired with margin; partition views and the top's hand-off abstract whose setup and hold values
-carry the derates (integration notes; HANDOFF PASS on runs 20 and 22, inputs within 0.01 ps of flat timing); CI in four lanes.
+carry the derates (integration notes; HANDOFF PASS on runs 20 and 22, inputs within 0.01 ps of flat timing); CI in four lanes; every level built and signed off by one `make -j2 signoff` from an empty
+build folder, byte-identical to the earlier build up to ECO 1's last hold stage (run 27); ECO
+1's `e1_3` reading each hold path from its launch, so that it slows launching registers first
+(run 27); `test=deskew` taking the repair lane through every value of its field, so that a bit
+of the repair lane inverted in one lane's compare is seen wherever it can change that lane's
+steering (four bad inputs `tests/cases/bench/repair_lane*` fail it); the bench's twelve runs in
+14.35 s (`cfg` 8.7 s, the counters saturated on the partitions' own word clocks) in `signoff run
+signoff/rdp_top.toml --only lock,design,bench,coverage,mutants` of commit `f375a42`, under the
+40 s that sign-off advises (run 27's sign-off, before the change: 42.4 s at `rdp_top`, 53.7 s at
+`rdp_top_eco1`). Sign-off compiles a bench process longer than about 200 kB of C++ without
+optimisation, and Verilator unrolls a loop with constant bounds into its process, so the
+per-cycle loops of the PHY models, the tag lanes and the lane coding take their bounds from
+variables.
 
 Open:
 - ECO 1's margins are thin. Hold is +5.42 ps against the 5 ps goal, on the `scan_in[40]` hop,
-  after its capturing flop went to RVT in `e1_3`. Flat setup at SS is +15.3 ps against the 15 ps
-  closure margin; record 24 had +22.0 ps. The ECO routes every net again, because the
-  incremental route stops on pins of untouched nets (DRT-1231), so each build of the ECO moves
-  the clock wires and the worst hops. On the `scan_in[40]` hop the global route misjudged the
-  routed hold by more than 15 ps, so delay cells placed before the detailed route cannot be
-  aimed at it. After the route the only mend is a Vt swap; there is no routed buffer ECO.
-  Four endpoints read 5.4 to 6.3 ps in shift at FF with no candidate.
-- `e1_3_hold_pick.tcl` reads the timer's path from the wrong end. The pins run from the
-  endpoint back to the clock port, so the stage tries only the capturing register, never the
-  launching one that it means to try first. Its logic search also skips the path's last
-  named cell. Record 25 shows the path as printed. The swaps made are sound: each is a
-  capturing register that passed every check. Mending the script changes the stage's inputs,
-  so it waits for the next build of the ECO.
-- Release 1.3 was built from an empty folder in separate commands, twice: in run 25 with its
-  ECO stages changed while the release levels built, and in run 26 by a script that ran the
-  top's sign-off beside the ECO's stages rather than before them (the records list the
-  commands). One `make -j2 signoff` of the final commit from an empty folder was not run.
-- Run 26's tops were not compared byte for byte with run 25's, whose databases are not on this
-  machine. Their equality rests on equal sign-off, flat timing and arrival figures; the
-  partition and its views were compared and are byte-identical.
+  after its capturing flop went to RVT in `e1_3`; the hop starts at a port, so there is no
+  launching register to slow. Flat setup at SS is +15.3 ps against the 15 ps closure margin;
+  record 24 had +22.0 ps. The ECO routes every net again, because the incremental route stops
+  on pins of untouched nets (DRT-1231), so each build of the ECO moves the clock wires and the
+  worst hops. On the `scan_in[40]` hop the global route misjudged the routed hold by more than
+  15 ps, so delay cells placed before the detailed route cannot be aimed at it. After the route
+  the only mend is a Vt swap; there is no routed buffer ECO.
+- Run 27's tops were compared byte for byte with run 26's (equal up to the ECO's `e1_3`), but
+  neither with run 25's, whose databases are not on this machine. That equality rests on equal
+  sign-off, flat timing and arrival figures.
 - Survivor of release 1.2 now caught: mutant 4 (one partition's rck mux output inverted) fails
   the bench's least-latency check on every returned burst (`tests/cases/bench/rck_capture_edge`
   shows it failing). The check's margin on the real design is 2 ps in zero-delay simulation,
   which is exact by design, and two runs (`backpressure`, `cfg`) never reach the bound on
   partition 0.
-- `test=deskew` takes the repair lane through every value of its field, spread over the four
-  pseudo-channels, so a bit of the repair lane inverted in one lane's compare is seen wherever it
-  can change that lane's steering (`tests/cases/bench/repair_lane*`). A fault in one partition
-  copy alone is seen only for the values that fall on that copy.
-- The bench's twelve runs take 14.0 s together (`cfg` 8.5 s, with the counters saturated on the
-  partitions' own word clocks) in `signoff run signoff/rdp_top.toml --only bench`, under the 40 s
-  that sign-off advises. Sign-off compiles a bench process longer than about 200 kB of C++
-  without optimisation, and Verilator unrolls a loop with constant bounds into its process, so
-  the per-cycle loops of the PHY models, the tag lanes and the lane coding take their bounds from
-  variables. With constant bounds there, the same runs took about 56 s.
+- The repair sweep of `test=deskew` (every value of the repair-lane field) is spread over the
+  four pseudo-channels, so a fault in one partition copy alone is seen only for the values that
+  fall on that copy. Lane `j`'s compare `j >= r` ignores the bits of `r` below the lowest zero
+  bit of `j`, so 38 of the 246 lane and bit flips change nothing and no bench can show them.
 - Output hold through a partition's view, and through the top's abstract, is optimistic, since a
   Liberty arc keeps only the slowest path (integration notes give the figures and the correction).
 - Review H3 (the write-address copies are merged by synthesis) and H5 (the write enable is not
@@ -195,9 +203,9 @@ Open:
 | `make top-power-sources` | the feed points of the sign-off configuration's `[power]` table for the bump map |
 | `make check-own` | own checks on the final databases: capture spread, clock skew and insertion, utilization, SLVT share, channels, flat timing across the levels |
 | `make handoff`, `make arrival-table` | the hand-off views of release 1.2's levels into build/handoff and of the ECO 1 top into build/handoff/eco1, each read back once, and the lane arrival tables doc/arrival_spread.rst (release 1.2) and doc/arrival_spread_eco1.rst (ECO 1) (`HANDOFF_RUN` names the run) |
-| `make -j2 signoff` | every level from a clean checkout to GDS, `signoff run --record` on each (the partition's beside the top's last stages), then the own checks, scan shift and four-state runs side by side, at 8 threads for the partition and 12 for the top, then ECO 1 on the routed top with its sign-off, own checks, scan shift and four-state run; release 1.2's levels take about 2 hours from nothing on 15 cores (run 20: 1 h 57 min) and ECO 1 about 1.5 hours more (run 25) |
+| `make -j2 signoff` | every level from a clean checkout to GDS at 8 threads for the partition and 12 for the top, with `signoff run --record` on each: the partition's sign-off beside the top's flow, the top's (`-j 6`) beside ECO 1's stages on the routed top, then the top's own checks, scan shift and four-state run, and last the ECO's sign-off, own checks, scan shift and four-state run; 3 h 39 min from nothing on 15 cores (run 27) |
 | `signoff run signoff/NAME.toml --release --out build/release/NAME` | the release bars at one level, after `make signoff` |
-| `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-final` | ECO 1 on release 1.2's routed top: the patched copy of RTL, bench and model (build/eco1/src), its synthesis, the planner's patch with its proofs and comparison against the patched RTL's netlist, then the patch placed, sized at SS and stitched, every net routed again with hold delay cells from the global route (in func, and in shift for the scan-in hops), the release's routed ECO stages, a last RVT hold stage on logic cells and capturing registers (e1_3), fill and GDS (build/eco1/flow) |
+| `make eco1-src`, `make eco1-synth`, `make eco1-plan`, `make eco1-final` | ECO 1 on release 1.2's routed top: the patched copy of RTL, bench and model (build/eco1/src), its synthesis, the planner's patch with its proofs and comparison against the patched RTL's netlist, then the patch placed, sized at SS and stitched, every net routed again with hold delay cells from the global route (in func, and in shift for the scan-in hops), the release's routed ECO stages, a last RVT hold stage on logic cells and on the launching or capturing register of each short hop (e1_3), fill and GDS (build/eco1/flow) |
 | `make handoff-eco1`, `make arrival-table-eco1` | the ECO 1 top's part of the two above |
 
 A stage reruns when the content of its inputs changes. The project needs the `signoff` command

@@ -186,10 +186,17 @@ The machine's load average was about 13 during these runs. ``tests/cases/bench/r
 failed the bench on each of its eleven bad inputs, the four new ones among them (``deskew``:
 positions 27, 28, 43 and 24 of port 0 returned poisoned where clean data was expected).
 
+Then ``signoff run signoff/NAME.toml -j 5`` of each configuration, without ``--record``, on
+this run's databases at commit ``207ed60`` (the new bench; ``make eco1-src`` first), the three
+side by side from 06:15 to 07:00: SIGNOFF PASS at ``rdp_pc`` (28 checks), ``rdp_top`` (30) and
+``rdp_top_eco1`` (31), with gate-level simulation on the new bench and every figure matching
+``runs/signoff.csv`` (the ``record`` check). The bench took 17.6, 16.7 and 19.6 s there;
+mutants 29/30 and 18/20 at the partition, 30/30 and 20/20 at both tops.
+
 Not run
 -------
 
 - ``--release`` of ``rdp_pc`` and ``rdp_top`` at ``e9d279b``. Their databases and sign-off
   figures are byte-identical to run 26's, whose ``--release`` passed.
-- The bench as changed after ``e9d279b`` was not part of this build; the README names the run
-  that measured it.
+- The bench as changed after ``e9d279b`` was not part of the single command; it was signed off
+  on this run's databases by the three runs above.

@@ -15,7 +15,11 @@ handoff HANDOFF_RUN=27` passed for both tops, with release 1.2's views equal to 
 write dates, and `make arrival-table` gave the same tables. The bench changed after the build
 (commits `c744d3b` to `f375a42`, merged in `cad5ff2`): it now sweeps every repair-lane value, and
 its twelve runs take 14.35 s in place of 42 to 54 s, with mutants 30/30 and coverage 100% at
-both tops. `.ci/run` passed on a clean clone of `cad5ff2` in 534 s with an empty HOME.
+both tops. With that bench, `signoff run` of all three configurations on run 27's databases at
+commit `207ed60` (without `--record`, so each compares its figures with `runs/signoff.csv`) gave
+SIGNOFF PASS at `rdp_pc` (28 checks), `rdp_top` (30) and `rdp_top_eco1` (31), the bench taking
+17.6, 16.7 and 19.6 s. `.ci/run` passed on a clean clone of `cad5ff2` in 534 s with an empty
+HOME.
 
 Run 26 (runs/26_pointer_bound.rst, commit `4bc5003`) bounded each clock-crossing FIFO pointer
 path to 400 ps in the partition's constraints, from the 1,176.4 ps that the six-entry loop
@@ -162,8 +166,9 @@ Open:
   worst hops. On the `scan_in[40]` hop the global route misjudged the routed hold by more than
   15 ps, so delay cells placed before the detailed route cannot be aimed at it. After the route
   the only mend is a Vt swap; there is no routed buffer ECO.
-- Run 27's tops were compared byte for byte with run 26's (equal up to the ECO's `e1_3`), but
-  neither with run 25's, whose databases are not on this machine. That equality rests on equal
+- Run 27's tops were compared byte for byte with run 26's (the release top equal at every
+  stage, the ECO's up to `e1_3`), but neither build's with run 25's, whose databases are not on
+  this machine. That equality rests on equal
   sign-off, flat timing and arrival figures.
 - Survivor of release 1.2 now caught: mutant 4 (one partition's rck mux output inverted) fails
   the bench's least-latency check on every returned burst (`tests/cases/bench/rck_capture_edge`
